@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reading concrete cases
+through it step by step: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Each fault below was shown with a failing case, and the
+plan was fixed. The last column names the testbench run (``test=...``) or the
+flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Two READs miss in a full set and both MISS responses name dirty way v.
+       The controller evicts v and fills A into it, then FILL B takes the
+       pseudo-LRU victim w, which is dirty, and w is lost without notice.
+     - serious
+     - A FILL whose victim is valid and dirty writes nothing and answers MISS
+       with that victim.
+     - ``test=basic``; ordering model
+   * - DR-2
+     - EVICT of sector 1 at k and READ of the same line at k+1. Without a tag
+       write slot the READ hits the evicted line, and with a request every
+       cycle the valid clear never gets a cycle.
+     - serious
+     - Sector-1 EVICT reserves a tag write. H compares every younger
+       request's set with a pending tag write and forwards the written row.
+     - ``test=basic``, ``test=hazards``; pipeline model
+   * - DR-3
+     - READ R of sector S at k and full WRITE of S at k+1. The WRITE lands at
+       k+4, R finds a double error at C and its replay reads the younger data.
+     - serious
+     - WRITE, FILL and sector-1 EVICT are held at H while an older request to
+       the same sector is at D, L or C or waits for a replay.
+     - ``test=ecc``; pipeline model
+   * - DR-4
+     - A partial WRITE to a weak line goes to the BCH unit at k+5, but its
+       merge and write-back were fixed at k+6 and k+7.
+     - serious
+     - Partial writes to weak lines, and those that meet a double error, merge
+       at the BCH unit's output, with the write-back booked for the cycle the
+       merged data is due.
+     - ``test=rmw_flagged``, ``test=hazards``; pipeline model
+   * - DR-5
+     - The kit's macro models OR the write data into the old word, so March
+       C- fails every row and every line is disabled.
+     - serious
+     - The project's own models of the four macro types, with plain overwrite
+       and fault hooks.
+     - ``test=bist`` on a fault-free array, every line clean
+   * - DR-6
+     - Power-on with the clock running: the gate enables reset to idle and
+       close the root gate, so flip-flops behind it never see a reset edge.
+     - serious
+     - Every gate enable is forced on while its domain's synchronized reset is
+       asserted.
+     - four-state simulation after reset on RTL and netlist; reset runs
+   * - DR-7
+     - A ring request for BIST while a line is dirty and requests are in
+       flight. March C- overwrites the dirty line.
+     - serious
+     - BIST from the ring is refused unless the bank is empty and no valid,
+       enabled entry is dirty. Whole entries can be read through the ring for
+       a flush.
+     - ``test=bist``
+   * - DR-8
+     - A dirty line's tag entry takes a double error. The READ answered MISS,
+       the controller refetched stale data and a later FILL rewrote the entry.
+     - serious
+     - With an uncorrectable entry and no hit the request answers ERROR, and
+       the entry is retired as disabled.
+     - ``test=ecc``
+   * - DR-9
+     - A 213 um core leaves a 45 um middle band for the 46.8 um tag macro, at
+       about 81% local density.
+     - serious
+     - A first core of about 196 x 232 um with a 64 um middle band, fixed at
+       RTL freeze.
+     - placed design and the floorplan check in CI
+   * - DR-10
+     - A registered ``rsp_ready`` makes the east register drop a cycle per
+       sector, and the clean stream falls to 17 GB/s.
+     - serious
+     - ``rsp_ready`` loads the output register and advances the queue in its
+       own cycle within 445 ps, with the east registers on a short branch.
+     - ``test=stream`` with ``rsp_ready`` toggling; port timing at sign-off
+   * - DR-11
+     - At one request every fourth cycle the root gate never closes.
+     - minor
+     - Branch gates for the tiles, BCH lanes and response queue, and the power
+       scripts report the share drawn with the root open and no stage valid.
+     - power scripts on the final netlist
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - A request held at H for a write-back reaches D in a cycle that another
+       write-back had booked with an acceptance bubble made long before, so a
+       read and a write meet at one macro port.
+     - serious
+     - Booked write-backs own their port. A request is held at H while its D
+       cycle is booked for its tile, and before T while its tag read cycle is
+       booked for a tag write.
+     - ``test=hazards``; pipeline model
+   * - DR-13
+     - A damaged entry of a dirty line is retired by a request for another
+       address. The next READ of the dirty line answers MISS, and the
+       controller refetches stale data.
+     - serious
+     - A sticky lost bit per set. Every miss in a lost set answers ERROR until
+       BIST or a ring write clears it.
+     - ``test=ecc``
+   * - DR-14
+     - A line with only sector 0 valid and dirty becomes the victim. The
+       sector-1 EVICT answers MISS and changes nothing, so every FILL is
+       refused with the same victim.
+     - serious
+     - A sector-1 EVICT that matches always clears both valid bits and dirty,
+       also when it answers MISS.
+     - ``test=basic``; ordering model
+   * - DR-15
+     - Two stuck bits in one tag entry make it uncorrectable after every
+       rewrite, so every miss in its set answers ERROR and the set is lost.
+     - serious
+     - A disable bit per entry in flip-flops, set by BIST and by retirement,
+       read before the entry's check.
+     - ``test=ecc``, ``test=bist``
+   * - DR-16
+     - A dirty-line count cannot be kept right once an entry with an unknown
+       dirty bit is retired, so BIST is either let through over a dirty line
+       or refused for ever.
+     - serious
+     - No count. A ring BIST request drains the bank and reads the 64 tag rows.
+     - ``test=bist``
+   * - DR-17
+     - A reset asserted asynchronously but used synchronously reaches the
+       flip-flops untimed, so some take it a cycle late and a register write
+       can outlast a ring reset.
+     - serious
+     - Each reset passes through a plain two-stage synchronizer, so assertion
+       and release are both timed. A reset lasts at least four cycles.
+     - reset runs; timing of the synchronized resets at sign-off
