@@ -129,9 +129,11 @@ Ports
      - clk, ring_clk
      - scan chain outputs
 
-Every input is registered at the edge of the block and every output comes
-from a flip-flop, except ``rsp_ready``, which loads the east output register
-and advances the response queue in its own cycle.
+Every input is registered at the edge of the block, except ``rsp_ready``,
+which loads the east output register and advances the response queue in its
+own cycle. Every output comes from a flip-flop. ``req_ready``, ``rsp_valid``
+and ``ring_out_valid`` are also gated by their domain's synchronized reset, so
+that they fall at the second edge of a reset.
 
 Requests
 --------
@@ -384,9 +386,10 @@ core domain, pseudo-LRU and the lost and disable bits, and then runs BIST.
 ``req_ready`` and ``rsp_valid`` are low from the second ``clk`` edge after
 ``rst_n`` falls until BIST ends; a response that was offered is withdrawn.
 The ring keeps passing frames. A frame addressed to this bank gets an error
-reply while the core is in reset or in BIST; a frame that is being served
-when a core reset arrives gets a reply whose outcome (performed, or error) is
-free.
+reply while the core is in reset, and a frame that is being served when a
+core reset arrives gets a reply whose outcome (performed, or error) is free.
+During BIST the registers answer as usual, apart from FLAG_MAP and ENTRY (see
+Register ring).
 
 A ring reset clears the ring node alone. ``ring_out_valid`` is low and input
 words are ignored from the second ``ring_clk`` edge after ``ring_rst_n`` falls
@@ -406,8 +409,12 @@ For each row, all zeros and all ones are written and read back, and the
 failing bits of each 64-bit word are counted over its data, SEC-DED and BCH
 bits. A line is clean when none of its bits fails, weak when every word has at
 most one failing bit, and disabled when a word has two or more failing bits or
-when the line failed March C- but not this pass. A tag entry with two or more
-failing bits, or in a row that failed March C-, gets its disable bit set.
+when the line failed March C- but not this pass. A bit that fails both the
+zeros and the ones read counts as two failing bits. The tag rows are
+classified the same way: a tag entry with two or more failing bits gets its
+disable bit set, and so do the entries of a row that failed March C- when
+this pass found no failing bit in the row. A line whose tag entry is disabled
+is counted as disabled.
 
 A ring request for BIST (a write of CONTROL with BIST_START set) waits until
 the pipeline, the BCH unit and the response queue are empty, with
@@ -474,8 +481,10 @@ idle for one cycle. The ring carries one frame at a time: the next request
 is sent only after the reply to the previous one has returned. Words that
 arrive while a bank is sending its reply are dropped.
 
-An access to an unknown address, a write to a read-only register, and a read
-of FLAG_MAP or ENTRY while BIST runs get an error reply.
+An access to an unknown address, a write to a read-only register, a read of
+FLAG_MAP or ENTRY while BIST runs, and a BIST_START while a BIST runs (the one
+after reset included) get an error reply. The last also sets BIST_REFUSED. A
+request for a bank that is still busy with an earlier one is dropped.
 
 Registers
 ~~~~~~~~~
@@ -507,7 +516,7 @@ All registers are 32 bits and live in the core domain. Counters saturate at
    * - 0x03
      - BIST_RESULT
      - read
-     - [9:0] weak lines, [25:16] disabled lines, from the last BIST
+     - [9:0] weak lines, [25:16] disabled lines, counted up while BIST runs
    * - 0x04
      - CE_COUNT
      - read, write clears
