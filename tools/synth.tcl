@@ -1,0 +1,42 @@
+lassign $argv out_dir threads
+set rtl_files [lrange $argv 2 end]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $threads
+
+# slow corner, LVT first so that flops and clock gates come from it
+foreach vt {LVT RVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+    }
+}
+foreach macro {fakeram7_256x256 fakeram7_256x32 fakeram_256x64 fakeram7_64x256} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
+read_lef -library [glob $platform/lef/asap7sc7p5t_28_{L,R,SL}_1x_*.lef]
+
+# DFFHQx4 has no scan twin, scan flops come in by the layout's swap, and only LVT gives registers
+set_dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4* DFFLQ* DFFASR* SDF* DHL* DLL*
+    DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+}
+
+set_reset_inputs {rst_n ring_rst_n}
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+set_clock_gating -cells ICGx1_ASAP7_75t_L
+
+read_rtl -top llc_bank {*}$rtl_files
+read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+# the clock gates of the RTL stay as written, also where an enable turns out constant
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
+synthesize -stages $out_dir/stages
+write_hints $out_dir/stages
+report_results
+write_netlist $out_dir/llc_bank.v
+write_reference $out_dir/reference.v
+write_cell_counts -netlist $out_dir/llc_bank.v -top llc_bank $out_dir/cell_counts.txt

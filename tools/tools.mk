@@ -1,0 +1,19 @@
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
+LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
+
+# synthesis: netlist, stages and hints for the equivalence checker, reference and cell counts
+synthesize = gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(RTL_FILES) \
+	> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# layout stage $(1) in a session of its own, with the stage's variables in $(2)
+layout = mkdir -p $(FLOW_DIR)/logs && env $(2) laypnr -threads $(THREADS) -no_splash -exit flow/$(1).tcl \
+	> $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+
+# a script $(1) on a layout, with its variables in $(2)
+layout_script = env $(2) laypnr -threads 1 -no_splash -exit $(1)
+
+# one line for each synthesis: time, sum of the inputs, cells, area and SLVT share
+synthesis_summary = awk -v when="$$(date -u +%Y-%m-%dT%H:%MZ)" -v inputs="$$(sha256sum < $(SYNTH_DIR)/synth.sums | cut -c1-12)" \
+	'/ cells$$/ && !total {total = $$1; area = $$2} /ASAP7_75t_/ {cells += $$1; if ($$3 ~ /_SL$$/) slvt += $$1} \
+	END {printf "%s\tinputs %s\tcells %d\tarea %.0f um2\tSLVT %.1f%%\n", when, inputs, total, area, 100 * slvt / cells}' \
+	$(SYNTH_DIR)/cell_counts.txt
