@@ -1,0 +1,200 @@
+Floorplan and power grid
+========================
+
+The bank is laid out flat as one rectangle. Its four data tiles form a north row and a south row of two
+tiles each, and a middle band between the rows runs from the west edge to the east edge. Requests enter
+at the west end of the band and responses leave at its east end, so that the read path runs from west to
+east through the band while each tile feeds the band from above or below. The layout scripts in
+``flow/`` find every object by query and compute every position from the macro views and the settings in
+``flow/settings.tcl``.
+
+Macros
+------
+
+All four SRAM types have their signal pins on one vertical edge on M4 and obstruct M1 to M4 over their
+whole area.
+
+==================  =====  ===============  ===========  ===============================
+Macro               Count  Size (um)        Area (um2)   Use
+==================  =====  ===============  ===========  ===============================
+fakeram7_256x256    4      33.25 x 84.00    11,172       data, one per tile
+fakeram7_256x32     4      8.36 x 42.00     1,404        SEC-DED check bits, one per tile
+fakeram_256x64      4      16.72 x 42.00    2,809        BCH check bits, one per tile
+fakeram7_64x256     1      33.25 x 46.80    1,556        tag array
+==================  =====  ===============  ===========  ===============================
+
+The thirteen macros cover 16,942 um2.
+
+Core and die
+------------
+
+The height of the core follows from the macros. Each tile row is 84 um tall, because the data macro and
+the SEC-DED macro stacked on the BCH macro (42 + 42 um) have the same height. The middle band holds the
+tag macro with 8.6 um above and below it for rows that carry the band's logic and its wires past the
+macro, so it is 46.8 + 2 x 8.6 = 64 um tall. The core is therefore 2 x 84 + 64 = 232 um tall, which is
+860 rows of 0.27 um (232.2 um).
+
+The width of the core follows from the utilization of 53%, counted as cells, taps and macros over the
+core area. Taps and end caps take one tap width (0.108 um) in every 25 um of row, about 0.4% of the core,
+so the width is the area of cells and macros divided by (0.53 - 0.0043) and by the height, rounded up to
+whole sites of 0.054 um. The width follows the synthesized cell area until RTL freeze, when it is written
+into the settings (``frozen_core_width``) and stays. The current synthesis gives 44,253 cells with
+6,953 um2 of area.
+
+=====================  ====================  ======================================================
+Figure                 Value                 Derivation
+=====================  ====================  ======================================================
+core height            232.200 um            2 x 84 + 46.8 + 2 x 8.6, on the row grid
+core width             195.804 um            (6,953 + 16,942) um2 / 0.5257 / 232.2 um, on sites
+core area              45,466 um2            aspect 1.19
+utilization            52.9%                 at the floorplan, with 5,515 taps and end caps
+die                    200.124 x 236.520 um  core plus 2.16 um on every side
+=====================  ====================  ======================================================
+
+The margin of 2.16 um is a whole multiple of the row height (0.27 um), the site width (0.054 um) and the
+M4 pitch (0.048 um). Macros whose lower edge lies on the M4 pitch have their pins on M4 tracks, and the
+macro script places every macro so.
+
+Tiles
+-----
+
+A tile is a data macro facing a column of its SEC-DED macro over its BCH macro across a channel of 20 um.
+The channel holds the tile's input and output registers, which sit between the two pin edges. The data
+macros stand at the west and east sides of the core, and the columns face each other across the middle,
+so that each channel lies as close to the band's centre as the data macros allow. A macro is either in
+R0, with its pins facing west, or mirrored (MY), with its pins facing east. No other orientation is used.
+
+==============  ==========  ====================  ===========  =====================
+Tile            Place       Data macro            Column       Column pins face
+==============  ==========  ====================  ===========  =====================
+``g_tile[0]``   north-west  MY, at the west side  R0           west, to the channel
+``g_tile[1]``   north-east  R0, at the east side  MY           east, to the channel
+``g_tile[2]``   south-west  MY, at the west side  R0           west, to the channel
+``g_tile[3]``   south-east  R0, at the east side  MY           east, to the channel
+==============  ==========  ====================  ===========  =====================
+
+A tile is 33.25 + 20 + 16.72 = 69.97 um wide, so the two columns of a row leave a gap of about 55 um in
+the middle of the core. The SEC-DED macro is 8.36 um narrower than the BCH macro below it. Its pin edge
+is aligned with that of the BCH macro, so the notch behind it opens into the middle gap and its rows are
+not cut short. The macros of the north row are flush with the top of the core and those of the south
+row with the bottom, because rows shorter than about 14 um beside a macro get no tap.
+
+The tile index is read from the macro's instance name by the pattern in the settings, and the macro
+script stops unless it finds exactly four data, four SEC-DED, four BCH and one tag macro, with one of
+each data-side kind in every tile.
+
+Middle band
+-----------
+
+The band spans 86.16 to 150.34 um in y. Its west end holds the input stage, 20 um wide, and then the tag
+macro, mirrored so that its pins face east towards the tag check and compare logic. The tag macro is
+centred in the band in y. The SEC-DED decoders, the BCH lanes, the merge and the response queue are left
+to the timing-driven placer, which puts them in the centre of the band and in the gaps between the
+columns.
+
+Two kinds of placement guide hold registers where the data flow wants them. The registers of each tile
+are kept in its channel, between the pin edges of its macros and inside their halos, and the registers of
+``u_req_stage`` are kept west of the tag macro in the band. Other cells may share these areas. A third
+guide that held the response queue's 2,600 registers in the east 40 um of the band was tried and dropped,
+because the trial global route then overflowed on 6,500 gcell edges (none without it) and the wire grew
+from 0.88 to 1.44 m, with no gain in slack. The tile guides cost about 10% more wire than a free placement
+and route without overflow.
+
+Keep-outs
+---------
+
+Every macro has a halo of 2 um on all sides, in which no row is left and so no cell is placed. The routing
+layers run from M2 to M7 for signals and from M4 to M7 for clocks. Above the macros, which block M1 to M4,
+M5 and M7 run north to south and M6 alone runs east to west.
+
+Pins
+----
+
+Pins sit on the edge of their interface. West and east pins lie on M4 and M6, south and north pins on M5
+and M7, at least two tracks apart.
+
+==========  ===================================  =====  ======================================
+Edge        Interface                            Pins   Stretch of the edge
+==========  ===================================  =====  ======================================
+west        request                              332    the middle band, 86.16-150.34 um
+east        response                             260    the middle band, 86.16-150.34 um
+south       ring and test                        70     the gap between the columns, inside the halos
+north       ``clk`` and ``rst_n``                2      the middle of the edge, on M5
+==========  ===================================  =====  ======================================
+
+The request count is 1 + 1 + 40 + 2 + 256 + 32, the response count 1 + 1 + 256 + 2, the ring count
+2 + 1 + 16 + 1 + 16 and the test count 2 + 16 + 16.
+
+Power grid
+----------
+
+The grid runs from the M1 rails to wide M8 and M9 straps, which lie under bumps on a 50 um pitch that
+alternate between VDD and VSS. Every bump row and bump column has a pair of straps, VSS on the west or
+south side and VDD on the east or north side, centred on the bump line at 25 + 50 k um from the die's
+lower-left corner. A bump of either supply therefore has its own strap below it.
+
+=====  ==========  ========================  ========  ========  =========================================
+Layer  Direction   Use                       Width     Pitch     Vias
+=====  ==========  ========================  ========  ========  =========================================
+M1     horizontal  rails                     0.018     0.54      to M2
+M2     horizontal  rails (followpins)        0.018     0.54      to M5
+M5     vertical    straps, also over SRAMs   0.12      5.4       to M6, and to the SRAMs' M4 stripes
+M6     horizontal  straps, also over SRAMs   0.288     5.4       to M7, cut pitch 0.078
+M7     vertical    sparse straps             0.544     10.8      to M8
+M8     horizontal  pairs under bump rows     1.6       50        to M9, cut pitch 0.114
+M9     vertical    pairs under bump columns  1.6       50        block pins of VDD and VSS
+=====  ==========  ========================  ========  ========  =========================================
+
+Widths and pitches are in um. A pitch is that of one supply, and the two straps of a pair are 2 um
+apart. The SRAMs have their supply stripes on M4, and the M5 straps that cross them are joined to these
+stripes by the macro grid. The via cut pitches between M6 and M7 and between M8 and M9 keep the cuts at
+the kit's spacing. The M9 straps are the block's supply pins, and sign-off feeds each rail at its bump
+points on them.
+
+Scan
+----
+
+The flops are swapped for scan flops after the floorplan, keeping their names. Until the chains are
+stitched, each scan input is tied to its own flop's output, so that no endpoint is left untimed. The
+clock gates that synthesis infers have their test input tied low, and the swap joins it to the test
+enable of the clock gates in the RTL (``test_mode | scan_en``).
+
+There are 16 chains. Chains 0 to 14 hold the flops clocked by ``clk`` and chain 15 those clocked by
+``ring_clk``, so no chain mixes the two clocks, and the shift constraints give each scan port the clock
+of its chain. After the first global placement, the flops of each clock are ordered along a serpentine
+through horizontal stripes 10 um tall, and the order is cut into chains of equal length. A flop whose
+output reaches exactly one flop, through cells that each feed one load, is followed by that flop. Both
+stages of every synchronizer are kept together in this way, so no chain ends on a synchronizer's first
+stage. The stitch writes the flops of every chain in shift order to ``build/flow/3_scan_stitch.chains``
+for the shift simulation. Note that the kit's scan flop has only an inverted output, so every chain
+inverts its data at each flop.
+
+Checks
+------
+
+The flow stops at the floorplan, at global placement, at the stitch and at detailed placement when a
+constraint names nothing, an endpoint is untimed, a macro is missing, turned, overlapping or off the
+core, or a supply pin is not connected. ``scripts/floorplan_check.tcl`` then holds the placed design to
+the figures of this document and to the settings.
+
+=====================  ======================================================================
+Check                  Rule
+=====================  ======================================================================
+utilization            between 52% and 60% of the core, and core aspect within 1.25
+macro orientation      13 macros, each in R0 or MY
+pins face channel      in every tile, both column macros face the data macro across at
+                       least the channel width, SEC-DED over BCH, and the tag pins face east
+keep-outs              no cell within the halo of a macro
+pin edges              every port on the edge of its interface, on a pin layer of the settings,
+                       and ``clk`` and ``rst_n`` within 5 um of the middle of the north edge
+routing layers         signal and clock layers no higher than M7, M6 the only horizontal layer
+                       above M4 in them, and no signal wire above M7
+scan chains            16 chains from ``scan_in[i]`` to ``scan_out[i]``, each on one clock, every
+                       scan flop on one chain, no plain flop left, and each synchronizer's first
+                       stage followed by its second
+=====================  ======================================================================
+
+The upper bound of 60% leaves seven points for the buffers and sizing that repair and scan add after
+the core is sized. ``make check-case`` damages a copy of the placed design (a turned data macro, a
+request pin on the north edge, and the first flops of chains 0 and 15 traded) and expects the check to
+fail on those three rules.
