@@ -17,3 +17,10 @@ synthesis_summary = awk -v when="$$(date -u +%Y-%m-%dT%H:%MZ)" -v inputs="$$(sha
 	'/ cells$$/ && !total {total = $$1; area = $$2} /ASAP7_75t_/ {cells += $$1; if ($$3 ~ /_SL$$/) slvt += $$1} \
 	END {printf "%s\tinputs %s\tcells %d\tarea %.0f um2\tSLVT %.1f%%\n", when, inputs, total, area, 100 * slvt / cells}' \
 	$(SYNTH_DIR)/cell_counts.txt
+
+# equivalence of a netlist $(1) with the RTL, named $(2)
+equivalence = tools/equivalence.sh $(1) $(2) $(THREADS) $(RTL_FILES)
+
+# netlist of a layout database, without taps
+layout_netlist = env FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) laypnr -threads 1 -no_splash -exit flow/write_netlist.tcl \
+	> $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
