@@ -74,3 +74,24 @@ check-case: $(FLOW_DIR)/4_place.odb
 # constraints and taps of the placed design, before routing
 early: $(FLOW_DIR)/4_place.odb
 	signoff run signoff/llc_bank.toml --early $(FLOW_DIR)/4_place.def
+
+# equivalence of the placed netlist with the RTL
+.PHONY: equiv function figures unit ci
+equiv: $(FLOW_DIR)/4_place.v
+	$(call equivalence,$(FLOW_DIR)/4_place.v,place)
+
+$(FLOW_DIR)/4_place.v: $(FLOW_DIR)/4_place.odb flow/write_netlist.tcl
+	$(call layout_netlist,$<,$@)
+
+# testbench, its mutants and the design description
+function:
+	signoff run signoff/llc_bank.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+
+# flip-flops behind clock gates and SLVT share of the placed netlist
+figures: $(FLOW_DIR)/4_place.v
+	python3 scripts/netlist_figures.py $(FLOW_DIR)/4_place.v
+
+unit:
+	bash tests/unit/run_ecc.sh
+
+ci: function place check check-case equiv early figures
