@@ -1,0 +1,387 @@
+Pipeline
+========
+
+The request pipeline of ``llc_bank`` takes one request a cycle at the west
+edge, looks it up in the tag macro, and issues it to one of the four data
+tiles. From the data read onwards it never stalls: sectors are checked by
+SEC-DED, or go through the BCH unit, and every response is written into a
+slot of the response queue that was reserved when the request was accepted.
+Conflicts are settled before the data read, by holding a request at stage H
+or ahead of the tag read, and by withholding ``req_ready``.
+
+Stages
+------
+
+A request accepted at edge k passes these stages when nothing holds it. The
+edge is the one at which the stage's registers load, or at which the macro is
+clocked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Edge
+     - Module
+     - Work
+   * - A
+     - k
+     - ``req_stage``
+     - input register: address fields, operation, full-mask flag, slot id;
+       write data and mask of a WRITE or FILL
+   * - T
+     - k+1
+     - ``tag_lookup``
+     - tag macro read; write data moved into the response queue slot
+   * - H
+     - k+2
+     - ``tag_lookup``
+     - entries decoded, corrected and compared; lookup facts and the eight
+       corrected entries registered
+   * - D
+     - k+3
+     - ``issue_control``
+     - victim chosen; issue: data macro read, or the direct write of a full
+       sector; tag write; disable and lost updates
+   * - L
+     - k+4
+     - ``data_tile``
+     - macro outputs registered beside each data macro
+   * - C
+     - k+5
+     - ``sector_check``
+     - four words checked and corrected by SEC-DED; weak sectors and replays
+       pushed into the BCH unit
+   * - R
+     - k+6
+     - ``rsp_queue``
+     - east output register loaded, sampled by the receiver at k+7
+
+A partial write to a clean line continues with the merge in stage M (k+6,
+``rmw_merge``) and its write-back at k+7. A weak sector leaves stage L for the
+BCH unit, and its response is loaded into the east register at k+12, so a
+weak read hit that meets an idle bank is transferred at k+13. A read that
+is replayed after a SEC-DED double error is transferred at k+17.
+
+Acceptance and credits
+----------------------
+
+``req_ready`` comes from a flip-flop and is masked only by the synchronized
+reset. The flip-flop is set for the next cycle when all of these hold:
+
+* BIST is neither active nor asking to hold requests;
+* after this edge, the waiting queue and the input register together hold at
+  most one request;
+* after this edge, fewer than ``QUEUE_DEPTH`` response slots are in use;
+* the input register does not hold a FILL or a sector-1 EVICT, which will
+  take the tag port for a write two cycles later;
+* no clean partial write issues at D in this cycle, since its write-back
+  will take the port of its tile four cycles later.
+
+The input register always empties at the next edge: its request goes to T,
+or into a two-entry waiting queue when T cannot take it, and its write data
+goes into the response queue slot. Requests leave the waiting queue for T in
+order. A slot is counted free one cycle after its response has moved into the
+east register, so that ``rsp_ready`` stays off the path to ``req_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Use
+   * - ``QUEUE_DEPTH``
+     - 8, or 12 with three BCH lanes
+     - response queue slots and slot ids
+   * - BCH slots
+     - 2, or 3 with three BCH lanes
+     - sectors between a weak or replayed read and the lanes
+   * - replay queue
+     - 3
+     - reads waiting for their replay
+
+The sizes follow from the longest time that a request holds each resource
+while the stream keeps its rate. A clean read holds its response slot from
+acceptance at k until k+6, and the slot is counted free one cycle later, so a
+stream of one read a cycle keeps 7 of the 8 slots in use. With three lanes a weak sector holds its slot for 12 cycles at three sectors every four cycles, which needs 10 slots. A weak sector holds
+a BCH slot from its issue to the cycle its last word is sent, 4 cycles with
+two lanes, in which two sectors arrive at one every two cycles. The replay
+queue holds the reads in stages D, L and C when the first double error is
+found, because H holds from then on.
+
+Lookup
+------
+
+The tag port serves one access a cycle, in this order of priority: the tag
+write of the request leaving H, a maintenance read, and the tag read of the
+next request. A request enters T only when T is empty after the edge, so the
+macro output stays valid for the request in T while H holds.
+
+The tag macro has no bit mask, so a request that writes its row rewrites all
+eight entries. Entries with a single error are written back corrected,
+uncorrectable entries are retired, and the target way takes its update.
+When the request in H writes the row of the set that T has read, T uses the
+row that H writes, together with H's retirements of disable and lost bits.
+The pseudo-LRU bits of an access that H commits are forwarded in the same
+way.
+
+The lookup registers its facts in H (hit, line match and its way, weak flag,
+enabled and valid ways, lost set, retirements). The victim and the outcome
+follow from them in the cycle after, together with the pseudo-LRU and dirty
+bits of the set as they stand then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - Requests
+     - Data side
+     - Tag write
+   * - read
+     - READ and EVICT hits
+     - read, SEC-DED or BCH by the flag
+     - sector-1 EVICT clears valid0, valid1 and dirty
+   * - partial write
+     - WRITE hit with a partial mask
+     - read, merge, write-back
+     - none
+   * - direct write
+     - WRITE hit with a full mask, FILL that writes
+     - data, SEC-DED and BCH written at D
+     - FILL sets the valid bit of a matching line, or allocates
+   * - response only
+     - misses, errors, FILL of a dirty victim
+     - none
+     - sector-1 EVICT of a matching line clears it
+
+Every lookup that sees an uncorrectable entry writes the row, whatever its
+outcome.
+
+Pseudo-LRU and dirty bits
+-------------------------
+
+The dirty bits are kept in 512 flip-flops beside the disable bits. The tag
+macro stores zero in the dirty field of every entry it is written with, and
+the maintenance read reports the flip-flop in place of the stored bit.
+
+A READ or WRITE hit only learns from its data read whether it ends in ERROR,
+which must leave the pseudo-LRU and dirty bits alone. Every request therefore
+records its updates in its response slot when it issues: an access of its
+way (READ and WRITE hits, FILLs that write), dirty set (WRITE hits) or dirty
+clear (FILL that allocates, sector-1 EVICT of a matching line). The updates are
+applied in request order, one cycle after the response leaves the queue for
+the east register. An access and a dirty set are skipped when the response is
+ERROR, and a dirty set is skipped for an entry that has been disabled since.
+A retired entry clears its dirty bit at once.
+
+A request that reads these bits, or clears dirty, waits in H while any older
+request of its set still has an update to apply. These are the misses (their
+victim description), FILL without a matching line (its victim) and sector-1
+EVICT of a matching line. Hits never wait for this, so a stream of hits keeps
+its rate.
+
+Issue and port booking
+----------------------
+
+Each tile has one port for its data, SEC-DED and BCH macros. In every cycle a
+tile serves at most one of a booked write-back, a replay read, and the
+request in H, in that order. Write-backs are booked ahead in a shift register
+of future edges with the target tile: a clean partial write books the edge
+four cycles after its issue, and the BCH unit books ``BCH_LANE_LATENCY`` + 2
+edges ahead when it sends the last word of a partial-write sector to its
+lanes. With a lane latency of 4 the distances are 4 and 6, so the two never
+book the same edge in one cycle. One write bus serves all tiles, so at most
+one write reaches the tiles at an edge.
+
+The request in H is held while any of these is true:
+
+* a replay is waiting, or stage C has just found a double error;
+* it reads the pseudo-LRU or dirty bits, or clears dirty, and an older
+  request of its set has an update to apply (see Pseudo-LRU and dirty bits);
+* it accesses a tile whose port is booked for the coming edge;
+* it writes a full sector while any write-back is booked for the coming edge;
+* it is a clean partial write and the edge four cycles ahead is booked;
+* it needs the BCH unit (weak read or weak partial write) and all BCH slots
+  are reserved;
+* its row has a write-back pending from an older partial write;
+* it writes its row (full or partial) while an older clean read of that row
+  is in stages D, L or C, or waits for its replay.
+
+The last two rules keep the order of the interface manual (Interface of the
+cache bank, section Order). They are checked against a table with one entry
+for each response queue slot: the row and tile of its access, a busy bit from
+the issue of a clean read until stage C found no double error (or until the
+replay read issues), and a pending bit from the issue of a partial write until
+its merged sector is loaded into M. After that, the booking of the write-back
+edge keeps the tile busy until the write has reached the macro.
+
+Data path
+---------
+
+A clean read enables the data and SEC-DED macros of one tile, and a weak read,
+a weak partial write or a replay enables the data and BCH macros. A direct
+write or a write-back enables all three. The output registers of the tile
+load at the edge after the read, and stage C selects the tile's registers by
+the tile number carried in the stage L registers.
+
+Stage C completes a clean read, a response formed in H, or a clean partial
+write (with its status only) into the response queue. A SEC-DED double error
+turns the read into a replay: no response is written, the request enters the
+replay queue, and its read is issued again at the first edge where its tile
+is free and a BCH slot is available, with the BCH macro enabled. The replayed
+sector then goes through the BCH unit like a weak sector.
+
+The BCH unit queues whole sectors and sends their words to its
+``BCH_LANES`` lanes as one stream, one word per lane a cycle, through a
+register in front of the lanes. A sector may share a cycle of the stream with
+the next one. The words of a sector are assembled behind the lanes and
+complete into the response queue in the cycle their last word leaves. A
+partial write is merged there with its write data, and both codes are
+encoded from the merged sector on its way to the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Clean line (SEC-DED)
+     - Weak line or replay (BCH)
+   * - OK
+     - no error in the four words
+     - no error located
+   * - CORRECTED
+     - a single error in a word, check bits included
+     - an error located and corrected, check bits included
+   * - ERROR
+     - never; a double error replays
+     - a word uncorrectable; data zero, partial write not written
+
+Response queue
+--------------
+
+The queue has ``QUEUE_DEPTH`` slots, used in acceptance order. A slot holds
+the write data and mask of its WRITE or FILL until the request completes, and
+then its response. Stage C and the BCH unit complete into their slots
+directly, in any order, and every completion also marks its slot done. The
+east register loads the head slot when it is done, or takes the completion of
+the head slot in the same cycle. ``rsp_ready`` loads the east register and
+advances the head in its own cycle. The done mark of a slot that went
+straight out is cleared in the next cycle, after the head has moved on.
+
+Clock gating
+------------
+
+The root gate (``u_root_gate``) follows the flip-flop ``root_enable``, which
+is set when anything behind the gate may need the edge after next: a request
+accepted in this cycle or waiting in the input stage, a response slot in use,
+a valid bit or event flip-flop in any stage, a booked write-back, the BCH
+unit, an active tile, BIST busy or active, a pending access of the register
+ring, a maintenance request, or a BIST disable strobe. It is set during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Enable
+     - Drives
+   * - ``u_root_gate``
+     - clk
+     - ``root_enable``
+     - all below, stages T to C, M, BCH unit, response slots and their
+       control, pseudo-LRU, dirty and disable bits
+   * - ``g_tile[m].u_tile_gate``
+     - root
+     - tile read at the last edge, by the pipeline or by BIST
+     - output registers and BIST compare registers of tile m
+   * - ``u_bch_unit_gate``
+     - root
+     - sector pushed, queue not empty, or a word sent in the last five cycles
+     - BCH queue, send registers, lanes, assembly
+   * - ``u_queue_gate``
+     - root
+     - write data stored, or a completion from stage C or the BCH unit
+     - response slot data, mask and status
+   * - ``u_tag_lookup.u_tag_gate``
+     - root
+     - tag macro access
+     - tag macro
+   * - ``g_tile[m].u_data_tile.u_data_gate``, ``u_secded_gate``,
+       ``u_bch_gate``
+     - root
+     - access of that macro
+     - the macro
+
+Every branch and macro gate is also open while the synchronized core reset is
+asserted and while BIST is active. Below these gates, every register bank is
+written with its load condition, from which synthesis infers the leaf gates:
+the stage T and H registers load when the request moves, the tile output
+registers when the tile was read, the stage C and M registers when a
+response or a merge arrives, a response slot when it is written, and the east
+register when it loads.
+
+Ahead of the root gate, on the free-running clock, sit the input register and
+waiting queue, ``req_ready``, the credit counter, ``root_enable``, the lost
+bits (``lost_clear`` can arrive while the root gate is shut), the registered
+BIST disable strobes, and the east register with ``rsp_valid``, which needs a
+short clock branch for its 470 ps output budget. ``mbist``, ``bank_regs`` and
+the reset synchronizers are on the free-running clock as well.
+
+Maintenance units
+-----------------
+
+``bank_regs`` owns the maintenance read port and forwards the dirty-line scan
+of ``mbist`` through it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Timing
+   * - ``maint_req``, ``maint_set``
+     - held until ``maint_ack``; the tag macro is read at the first edge that
+       the tag port is free, and no new read starts in the cycle of the
+       acknowledge
+   * - ``maint_ack``, ``maint_entries``
+     - ``maint_ack`` is high for the cycle after the read edge, and
+       ``maint_entries`` is valid in that cycle only
+   * - ``tile_fail_any``, ``tile_fail_multi``, ``tag_fail_any``,
+       ``tag_fail_multi``
+     - for a BIST read at edge e, loaded at edge e+1 and valid until the
+       next BIST read
+   * - ``bist_disable_clear_all``, ``bist_disable_write``
+     - registered on the free clock and applied at the following edge
+   * - ``pipeline_empty``
+     - no response slot in use (one cycle after the last release), no
+       write-back booked or in M, no tag event pending, and the east register
+       empty
+   * - ``event_corrected``, ``event_uncorrectable``
+     - one cycle after the transfer of a response with status CORRECTED, or
+       ERROR from uncorrectable data
+   * - ``event_tag_corrected``
+     - one cycle after the issue of a lookup that corrected an entry
+   * - ``event_tag_retired``
+     - high for one cycle for each retired entry, in consecutive cycles when
+       a lookup retires several
+   * - ``event_replay``
+     - one cycle after the edge of each replay read
+
+``bist_busy`` must rise at least one cycle before the first BIST strobe or
+macro command, because the root gate follows it through ``root_enable``.
+
+Resets
+------
+
+The core reset goes through ``u_core_reset`` for the whole core and through a
+second synchronizer, ``u_port_reset``, that only masks ``req_ready`` and
+``rsp_valid``. Both ports are therefore low from the second edge after
+``rst_n`` falls, while the heavily loaded core reset stays off the port
+paths. The ring reset goes through ``u_ring_reset`` to ``ring_node`` and the
+ring side of ``u_access_sync``.
+
+Added modules
+-------------
+
+``issue_control`` holds the issue decision at H, the port bookings, the
+hazard table with the recorded pseudo-LRU and dirty updates, the replay queue
+and the stage D and L registers.
+``sector_check`` holds the tile select, the four SEC-DED decoders and the
+stage C registers.
