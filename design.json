@@ -25,27 +25,86 @@
     "rtl/mbist.sv",
     "rtl/bank_regs.sv",
     "rtl/ring_node.sv",
+    "rtl/issue_control.sv",
+    "rtl/sector_check.sv",
     "rtl/llc_bank.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "llc_bank_tb",
-    "files": ["tb/llc_fault_pkg.sv", "tb/llc_ref_pkg.sv", "tb/llc_bank_tb.sv"],
+    "files": [
+      "tb/llc_fault_pkg.sv",
+      "tb/llc_ref_pkg.sv",
+      "tb/llc_bank_tb.sv"
+    ],
     "inc": [],
-    "seconds": 40,
-    "plusargs": ["+test=basic"]
+    "seconds": 20,
+    "plusargs": [
+      "+test=basic",
+      "+test=ecc",
+      "+test=hazards +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=stream",
+      "+test=rmw_flagged",
+      "+test=bist",
+      "+test=core_reset +seed=3",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=load"
+    ],
+    "timescale": "1ns/1ps"
   },
-  "spec": ["doc/plan.rst", "doc/interface.rst"],
+  "spec": [
+    "doc/plan.rst",
+    "doc/interface.rst"
+  ],
   "model": "tb/llc_ref_pkg.sv",
-  "macros": ["fakeram7_256x256", "fakeram7_256x32", "fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "power_mw", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["the source paper on adaptive fault-tolerant caches for low supply voltages"]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "power_mw",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "the source paper on adaptive fault-tolerant caches for low supply voltages"
+    ]
+  }
 }

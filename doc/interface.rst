@@ -324,7 +324,8 @@ A single error is corrected. A double error makes the bank read the sector
 again together with its BCH check bits and correct it by BCH, which corrects
 up to two and detects three errors in a word. A line whose flag is weak is
 always read with its BCH check bits and corrected by BCH. The status is
-CORRECTED when a bit of the returned sector was corrected, and ERROR when a
+CORRECTED when any bit of the sector's words was corrected, data or check
+bits, and ERROR when a
 word could not be corrected, in which case ``rsp_data`` is zero. With three or
 more errors in one word of a clean line, SEC-DED can miscorrect, and the
 outcome is not specified.
@@ -405,9 +406,11 @@ thirteen memories with March C-, classifies every line, and writes each line's
 flag into its tag entry with valid0, valid1 and dirty clear. The bank takes no
 request while BIST runs.
 
-For each row, all zeros and all ones are written and read back, and the
-failing bits of each 64-bit word are counted over its data, SEC-DED and BCH
-bits. A line is clean when none of its bits fails, weak when every word has at
+March C- and the classification below cover every bit that holds data or
+check bits. Bits [63:60] of each BCH row hold nothing, are written zero and
+are never compared. For each row, all zeros and all ones are written and read
+back, and the failing bits of each 64-bit word are counted over its data,
+SEC-DED and BCH bits. A line is clean when none of its bits fails, weak when every word has at
 most one failing bit, and disabled when a word has two or more failing bits or
 when the line failed March C- but not this pass. A bit that fails both the
 zeros and the ones read counts as two failing bits. The tag rows are

@@ -1,0 +1,223 @@
+Verification
+============
+
+The bank is verified at its ports by one self-checking testbench,
+``llc_bank_tb`` (``tb/llc_bank_tb.sv``), against a transaction-level reference
+model, ``llc_ref_model`` in ``tb/llc_ref_pkg.sv``. The testbench drives the
+request, response and ring ports, plants faults in the macro models through
+``tb/llc_fault_pkg.sv``, and checks every response and every register reply
+against the model. A run prints ``BENCH PASS`` as its last line only when every
+check passed.
+
+Reference model
+---------------
+
+The model holds what the bank stores: the data of every sector as written, the
+soft errors and stuck bits of every row of the four macro types, the tag entry
+of every line with its state and flag, the disable bit of each entry, the lost
+mark and pseudo-LRU bits of each set, and the registers. It executes one
+request at a time, in the order in which the requests were transferred, which
+is the order that *Interface of the cache bank* (section Order) defines. It
+has no notion of cycles.
+
+Errors are found by comparing what a row would read back with what was
+written. For each word the model counts the bit errors that each code sees
+(data and SEC-DED check bits, or data and BCH check bits) and takes the outcome
+that *Error-correcting codes* gives for that count. A clean line is read by
+SEC-DED, and a double error replays the whole sector through BCH. A weak line
+is always read by BCH. A correction of a check bit alone counts as CORRECTED,
+as the status table of *Pipeline* states. The check bits of both word codes
+and of the tag entry code are built from the definitions in *Error-correcting
+codes* (the columns by rule and the BCH check bits from the generator). They
+are needed to know whether a stuck check bit disagrees with the stored word.
+The mask tables of that document were used only to check the model's codes.
+
+BIST is modelled from the stuck bits alone, counted in each word over its
+data, SEC-DED and BCH bits. A line is weak when it has stuck bits but no word
+of its two rows has more than one, and disabled when a word has two or more.
+Stuck bits in the unused BCH bits ``[63:60]`` are not tested and leave the
+line clean. An entry with two or more stuck bits gets its disable bit. A line
+that fails March C- but passes the classification cannot be made with the
+stuck and flipped bits that the macro models take, so that rule is not
+exercised.
+
+The model was written from the specification alone, without the RTL. Where the
+specification leaves an outcome open (three or more errors in a clean word,
+four or more in a weak word, a miss in a set whose ways are all disabled, an
+uncorrectable sector-1 EVICT, a stuck bit in an entry whose contents BIST left
+unknown), the model records it, and the testbench fails the run. A case that
+depends on such an outcome is therefore a fault of the testbench.
+
+Three points that the interface manual does not state in so many words are
+read as follows:
+
+* A line whose entry has its disable bit counts as disabled in BIST_RESULT.
+* While BIST runs after a core reset, a read of STATUS may get an error reply
+  or a reply with BIST_BUSY set. FLAG_MAP and ENTRY always get an error reply.
+* A WRITE hit rewrites the tag row only when it sets dirty, and a FILL that
+  writes and a sector-1 EVICT that matches always rewrite it. This decides
+  only when a single error in another entry of the row is written back, and so
+  TAG_CE_COUNT.
+
+Testbench
+---------
+
+``clk`` runs at the period given by ``+period_ns`` (0.943 ns by default), and
+``ring_clk`` at 10 ns with a phase offset of 3.217 ns. Requests are taken
+from a queue and offered back to back or with the gaps that a case sets, and
+the model executes each one at the edge that transfers it. Responses are
+compared in order, status and data, with the tag field of a victim
+description ignored only for a way that was never filled. The testbench also
+checks that an offered response holds its data until it is taken, that
+``req_ready`` and ``rsp_valid`` are low from the second edge after ``rst_n``
+falls until BIST ends (so that no transfer happens from the third edge on),
+that BIST lasts at least 2,000 cycles after a reset, and
+that ``ring_out_valid`` is low through a ring reset and the two edges after
+it. Addresses carry random bank-select bits, which the bank must ignore.
+
+Soft errors are planted only when no request is in flight and the last
+write-back has had 16 cycles to finish, so that the macro models and the model
+apply them at the same point of the order. Stuck bits are planted before a
+core reset or a BIST from the ring.
+
+Register reads are checked against the model while the bank is idle. The one
+exception is a CE_COUNT read during traffic, which must lie between the number
+of CORRECTED responses already taken and the number that the accepted requests
+will give. A BIST requested through the ring with reads in flight is applied to
+the model at the first transfer after ``req_ready`` has been low for more than
+256 cycles, or at its reply.
+
+The testbench stops a run after 400,000 cycles, and a wait for responses after
+60,000. ``+verbose`` prints every register read beside the model's value.
+
+Runs
+----
+
+All runs together take about 10 s on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Run
+     - What it covers
+     - Review finding
+   * - ``+test=basic``
+     - Hits and misses of every operation, victim descriptions, allocation of
+       the lowest invalid way, pseudo-LRU with whole sides and pairs of ways
+       disabled, FILL in a set with every way disabled, two misses naming one
+       dirty victim followed by the fills, a sector-1 EVICT followed by READ
+       and FILL of the set in the next cycles, a sector-1 EVICT of a line whose
+       sector 1 is invalid, zero and partial masks, latency of uncontended
+       clean read hits in every tile
+     - DR-1, DR-2, DR-14
+   * - ``+test=ecc``
+     - Single, double and check-bit errors on clean lines, a replay that BCH
+       finds uncorrectable, one to three errors in a weak word, partial writes
+       that meet errors, pseudo-LRU and dirty left alone by ERROR, a write,
+       FILL or EVICT in the cycle after a read that replays, single tag errors
+       until the row is written, a double error in a dirty line's entry with
+       its lost set cleared by LOST_HIGH, an entry retired by a request for
+       another address cleared by CLEAR_LOST, two stuck bits in one entry,
+       counters and their clearing
+     - DR-3, DR-8, DR-13, DR-15
+   * - ``+test=hazards +seed=1``
+     - Back-to-back requests to one sector, one set, one tile and the BCH
+       unit, partial writes to clean and weak sectors followed by reads of the
+       same sector and tile, a replay followed by writes to its sector, random
+       mixes over three sets with ``rsp_ready`` toggling
+     - DR-2, DR-3, DR-4, DR-12
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - Eight rounds of random READ, WRITE, FILL and EVICT over four sets that
+       hold weak, disabled and tag-disabled ways, with random gaps and
+       ``rsp_ready``, soft errors between rounds, retired entries and lost
+       marks cleared through the ring
+     - Order
+   * - ``+test=stream``
+     - Uncontended clean read latency, a stream of 2,048 clean and one of
+       1,024 weak read hits, and streams with ``rsp_ready`` toggling. With
+       ``rsp_ready`` high every other cycle, every such cycle after the first
+       response must carry one.
+     - DR-10
+   * - ``+test=rmw_flagged``
+     - 2,048 back-to-back masked writes to weak lines rotating over the four
+       tiles at the clock of the run, with stuck bits and soft errors, then a
+       read of every sector; the workload for IR drop and power
+     - DR-4
+   * - ``+test=bist``
+     - BIST on a fault-free array, faults of every kind classified by a BIST
+       from the ring, FLAG_MAP, BIST_RESULT and ENTRY, BIST refused with a
+       dirty line and reads in flight, a flush found through ENTRY, BIST
+       accepted with reads in flight, FLAG_MAP and ENTRY during BIST
+     - DR-5, DR-7, DR-15, DR-16
+   * - ``+test=core_reset +seed=3``
+     - A core reset alone in mid-traffic, error replies and forwarding on the
+       ring during reset and BIST, stuck bits planted during the reset, a
+       request taken at the first ready cycle, a reset of four cycles
+     - DR-6, DR-17
+   * - ``+test=ring_reset``
+     - A ring reset alone while requests stream, a frame that starts at the
+       third edge after the release, a ring reset that cuts a frame short,
+       registers kept
+     - DR-17
+   * - ``+test=ring``
+     - Every register, error replies for unknown addresses and read-only
+       registers, hop counts and forwarding of requests and replies, counter
+       and lost-mark clearing, a counter read during traffic, words dropped
+       while the bank sends a reply
+     -
+   * - ``+test=load``
+     - A request every cycle, one every fourth cycle, then idle with the clock
+       running, for the power ratios
+     - DR-11
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIGURE
+     - Run
+     - Meaning
+   * - ``clean_read_latency_cycles``
+     - stream
+     - worst edges from the transfer of an uncontended clean read hit to the
+       transfer of its response
+   * - ``clean_stream_cycles``, ``clean_stream_sectors``
+     - stream
+     - edges from the first transfer to the last response of the clean stream,
+       and its length
+   * - ``flagged_stream_cycles``, ``flagged_stream_sectors``
+     - stream
+     - the same for the weak stream
+   * - ``bch_lanes``
+     - stream
+     - ``BCH_LANES`` from ``llc_pkg``
+   * - ``rmw_start_ns``, ``rmw_end_ns``
+     - rmw_flagged
+     - start and end of the masked-write stream
+   * - ``full_load_start_ns``, ``full_load_end_ns``
+     - load
+     - the phase with a request every cycle
+   * - ``quarter_load_start_ns``, ``quarter_load_end_ns``
+     - load
+     - the phase with a request every fourth cycle
+   * - ``idle_start_ns``, ``idle_end_ns``
+     - load
+     - the idle phase
+
+Not covered
+-----------
+
+* Counter saturation at 65535, which needs far longer runs.
+* The outcomes that the specification leaves open, listed above.
+* A single stuck bit in a tag entry, whose tag field after BIST is not
+  specified.
+* A ring with more than one bank. Forwarding is checked at this bank's output
+  only.
+* A ring reset while the core serves a register access.
+* Scan shift, clock gating, power and the four-state check after reset, which
+  have scripts of their own.
+* Timing beyond order, latency and stream rate, such as the length of
+  ``req_ready`` bubbles and the latency of weak and replayed reads.

@@ -1,0 +1,2105 @@
+module llc_bank_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import llc_pkg::*;
+  import llc_ref_pkg::*;
+  import llc_fault_pkg::*;
+
+  typedef struct {
+    bit [1:0] op;
+    bit [39:0] address;
+    bit [255:0] write_data;
+    bit [31:0] mask;
+    int gap;
+    int expect_status;
+    int measure;
+  } request_t;
+
+  typedef struct {
+    request_t request;
+    response_t response;
+    longint accept_cycle;
+    int measure;
+  } outstanding_t;
+
+  // measurement classes of a request
+  localparam int MEASURE_NONE = 0;
+  localparam int MEASURE_LATENCY = 1;
+  localparam int MEASURE_STREAM = 2;
+
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real RING_PHASE_NS = 3.217;
+  localparam int WATCHDOG_CYCLES = 400000;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic req_valid;
+  logic req_ready;
+  logic [39:0] req_addr;
+  logic [1:0] req_op;
+  logic [255:0] req_wdata;
+  logic [31:0] req_mask;
+  logic rsp_valid;
+  logic rsp_ready;
+  logic [255:0] rsp_data;
+  logic [1:0] rsp_status;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic ring_in_valid;
+  logic [15:0] ring_in_data;
+  logic ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  llc_bank dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_addr(req_addr),
+    .req_op(req_op),
+    .req_wdata(req_wdata),
+    .req_mask(req_mask),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .rsp_data(rsp_data),
+    .rsp_status(rsp_status),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  string test_name = "basic";
+  int seed = 1;
+  bit verbose = 1'b0;
+  real period_ns = 0.943;
+  bit clocks_started = 1'b0;
+  bit test_started = 1'b0;
+  bit test_finished = 1'b0;
+
+  llc_ref_model model;
+
+  int error_count = 0;
+  longint check_count = 0;
+
+  function automatic void fail(string text);
+    error_count++;
+    if (error_count <= 40) begin
+      $display("ERROR %0t cycle %0d: %s", $realtime, cycle, text);
+    end
+  endfunction
+
+  // random numbers of the bench's own, so that a run repeats whatever the simulator seeds
+  bit [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic bit [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic bit [255:0] random256();
+    bit [255:0] value;
+    for (int i = 0; i < 8; i++) begin
+      value[32*i +: 32] = random32();
+    end
+    return value;
+  endfunction
+
+  // clocks
+  initial begin
+    clk = 1'b0;
+    wait (clocks_started);
+    for (longint edge_index = 1; 1; edge_index++) begin
+      #(edge_index * period_ns / 2.0 - $realtime);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    wait (clocks_started);
+    #(RING_PHASE_NS);
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // request driver and response checker
+
+  request_t pending [$];
+  outstanding_t expected [$];
+  request_t offer;
+  bit offering = 1'b0;
+  longint cycle = 0;
+  longint accepted_count = 0;
+  longint answered_count = 0;
+
+  // rsp_ready: 0 always high, 1 random with ready_percent, 2 repeating ready_pattern; the random
+  // choice has its own state so that the requests do not depend on how long the bank takes
+  bit [31:0] ready_random_state = 32'h2545_F491;
+  int ready_mode = 0;
+  int ready_percent = 100;
+  bit [7:0] ready_pattern = 8'b1010_1010;
+  int ready_phase = 0;
+
+  bit last_rsp_valid = 1'b0;
+  bit last_rsp_ready = 1'b0;
+  bit [255:0] last_rsp_data = '0;
+  bit [1:0] last_rsp_status = '0;
+
+  // core reset tracking: edges since rst_n fell, -1 outside a reset
+  int core_reset_edge = 0;
+  int core_judge_edge = 4;
+  bit core_in_reset = 1'b1;
+  longint release_cycle = 0;
+  longint ready_cycle = -1;
+  longint first_accept_cycle = -1;
+  longint ready_low_cycles = 0;
+
+  // figures
+  int latency_worst = 0;
+  int latency_count = 0;
+  longint stream_first_accept = -1;
+  longint stream_last_response = -1;
+  longint stream_responses = 0;
+  longint stream_ready_cycles = 0;
+  longint latency_sum = 0;
+  longint corrected_answered = 0;
+
+  // BIST requested through the ring and not yet applied to the model
+  bit bist_pending = 1'b0;
+
+  function automatic string describe_request(request_t request);
+    return $sformatf("op %0d address %010h mask %08h", request.op, request.address, request.mask);
+  endfunction
+
+  function automatic void accept(request_t request);
+    outstanding_t item;
+    if (bist_pending && ready_low_cycles > 256) begin
+      if (!model.ring_bist()) begin
+        fail("BIST ran although the model refuses it");
+      end
+      bist_pending = 1'b0;
+    end
+    item.request = request;
+    item.response = model.execute(request.op, request.address, request.write_data, request.mask);
+    item.accept_cycle = cycle;
+    item.measure = request.measure;
+    if (first_accept_cycle < 0) begin
+      first_accept_cycle = cycle;
+    end
+    if (model.unspecified.size() != 0) begin
+      foreach (model.unspecified[i]) begin
+        fail($sformatf("the case reaches an outcome that the specification leaves open: %s", model.unspecified[i]));
+      end
+      model.unspecified.delete();
+    end
+    if (request.expect_status >= 0 && item.response.status != request.expect_status) begin
+      fail($sformatf("model answers status %0d where the case expects %0d for %s", item.response.status, request.expect_status, describe_request(request)));
+    end
+    if (request.measure == MEASURE_STREAM && stream_first_accept < 0) begin
+      stream_first_accept = cycle;
+    end
+    expected.push_back(item);
+    accepted_count++;
+  endfunction
+
+  function automatic void check_response();
+    outstanding_t item;
+    bit [255:0] difference;
+    if (expected.size() == 0) begin
+      fail($sformatf("response with nothing outstanding: status %0d data %h", rsp_status, rsp_data));
+      return;
+    end
+    item = expected.pop_front();
+    answered_count++;
+    check_count++;
+    difference = (rsp_data ^ item.response.data) & item.response.care;
+    if ($isunknown(rsp_status) || $isunknown(rsp_data & item.response.care) || rsp_status != item.response.status || difference != '0) begin
+      fail($sformatf("response to %s accepted at cycle %0d: expected status %0d data %h, seen status %0d data %h",
+                     describe_request(item.request), item.accept_cycle, item.response.status, item.response.data, rsp_status, rsp_data));
+    end
+    if (rsp_status == ST_CORRECTED) begin
+      corrected_answered++;
+    end
+    if (item.measure == MEASURE_LATENCY) begin
+      int latency;
+      latency = int'(cycle - item.accept_cycle);
+      latency_count++;
+      if (latency > latency_worst) begin
+        latency_worst = latency;
+      end
+      if (latency != 7) begin
+        fail($sformatf("uncontended clean read hit answered after %0d cycles instead of 7", latency));
+      end
+    end
+    if (item.measure == MEASURE_STREAM) begin
+      stream_last_response = cycle;
+      stream_responses++;
+      latency_sum += cycle - item.accept_cycle;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    bit transfer;
+    cycle++;
+
+    if (core_reset_edge >= 0) begin
+      core_reset_edge++;
+    end
+
+    // reset and BIST: both handshakes closed until req_ready rises after the release
+    if (core_in_reset && core_reset_edge >= core_judge_edge) begin
+      if (rsp_valid !== 1'b0) begin
+        fail("rsp_valid is not low during core reset or BIST");
+      end
+      if (!rst_n && req_ready !== 1'b0) begin
+        fail("req_ready is not low during core reset");
+      end
+      if (rst_n && req_ready === 1'b1) begin
+        if (cycle - release_cycle < 2000) begin
+          fail($sformatf("req_ready rose %0d cycles after the reset, too soon for BIST", cycle - release_cycle));
+        end
+        core_in_reset = 1'b0;
+        core_reset_edge = -1;
+        core_judge_edge = 3;
+        ready_cycle = cycle;
+        first_accept_cycle = -1;
+      end else if (rst_n && req_ready !== 1'b0) begin
+        fail("req_ready is unknown during BIST");
+      end
+    end
+
+    // a transfer can still happen at the first two edges after rst_n falls
+    transfer = !core_in_reset || (core_judge_edge == 3 && (core_reset_edge == 1 || core_reset_edge == 2));
+
+    // responses
+    if (transfer) begin
+      if ($isunknown(rsp_valid) || $isunknown(req_ready)) begin
+        fail("req_ready or rsp_valid is unknown");
+      end
+      if (last_rsp_valid && !last_rsp_ready && rsp_valid !== 1'b1) begin
+        fail("a response that was offered was withdrawn");
+      end else if (last_rsp_valid && !last_rsp_ready && (rsp_data !== last_rsp_data || rsp_status !== last_rsp_status)) begin
+        fail("a response that was offered changed before it was taken");
+      end
+      if (rsp_ready && stream_responses > 0 && expected.size() != 0 && expected[0].measure == MEASURE_STREAM) begin
+        stream_ready_cycles++;
+      end
+      if (rsp_valid === 1'b1 && rsp_ready) begin
+        check_response();
+      end
+    end
+    last_rsp_valid = transfer && (rsp_valid === 1'b1);
+    last_rsp_ready = rsp_ready;
+    last_rsp_data = rsp_data;
+    last_rsp_status = rsp_status;
+
+    // requests
+    if (transfer && req_ready === 1'b1) begin
+      if (offering) begin
+        accept(offer);
+        offering = 1'b0;
+      end
+      ready_low_cycles = 0;
+    end else begin
+      ready_low_cycles++;
+    end
+
+    // the reset empties the pipeline and the queue, so their responses are dropped
+    if (core_reset_edge == 2 && core_judge_edge == 3) begin
+      expected.delete();
+      model.core_reset();
+      bist_pending = 1'b0;
+    end
+
+    if (!offering && pending.size() != 0) begin
+      if (pending[0].gap > 0) begin
+        pending[0].gap--;
+      end else begin
+        offer = pending.pop_front();
+        offering = 1'b1;
+      end
+    end
+
+    req_valid <= offering;
+    req_op <= offer.op;
+    req_addr <= offer.address;
+    req_wdata <= offer.write_data;
+    req_mask <= offer.mask;
+
+    // rsp_ready for the next edge
+    case (ready_mode)
+      1: begin
+        ready_random_state ^= ready_random_state << 13;
+        ready_random_state ^= ready_random_state >> 17;
+        ready_random_state ^= ready_random_state << 5;
+        rsp_ready <= (ready_random_state % 100 < ready_percent);
+      end
+      2: begin
+        rsp_ready <= ready_pattern[ready_phase];
+        ready_phase = (ready_phase + 1) % 8;
+      end
+      default: rsp_ready <= 1'b1;
+    endcase
+
+    if (cycle > WATCHDOG_CYCLES) begin
+      fail("watchdog: the run did not end");
+      finish_bench();
+    end
+  end
+
+  // register ring driver and monitor
+
+  typedef struct {
+    bit valid;
+    bit [15:0] data;
+  } ring_word_t;
+
+  ring_word_t ring_send [$];
+  bit [15:0] ring_frame [$];
+  bit [63:0] ring_received [$];
+  int ring_reset_edge = -1;
+  bit ring_in_reset = 1'b1;
+
+  always @(negedge ring_clk) begin
+    if (ring_send.size() != 0) begin
+      ring_word_t word;
+      word = ring_send.pop_front();
+      ring_in_valid <= word.valid;
+      ring_in_data <= word.valid ? word.data : 16'h0;
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data <= 16'h0;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_reset_edge >= 0) begin
+      ring_reset_edge++;
+    end
+    if (ring_in_reset) begin
+      if (ring_reset_edge >= 3 && ring_out_valid !== 1'b0) begin
+        fail("ring_out_valid is not low during ring reset");
+      end
+    end else begin
+      if ($isunknown(ring_out_valid)) begin
+        fail("ring_out_valid is unknown");
+      end
+      if (ring_out_valid === 1'b1) begin
+        ring_frame.push_back(ring_out_data);
+        if (ring_frame.size() == 4) begin
+          ring_received.push_back({ring_frame[0], ring_frame[1], ring_frame[2], ring_frame[3]});
+          ring_frame.delete();
+        end
+      end else if (ring_frame.size() != 0) begin
+        fail($sformatf("ring frame of %0d words", ring_frame.size()));
+        ring_frame.delete();
+      end
+    end
+  end
+
+  // test helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_ring_cycles(int count);
+    repeat (count) @(negedge ring_clk);
+  endtask
+
+  function automatic bit [39:0] address_of(bit [20:0] tag, int set, int sector);
+    bit [39:0] address;
+    address = llc_ref_model::address_of(tag, set, sector);
+    address[18:12] = random32();
+    return address;
+  endfunction
+
+  function automatic bit [31:0] partial_mask();
+    bit [31:0] mask;
+    mask = random32();
+    if (mask == '1) begin
+      mask[random_below(32)] = 1'b0;
+    end
+    return mask;
+  endfunction
+
+  task automatic issue(bit [1:0] op, bit [39:0] address, bit [255:0] write_data = '0, bit [31:0] mask = '1,
+                       int gap = 0, int expect_status = -1, int measure = MEASURE_NONE);
+    request_t request;
+    request.measure = measure;
+    request.op = op;
+    request.address = address;
+    request.write_data = write_data;
+    request.mask = mask;
+    request.gap = gap;
+    request.expect_status = expect_status;
+    pending.push_back(request);
+  endtask
+
+  task automatic drain(int settle = 16);
+    int waited;
+    waited = 0;
+    while (pending.size() != 0 || offering || expected.size() != 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 60000) begin
+        fail($sformatf("drain: %0d requests still outstanding", expected.size()));
+        finish_bench();
+      end
+    end
+    repeat (settle) @(negedge clk);
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while (core_in_reset) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 100000) begin
+        fail("req_ready never rose after reset");
+        finish_bench();
+      end
+    end
+  endtask
+
+  // faults, planted in the macros and in the model together
+  task automatic plant_stuck(int kind, int tile, int row, int bit_index, bit value);
+    llc_fault_pkg::add_stuck(kind, tile, row, bit_index, value);
+    model.add_stuck(kind, tile, row, bit_index, value);
+  endtask
+
+  task automatic plant_flip(int kind, int tile, int row, int bit_index);
+    if (expected.size() != 0 || pending.size() != 0 || offering) begin
+      fail("bench plants a soft error with requests in flight");
+    end
+    llc_fault_pkg::add_flip(kind, tile, row, bit_index);
+    model.add_flip(kind, tile, row, bit_index);
+  endtask
+
+  function automatic int tile_of(int way);
+    return llc_ref_model::tile_of(way);
+  endfunction
+
+  function automatic int row_of(int way, int set, int sector);
+    return llc_ref_model::row_of(way, set, sector);
+  endfunction
+
+  // a weak line: one stuck data bit in one word of each sector
+  task automatic make_weak(int set, int way, int word0, int word1);
+    plant_stuck(KIND_DATA, tile_of(way), row_of(way, set, 0), 64 * word0 + 5 + way, 1'b1);
+    plant_stuck(KIND_DATA, tile_of(way), row_of(way, set, 1), 64 * word1 + 40 + set % 20, 1'b0);
+  endtask
+
+  // a disabled line: two failing bits in one word, one of them a SEC-DED check bit
+  task automatic make_disabled(int set, int way);
+    plant_stuck(KIND_DATA, tile_of(way), row_of(way, set, 1), 64 * 2 + 9, 1'b1);
+    plant_stuck(KIND_SECDED, tile_of(way), row_of(way, set, 1), 8 * 2 + 3, 1'b0);
+  endtask
+
+  task automatic fill_set(int set, bit [20:0] first_tag, int count, bit both_sectors = 1'b1);
+    for (int i = 0; i < count; i++) begin
+      issue(OP_FILL, address_of(first_tag + i, set, 0), random256());
+      if (both_sectors) begin
+        issue(OP_FILL, address_of(first_tag + i, set, 1), random256());
+      end
+    end
+  endtask
+
+  // register ring access; the reply frame comes back as words
+  task automatic ring_frame_send(bit write, bit [15:0] address, bit [31:0] value, int hop, bit reply_form = 1'b0);
+    ring_word_t word;
+    word.valid = 1'b1;
+    word.data = {reply_form, write, 8'b0, 6'(hop)};
+    ring_send.push_back(word);
+    word.data = address;
+    ring_send.push_back(word);
+    word.data = value[31:16];
+    ring_send.push_back(word);
+    word.data = value[15:0];
+    ring_send.push_back(word);
+    word.valid = 1'b0;
+    word.data = '0;
+    ring_send.push_back(word);
+    ring_send.push_back(word);
+  endtask
+
+  task automatic ring_wait_frame(output bit [15:0] words [4], output bit received, input int limit = 400);
+    int waited;
+    waited = 0;
+    received = 1'b0;
+    while (ring_received.size() == 0 && waited < limit) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (ring_received.size() != 0) begin
+      bit [63:0] frame;
+      frame = ring_received.pop_front();
+      words[0] = frame[63:48];
+      words[1] = frame[47:32];
+      words[2] = frame[31:16];
+      words[3] = frame[15:0];
+      received = 1'b1;
+    end
+  endtask
+
+  task automatic ring_access(bit write, bit [15:0] address, bit [31:0] value, output bit [15:0] words [4],
+                             output bit received, input int limit = 400);
+    ring_frame_send(write, address, value, 0);
+    ring_wait_frame(words, received, limit);
+    if (!received) begin
+      fail($sformatf("no ring reply to a %s of register %02h", write ? "write" : "read", address));
+    end
+  endtask
+
+  task automatic check_reply_head(bit [15:0] words [4], bit write, bit [15:0] address, bit error, string what);
+    bit [15:0] head;
+    head = {1'b1, write, error, 13'b0};
+    check_count++;
+    if (words[0] !== head || words[1] !== address) begin
+      fail($sformatf("%s: reply head %04h %04h, expected %04h %04h", what, words[0], words[1], head, address));
+    end
+  endtask
+
+  // register read checked against the model
+  task automatic check_register(bit [15:0] address, string what);
+    bit [15:0] words [4];
+    bit received;
+    register_reply_t reply;
+    ring_access(1'b0, address, '0, words, received);
+    reply = model.register_read(address);
+    if (verbose) begin
+      $display("%0t %s: register %02h reads %04h %04h %04h %04h, model %08h error %0d", $realtime, what, address, words[0], words[1], words[2], words[3], reply.data, reply.error);
+    end
+    if (received) begin
+      check_reply_head(words, 1'b0, address, reply.error, what);
+      if (!reply.error && ((({words[2], words[3]} ^ reply.data) & reply.care) != '0)) begin
+        fail($sformatf("%s: register %02h reads %08h, expected %08h (care %08h)", what, address, {words[2], words[3]}, reply.data, reply.care));
+      end
+    end
+  endtask
+
+  task automatic read_register(bit [15:0] address, output bit [31:0] value, output bit error);
+    bit [15:0] words [4];
+    bit received;
+    ring_access(1'b0, address, '0, words, received);
+    value = {words[2], words[3]};
+    error = !received || words[0][13];
+  endtask
+
+  task automatic write_register(bit [15:0] address, bit [31:0] value, string what);
+    bit [15:0] words [4];
+    bit received;
+    register_reply_t reply;
+    ring_access(1'b1, address, value, words, received);
+    reply = model.register_write(address, value);
+    if (received) begin
+      check_reply_head(words, 1'b1, address, reply.error, what);
+      if (!reply.error && {words[2], words[3]} !== value) begin
+        fail($sformatf("%s: write reply carries %08h instead of %08h", what, {words[2], words[3]}, value));
+      end
+    end
+  endtask
+
+  task automatic check_counters(string what);
+    check_register(REG_CE_COUNT, {what, " CE_COUNT"});
+    check_register(REG_UE_COUNT, {what, " UE_COUNT"});
+    check_register(REG_TAG_CE_COUNT, {what, " TAG_CE_COUNT"});
+    check_register(REG_TAG_UE_COUNT, {what, " TAG_UE_COUNT"});
+    check_register(REG_REPLAY_COUNT, {what, " REPLAY_COUNT"});
+    check_register(REG_LOST_LOW, {what, " LOST_LOW"});
+    check_register(REG_LOST_HIGH, {what, " LOST_HIGH"});
+    check_register(REG_STATUS, {what, " STATUS"});
+  endtask
+
+  task automatic check_flag_map(int set, string what);
+    write_register(REG_MAP_SET, set, {what, " MAP_SET"});
+    check_register(REG_FLAG_MAP, $sformatf("%s FLAG_MAP of set %0d", what, set));
+  endtask
+
+  task automatic check_entry(int set, int way, string what);
+    write_register(REG_ENTRY_SEL, {way[2:0], set[5:0]}, {what, " ENTRY_SEL"});
+    check_register(REG_ENTRY, $sformatf("%s ENTRY of set %0d way %0d", what, set, way));
+  endtask
+
+  // a ring request for BIST; traffic may be in flight, and the model applies BIST at the
+  // first acceptance after a long req_ready gap, or at the reply
+  task automatic ring_bist(string what);
+    bit [15:0] words [4];
+    bit received;
+    bit refuse;
+    refuse = model.bist_blocked();
+    if (refuse) begin
+      model.bist_refused = 1'b1;
+    end else begin
+      bist_pending = 1'b1;
+    end
+    ring_access(1'b1, REG_CONTROL, 32'h1, words, received, 4000);
+    if (received) begin
+      check_reply_head(words, 1'b1, REG_CONTROL, refuse, what);
+    end
+    @(negedge clk);
+    if (bist_pending) begin
+      void'(model.ring_bist());
+      bist_pending = 1'b0;
+    end
+  endtask
+
+  // resets
+
+  task automatic core_reset_pulse(int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_reset_edge = 0;
+    core_in_reset = 1'b1;
+    wait_cycles(length);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+  endtask
+
+  task automatic ring_reset_pulse(int length);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_reset_edge = 0;
+    ring_in_reset = 1'b1;
+    wait_ring_cycles(length);
+    ring_rst_n = 1'b1;
+    ring_reset_edge = -1;
+    // ring_out_valid stays low until the second edge after the release
+    repeat (2) begin
+      @(posedge ring_clk);
+      if (ring_out_valid !== 1'b0) begin
+        fail("ring_out_valid rose before the second edge after ring reset");
+      end
+    end
+    ring_in_reset = 1'b0;
+    ring_frame.delete();
+  endtask
+
+  task automatic finish_bench();
+    if (expected.size() != 0) begin
+      fail($sformatf("%0d responses never came", expected.size()));
+    end
+    if (ring_received.size() != 0) begin
+      fail($sformatf("%0d ring frames came that nothing asked for", ring_received.size()));
+    end
+    $display("checks %0d, requests %0d, responses %0d, errors %0d", check_count, accepted_count, answered_count, error_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // faults that BIST must see at power-on, by test
+  task automatic setup_faults();
+    case (test_name)
+      "basic": begin
+        make_disabled(7, 1);
+        make_disabled(7, 4);
+        make_disabled(7, 5);
+        for (int way = 0; way < 4; way++) begin
+          make_disabled(8, way);
+        end
+        for (int way = 0; way < 8; way++) begin
+          make_disabled(9, way);
+        end
+        make_disabled(12, 2);
+        make_disabled(12, 6);
+        make_disabled(12, 7);
+      end
+      "ecc": begin
+        for (int way = 0; way < 4; way++) begin
+          make_weak(20, way, way, 3 - way);
+        end
+        plant_stuck(KIND_TAG, 0, 30, 32 * 2 + 4, 1'b1);
+        plant_stuck(KIND_TAG, 0, 30, 32 * 2 + 22, 1'b0);
+      end
+      "hazards": begin
+        for (int way = 0; way < 8; way++) begin
+          make_weak(50, way, way % 4, (way + 1) % 4);
+        end
+      end
+      "random": begin
+        make_weak(17, 2, 0, 1);
+        make_weak(17, 3, 2, 3);
+        make_weak(49, 0, 1, 1);
+        make_weak(49, 5, 3, 0);
+        make_weak(1, 6, 2, 2);
+        make_disabled(33, 6);
+        make_disabled(33, 7);
+        make_disabled(1, 4);
+        plant_stuck(KIND_TAG, 0, 49, 32 * 1 + 0, 1'b1);
+        plant_stuck(KIND_TAG, 0, 49, 32 * 1 + 30, 1'b1);
+      end
+      "stream": begin
+        for (int set = 32; set < 40; set++) begin
+          for (int way = 0; way < 8; way++) begin
+            make_weak(set, way, (set + way) % 4, (set + way + 2) % 4);
+          end
+        end
+      end
+      "rmw_flagged": begin
+        for (int set = 0; set < 16; set++) begin
+          for (int way = 0; way < 8; way++) begin
+            make_weak(set, way, way % 4, set % 4);
+          end
+        end
+      end
+      "core_reset": begin
+        make_weak(6, 0, 0, 1);
+        make_weak(6, 1, 2, 3);
+      end
+      "ring": begin
+        make_weak(16, 0, 1, 2);
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
+  function automatic bit [20:0] tag_in(int set, int way);
+    return model.entry_tag[set][way];
+  endfunction
+
+  task automatic test_basic();
+    int touch_order [4] = '{5, 2, 7, 0};
+    int partly_disabled [3] = '{7, 8, 12};
+
+    check_register(REG_ID, "ID");
+    check_register(REG_STATUS, "STATUS after reset");
+    check_register(REG_BIST_RESULT, "BIST_RESULT");
+    check_flag_map(7, "three disabled ways");
+    check_flag_map(9, "all ways disabled");
+
+    // allocation fills the lowest invalid way first
+    for (int i = 0; i < 8; i++) begin
+      issue(OP_FILL, address_of(21'h1000 + i, 3, 0), random256(), '1, 0, ST_OK);
+    end
+    drain();
+    for (int way = 0; way < 8; way++) begin
+      if (model.match_of(3, 21'h1000 + way) != way) begin
+        fail($sformatf("model allocated tag %0d of set 3 to way %0d", way, model.match_of(3, 21'h1000 + way)));
+      end
+    end
+
+    // uncontended clean read hits, one in each tile
+    for (int way = 0; way < 8; way++) begin
+      issue(OP_READ, address_of(21'h1000 + way, 3, 0), '0, '1, 0, ST_OK, MEASURE_LATENCY);
+      drain(4);
+    end
+
+    // pseudo-LRU in a full set: hits move it, misses and EVICTs leave it
+    foreach (touch_order[i]) begin
+      issue(OP_READ, address_of(21'h1000 + touch_order[i], 3, 0), '0, '1, 0, ST_OK);
+    end
+    issue(OP_READ, address_of(21'h1100, 3, 0), '0, '1, 0, ST_MISS);
+    issue(OP_EVICT, address_of(21'h1003, 3, 0), '0, '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h1101, 3, 0), '0, '1, 0, ST_MISS);
+    for (int i = 0; i < 12; i++) begin
+      issue(OP_FILL, address_of(21'h1100 + i, 3, i % 2), random256(), '1, 0, ST_OK);
+      issue(OP_READ, address_of(21'h1100 + random_below(i + 1), 3, random_below(2)));
+    end
+    drain();
+
+    // pseudo-LRU with disabled ways: a side or pair without enabled ways is passed over
+    foreach (partly_disabled[k]) begin
+      int set;
+      set = partly_disabled[k];
+      for (int i = 0; i < 20; i++) begin
+        issue(OP_FILL, address_of(21'h1200 + i, set, 0), random256(), '1, 0, ST_OK);
+        issue(OP_READ, address_of(21'h1200 + random_below(i + 1), set, 0));
+        issue(OP_READ, address_of(21'h1300 + i, set, 0), '0, '1, 0, ST_MISS);
+      end
+    end
+    issue(OP_FILL, address_of(21'h1400, 9, 0), random256(), '1, 0, ST_ERROR);
+    issue(OP_FILL, address_of(21'h1401, 9, 1), random256(), '1, 0, ST_ERROR);
+    drain();
+
+    // two misses name one dirty victim, then the fills (DR-1)
+    fill_set(10, 21'h2000, 8);
+    for (int i = 0; i < 8; i++) begin
+      issue(OP_WRITE, address_of(21'h2000 + i, 10, i % 2), random256(), partial_mask(), 0, ST_OK);
+    end
+    drain();
+    issue(OP_READ, address_of(21'h2100, 10, 0), '0, '1, 0, ST_MISS);
+    issue(OP_READ, address_of(21'h2101, 10, 0), '0, '1, 0, ST_MISS);
+    drain();
+    begin
+      int victim;
+      victim = model.victim_of(10);
+      issue(OP_EVICT, address_of(tag_in(10, victim), 10, 0), '0, '1, 0, ST_OK);
+      issue(OP_EVICT, address_of(tag_in(10, victim), 10, 1), '0, '1, 0, ST_OK);
+      issue(OP_FILL, address_of(21'h2100, 10, 0), random256(), '1, 0, ST_OK);
+      issue(OP_FILL, address_of(21'h2101, 10, 0), random256(), '1, 0, ST_MISS);
+      drain();
+      victim = model.victim_of(10);
+      issue(OP_EVICT, address_of(tag_in(10, victim), 10, 0), '0, '1, 0, ST_OK);
+      issue(OP_EVICT, address_of(tag_in(10, victim), 10, 1), '0, '1, 0, ST_OK);
+      issue(OP_FILL, address_of(21'h2101, 10, 0), random256(), '1, 0, ST_OK);
+      issue(OP_READ, address_of(21'h2100, 10, 0), '0, '1, 0, ST_OK);
+      issue(OP_READ, address_of(21'h2101, 10, 0), '0, '1, 0, ST_OK);
+      drain();
+    end
+
+    // EVICT of sector 1, then READ and FILL of the same set back to back (DR-2)
+    fill_set(11, 21'h3000, 3);
+    drain();
+    issue(OP_EVICT, address_of(21'h3001, 11, 1), '0, '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h3001, 11, 0), '0, '1, 0, ST_MISS);
+    issue(OP_FILL, address_of(21'h3001, 11, 0), random256(), '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h3001, 11, 0), '0, '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h3001, 11, 1), '0, '1, 0, ST_MISS);
+    issue(OP_EVICT, address_of(21'h3000, 11, 1), '0, '1, 0, ST_OK);
+    issue(OP_FILL, address_of(21'h3005, 11, 1), random256(), '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h3005, 11, 1), '0, '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h3000, 11, 0), '0, '1, 0, ST_MISS);
+    drain();
+
+    // sector-1 EVICT of a line whose sector 1 is invalid frees it (DR-14)
+    issue(OP_FILL, address_of(21'h3100, 13, 0), random256(), '1, 0, ST_OK);
+    issue(OP_WRITE, address_of(21'h3100, 13, 0), random256(), partial_mask(), 0, ST_OK);
+    issue(OP_EVICT, address_of(21'h3100, 13, 1), '0, '1, 0, ST_MISS);
+    issue(OP_READ, address_of(21'h3100, 13, 0), '0, '1, 0, ST_MISS);
+    issue(OP_EVICT, address_of(21'h3100, 13, 1), '0, '1, 0, ST_MISS);
+    issue(OP_FILL, address_of(21'h3101, 13, 1), random256(), '1, 0, ST_OK);
+    drain();
+
+    // WRITE, FILL and EVICT on hits and misses
+    issue(OP_WRITE, address_of(21'h3200, 14, 0), random256(), '1, 0, ST_MISS);
+    issue(OP_READ, address_of(21'h3200, 14, 0), '0, '1, 0, ST_MISS);
+    issue(OP_FILL, address_of(21'h3200, 14, 0), random256(), '1, 0, ST_OK);
+    issue(OP_WRITE, address_of(21'h3200, 14, 1), random256(), '1, 0, ST_MISS);
+    issue(OP_FILL, address_of(21'h3200, 14, 1), random256(), '1, 0, ST_OK);
+    issue(OP_WRITE, address_of(21'h3200, 14, 1), random256(), partial_mask(), 0, ST_OK);
+    issue(OP_WRITE, address_of(21'h3200, 14, 0), random256(), '1, 0, ST_OK);
+    issue(OP_WRITE, address_of(21'h3200, 14, 0), random256(), '0, 0, ST_OK);
+    issue(OP_READ, address_of(21'h3200, 14, 0), '0, '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h3200, 14, 1), '0, '1, 0, ST_OK);
+    issue(OP_FILL, address_of(21'h3200, 14, 0), random256(), '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h3200, 14, 0), '0, '1, 0, ST_OK);
+    issue(OP_EVICT, address_of(21'h3200, 14, 0), '0, '1, 0, ST_OK);
+    issue(OP_EVICT, address_of(21'h3201, 14, 0), '0, '1, 0, ST_MISS);
+    for (int i = 1; i < 9; i++) begin
+      issue(OP_FILL, address_of(21'h3200 + i, 14, 1), random256(), '1, 0);
+    end
+    issue(OP_READ, address_of(21'h3209, 14, 0), '0, '1, 0, ST_MISS);
+    drain();
+
+    check_counters("basic");
+  endtask
+
+  task automatic test_ecc();
+    bit [15:0] counter_registers [5] = '{REG_CE_COUNT, REG_UE_COUNT, REG_TAG_CE_COUNT, REG_TAG_UE_COUNT, REG_REPLAY_COUNT};
+    bit [255:0] value;
+    int way;
+
+    fill_set(21, 21'h4000, 8);
+    fill_set(20, 21'h4100, 8);
+    drain();
+
+    // single error on a clean line stays until the sector is written
+    plant_flip(KIND_DATA, tile_of(0), row_of(0, 21, 0), 17);
+    issue(OP_READ, address_of(21'h4000, 21, 0), '0, '1, 0, ST_CORRECTED);
+    issue(OP_READ, address_of(21'h4000, 21, 0), '0, '1, 0, ST_CORRECTED);
+    issue(OP_WRITE, address_of(21'h4000, 21, 0), random256(), '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h4000, 21, 0), '0, '1, 0, ST_OK);
+    drain();
+
+    // double error replayed through BCH
+    plant_flip(KIND_DATA, tile_of(1), row_of(1, 21, 0), 64 + 3);
+    plant_flip(KIND_DATA, tile_of(1), row_of(1, 21, 0), 64 + 50);
+    issue(OP_READ, address_of(21'h4001, 21, 0), '0, '1, 0, ST_CORRECTED);
+    drain();
+
+    // single errors in two words need no replay
+    plant_flip(KIND_DATA, tile_of(1), row_of(1, 21, 1), 8);
+    plant_flip(KIND_DATA, tile_of(1), row_of(1, 21, 1), 64 * 3 + 63);
+    issue(OP_READ, address_of(21'h4001, 21, 1), '0, '1, 0, ST_CORRECTED);
+    drain();
+
+    // errors in check bits alone: a single one is a correction, a double one replays to a clean word
+    plant_flip(KIND_SECDED, tile_of(5), row_of(5, 21, 0), 8 + 3);
+    issue(OP_READ, address_of(21'h4005, 21, 0), '0, '1, 0, ST_CORRECTED);
+    drain();
+    plant_flip(KIND_SECDED, tile_of(5), row_of(5, 21, 0), 8 + 6);
+    issue(OP_READ, address_of(21'h4005, 21, 0), '0, '1, 0, ST_OK);
+    issue(OP_WRITE, address_of(21'h4005, 21, 0), random256(), '1, 0, ST_OK);
+    drain();
+    plant_flip(KIND_BCH, tile_of(3), row_of(3, 20, 0), 15 * 2 + 14);
+    issue(OP_READ, address_of(21'h4103, 20, 0), '0, '1, 0, ST_CORRECTED);
+    drain();
+    plant_flip(KIND_BCH, tile_of(3), row_of(3, 20, 0), 15 * 2 + 3);
+    issue(OP_READ, address_of(21'h4103, 20, 0), '0, '1, 0, ST_CORRECTED);
+    drain();
+
+    // a double error that BCH finds to be a triple
+    plant_flip(KIND_DATA, tile_of(2), row_of(2, 21, 0), 128 + 1);
+    plant_flip(KIND_DATA, tile_of(2), row_of(2, 21, 0), 128 + 2);
+    plant_flip(KIND_BCH, tile_of(2), row_of(2, 21, 0), 15 * 2 + 4);
+    issue(OP_READ, address_of(21'h4003, 21, 0), '0, '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h4002, 21, 0), '0, '1, 0, ST_ERROR);
+    issue(OP_READ, address_of(21'h40F0, 21, 0), '0, '1, 0, ST_MISS);
+    issue(OP_EVICT, address_of(21'h4002, 21, 0), '0, '1, 0, ST_ERROR);
+    issue(OP_WRITE, address_of(21'h4002, 21, 0), random256(), partial_mask(), 0, ST_ERROR);
+    drain();
+    check_entry(21, 2, "partial write that met an uncorrectable word");
+    issue(OP_READ, address_of(21'h4002, 21, 0), '0, '1, 0, ST_ERROR);
+    issue(OP_WRITE, address_of(21'h4002, 21, 0), random256(), '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h4002, 21, 0), '0, '1, 0, ST_OK);
+    drain();
+
+    // a partial write that meets a double error merges after the replay
+    plant_flip(KIND_DATA, tile_of(3), row_of(3, 21, 1), 192 + 7);
+    plant_flip(KIND_DATA, tile_of(3), row_of(3, 21, 1), 192 + 8);
+    issue(OP_WRITE, address_of(21'h4003, 21, 1), random256(), partial_mask(), 0, ST_CORRECTED);
+    issue(OP_READ, address_of(21'h4003, 21, 1), '0, '1, 0, ST_OK);
+    drain();
+
+    // weak line: the stuck bit, then one and two soft errors in the same word
+    value = random256();
+    value[5] = 1'b0;
+    issue(OP_FILL, address_of(21'h4100, 20, 0), value, '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h4100, 20, 0), '0, '1, 0, ST_CORRECTED);
+    drain();
+    plant_flip(KIND_DATA, tile_of(0), row_of(0, 20, 0), 33);
+    issue(OP_READ, address_of(21'h4100, 20, 0), '0, '1, 0, ST_CORRECTED);
+    drain();
+    plant_flip(KIND_BCH, tile_of(0), row_of(0, 20, 0), 9);
+    issue(OP_READ, address_of(21'h4105, 20, 0), '0, '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h4100, 20, 0), '0, '1, 0, ST_ERROR);
+    issue(OP_READ, address_of(21'h41F0, 20, 0), '0, '1, 0, ST_MISS);
+    issue(OP_READ, address_of(21'h4106, 20, 0), '0, '1, 0, ST_OK);
+    issue(OP_WRITE, address_of(21'h4100, 20, 0), random256(), partial_mask(), 0, ST_ERROR);
+    issue(OP_READ, address_of(21'h41F1, 20, 0), '0, '1, 0, ST_MISS);
+    drain();
+    check_entry(20, 0, "partial write to a weak line that met an uncorrectable word");
+    issue(OP_FILL, address_of(21'h4100, 20, 0), value, '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h4100, 20, 0), '0, '1, 0, ST_CORRECTED);
+    drain();
+
+    // partial writes to weak lines that meet errors
+    plant_flip(KIND_DATA, tile_of(1), row_of(1, 20, 0), 64 + 11);
+    issue(OP_WRITE, address_of(21'h4101, 20, 0), random256(), partial_mask(), 0, ST_CORRECTED);
+    issue(OP_READ, address_of(21'h4101, 20, 0), '0, '1, 0);
+    issue(OP_WRITE, address_of(21'h4102, 20, 1), random256(), partial_mask(), 0);
+    issue(OP_READ, address_of(21'h4102, 20, 1), '0, '1, 0);
+    drain();
+
+    // a write to a sector whose read waits for a replay, in the next cycle (DR-3)
+    plant_flip(KIND_DATA, tile_of(4), row_of(4, 21, 0), 20);
+    plant_flip(KIND_DATA, tile_of(4), row_of(4, 21, 0), 21);
+    issue(OP_READ, address_of(21'h4004, 21, 0), '0, '1, 0, ST_CORRECTED);
+    issue(OP_WRITE, address_of(21'h4004, 21, 0), random256(), '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h4004, 21, 0), '0, '1, 0, ST_OK);
+    drain();
+    plant_flip(KIND_DATA, tile_of(5), row_of(5, 21, 1), 64 * 2 + 30);
+    plant_flip(KIND_SECDED, tile_of(5), row_of(5, 21, 1), 8 * 2 + 6);
+    issue(OP_READ, address_of(21'h4005, 21, 1), '0, '1, 0, ST_CORRECTED);
+    issue(OP_FILL, address_of(21'h4005, 21, 1), random256(), '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h4005, 21, 1), '0, '1, 0, ST_OK);
+    drain();
+    plant_flip(KIND_DATA, tile_of(6), row_of(6, 21, 1), 64 + 1);
+    plant_flip(KIND_DATA, tile_of(6), row_of(6, 21, 1), 64 + 60);
+    issue(OP_READ, address_of(21'h4006, 21, 1), '0, '1, 0, ST_CORRECTED);
+    issue(OP_EVICT, address_of(21'h4006, 21, 1), '0, '1, 0, ST_CORRECTED);
+    issue(OP_READ, address_of(21'h4006, 21, 1), '0, '1, 0, ST_MISS);
+    drain();
+    plant_flip(KIND_DATA, tile_of(7), row_of(7, 21, 0), 250);
+    plant_flip(KIND_DATA, tile_of(7), row_of(7, 21, 0), 251);
+    issue(OP_READ, address_of(21'h4007, 21, 0), '0, '1, 0, ST_CORRECTED);
+    issue(OP_WRITE, address_of(21'h4007, 21, 0), random256(), partial_mask(), 0, ST_CORRECTED);
+    issue(OP_READ, address_of(21'h4007, 21, 0), '0, '1, 0, ST_OK);
+    drain();
+    check_counters("data errors");
+
+    // single errors in tag entries are corrected at every lookup until the row is written
+    fill_set(22, 21'h4200, 3);
+    drain();
+    plant_flip(KIND_TAG, 0, 22, 32 * 1 + 7);
+    check_entry(22, 1, "single tag error");
+    check_flag_map(22, "single tag error");
+    issue(OP_READ, address_of(21'h4201, 22, 0), '0, '1, 0, ST_OK);
+    drain();
+    check_register(REG_TAG_CE_COUNT, "tag single error");
+    plant_flip(KIND_TAG, 0, 22, 32 * 2 + 28);
+    issue(OP_READ, address_of(21'h4200, 22, 1), '0, '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h4202, 22, 0), '0, '1, 0, ST_OK);
+    issue(OP_FILL, address_of(21'h4210, 22, 0), random256(), '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h4202, 22, 1), '0, '1, 0, ST_OK);
+    drain();
+    check_register(REG_TAG_CE_COUNT, "tag single errors written back");
+    check_entry(22, 1, "tag written back");
+
+    // double error in a dirty line's entry: ERROR for every miss until LOST is cleared (DR-8)
+    fill_set(40, 21'h5000, 2);
+    issue(OP_WRITE, address_of(21'h5000, 40, 1), random256(), partial_mask(), 0, ST_OK);
+    drain();
+    way = model.match_of(40, 21'h5000);
+    plant_flip(KIND_TAG, 0, 40, 32 * way + 2);
+    plant_flip(KIND_TAG, 0, 40, 32 * way + 23);
+    check_flag_map(40, "uncorrectable entry");
+    check_entry(40, way, "uncorrectable entry");
+    issue(OP_READ, address_of(21'h5000, 40, 1), '0, '1, 0, ST_ERROR);
+    issue(OP_READ, address_of(21'h5002, 40, 0), '0, '1, 0, ST_ERROR);
+    issue(OP_FILL, address_of(21'h5002, 40, 0), random256(), '1, 0, ST_ERROR);
+    issue(OP_WRITE, address_of(21'h5002, 40, 0), random256(), '1, 0, ST_ERROR);
+    issue(OP_EVICT, address_of(21'h5002, 40, 0), '0, '1, 0, ST_ERROR);
+    issue(OP_READ, address_of(21'h5001, 40, 0), '0, '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h5001, 40, 1), '0, '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h5000, 40, 0), '0, '1, 0, ST_ERROR);
+    drain();
+    check_counters("retired entry");
+    check_entry(40, way, "retired entry");
+    check_flag_map(40, "retired entry");
+    write_register(REG_LOST_HIGH, 32'h0000_0100, "LOST_HIGH clear");
+    check_register(REG_STATUS, "lost cleared");
+    issue(OP_READ, address_of(21'h5002, 40, 0), '0, '1, 0, ST_MISS);
+    issue(OP_FILL, address_of(21'h5002, 40, 0), random256(), '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h5000, 40, 0), '0, '1, 0, ST_MISS);
+    for (int i = 3; i < 12; i++) begin
+      issue(OP_FILL, address_of(21'h5000 + i, 40, 0), random256(), '1, 0, ST_OK);
+    end
+    drain();
+
+    // an entry retired by a request for another address (DR-13)
+    fill_set(5, 21'h5100, 2);
+    issue(OP_WRITE, address_of(21'h5100, 5, 0), random256(), '1, 0, ST_OK);
+    drain();
+    way = model.match_of(5, 21'h5100);
+    plant_flip(KIND_TAG, 0, 5, 32 * way + 13);
+    plant_flip(KIND_TAG, 0, 5, 32 * way + 31);
+    issue(OP_READ, address_of(21'h5105, 5, 0), '0, '1, 0, ST_ERROR);
+    issue(OP_READ, address_of(21'h5100, 5, 0), '0, '1, 0, ST_ERROR);
+    drain();
+    check_register(REG_LOST_LOW, "lost by another address");
+    write_register(REG_CONTROL, 32'h2, "CLEAR_LOST");
+    check_register(REG_LOST_LOW, "CLEAR_LOST");
+    issue(OP_READ, address_of(21'h5100, 5, 0), '0, '1, 0, ST_MISS);
+    drain();
+
+    // two stuck bits in one entry cost that way only (DR-15)
+    check_flag_map(30, "entry with two stuck bits");
+    check_entry(30, 2, "entry with two stuck bits");
+    for (int i = 0; i < 11; i++) begin
+      issue(OP_FILL, address_of(21'h5200 + i, 30, i % 2), random256(), '1, 0, ST_OK);
+      issue(OP_READ, address_of(21'h5300 + i, 30, 0), '0, '1, 0, ST_MISS);
+    end
+    drain();
+    for (int i = 4; i < 11; i++) begin
+      issue(OP_READ, address_of(21'h5200 + i, 30, i % 2));
+    end
+    drain();
+    check_counters("ecc");
+
+    // counters clear on a write
+    foreach (counter_registers[i]) begin
+      write_register(counter_registers[i], 32'hFFFF_FFFF, "counter clear");
+      check_register(counter_registers[i], "counter cleared");
+    end
+  endtask
+
+  // a random request over a small pool of addresses, as a slice controller might send
+  task automatic issue_random(int sets [], int tags, bit [20:0] tag_base, int gap_percent);
+    int set;
+    bit [20:0] tag;
+    int sector;
+    int choice;
+    int gap;
+    set = sets[random_below(sets.size())];
+    tag = tag_base + random_below(tags);
+    sector = random_below(2);
+    choice = random_below(100);
+    gap = (random_below(100) < gap_percent) ? 1 + random_below(4) : 0;
+    if (choice < 38) begin
+      issue(OP_READ, address_of(tag, set, sector), '0, '1, gap);
+    end else if (choice < 62) begin
+      issue(OP_WRITE, address_of(tag, set, sector), random256(), (random_below(3) == 0) ? '1 : partial_mask(), gap);
+    end else if (choice < 88) begin
+      issue(OP_FILL, address_of(tag, set, sector), random256(), '1, gap);
+    end else begin
+      issue(OP_EVICT, address_of(tag, set, sector), '0, '1, gap);
+    end
+  endtask
+
+  // a soft error in a valid sector of the pool, kept within what both codes correct
+  task automatic plant_random_flip(int sets []);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      int set;
+      int way;
+      int sector;
+      int word;
+      int kind;
+      int bit_index;
+      int tile;
+      int row;
+      set = sets[random_below(sets.size())];
+      way = random_below(8);
+      sector = random_below(2);
+      word = random_below(4);
+      tile = tile_of(way);
+      row = row_of(way, set, sector);
+      if (!model.way_enabled(set, way) || !(sector ? model.entry_valid1[set][way] : model.entry_valid0[set][way])) begin
+        continue;
+      end
+      if (model.secded_errors(tile, row, word) >= 2 || model.bch_errors(tile, row, word) >= 2) begin
+        continue;
+      end
+      kind = random_below(8);
+      if (kind == 6 && model.entry_flag[set][way] == FLAG_CLEAN) begin
+        plant_flip(KIND_SECDED, tile, row, 8 * word + random_below(8));
+      end else if (kind == 7) begin
+        plant_flip(KIND_BCH, tile, row, 15 * word + random_below(15));
+      end else begin
+        bit_index = 64 * word + random_below(64);
+        if (model.data_stuck_mask[tile][row][bit_index]) begin
+          continue;
+        end
+        plant_flip(KIND_DATA, tile, row, bit_index);
+      end
+      return;
+    end
+  endtask
+
+  task automatic test_hazards();
+    int pool [3] = '{50, 51, 52};
+    bit [39:0] address;
+
+    fill_set(50, 21'h6000, 8);
+    fill_set(51, 21'h6100, 8);
+    fill_set(52, 21'h6200, 8);
+    drain();
+
+    // one sector, back to back, clean and weak
+    foreach (pool[k]) begin
+      int set;
+      set = pool[k];
+      address = address_of(21'h6000 + 21'h100 * k + 3, set, 1);
+      issue(OP_WRITE, address, random256(), partial_mask());
+      issue(OP_READ, address);
+      issue(OP_WRITE, address, random256(), partial_mask());
+      issue(OP_WRITE, address, random256(), partial_mask());
+      issue(OP_READ, address);
+      issue(OP_WRITE, address, random256(), '1);
+      issue(OP_READ, address);
+      issue(OP_FILL, address, random256());
+      issue(OP_WRITE, address, random256(), partial_mask());
+      issue(OP_EVICT, address);
+      issue(OP_READ, address, '0, '1, 0, ST_MISS);
+      issue(OP_FILL, address, random256(), '1, 0, ST_OK);
+      issue(OP_READ, address);
+    end
+    drain();
+
+    // one set: tag writes and the reads behind them
+    issue(OP_FILL, address_of(21'h6220, 52, 0), random256(), '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h6220, 52, 0), '0, '1, 0, ST_OK);
+    issue(OP_WRITE, address_of(21'h6220, 52, 0), random256(), '1, 0, ST_OK);
+    issue(OP_FILL, address_of(21'h6221, 52, 0), random256());
+    issue(OP_EVICT, address_of(21'h6201, 52, 1));
+    issue(OP_READ, address_of(21'h6201, 52, 0), '0, '1, 0, ST_MISS);
+    issue(OP_FILL, address_of(21'h6201, 52, 0), random256());
+    issue(OP_READ, address_of(21'h6201, 52, 0));
+    issue(OP_FILL, address_of(21'h6222, 52, 1), random256());
+    issue(OP_READ, address_of(21'h6222, 52, 1));
+    drain();
+
+    // one tile: partial writes book its port while other rows are read (DR-12)
+    for (int i = 0; i < 24; i++) begin
+      int way;
+      way = (i % 2) ? 1 : 0;
+      issue(OP_WRITE, address_of(tag_in(51, way), 51, i % 2), random256(), partial_mask());
+      issue(OP_READ, address_of(tag_in(52, 1 - way), 52, (i / 2) % 2));
+      issue(OP_READ, address_of(tag_in(51, way), 51, i % 2));
+      if (i % 3 == 0) begin
+        issue(OP_WRITE, address_of(tag_in(50, way), 50, 0), random256(), partial_mask());
+        issue(OP_READ, address_of(tag_in(50, 1 - way), 50, 0));
+      end
+    end
+    drain();
+
+    // partial writes to weak sectors, then reads of the same tile (DR-4)
+    for (int i = 0; i < 32; i++) begin
+      int way;
+      way = random_below(8);
+      issue(OP_WRITE, address_of(tag_in(50, way), 50, i % 2), random256(), partial_mask());
+      issue(OP_READ, address_of(tag_in(50, way ^ 1), 50, i % 2));
+      issue(OP_READ, address_of(tag_in(50, way), 50, i % 2));
+      issue(OP_READ, address_of(tag_in(51, way), 51, 0));
+    end
+    drain();
+
+    // the BCH unit: weak reads, replays and clean reads in one stream
+    plant_flip(KIND_DATA, tile_of(2), row_of(2, 51, 0), 70);
+    plant_flip(KIND_DATA, tile_of(2), row_of(2, 51, 0), 71);
+    plant_flip(KIND_DATA, tile_of(5), row_of(5, 52, 1), 3);
+    plant_flip(KIND_SECDED, tile_of(5), row_of(5, 52, 1), 4);
+    plant_flip(KIND_DATA, tile_of(6), row_of(6, 50, 0), 200);
+    for (int i = 0; i < 8; i++) begin
+      issue(OP_READ, address_of(tag_in(50, i), 50, 0));
+      issue(OP_READ, address_of(tag_in(51, 2), 51, 0));
+      issue(OP_READ, address_of(tag_in(50, 7 - i), 50, 1));
+      issue(OP_READ, address_of(tag_in(52, i), 52, 0));
+      issue(OP_READ, address_of(tag_in(52, 5), 52, 1));
+    end
+    drain();
+
+    // a replay meets younger writes to its sector (DR-3)
+    plant_flip(KIND_DATA, tile_of(4), row_of(4, 51, 0), 10);
+    plant_flip(KIND_DATA, tile_of(4), row_of(4, 51, 0), 11);
+    address = address_of(tag_in(51, 4), 51, 0);
+    issue(OP_READ, address, '0, '1, 0, ST_CORRECTED);
+    issue(OP_WRITE, address, random256(), partial_mask(), 0, ST_CORRECTED);
+    issue(OP_READ, address, '0, '1, 0, ST_OK);
+    issue(OP_WRITE, address, random256(), '1, 0, ST_OK);
+    issue(OP_READ, address, '0, '1, 0, ST_OK);
+    drain();
+
+    // random mixes over the three sets with rsp_ready toggling
+    for (int round = 0; round < 4; round++) begin
+      ready_mode = round % 3;
+      ready_percent = 60;
+      ready_pattern = 8'b1101_0110;
+      for (int i = 0; i < 150; i++) begin
+        issue_random(pool, 12, 21'h6000 + 21'h100 * (i % 3), 10);
+      end
+      drain();
+      repeat (3) begin
+        plant_random_flip(pool);
+      end
+    end
+    ready_mode = 0;
+    check_counters("hazards");
+  endtask
+
+  task automatic test_random();
+    int pool [4] = '{1, 17, 33, 49};
+    int retired;
+    retired = 0;
+    for (int round = 0; round < 8; round++) begin
+      ready_mode = random_below(3);
+      ready_percent = 50 + random_below(50);
+      ready_pattern = random32();
+      if (ready_pattern == '0) begin
+        ready_pattern = 8'h81;
+      end
+      for (int i = 0; i < 250; i++) begin
+        issue_random(pool, 12, 21'h7000, 15);
+      end
+      drain();
+      check_counters($sformatf("round %0d", round));
+      repeat (1 + random_below(3)) begin
+        plant_random_flip(pool);
+      end
+
+      // an uncorrectable entry now and then, and the lost marks cleared later
+      if (round == 2 || round == 5) begin
+        int set;
+        int way;
+        set = pool[random_below(4)];
+        way = random_below(8);
+        if (model.way_enabled(set, way) && model.tag_flip[set] == '0) begin
+          plant_flip(KIND_TAG, 0, set, 32 * way + random_below(16));
+          plant_flip(KIND_TAG, 0, set, 32 * way + 16 + random_below(16));
+          retired++;
+        end
+      end
+      if (round == 4) begin
+        write_register(REG_CONTROL, 32'h2, "CLEAR_LOST");
+      end
+      if (round == 7) begin
+        write_register(REG_LOST_LOW, 32'hFFFF_FFFF, "LOST_LOW clear");
+        write_register(REG_LOST_HIGH, 32'hFFFF_FFFF, "LOST_HIGH clear");
+      end
+    end
+    ready_mode = 0;
+    check_counters("random");
+  endtask
+
+  // back-to-back reads of count sectors, cycling over the given sets, first acceptance to last response
+  task automatic stream_reads(int first_set, int set_count, int count, output longint cycles);
+    stream_first_accept = -1;
+    stream_last_response = -1;
+    stream_responses = 0;
+    stream_ready_cycles = 0;
+    latency_sum = 0;
+    for (int i = 0; i < count; i++) begin
+      int way;
+      int set;
+      way = ((i % 4) * 2) + ((i / 4) % 2);
+      set = first_set + (i / 8) % set_count;
+      issue(OP_READ, address_of(tag_in(set, way), set, (i / (8 * set_count)) % 2), '0, '1, 0, -1, MEASURE_STREAM);
+    end
+    drain();
+    cycles = stream_last_response - stream_first_accept;
+    if (stream_responses != count) begin
+      fail($sformatf("stream answered %0d of %0d reads", stream_responses, count));
+    end
+  endtask
+
+  task automatic check_ready_use(string what, longint cycles);
+    $display("clean stream with %s: %0d sectors in %0d cycles, %0d cycles with rsp_ready high", what, stream_responses, cycles, stream_ready_cycles);
+    check_count++;
+    if (stream_ready_cycles > stream_responses) begin
+      fail($sformatf("clean stream with %s: %0d responses in %0d cycles with rsp_ready high", what, stream_responses - 1, stream_ready_cycles));
+    end
+  endtask
+
+  task automatic test_stream();
+    longint clean_cycles;
+    longint flagged_cycles;
+    longint toggled_cycles;
+    int clean_sectors = 2048;
+    int flagged_sectors = 1024;
+
+    for (int set = 0; set < 16; set++) begin
+      fill_set(set, 21'h8000 + set, 8);
+    end
+    for (int set = 32; set < 40; set++) begin
+      fill_set(set, 21'h8100 + set, 8);
+    end
+    drain();
+
+    for (int way = 0; way < 8; way++) begin
+      issue(OP_READ, address_of(tag_in(way, way), way, way % 2), '0, '1, 0, ST_OK, MEASURE_LATENCY);
+      drain(4);
+    end
+
+    // a sustained read workload: clean, then weak, then with rsp_ready toggling (DR-10)
+    stream_reads(0, 16, clean_sectors, clean_cycles);
+    $display("clean stream: %0d sectors in %0d cycles, mean latency %0.2f cycles", clean_sectors, clean_cycles, real'(latency_sum) / clean_sectors);
+    stream_reads(32, 8, flagged_sectors, flagged_cycles);
+    $display("weak stream: %0d sectors in %0d cycles, mean latency %0.2f cycles", flagged_sectors, flagged_cycles, real'(latency_sum) / flagged_sectors);
+
+    // with rsp_ready high every other cycle the queue stays full, so every such cycle after the
+    // first response must transfer one, which a registered rsp_ready would not do
+    ready_mode = 2;
+    ready_pattern = 8'b0101_0101;
+    stream_reads(0, 16, 512, toggled_cycles);
+    check_ready_use("rsp_ready every other cycle", toggled_cycles);
+    ready_mode = 1;
+    ready_percent = 75;
+    stream_reads(0, 16, 512, toggled_cycles);
+    $display("clean stream with rsp_ready at random three cycles in four: %0d sectors in %0d cycles, %0d cycles with rsp_ready high", stream_responses, toggled_cycles, stream_ready_cycles);
+    ready_mode = 2;
+    ready_pattern = 8'b1110_1110;
+    stream_reads(32, 8, 256, toggled_cycles);
+    $display("weak stream with rsp_ready three cycles in four: 256 sectors in %0d cycles", toggled_cycles);
+    ready_mode = 0;
+
+    $display("FIGURE clean_read_latency_cycles %0d", latency_worst);
+    $display("FIGURE clean_stream_cycles %0d", clean_cycles);
+    $display("FIGURE clean_stream_sectors %0d", clean_sectors);
+    $display("FIGURE flagged_stream_cycles %0d", flagged_cycles);
+    $display("FIGURE flagged_stream_sectors %0d", flagged_sectors);
+    $display("FIGURE bch_lanes %0d", BCH_LANES);
+    if (latency_count == 0) begin
+      fail("no uncontended read latency was measured");
+    end
+    check_counters("stream");
+  endtask
+
+  task automatic test_rmw_flagged();
+    int way_order [8] = '{0, 2, 4, 6, 1, 3, 5, 7};
+    realtime start_time;
+    realtime end_time;
+
+    for (int set = 0; set < 16; set++) begin
+      fill_set(set, 21'h9000 + set, 8);
+    end
+    drain();
+
+    // masked writes to weak lines, rotating over the four tiles
+    for (int segment = 0; segment < 4; segment++) begin
+      if (segment == 0) begin
+        start_time = $realtime;
+      end
+      for (int i = 0; i < 512; i++) begin
+        int set;
+        int way;
+        way = way_order[i % 8];
+        set = (i / 8) % 16;
+        issue(OP_WRITE, address_of(tag_in(set, way), set, (i / 128) % 2), random256(), partial_mask());
+      end
+      drain(0);
+      if (segment == 3) begin
+        end_time = $realtime;
+      end
+      wait_cycles(16);
+      // soft errors between segments, on top of the stuck bits
+      for (int k = 0; k < 8; k++) begin
+        int set;
+        int way;
+        set = random_below(16);
+        way = random_below(8);
+        if (model.bch_errors(tile_of(way), row_of(way, set, k % 2), 1) < 2) begin
+          plant_flip(KIND_DATA, tile_of(way), row_of(way, set, k % 2), 64 + 32 + k);
+        end
+      end
+    end
+
+    for (int set = 0; set < 16; set++) begin
+      for (int way = 0; way < 8; way++) begin
+        issue(OP_READ, address_of(tag_in(set, way), set, 0));
+        issue(OP_READ, address_of(tag_in(set, way), set, 1));
+      end
+    end
+    drain();
+    $display("FIGURE rmw_start_ns %0.1f", start_time);
+    $display("FIGURE rmw_end_ns %0.1f", end_time);
+    check_counters("rmw_flagged");
+  endtask
+
+  task automatic test_bist();
+    int flagged_sets [5] = '{0, 2, 3, 60, 61};
+    int flush_sets [2] = '{2, 4};
+    bit [31:0] value;
+    bit error;
+
+    // fault-free array: every line clean (DR-5)
+    check_register(REG_STATUS, "STATUS after reset");
+    check_register(REG_BIST_RESULT, "fault-free BIST_RESULT");
+    for (int set = 0; set < 64; set++) begin
+      check_flag_map(set, "fault-free");
+    end
+
+    // faults of every kind, classified by a BIST from the ring
+    plant_stuck(KIND_DATA, 0, row_of(0, 2, 0), 17, 1'b1);
+    plant_stuck(KIND_SECDED, 0, row_of(1, 2, 1), 8 * 3 + 5, 1'b0);
+    plant_stuck(KIND_BCH, 1, row_of(2, 2, 0), 15 * 2 + 14, 1'b1);
+    plant_stuck(KIND_DATA, 1, row_of(3, 2, 1), 64 + 2, 1'b0);
+    plant_stuck(KIND_BCH, 1, row_of(3, 2, 1), 15 + 7, 1'b1);
+    plant_stuck(KIND_BCH, 2, row_of(4, 2, 0), 62, 1'b1);
+    for (int word = 0; word < 4; word++) begin
+      plant_stuck(KIND_DATA, 2, row_of(5, 2, 0), 64 * word + 3 * word, 1'b1);
+      plant_stuck(KIND_DATA, 2, row_of(5, 2, 1), 64 * word + 60, 1'b0);
+    end
+    plant_stuck(KIND_BCH, 3, row_of(6, 2, 1), 61, 1'b0);
+    plant_stuck(KIND_DATA, 3, row_of(6, 2, 1), 200, 1'b1);
+    plant_stuck(KIND_SECDED, 3, row_of(7, 2, 0), 2, 1'b1);
+    plant_stuck(KIND_SECDED, 3, row_of(7, 2, 0), 5, 1'b0);
+    plant_stuck(KIND_TAG, 0, 3, 32 * 5 + 1, 1'b1);
+    plant_stuck(KIND_TAG, 0, 3, 32 * 5 + 27, 1'b0);
+    for (int way = 0; way < 4; way++) begin
+      make_weak(60, way, way, way);
+    end
+    for (int way = 0; way < 8; way++) begin
+      make_disabled(61, way);
+    end
+    ring_bist("BIST with planted faults");
+    check_register(REG_STATUS, "STATUS after BIST");
+    check_register(REG_BIST_RESULT, "BIST_RESULT with faults");
+    foreach (flagged_sets[i]) begin
+      check_flag_map(flagged_sets[i], "after BIST");
+    end
+    check_entry(3, 5, "entry with two stuck bits");
+    check_entry(3, 4, "neighbour of that entry");
+    issue(OP_FILL, address_of(21'h0A00, 61, 0), random256(), '1, 0, ST_ERROR);
+    fill_set(2, 21'h0A10, 8);
+    fill_set(3, 21'h0A20, 8);
+    fill_set(60, 21'h0A30, 8);
+    drain();
+    for (int i = 0; i < 8; i++) begin
+      issue(OP_READ, address_of(21'h0A10 + i, 2, 0));
+      issue(OP_READ, address_of(21'h0A20 + i, 3, 1));
+      issue(OP_READ, address_of(21'h0A30 + i, 60, i % 2));
+    end
+    drain();
+
+    // refused with a dirty line while reads are in flight (DR-7)
+    fill_set(4, 21'h0B00, 8);
+    issue(OP_WRITE, address_of(21'h0B03, 4, 1), random256(), partial_mask(), 0, ST_OK);
+    issue(OP_WRITE, address_of(21'h0A15, 2, 0), random256(), '1);
+    drain();
+    for (int i = 0; i < 400; i++) begin
+      issue(OP_READ, address_of(21'h0B00 + i % 8, 4, (i / 8) % 2), '0, '1, i % 3);
+    end
+    wait_cycles(40);
+    ring_bist("BIST with a dirty line");
+    drain();
+    check_register(REG_STATUS, "refused BIST");
+
+    // flush: find the dirty lines through ENTRY and evict them
+    foreach (flush_sets[k]) begin
+      for (int way = 0; way < 8; way++) begin
+        write_register(REG_ENTRY_SEL, {way[2:0], flush_sets[k][5:0]}, "ENTRY_SEL");
+        check_register(REG_ENTRY, "ENTRY during flush");
+        read_register(REG_ENTRY, value, error);
+        if (!error && value[23] && (value[21] || value[22])) begin
+          issue(OP_EVICT, address_of(value[20:0], flush_sets[k], 0));
+          issue(OP_EVICT, address_of(value[20:0], flush_sets[k], 1));
+        end
+      end
+    end
+    drain();
+    if (model.bist_blocked()) begin
+      fail("a dirty line is left after the flush");
+    end
+
+    // accepted after the flush, with reads in flight
+    for (int i = 0; i < 400; i++) begin
+      issue(OP_READ, address_of(21'h0B00 + i % 8, 4, 0), '0, '1, i % 2);
+    end
+    wait_cycles(40);
+    ring_bist("BIST after a flush");
+    drain();
+    check_register(REG_STATUS, "BIST after a flush");
+    check_register(REG_BIST_RESULT, "BIST after a flush");
+    check_flag_map(2, "after the second BIST");
+    check_flag_map(4, "after the second BIST");
+    issue(OP_READ, address_of(21'h0B03, 4, 1), '0, '1, 0, ST_MISS);
+    issue(OP_FILL, address_of(21'h0B03, 4, 1), random256(), '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h0B03, 4, 1), '0, '1, 0, ST_OK);
+    drain();
+
+    // FLAG_MAP and ENTRY get error replies while BIST runs after a core reset
+    fork
+      core_reset_pulse(8);
+      begin
+        wait_ring_cycles(30);
+        check_ring_error(REG_FLAG_MAP, "FLAG_MAP during BIST");
+        check_ring_error(REG_ENTRY, "ENTRY during BIST");
+        check_status_in_bist("STATUS during BIST");
+      end
+    join
+    wait_ready();
+    check_register(REG_STATUS, "STATUS after the reset");
+    check_flag_map(2, "after the reset");
+    check_flag_map(3, "after the reset");
+  endtask
+
+  // STATUS while BIST runs after a core reset: an error reply, or BIST_BUSY set
+  task automatic check_status_in_bist(string what);
+    bit [15:0] words [4];
+    bit received;
+    ring_access(1'b0, REG_STATUS, '0, words, received);
+    check_count++;
+    if (received && !(words[0] === 16'hA000 || (words[0] === 16'h8000 && words[3][0] === 1'b1))) begin
+      fail($sformatf("%s: STATUS reply %04h %04h %04h %04h has neither the error bit nor BIST_BUSY", what, words[0], words[1], words[2], words[3]));
+    end
+  endtask
+
+  // a frame for this bank that must get an error reply, whatever the register
+  task automatic check_ring_error(bit [15:0] address, string what);
+    bit [15:0] words [4];
+    bit received;
+    ring_access(1'b0, address, '0, words, received);
+    if (received) begin
+      check_reply_head(words, 1'b0, address, 1'b1, what);
+    end
+  endtask
+
+  // frames for banks further along pass through with the hop count decreased, replies unchanged
+  task automatic check_forwarding(string what);
+    bit [15:0] words [4];
+    bit received;
+    ring_frame_send(1'b0, 16'h0004, 32'h1234_5678, 5);
+    ring_wait_frame(words, received, 40);
+    check_count++;
+    if (!received || words[0] !== 16'h0004 || words[1] !== 16'h0004 || words[2] !== 16'h1234 || words[3] !== 16'h5678) begin
+      fail($sformatf("%s: request for the fifth bank on leaves as %04h %04h %04h %04h", what, words[0], words[1], words[2], words[3]));
+    end
+    ring_frame_send(1'b1, 16'h0012, 32'hCAFE_0001, 63);
+    ring_wait_frame(words, received, 40);
+    check_count++;
+    if (!received || words[0] !== 16'h403E || words[1] !== 16'h0012 || words[2] !== 16'hCAFE || words[3] !== 16'h0001) begin
+      fail($sformatf("%s: write for bank 63 leaves as %04h %04h %04h %04h", what, words[0], words[1], words[2], words[3]));
+    end
+    ring_frame_send(1'b0, 16'h0003, 32'hBEEF_0042, 0, 1'b1);
+    ring_wait_frame(words, received, 40);
+    check_count++;
+    if (!received || words[0] !== 16'h8000 || words[1] !== 16'h0003 || words[2] !== 16'hBEEF || words[3] !== 16'h0042) begin
+      fail($sformatf("%s: a reply from another bank leaves as %04h %04h %04h %04h", what, words[0], words[1], words[2], words[3]));
+    end
+  endtask
+
+  task automatic test_core_reset();
+    int sets [2] = '{6, 7};
+    longint accepted_before;
+
+    fill_set(6, 21'h0C00, 8);
+    fill_set(7, 21'h0C10, 8);
+    drain();
+    plant_flip(KIND_DATA, tile_of(2), row_of(2, 7, 0), 99);
+    issue(OP_READ, address_of(21'h0C12, 7, 0), '0, '1, 0, ST_CORRECTED);
+    drain();
+    check_counters("before the reset");
+
+    // core reset alone in the middle of traffic
+    ready_mode = 1;
+    ready_percent = 70;
+    for (int i = 0; i < 600; i++) begin
+      issue_random(sets, 12, 21'h0C00, 10);
+    end
+    wait_cycles(150 + random_below(100));
+    accepted_before = accepted_count;
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        core_reset_edge = 0;
+        core_in_reset = 1'b1;
+        pending.delete();
+        make_weak(8, 3, 1, 2);
+        wait_cycles(3);
+        issue(OP_FILL, address_of(21'h0C40, 6, 1), random256(), '1, 0, ST_OK);
+        issue(OP_READ, address_of(21'h0C40, 6, 1));
+        issue(OP_READ, address_of(21'h0C00, 6, 0));
+        wait_cycles(297);
+        rst_n = 1'b1;
+        release_cycle = cycle;
+      end
+      begin
+        wait_ring_cycles(3);
+        check_ring_error(REG_ID, "frame during core reset");
+        check_forwarding("during core reset");
+        check_status_in_bist("frame during BIST");
+        check_forwarding("during BIST");
+      end
+    join
+    wait_ready();
+    drain();
+    if (first_accept_cycle != ready_cycle) begin
+      fail($sformatf("the request offered through BIST was taken at cycle %0d, not at the first ready cycle %0d", first_accept_cycle, ready_cycle));
+    end
+    check_counters("after the reset");
+    check_flag_map(8, "stuck bits planted during the reset");
+    check_register(REG_BIST_RESULT, "BIST after the reset");
+
+    // the shortest reset, with traffic in flight, and an access in the first cycle after it
+    fill_set(6, 21'h0C00, 8);
+    drain();
+    for (int i = 0; i < 300; i++) begin
+      issue_random(sets, 12, 21'h0C00, 0);
+    end
+    wait_cycles(60 + random_below(40));
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_reset_edge = 0;
+    core_in_reset = 1'b1;
+    pending.delete();
+    wait_cycles(4);
+    rst_n = 1'b1;
+    issue(OP_WRITE, address_of(21'h0C01, 6, 0), random256(), '1);
+    issue(OP_FILL, address_of(21'h0C01, 6, 0), random256(), '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h0C01, 6, 0));
+    release_cycle = cycle;
+    wait_ready();
+    drain();
+    if (first_accept_cycle != ready_cycle) begin
+      fail($sformatf("the first request after the short reset was taken at cycle %0d, not %0d", first_accept_cycle, ready_cycle));
+    end
+    ready_mode = 0;
+    check_counters("after the short reset");
+  endtask
+
+  task automatic test_ring_reset();
+    int sets [4] = '{10, 11, 12, 13};
+    longint accepted_before;
+    bit [15:0] words [4];
+    bit received;
+
+    for (int k = 0; k < 4; k++) begin
+      fill_set(sets[k], 21'h0D00 + k, 8);
+    end
+    drain();
+    plant_flip(KIND_DATA, tile_of(1), row_of(1, 10, 0), 5);
+    plant_flip(KIND_DATA, tile_of(6), row_of(6, 11, 1), 64 + 5);
+    plant_flip(KIND_DATA, tile_of(6), row_of(6, 11, 1), 64 + 6);
+    issue(OP_READ, address_of(tag_in(10, 1), 10, 0), '0, '1, 0, ST_CORRECTED);
+    issue(OP_READ, address_of(tag_in(11, 6), 11, 1), '0, '1, 0, ST_CORRECTED);
+    drain();
+    write_register(REG_MAP_SET, 12, "MAP_SET before the ring reset");
+    check_counters("before the ring reset");
+
+    // ring reset alone while requests stream
+    ready_mode = 1;
+    ready_percent = 85;
+    for (int i = 0; i < 1500; i++) begin
+      issue_random(sets, 10, 21'h0D00, 5);
+    end
+    wait_cycles(100);
+    accepted_before = accepted_count;
+    ring_reset_pulse(5);
+    if (accepted_count - accepted_before < 20) begin
+      fail($sformatf("only %0d requests were taken during the ring reset", accepted_count - accepted_before));
+    end
+
+    // a frame that starts at the third edge after the release
+    ring_frame_send(1'b0, REG_ID, '0, 0);
+    ring_wait_frame(words, received);
+    check_count++;
+    if (!received || words[0] !== 16'h8000 || words[1] !== REG_ID || {words[2], words[3]} !== {16'h11C0, 8'(BCH_LANES), 8'h01}) begin
+      fail($sformatf("first frame after the ring reset: %04h %04h %04h %04h", words[0], words[1], words[2], words[3]));
+    end
+    drain();
+    ready_mode = 0;
+    check_counters("after the ring reset");
+    check_register(REG_MAP_SET, "MAP_SET kept through the ring reset");
+
+    // a ring reset that cuts a frame short after two words: no reply, and the register is untouched
+    @(posedge ring_clk);
+    ring_frame_send(1'b1, REG_MAP_SET, 32'h21, 0);
+    @(negedge ring_clk);
+    ring_reset_pulse(4);
+    wait_ring_cycles(40);
+    if (ring_received.size() != 0) begin
+      fail("a frame cut short by the ring reset was answered");
+      ring_received.delete();
+    end
+    check_register(REG_MAP_SET, "MAP_SET after a cut frame");
+    check_register(REG_ID, "ID after a cut frame");
+  endtask
+
+  task automatic test_ring();
+    bit [15:0] words [4];
+    bit received;
+    bit [31:0] value;
+    bit error;
+    bit [15:0] read_only [5] = '{REG_ID, REG_STATUS, REG_BIST_RESULT, REG_FLAG_MAP, REG_ENTRY};
+    bit [15:0] unknown [4] = '{16'h000B, 16'h0014, 16'h00FF, 16'h0104};
+    bit [15:0] counters [5] = '{REG_CE_COUNT, REG_UE_COUNT, REG_TAG_CE_COUNT, REG_TAG_UE_COUNT, REG_REPLAY_COUNT};
+    longint corrected_base;
+
+    check_register(REG_ID, "ID");
+    check_register(REG_CONTROL, "CONTROL reads 0");
+    foreach (unknown[i]) begin
+      check_register(unknown[i], "unknown address");
+      write_register(unknown[i], 32'h5A5A_0001, "write to an unknown address");
+    end
+    foreach (read_only[i]) begin
+      write_register(read_only[i], 32'h0000_0001, "write to a read-only register");
+    end
+    write_register(REG_MAP_SET, 32'hFFFF_FFFF, "MAP_SET");
+    check_register(REG_MAP_SET, "MAP_SET field");
+    write_register(REG_ENTRY_SEL, 32'hFFFF_FFFF, "ENTRY_SEL");
+    check_register(REG_ENTRY_SEL, "ENTRY_SEL field");
+    check_register(REG_ENTRY, "ENTRY of set 63 way 7");
+    check_forwarding("idle bank");
+
+    // counters
+    fill_set(15, 21'h0E00, 4);
+    fill_set(16, 21'h0E10, 2);
+    drain();
+    plant_flip(KIND_DATA, tile_of(0), row_of(0, 15, 0), 1);
+    plant_flip(KIND_DATA, tile_of(2), row_of(2, 15, 1), 100);
+    plant_flip(KIND_DATA, tile_of(2), row_of(2, 15, 1), 101);
+    plant_flip(KIND_DATA, tile_of(3), row_of(3, 15, 0), 0);
+    plant_flip(KIND_DATA, tile_of(3), row_of(3, 15, 0), 1);
+    plant_flip(KIND_BCH, tile_of(3), row_of(3, 15, 0), 0);
+    plant_flip(KIND_TAG, 0, 16, 32 * 1 + 3);
+    repeat (3) begin
+      issue(OP_READ, address_of(21'h0E00, 15, 0), '0, '1, 0, ST_CORRECTED);
+    end
+    issue(OP_READ, address_of(21'h0E02, 15, 1), '0, '1, 0, ST_CORRECTED);
+    issue(OP_READ, address_of(21'h0E03, 15, 0), '0, '1, 0, ST_ERROR);
+    issue(OP_READ, address_of(21'h0E10, 16, 0));
+    drain();
+    check_counters("counters");
+    plant_flip(KIND_TAG, 0, 16, 32 * 0 + 8);
+    plant_flip(KIND_TAG, 0, 16, 32 * 0 + 9);
+    issue(OP_READ, address_of(21'h0E10, 16, 0), '0, '1, 0, ST_ERROR);
+    drain();
+    check_counters("retired entry");
+    write_register(REG_LOST_LOW, 32'hFFFE_FFFF, "LOST_LOW without the set's bit");
+    check_register(REG_LOST_LOW, "LOST_LOW kept");
+    write_register(REG_LOST_LOW, 32'h0001_0000, "LOST_LOW clear");
+    check_counters("lost cleared");
+    foreach (counters[i]) begin
+      write_register(counters[i], 32'h0, "counter clear");
+    end
+    check_counters("counters cleared");
+
+    // reads during traffic see the counter at some point between two requests
+    plant_flip(KIND_DATA, tile_of(0), row_of(0, 15, 0), 2);
+    corrected_base = corrected_answered;
+    for (int i = 0; i < 600; i++) begin
+      issue(OP_READ, address_of(21'h0E00, 15, 0), '0, '1, i % 2, ST_CORRECTED);
+    end
+    for (int i = 0; i < 5; i++) begin
+      longint low;
+      longint high;
+      wait_cycles(60);
+      low = corrected_answered - corrected_base;
+      read_register(REG_CE_COUNT, value, error);
+      high = model.ce_count;
+      check_count++;
+      if (error || value < low || value > high) begin
+        fail($sformatf("CE_COUNT read during traffic gives %0d, outside %0d to %0d", value, low, high));
+      end
+    end
+    drain();
+    check_counters("after traffic");
+
+    // words that arrive while the bank sends its reply are dropped
+    ring_frame_send(1'b0, REG_ID, '0, 0);
+    @(posedge ring_clk);
+    while (ring_out_valid !== 1'b1) begin
+      @(posedge ring_clk);
+    end
+    begin
+      ring_word_t word;
+      word.valid = 1'b1;
+      word.data = 16'h0002;
+      ring_send.push_back(word);
+      word.data = REG_ID;
+      ring_send.push_back(word);
+      word.valid = 1'b0;
+      word.data = '0;
+      ring_send.push_back(word);
+    end
+    ring_wait_frame(words, received);
+    check_count++;
+    if (!received || words[0] !== 16'h8000 || {words[2], words[3]} !== {16'h11C0, 8'(BCH_LANES), 8'h01}) begin
+      fail($sformatf("reply during which words arrived: %04h %04h %04h %04h", words[0], words[1], words[2], words[3]));
+    end
+    wait_ring_cycles(30);
+    check_count++;
+    if (ring_received.size() != 0 || ring_frame.size() != 0) begin
+      fail("words that arrived during a reply were passed on");
+      ring_received.delete();
+    end
+    check_register(REG_ID, "ID after dropped words");
+  endtask
+
+  task automatic test_load();
+    realtime full_start;
+    realtime full_end;
+    realtime quarter_start;
+    realtime quarter_end;
+    realtime idle_start;
+    int phase_cycles = 2000;
+
+    for (int set = 0; set < 16; set++) begin
+      fill_set(set, 21'h0F00 + set, 8);
+    end
+    drain();
+
+    // a request every cycle: reads and full writes that hit
+    full_start = $realtime;
+    for (int i = 0; i < phase_cycles; i++) begin
+      int set;
+      int way;
+      set = random_below(16);
+      way = random_below(8);
+      if (random_below(4) == 0) begin
+        issue(OP_WRITE, address_of(tag_in(set, way), set, random_below(2)), random256(), '1);
+      end else begin
+        issue(OP_READ, address_of(tag_in(set, way), set, random_below(2)));
+      end
+    end
+    while (pending.size() != 0) begin
+      @(negedge clk);
+    end
+    full_end = $realtime;
+
+    // a request every fourth cycle
+    quarter_start = $realtime;
+    for (int i = 0; i < phase_cycles / 4; i++) begin
+      int set;
+      int way;
+      set = random_below(16);
+      way = random_below(8);
+      if (random_below(4) == 0) begin
+        issue(OP_WRITE, address_of(tag_in(set, way), set, random_below(2)), random256(), '1, 3);
+      end else begin
+        issue(OP_READ, address_of(tag_in(set, way), set, random_below(2)), '0, '1, 3);
+      end
+    end
+    while (pending.size() != 0) begin
+      @(negedge clk);
+    end
+    quarter_end = $realtime;
+    drain();
+
+    // idle with the clock running
+    idle_start = $realtime;
+    wait_cycles(phase_cycles);
+    $display("FIGURE full_load_start_ns %0.1f", full_start);
+    $display("FIGURE full_load_end_ns %0.1f", full_end);
+    $display("FIGURE quarter_load_start_ns %0.1f", quarter_start);
+    $display("FIGURE quarter_load_end_ns %0.1f", quarter_end);
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    check_counters("load");
+  endtask
+
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random_state ^= 64'(seed) * 64'hD1B5_4A32_D192_ED03;
+    ready_random_state ^= 32'(seed) * 32'h9E37_79B9;
+    void'(random32());
+
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    req_valid = 1'b0;
+    req_addr = '0;
+    req_op = '0;
+    req_wdata = '0;
+    req_mask = '0;
+    rsp_ready = 1'b1;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    clear_faults();
+    model = new();
+    setup_faults();
+    model.core_reset();
+
+    $display("test %s seed %0d clock %0.4f ns", test_name, seed, period_ns);
+    clocks_started = 1'b1;
+
+    fork
+      begin
+        repeat (6) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        repeat (2) @(posedge ring_clk);
+        ring_in_reset = 1'b0;
+      end
+      begin
+        repeat (12) @(negedge clk);
+        rst_n = 1'b1;
+        release_cycle = cycle;
+      end
+    join
+    wait_ready();
+    wait_ring_cycles(2);
+
+    test_started = 1'b1;
+    wait (test_finished);
+    drain();
+    finish_bench();
+  end
+
+  // one process a test keeps each test's code apart
+  initial begin
+    wait (test_started);
+    case (test_name)
+      "basic", "ecc", "hazards", "random", "stream", "rmw_flagged", "bist", "core_reset", "ring_reset", "ring", "load": begin
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        test_finished = 1'b1;
+      end
+    endcase
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "basic") begin
+      test_basic();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ecc") begin
+      test_ecc();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "hazards") begin
+      test_hazards();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random") begin
+      test_random();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "stream") begin
+      test_stream();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "rmw_flagged") begin
+      test_rmw_flagged();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "bist") begin
+      test_bist();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ring_reset") begin
+      test_ring_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ring") begin
+      test_ring();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "load") begin
+      test_load();
+      test_finished = 1'b1;
+    end
+  end
+
+endmodule
