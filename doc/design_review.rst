@@ -160,3 +160,28 @@ Second review
      - Each reset passes through a plain two-stage synchronizer, so assertion
        and release are both timed. A reset lasts at least four cycles.
      - reset runs; timing of the synchronized resets at sign-off
+
+Implementation changes
+----------------------
+
+The change below was made when the testbench showed its failing case on the
+first pipeline, and the plan was then reviewed again with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - A partial WRITE hit writes its tag row with dirty set at H. At C its
+       read finds an uncorrectable word, so it answers ERROR and writes no
+       data, yet the line is left dirty. An ERROR hit also moved the
+       pseudo-LRU.
+     - serious
+     - Dirty and pseudo-LRU bits in flip-flops, updated in request order
+       after the response, and skipped for an ERROR.
+     - ``test=ecc``

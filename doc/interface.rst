@@ -285,7 +285,9 @@ and still clears valid0, valid1 and dirty of that line. Its description then
 names that line's way.
 
 A READ, WRITE or sector-0 EVICT of a matching line whose addressed sector is
-not valid answers MISS, and its description names the matching way.
+not valid answers MISS, and its description names the matching way. In a set
+whose eight ways are all disabled, a READ, WRITE or EVICT answers MISS and
+its description is not specified.
 
 Victim description
 ~~~~~~~~~~~~~~~~~~
@@ -338,7 +340,9 @@ dirty clear, its disable bit is set so that later lookups ignore it even if it
 reads back damaged, its set is marked *lost*, and TAG_UE_COUNT is incremented.
 Every request that misses in a lost set answers ERROR instead of MISS, FILL
 included, so that a dirty line behind a damaged entry is never fetched again
-from memory without notice. Hits in a lost set behave normally. BIST and the
+from memory without notice. A request whose line matches but whose addressed
+sector is not valid counts as a miss here. Hits in a lost set behave
+normally. BIST and the
 LOST registers clear the marks.
 
 Order
@@ -361,12 +365,12 @@ Throughput
 
    * - Traffic
      - Rate
-   * - READ hits and full WRITEs to clean lines
+   * - READ hits and full WRITEs
      - one a cycle
-   * - FILL, WRITE, sector-1 EVICT
-     - one a cycle for the request, plus one idle acceptance cycle for the tag write
+   * - FILL, sector-1 EVICT
+     - one a cycle, plus one idle acceptance cycle for the tag write
    * - partial WRITE to a clean line
-     - adds one idle acceptance cycle for the write-back
+     - one a cycle, plus one idle acceptance cycle for the write-back
    * - READ hits to weak lines
      - one sector every 4/N cycles, N being the number of BCH decode lanes
        (``BCH_LANES``, 2)

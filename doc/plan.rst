@@ -176,6 +176,14 @@ row in *Design review* and a testbench case.
 * A sector-1 EVICT whose tag matches always clears valid0, valid1 and dirty,
   also when sector 1 is not valid and the status is MISS, so that a line with
   only sector 0 valid can be freed.
+* Dirty bits and pseudo-LRU bits are kept in flip-flops and updated in
+  request order after each response has left, because a hit only learns at C
+  whether its data is uncorrectable, and an ERROR must change neither. The
+  dirty field of a tag entry in the macro is written as zero, and ENTRY and
+  the BIST dirty scan report the flip-flop. A WRITE then needs no tag write.
+  A request that reads these bits (a miss for its victim description, a FILL
+  without a match) waits at H while an older request of its set has an update
+  still to apply.
 
 Read path timing
 ~~~~~~~~~~~~~~~~
@@ -223,6 +231,34 @@ registers, so they sit on a short branch of the tree. ``rsp_ready`` alone
 drives logic in its own cycle: it loads the east register and advances the
 queue head within 445 ps, because a registered ready would halve the clean
 stream.
+
+Sizing
+~~~~~~
+
+The number of BCH decode lanes (``BCH_LANES``) was chosen by trial synthesis
+of the whole bank at 943 ps, with every other setting unchanged, to come
+nearest the planned size of about 50,000 instances. Three lanes also need a
+response queue of 12 slots instead of 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BCH_LANES``
+     - Cells after synthesis
+     - Weak sector every
+   * - 1
+     - 44,640
+     - 4 cycles
+   * - 2
+     - 47,735
+     - 2 cycles
+   * - 3
+     - 57,042
+     - 1.33 cycles
+
+Two lanes are kept. With scan flops, port buffers and timing repair, the placed
+bank holds 54,545 cells, 5,913 taps and end caps and the 13 macros after
+detailed placement.
 
 Clocks and modes
 ----------------
