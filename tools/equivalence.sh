@@ -14,8 +14,24 @@ work=$build/equiv/$name
 rm -rf "$work"
 mkdir -p "$work/in"
 
+lib_flags=""
+libraries=""
+for vt in L R SL; do
+  for group in SEQ INVBUF SIMPLE AO OA; do
+    case $vt in L) tag=LVT ;; R) tag=RVT ;; SL) tag=SLVT ;; esac
+    for file in $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}_SS_nldm_2*.lib*; do
+      libraries="$libraries, '$file'"
+      lib_flags="$lib_flags --lib $file"
+    done
+  done
+done
+for macro in fakeram7_256x256 fakeram7_256x32 fakeram_256x64 fakeram7_64x256; do
+  libraries="$libraries, '$platform/lib/NLDM/$macro.lib'"
+  lib_flags="$lib_flags --lib $platform/lib/NLDM/$macro.lib"
+done
+
 # scan outputs exist only once the chains are stitched, so they come off both sides
-gatesyn ref --top llc_bank --remove-port scan_out -o "$work/in/reference.v" \
+gatesyn ref --top llc_bank $lib_flags --remove-port scan_out -o "$work/in/reference.v" \
   "$@" > "$work/reference.log" 2>&1 \
   || { tail -20 "$work/reference.log"; exit 1; }
 python3 - "$netlist" "$work/in/netlist.v" <<'PY'
@@ -28,21 +44,10 @@ open(sys.argv[2], "w").write(head + ");" + rest)
 PY
 cp -r "$build/synth/stages" "$work/in/stages"
 
-libraries=""
-for vt in L R SL; do
-  for group in SEQ INVBUF SIMPLE AO OA; do
-    case $vt in L) tag=LVT ;; R) tag=RVT ;; SL) tag=SLVT ;; esac
-    for file in $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}_SS_nldm_2*.lib*; do
-      libraries="$libraries, '$file'"
-    done
-  done
-done
-for macro in fakeram7_256x256 fakeram7_256x32 fakeram_256x64 fakeram7_64x256; do
-  libraries="$libraries, '$platform/lib/NLDM/$macro.lib'"
-done
-
 cat > "$work/job.yaml" <<JOB
-input_paths: [['in/reference.v', 'in/reference.v.boxes'], ['in/netlist.v', 'in/reference.v.boxes']]
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/netlist.v', 'in/reference.v.boxes']
 verilog_design1_top: 'llc_bank'
 verilog_design2_top: 'llc_bank'
 liberty_files: [${libraries#, }]
