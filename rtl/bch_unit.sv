@@ -227,7 +227,12 @@ module bch_unit
       if (current[lane]) begin
         sum_corrected = sum_corrected | out_corrected[lane];
         sum_uncorrectable = sum_uncorrectable | out_uncorrectable[lane];
-        done_data[64 * out_word[lane] +: 64] = out_data[lane];
+        case (out_word[lane])
+          2'd0: done_data[63:0] = out_data[lane];
+          2'd1: done_data[127:64] = out_data[lane];
+          2'd2: done_data[191:128] = out_data[lane];
+          default: done_data[255:192] = out_data[lane];
+        endcase
       end
       if (out_valid[lane] & after_last[lane]) begin
         next_corrected = next_corrected | out_corrected[lane];
