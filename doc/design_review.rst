@@ -164,8 +164,9 @@ Second review
 Implementation changes
 ----------------------
 
-The change below was made when the testbench showed its failing case on the
-first pipeline, and the plan was then reviewed again with it.
+DR-18 was a change made when the testbench showed its failing case on the
+first pipeline. The plan was then reviewed again with it, and DR-19 to DR-26
+are that review's findings.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +186,63 @@ first pipeline, and the plan was then reviewed again with it.
      - Dirty and pseudo-LRU bits in flip-flops, updated in request order
        after the response, and skipped for an ERROR.
      - ``test=ecc``
+   * - DR-19
+     - ``rsp_ready`` is held low, a READ miss waits at H for an older hit's
+       update, and a younger request has read its tag row in T. A register
+       read of set 20 takes the free tag port, so the request in T decodes
+       row 20 as its own set, and a FILL there writes row 20 into it.
+     - serious
+     - A register read takes the tag port only when no request holds a read
+       row that it has not used.
+     - ``test=ring`` (register read during a long hold)
+   * - DR-20
+     - An entry of a dirty line becomes uncorrectable in a set that no
+       request touches. The ring's BIST scan skips it as already lost,
+       although nothing marked it, and March C- destroys the line without a
+       LOST mark.
+     - serious
+     - The scan retires every uncorrectable entry that it reads, and BIST is
+       refused while any set is lost.
+     - ``test=bist``
+   * - DR-21
+     - Neither core reset nor BIST clears the dirty flip-flops, so a victim
+       description after BIST can show a dirty invalid way.
+     - minor
+     - Both clear them.
+     - ``test=bist``, ``test=core_reset``
+   * - DR-22
+     - With updates deferred, ENTRY can show valid1 set by a FILL but dirty
+       not yet set by an older WRITE, a state that never existed between two
+       requests.
+     - minor
+     - A register read of a set waits while an older request of that set has
+       an update to apply.
+     - ``test=ring``
+   * - DR-23
+     - FILLs that allocate in one set wait for each other's update, applied
+       only after the response leaves, so they run at one every five cycles
+       and stall without bound while ``rsp_ready`` is low.
+     - minor
+     - Updates are applied once their status is known, or the rate is stated
+       in the interface.
+     - ``test=basic`` (same-set FILL rate)
+   * - DR-24
+     - With no tag write on a WRITE, a single error in an entry of a set that
+       sees only hits is never written back, and a second flip makes the
+       entry uncorrectable.
+     - minor
+     - A lookup that corrects an entry writes the corrected row back.
+     - ``test=ecc``
+   * - DR-25
+     - A sector-1 EVICT that answers ERROR in a lost set has no stated effect
+       on valid and dirty.
+     - minor
+     - It clears valid0, valid1 and dirty, as on MISS.
+     - ``test=ecc``
+   * - DR-26
+     - Partial writes to weak lines of one tile book their BCH write-backs at
+       an even distance, which meets reads two cycles apart, so the rate
+       falls to five sectors in eleven cycles.
+     - minor
+     - Book the write-back at an odd distance.
+     - ``test=rmw_flagged``

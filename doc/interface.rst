@@ -282,7 +282,9 @@ ERROR.
 
 A sector-1 EVICT that matches a line whose sector 1 is not valid answers MISS,
 and still clears valid0, valid1 and dirty of that line. Its description then
-names that line's way.
+names that line's way. In a lost set it answers ERROR instead, and still
+clears them. A sector-1 EVICT that hits and finds an uncorrectable word
+answers ERROR and clears them too.
 
 A READ, WRITE or sector-0 EVICT of a matching line whose addressed sector is
 not valid answers MISS, and its description names the matching way. In a set
@@ -332,8 +334,8 @@ word could not be corrected, in which case ``rsp_data`` is zero. With three or
 more errors in one word of a clean line, SEC-DED can miscorrect, and the
 outcome is not specified.
 
-A tag entry with a single error is corrected where it is read and written back
-corrected with the next write of its row. A tag entry with a double error is
+A tag entry with a single error is corrected where it is read, and the lookup
+writes the corrected row back. A tag entry with a double error is
 *uncorrectable*: it never matches. Every lookup that sees an uncorrectable
 entry retires it. The entry is rewritten as disabled with valid0, valid1 and
 dirty clear, its disable bit is set so that later lookups ignore it even if it
@@ -387,7 +389,8 @@ act on clock edges. Each must stay low for at least four cycles of its own
 clock, with that clock running.
 
 A core reset clears the pipeline, the response queue, the registers of the
-core domain, pseudo-LRU and the lost and disable bits, and then runs BIST.
+core domain, pseudo-LRU, the dirty bits and the lost and disable bits, and
+then runs BIST.
 ``req_ready`` and ``rsp_valid`` are low from the second ``clk`` edge after
 ``rst_n`` falls until BIST ends; a response that was offered is withdrawn.
 The ring keeps passing frames. A frame addressed to this bank gets an error
@@ -425,10 +428,11 @@ is counted as disabled.
 
 A ring request for BIST (a write of CONTROL with BIST_START set) waits until
 the pipeline, the BCH unit and the response queue are empty, with
-``req_ready`` low, and then reads the 64 tag rows. If an enabled, correctable
-entry is valid and dirty, BIST is refused: the write gets an error reply and
-STATUS.BIST_REFUSED is set. Otherwise BIST runs and the write gets its reply
-when BIST ends. To flush, the controller reads the entries through ENTRY_SEL
+``req_ready`` low, and then reads the 64 tag rows. Every uncorrectable entry
+that it reads is retired as a lookup would retire it, which marks its set
+lost. If an enabled, correctable entry is valid and dirty, or if any set is
+lost, BIST is refused: the write gets an error reply and STATUS.BIST_REFUSED
+is set. Otherwise BIST runs and the write gets its reply when BIST ends. To flush, the controller reads the entries through ENTRY_SEL
 and ENTRY and evicts every dirty line by address with a sector-1 EVICT after
 its sector-0 EVICT.
 

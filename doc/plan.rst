@@ -122,15 +122,15 @@ bookings and bypasses are described in *Pipeline*.
      - request registered at the west edge
    * - T
      - k+1
-     - tag macro and pseudo-LRU read
+     - tag macro read
    * - H
      - k+2
-     - tag entries checked and corrected, tags compared, hit way, flag and
-       victim chosen, hazards checked
+     - tag entries checked and corrected, tags compared, hit way and flag
+       found, hazards checked
    * - D
      - k+3
-     - data and SEC-DED macros read, and the BCH macro for a weak line or a
-       replay
+     - victim chosen from the set's pseudo-LRU and dirty bits; data and
+       SEC-DED macros read, and the BCH macro for a weak line or a replay
    * - L
      - k+4
      - macro outputs registered beside each data macro
@@ -183,7 +183,19 @@ row in *Design review* and a testbench case.
   the BIST dirty scan report the flip-flop. A WRITE then needs no tag write.
   A request that reads these bits (a miss for its victim description, a FILL
   without a match) waits at H while an older request of its set has an update
-  still to apply.
+  still to apply, and so does a register read of an entry of that set. Core
+  reset and BIST clear the dirty flip-flops.
+* A register read of the tag macro takes the tag port only in a cycle in
+  which no request holds a tag row that it has read and not yet used, so a
+  long hold at H cannot leave a younger request with another set's row.
+* Every lookup that corrects a single error in a tag entry books a tag write
+  that stores the corrected row, as a FILL does, so that single errors are
+  scrubbed before a second one makes the entry uncorrectable.
+* The scan that precedes a ring-requested BIST retires every uncorrectable
+  entry that it reads, as a lookup would (disable bit, lost mark,
+  TAG_UE_COUNT, dirty cleared), and BIST is refused while any set is lost.
+  The controller sees LOST, deals with the lost sets, clears the marks and
+  asks again.
 
 Read path timing
 ~~~~~~~~~~~~~~~~
@@ -207,12 +219,13 @@ and 55 ps derated.
      - register, 40 um of wire, macro setup 55 ps
      - 915 ps
    * - tag macro to H
-     - macro 240 ps, entry check (six XOR levels), 21-bit compare, hit and
-       victim select
+     - macro 240 ps, entry check (six XOR levels), 21-bit compare, hit way
      - 915 ps, about 650 ps used
    * - H to data macros (D)
-     - register, 100 um to the tiles, macro setup 55 ps
-     - 915 ps
+     - set's 15 pseudo-LRU and dirty bits selected, tree walk over the
+       enabled ways, dirty-victim test, issue decision, 100 um to the tiles,
+       macro setup 55 ps
+     - 915 ps, the longest control stage
    * - data macros to L
      - macro 240 ps, 20 um to the tile channel
      - 915 ps
