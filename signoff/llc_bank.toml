@@ -66,6 +66,33 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "outside reset pins, taken through two-stage synchronizers"
 
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.rst_n_out"]
+reason = "the core's synchronized reset tells the ring node that the core is in reset, through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_access_sync.request", "u_access_sync.acknowledge"]
+reason = "four-phase register access handshake, each level through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.frame_write", "u_ring_node.frame_address", "u_ring_node.frame_data"]
+to = ["u_bank_regs.request_write", "u_bank_regs.request_address", "u_bank_regs.request_data"]
+reason = "held by the ring node while the access request is high, taken when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bank_regs.access_read_data", "u_bank_regs.access_error"]
+to = ["u_ring_node.frame_data", "u_ring_node.reply_error"]
+reason = "held by the core while the acknowledge is high, taken when the synchronized acknowledge rises"
+
+[[allow]]
+what = "unread_input"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[12]", "req_addr[13]", "req_addr[14]", "req_addr[15]", "req_addr[16]", "req_addr[17]", "req_addr[18]"]
+reason = "the byte offset must be zero and the bank select is decoded by the slice (interface, section Requests)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
