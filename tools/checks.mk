@@ -1,0 +1,174 @@
+CHECKS_DIR := build/checks
+CHECK_THREADS ?= 4
+CHECK_SEED ?= 1
+CHECK_NETLIST ?= build/synth/llc_bank.v
+LAYOUT_DEF ?= build/flow/4_place.def
+LAYOUT_DIR := $(CHECKS_DIR)/layout
+SCAN_NETLIST ?= build/flow/4_place.v
+FOUR_STATE_TESTS ?= basic core_reset
+POWER_IDLE_LIMIT ?= 0.15
+POWER_QUARTER_LIMIT ?= 0.40
+POWER_OPEN_LIMIT ?= 0.20
+MACRO_ENABLE_LIMIT ?= 3
+POWER_SPEF ?=
+
+# CHECK_LAYOUT=1 points the netlist checks at the placed layout, and gives power its wire loads
+ifeq ($(CHECK_LAYOUT),1)
+CHECK_NETLIST := $(LAYOUT_DIR)/llc_bank.v
+POWER_DEF := $(LAYOUT_DIR)/llc_bank.def
+CHECK_INPUTS := $(LAYOUT_DIR)/llc_bank.v
+endif
+
+.PHONY: four-state macro-enables power-ratios scan-shift checks-cases
+
+# the scripts share a module, whose compiled copy stays out of the checkout
+four-state macro-enables power-ratios scan-shift checks-cases: export PYTHONDONTWRITEBYTECODE = 1
+
+CHECK_RTL := rtl/llc_pkg.sv $(filter-out rtl/llc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CHECK_MODELS := $(sort $(wildcard tb/models/*.sv))
+CHECK_BENCH := $(CHECK_MODELS) tb/llc_fault_pkg.sv tb/llc_ref_pkg.sv tb/llc_bank_tb.sv
+MACRO_HARNESS := tests/harness/macro_probe_pkg.sv tests/harness/macro_probe.sv tests/harness/macro_enable_top.sv
+
+# kit cell models under the names of all three threshold flavours
+CELL_MODELS := $(CHECKS_DIR)/cells
+CELL_SOURCES := $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_*.v empty.v))
+CELL_LIBRARIES = $(foreach model,$(wildcard $(CELL_MODELS)/*.v),--library $(model))
+
+$(CELL_MODELS)/stamp: $(CELL_SOURCES)
+	@test -n "$(CELL_SOURCES)" || { echo "no cell models under $(FLOW_HOME)"; exit 1; }
+	@mkdir -p $(@D)
+	@for source in $(CELL_SOURCES); do \
+		for flavour in R L SL; do \
+			sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$source > $(@D)/$$(basename $$source .v)_$$flavour.v; \
+		done; \
+	done
+	@touch $@
+
+# netlist of the placed layout, written from a copy of its DEF
+$(LAYOUT_DIR)/llc_bank.v: $(LAYOUT_DEF)
+	@mkdir -p $(@D)
+	@cp $< $(LAYOUT_DIR)/llc_bank.def
+	@$(call layout_script,scripts/layout_netlist.tcl,LAYOUT_DEF=$(LAYOUT_DIR)/llc_bank.def LAYOUT_NETLIST=$@) \
+		> $(LAYOUT_DIR)/netlist.log 2>&1 || { tail -5 $(LAYOUT_DIR)/netlist.log; exit 1; }
+
+# a simulation in folder $(1) of top $(2), with hook options in $(3) and files and plusargs in $(4)
+simulate = SIM_THREADS=$(CHECK_THREADS) SIM_CACHE=$(CHECKS_DIR)/cache tools/simulate.sh $(1) $(2) $(3) -- $(4)
+
+# netlist $(1) copied into folder $(2), so that a run keeps to one netlist while the flow writes a new one,
+# and the checks never make the flow's netlists, since that would start its stages
+snapshot = { test -f $(1) || { echo "no netlist $(1)"; exit 1; }; } && rm -rf $(2) && mkdir -p $(2) && cp $(1) $(2)/llc_bank.v \
+	&& echo "netlist $(1) sha256 $$(sha256sum $(1) | cut -c1-16)" | tee $(2)/netlist.txt
+
+# four-state runs in folder $(1) of harness top $(2) with more files $(3), on designs $(4) and bench tests $(5)
+define four_state
+$(call snapshot,$(CHECK_NETLIST),$(1)) && failed=0 && \
+for test in $(5); do \
+	for design in $(4); do \
+		run=$(1)/$${design}_$$test; \
+		if [ $$design = rtl ]; then sources="$(CHECK_RTL)"; else sources="rtl/llc_pkg.sv $(1)/llc_bank.v"; fi; \
+		$(call simulate,$$run,$(2),$(CELL_LIBRARIES),$$sources $(CHECK_BENCH) tests/harness/four_state_top.sv $(3) +test=$$test) \
+			|| echo "$$design $$test: simulation failed, see $$run/sim.log"; \
+		awk '/^FIGURE|^FAIL/ || (/^UNKNOWN/ && ++unknown <= 3)' $$run/sim.log | sed "s/^/$$design $$test: /"; \
+		if grep -q '^FOUR-STATE PASS' $$run/sim.log; then echo "$$design $$test: PASS"; \
+		else echo "$$design $$test: FAIL"; failed=1; fi; \
+	done; \
+done; \
+exit $$failed
+endef
+
+# macro enables in folder $(1) of harness top $(2) with more files $(3), on designs $(4)
+define macro_enables
+$(call snapshot,$(CHECK_NETLIST),$(1)) && failed=0 && \
+for design in $(4); do \
+	run=$(1)/$$design; \
+	if [ $$design = rtl ]; then sources="$(CHECK_RTL)"; else sources="rtl/llc_pkg.sv $(1)/llc_bank.v"; fi; \
+	$(call simulate,$$run,$(2),$(CELL_LIBRARIES) --random-start $(CHECK_SEED),$$sources $(CHECK_MODELS) tb/llc_fault_pkg.sv $(MACRO_HARNESS) $(3) +limit=$(MACRO_ENABLE_LIMIT)) \
+		|| echo "$$design: simulation failed, see $$run/sim.log"; \
+	grep '^FIGURE\|^FAIL\|^ERROR\| enabled at edge' $$run/sim.log | sed "s/^/$$design: /"; \
+	if grep -q '^MACRO-ENABLES PASS' $$run/sim.log; then echo "$$design: PASS"; \
+	else echo "$$design: FAIL"; failed=1; fi; \
+done; \
+exit $$failed
+endef
+
+# power of the load run's phases in folder $(1), from harness top $(2) with more files $(3) and the
+# design at scope $(4), where each phase gets a run of its own that records activity from its start
+# and ends at its end, once a first run has printed the phases
+define power_ratios
+$(call snapshot,$(CHECK_NETLIST),$(1)) && \
+sources="rtl/llc_pkg.sv $(1)/llc_bank.v $(CHECK_BENCH) tests/harness/activity_top.sv $(3)" && \
+$(call simulate,$(1)/load,$(2),$(CELL_LIBRARIES) --random-start $(CHECK_SEED),$$sources +test=load) \
+	&& scripts/load_phases.py windows $(1)/load/sim.log > $(1)/windows.txt \
+	|| { tail -5 $(1)/load/sim.log; exit 1; }; \
+while read phase start end; do \
+	echo "phase $$phase from $$start to $$end ns"; \
+	from_ps=$$(awk "BEGIN { printf \"%d\", $$start * 1000 }"); \
+	open=""; if [ $$phase = open ]; then open="+open_from_ns=$$start"; fi; \
+	$(call simulate,$(1)/$$phase,$(2),$(CELL_LIBRARIES) --random-start $(CHECK_SEED) --activity $(subst /,.,$(4)) $$from_ps,$$sources +test=load +start_ns=$$start +stop_ns=$$end $$open) \
+		|| { tail -5 $(1)/$$phase/sim.log; exit 1; }; \
+	scripts/saif_pins.py $(1)/llc_bank.v $(1)/$$phase/activity.saif $(1)/$$phase.saif --scope $(4) || exit 1; \
+done < $(1)/windows.txt && \
+scripts/load_phases.py marks $(1)/full/sim.log $(1)/quarter/sim.log $(1)/idle/sim.log $(1)/open/sim.log && \
+{ $(call layout_script,scripts/power_ratios.tcl,POWER_NETLIST=$(1)/llc_bank.v POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) \
+	POWER_ACTIVITY_DIR=$(1) POWER_SCOPE=$(4) POWER_IDLE_LIMIT=$(POWER_IDLE_LIMIT) \
+	POWER_QUARTER_LIMIT=$(POWER_QUARTER_LIMIT) POWER_OPEN_LIMIT=$(POWER_OPEN_LIMIT)) > $(1)/power.log 2>&1; \
+	status=$$?; \
+	grep '^FIGURE\|^FAIL\|^POWER\|^wire loads' $(1)/power.log; \
+	grep -q '^POWER PASS' $(1)/power.log && exit $$status; exit 1; }
+endef
+
+# trace and shift of every chain of netlist $(2), in folder $(1)
+define scan_shift
+$(call snapshot,$(2),$(1)) && \
+scripts/scan_chains.py $(1)/llc_bank.v > $(1)/chains.txt; status=$$?; \
+grep '^FIGURE\|^FAIL' $(1)/chains.txt; \
+chains=$$(awk '$$1 == "chain" { printf "+chain_%s=%s,%s,%s ", $$2, $$4, $$5, $$3 }' $(1)/chains.txt); \
+$(call simulate,$(1)/shift,scan_shift_top,$(CELL_LIBRARIES),$(1)/llc_bank.v $(CHECK_MODELS) tb/llc_fault_pkg.sv tests/harness/scan_shift_top.sv $$chains) \
+	|| echo "simulation failed, see $(1)/shift/sim.log"; \
+grep '^FIGURE\|^ERROR\|^chain' $(1)/shift/sim.log; \
+if [ $$status -eq 0 ] && grep -q '^SCAN-SHIFT PASS' $(1)/shift/sim.log; then echo "scan shift: PASS"; \
+else echo "scan shift: FAIL"; exit 1; fi
+endef
+
+# no control output unknown after reset, on the RTL and on the netlist
+four-state: $(CELL_MODELS)/stamp $(CHECK_INPUTS)
+	@$(call four_state,$(CHECKS_DIR)/four_state,four_state_top,,rtl netlist,$(FOUR_STATE_TESTS))
+
+# macros enabled by each clean read hit, alone and in a stream
+macro-enables: $(CELL_MODELS)/stamp $(CHECK_INPUTS)
+	@$(call macro_enables,$(CHECKS_DIR)/macro_enables,macro_enable_top,,rtl netlist)
+
+# standard-cell power of the load run's phases at the typical corner, from the netlist's own activity
+power-ratios: $(CELL_MODELS)/stamp $(CHECK_INPUTS)
+	@$(call power_ratios,$(CHECKS_DIR)/power,activity_top,,activity_top/bench/dut)
+
+# shift through every chain of the stitched netlist, with lengths and parities traced from it
+scan-shift: $(CELL_MODELS)/stamp
+	@$(call scan_shift,$(CHECKS_DIR)/scan,$(SCAN_NETLIST))
+
+# each check on its bad input from tests/cases, where it must fail and say why
+CASES_DIR := $(CHECKS_DIR)/cases
+
+checks-cases: $(CELL_MODELS)/stamp $(CHECK_INPUTS)
+	@mkdir -p $(CASES_DIR)
+	@echo "four-state: the east status register without its reset"
+	@! ( $(call four_state,$(CASES_DIR)/four_state,four_state_lost_reset,tests/cases/four_state_lost_reset.sv,rtl,basic) ) \
+		> $(CASES_DIR)/four_state.log 2>&1
+	@grep -m 2 '^rtl basic: UNKNOWN .* rsp_status' $(CASES_DIR)/four_state.log
+	@echo "macro-enables: a BCH macro enabled with every data read of its tile"
+	@! ( $(call macro_enables,$(CASES_DIR)/macro_enables,macro_extra_enable,tests/cases/macro_extra_enable.sv,rtl) ) \
+		> $(CASES_DIR)/macro_enables.log 2>&1
+	@grep '^rtl: FAIL a clean read enabled' $(CASES_DIR)/macro_enables.log
+	@echo "power-ratios: every clock gate held open"
+	@! ( $(call power_ratios,$(CASES_DIR)/power,power_gates_open,tests/cases/power_gates_open.sv,power_gates_open/harness/bench/dut) ) \
+		> $(CASES_DIR)/power.log 2>&1
+	@grep '^FAIL idle_power_ratio_pct' $(CASES_DIR)/power.log
+	@echo "scan-shift: a broken chain, a missing chain, mixed clocks and a gate shut in shift"
+	@mkdir -p $(CASES_DIR)/scan_input
+	@test -f $(SCAN_NETLIST) || { echo "no netlist $(SCAN_NETLIST)"; exit 1; }
+	@tests/cases/scan_damaged.py $(SCAN_NETLIST) $(CASES_DIR)/scan_input/llc_bank.v
+	@! ( $(call scan_shift,$(CASES_DIR)/scan,$(CASES_DIR)/scan_input/llc_bank.v) ) > $(CASES_DIR)/scan.log 2>&1
+	@grep '^FAIL chain 3:\|^FAIL chain 9:\|^FAIL chain 15: mixes' $(CASES_DIR)/scan.log
+	@test $$(grep -c '^FAIL chain 3:\|^FAIL chain 9:\|^FAIL chain 15: mixes' $(CASES_DIR)/scan.log) = 3
+	@grep -m 2 '^ERROR clk alone\|^ERROR both clocks' $(CASES_DIR)/scan.log
+	@echo "every check failed on its bad input"
