@@ -1,0 +1,319 @@
+Project checks
+==============
+
+The sign-off command times the bank, checks its layout and runs the testbench
+on its netlists. A few targets of the specification, and two properties that
+the test plan asks for, are measured by the project's own scripts instead:
+the idle and quarter-load power ratios, the power drawn with the root clock
+gate open and no stage valid, the macros that a clean read enables, the
+control outputs after reset in a four-state simulation, and the scan shift
+through every chain. Flip-flops behind clock gates and the SLVT share are
+counted by ``scripts/netlist_figures.py``.
+
+Each check is a make target. It copies the netlist that it reads into its own
+folder under ``build/checks/`` and prints the netlist's SHA-256 prefix, so
+that a figure can be traced to the netlist that gave it. It prints ``FIGURE``
+lines and exits with an error when a figure misses its limit, and also when a
+run crashes, times out, or leaves a line that the check needs unprinted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measures
+     - Limit
+     - Reads
+   * - ``four-state``
+     - unknown control outputs after reset
+     - none in any cycle
+     - RTL and ``CHECK_NETLIST``
+   * - ``macro-enables``
+     - macros enabled by each clean read hit
+     - three
+     - RTL and ``CHECK_NETLIST``
+   * - ``power-ratios``
+     - standard-cell power of the load phases over full load
+     - 15% idle, 40% quarter load, 20% root open
+     - ``CHECK_NETLIST``
+   * - ``scan-shift``
+     - a shifted pattern through each of the 16 chains
+     - every chain
+     - ``SCAN_NETLIST``
+   * - ``checks-cases``
+     - each check on its bad input from ``tests/cases``
+     - each must fail
+     - RTL, ``CHECK_NETLIST``, ``SCAN_NETLIST``
+
+The targets are defined in ``tools/checks.mk``. Its variables are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``CHECK_NETLIST``
+     - ``build/synth/llc_bank.v``
+     - netlist of the four-state, macro and power checks
+   * - ``CHECK_LAYOUT``
+     - unset
+     - ``1`` takes the netlist written from ``LAYOUT_DEF``, and gives the
+       power check the wire loads of its placement
+   * - ``LAYOUT_DEF``
+     - ``build/flow/4_place.def``
+     - placed and stitched layout
+   * - ``POWER_SPEF``
+     - unset
+     - parasitics of a routed layout, read with propagated clocks in place
+       of the placement estimate
+   * - ``SCAN_NETLIST``
+     - ``build/flow/4_place.v``
+     - stitched netlist of the scan check, written by the flow
+   * - ``CHECK_SEED``
+     - 1
+     - random start of the macro and power runs
+   * - ``FOUR_STATE_TESTS``
+     - ``basic core_reset``
+     - testbench runs of the four-state check
+   * - ``CHECK_THREADS``
+     - 4
+     - simulator threads
+
+Netlists are simulated with the kit's cell models, renamed for the LVT and
+SLVT flavours, without delays or timing checks. The SRAM models are those of
+``tb/models``. The checks never run the flow, so a stale
+netlist must be rebuilt with the flow's own targets first.
+
+Four-state simulation
+---------------------
+
+The harness ``tests/harness/four_state_top.sv`` instantiates the testbench and
+watches the bank's ports. Every register and memory starts unknown. The
+testbench applies the resets as *Interface of the cache bank* (Resets)
+requires, with both clocks running: ``rst_n`` is held low for 12 ``clk``
+cycles and ``ring_rst_n`` for 6 ``ring_clk`` cycles from time zero. The runs
+``test=basic`` and ``test=core_reset`` cover the boot BIST, traffic, and core
+resets of 300 and 4 cycles in the middle of traffic.
+
+Outputs are sampled at each falling edge of their clock, where they show
+what the last rising edge left. An output fails when it is X or Z in any
+cycle from the edge in the table below on, counting edges from the first fall
+of its reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Checked from
+   * - ``req_ready``, ``rsp_valid``
+     - second ``clk`` edge
+   * - ``rsp_status``, and ``rsp_data`` while ``rsp_valid`` is not low
+     - fourth ``clk`` edge, the shortest reset
+   * - ``ring_out_valid``
+     - second ``ring_clk`` edge
+
+A run also fails when it checks fewer than 2000 cycles, when ``req_ready``
+never rises, when no response is transferred, or when it lasts more than
+40,000 cycles. A netlist that has gone unknown runs slowly, so a run stops
+after 80 unknown cycles and reports the first 20.
+
+The RTL's four-state semantics are optimistic (an unknown condition takes the
+``else`` branch), while gate models spread X wherever a value could differ.
+The netlist run is therefore the one that counts. The runs have no delays,
+so a reset that reaches a register only through a glitch or a race is not
+modelled.
+
+Macros per clean read
+---------------------
+
+The harness ``tests/harness/macro_enable_top.sv`` drives the bank directly,
+from a random start with seed ``CHECK_SEED``. It releases the ring reset
+first and the core reset six cycles later, waits
+for BIST to end on the fault-free memory models, and fills both sectors of
+all eight ways in eight sets. Every line is then clean. It reads each way and
+sector once alone in the pipeline, and then sends 512 reads back to back over
+the filled lines, with ``rsp_ready`` high. Every read must answer OK with the
+data that was filled.
+
+A probe bound into each of the four macro types records every rising edge of
+the macro's own ``clk`` pin at which ``ce_in`` is not low. An edge with
+``ce_in`` unknown fails the check. A read alone owns every enable between its
+acceptance and its response, and these reads fix the edge at which each macro
+type is enabled. The tag macro is enabled at edge k+1 and the data and SEC-DED
+macros at edge k+3 of a read accepted at edge k, as in the pipeline table of
+the specification. In the stream, each enable is given to the read accepted
+that many edges before it. An enable that no read owns fails the check, as
+does a read with more than three enables.
+
+The count covers READ hits to clean lines only. Weak lines, replays and
+writes enable more macros by design and are left out.
+
+Power ratios
+------------
+
+The testbench's run ``test=load`` has three phases and prints the start and
+end of each in ns: a request offered every cycle (``full_load``), one every
+fourth cycle (``quarter_load``) and no requests with the clock running
+(``idle``). The netlist is simulated from a random start with seed
+``CHECK_SEED``, since the power figure is about the workload and not about the
+reset. A first run prints the phases. Each phase then has a run of its own
+that records the activity of every net from the phase's start and ends at its
+end. A fourth run repeats the idle phase with the enable of the root clock
+gate (``u_root_gate``) forced high, which gives the power drawn with the root
+open and no stage valid. The runs print their progress at the phase
+boundaries, and the check fails when two runs disagree at the same time.
+
+``scripts/saif_pins.py`` gives each cell pin the activity of its net, because
+static power analysis looks activity up by pin. It fails when more than 0.5%
+of the pins have no activity or when pins are unknown for more than 1% of the
+time. ``scripts/power_ratios.tcl`` then reads the typical-corner Liberty of
+all three flavours and of the macros, the netlist and ``constraints/func.sdc``,
+reads each phase's activity and reports power. Standard-cell power is the
+total less the macro and pad rows. The check fails when more than 0.1% of
+the pins are left without activity (an unconnected output has none) or when a
+report row is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Ratio
+     - Limit
+   * - ``idle_power_ratio_pct``
+     - idle over full load
+     - 15%
+   * - ``quarter_power_ratio_pct``
+     - quarter load over full load
+     - 40%
+   * - ``open_root_share_pct``
+     - root open, no stage valid, over full load
+     - 20%
+
+The figures have these limits.
+
+* Glitches are not counted, because the simulation has no delays.
+* The synthesized netlist has pin loads only. With ``CHECK_LAYOUT=1`` the
+  wire loads are estimated from the placement, but the placed layout has no
+  clock tree yet, so the trunk's buffers are missing from every phase and
+  each gated clock net is one unbuffered net. The figure of record must come
+  from the routed layout with ``POWER_SPEF``.
+* The activity of every pin is taken from the simulation, clock gate outputs
+  included. OpenROAD 26Q2 does not take a clock gate's output activity from
+  the file. It gave the root gate's output 3.9e8 transitions a second in
+  every phase, where the simulation has 2.1e9 with the root open, and so an
+  open-root share of 5.9% where the project's run gives 16.0% on the same
+  files. Its figures are not comparable.
+* The full-load phase accepted 2000 requests in 2007 cycles, a quarter of
+  them full WRITEs, and the quarter-load phase 500 in 2000 cycles.
+* A phase window ends when the last request has been offered, so the
+  responses still in flight are left out of it.
+* Macro power comes from the kit's typical-only macro Liberty and is reported
+  as an estimate beside each phase, outside the ratios.
+
+Scan shift
+----------
+
+``scripts/scan_chains.py`` traces each chain of the stitched netlist from
+``scan_in[i]`` through repeaters to the ``SI`` pin of a scan flip-flop, from
+its ``QN`` to the next ``SI``, and on to ``scan_out[i]``. It counts the
+flip-flops and the inversions, which give the chain's length and its parity
+(every ASAP7 scan flip-flop inverts), and it traces the clock of each
+flip-flop back through clock gates and repeaters to a port. It fails on a
+chain that is missing, forks, loops or ends on another chain's output, on a
+chain whose flip-flops have more than one clock, and on a flip-flop that no
+chain reaches.
+
+The harness ``tests/harness/scan_shift_top.sv`` then holds ``scan_en`` and
+``test_mode`` high and shifts from an unknown start, with 10 ns clocks, in
+three phases: both clocks, ``clk`` alone and ``ring_clk`` alone. Each chain
+gets a pseudo-random pattern of its own, so that crossed chains are found,
+for twice the longest chain plus 32 cycles in each phase. After every edge
+from the chain's length on, ``scan_out[i]`` must equal the bit that entered
+one chain length earlier, inverted when the parity is odd. A chain that mixes
+in a flip-flop of the other clock loses its pattern in the phase that runs
+its own clock alone, and a clock gate that stays shut in shift loses the
+pattern in every phase. Capture and the timing of the chains are not checked.
+
+Bad inputs
+----------
+
+``make checks-cases`` runs each check on its bad input, and passes only when
+each check fails for the reason given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input in ``tests/cases``
+     - Expected failure
+   * - four-state
+     - ``four_state_lost_reset.sv``: the east status register keeps X
+       through the reset, as without its reset
+     - ``rsp_status`` unknown from the fourth edge
+   * - macro-enables
+     - ``macro_extra_enable.sv``: tile 0 enables its BCH macro with every
+       data read
+     - a clean read enables four macros
+   * - power-ratios
+     - ``power_gates_open.sv``: ``test_mode`` high, so every clock gate is
+       open
+     - idle ratio above 15%
+   * - scan-shift
+     - ``scan_damaged.py``: chain 3 cut at its tenth flip-flop,
+       ``scan_out[9]`` without driver, a flip-flop of chain 15 clocked from
+       ``clk``, a clock gate in front of chain 5 with its test pin tied low
+     - three failing traces and a shift that loses its pattern
+
+Latest results
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Netlist (SHA-256 prefix)
+     - Figures
+     - Result
+   * - four-state
+     - RTL
+     - no unknown output in 7777 (``basic``) and 20,333 (``core_reset``)
+       cycles
+     - pass
+   * - four-state
+     - synthesized, ``c2a33b115a765ec7``; placed, ``ca726f5a61c01c19``
+     - ``req_ready`` unknown from 4247 ns, at the end of BIST, no response
+     - fail
+   * - macro-enables
+     - RTL; synthesized, ``c2a33b115a765ec7``; placed, ``ca726f5a61c01c19``
+     - three enables for every read alone and in the stream (mean 3.000 over
+       512 reads), none unowned
+     - pass
+   * - power-ratios
+     - synthesized, ``c2a33b115a765ec7``, pin loads only
+     - full load 11.68 mW, idle 2.23%, quarter load 39.07%, root open 15.20%
+     - pass
+   * - power-ratios
+     - placed, ``ca726f5a61c01c19``, placement wire loads, no clock tree
+     - full load 19.72 mW, idle 1.65%, quarter load 34.53%, root open 9.50%
+     - pass
+   * - scan-shift
+     - placed and stitched, ``c7c6a05cb201fdab``
+     - 16 chains, 10,162 flip-flops, longest 673, none outside a chain
+     - pass
+   * - checks-cases
+     - RTL; synthesized, ``c2a33b115a765ec7``; placed and stitched,
+       ``c7c6a05cb201fdab``
+     - each check failed on its bad input
+     - pass
+
+The four-state failure of the netlists comes from the register crossing. The
+core side of ``handshake_sync`` leaves reset after 12 ``clk`` cycles, about
+11 ns, and samples the ``ring_clk`` request register, which is reset only at
+the third ``ring_clk`` edge, about 28 ns. The core then starts a register
+access from an unknown request, and the unknown state reaches the root gate
+enable and ``req_ready``. With the core reset held until the ring reset has
+acted, the same netlist runs ``test=basic`` with no unknown output. The RTL
+run hides the fault, because an unknown request takes the ``else`` branch.
+
+The quarter-load ratio sits on the power drawn with the root open, 9.50% of
+full load on the placed netlist, plus about a quarter of the rest.
