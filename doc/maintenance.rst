@@ -31,7 +31,8 @@ phases issues one command to the data side, to the tag side, or to both.
      - requests withheld while the pipeline drains
    * - scan
      - 192 (3 a set)
-     - dirty-line scan of the 64 tag rows, for a ring request only
+     - scan of the 64 tag rows for dirty lines and damaged entries, for a
+       ring request only
    * - clear
      - 1
      - ``bist_disable_clear_all``, and the March fails and line counts cleared
@@ -90,8 +91,8 @@ the macro pins while ``bist_active`` is high.
        ``bist_disable_ways[7:0]``
      - a pulse that sets the entry-disable bits of the named ways of the set
    * - ``bist_disable_clear_all``
-     - a pulse that clears the 512 entry-disable bits, the 64 lost bits and
-       pseudo-LRU
+     - a pulse that clears the 512 entry-disable bits, the 512 dirty bits, the
+       64 lost bits and pseudo-LRU
 
 A command loaded at edge t reaches the macro at edge t+1. The pipeline
 registers the compare of the macro outputs against the expected value at
@@ -159,13 +160,26 @@ and ``pipeline_empty`` is believed from the third cycle of the hold, because a
 request can be accepted at the edge where the hold rises. The pipeline must
 count such a request in ``pipeline_empty`` within one cycle.
 
-The scan then reads the 64 tag rows through the maintenance read. A row blocks
-BIST when one of its entries is not uncorrectable, has its disable bit clear,
-has a flag of clean or weak, has valid0 or valid1 set and is dirty. The first
-blocking row ends the scan with ``bist_refused``, the hold is released and no
-memory is written. An uncorrectable entry does not block, because its set is
-already marked lost. When no row blocks, BIST continues with the clear phase
-and the ring write is answered after ``bist_done``.
+The scan then reads all 64 tag rows through the maintenance read, with
+``maint_retire`` high. A row blocks BIST in two cases:
+
+* one of its entries is not uncorrectable, has its disable bit clear, has a
+  flag of clean or weak, has valid0 or valid1 set and is dirty;
+* one of its entries is uncorrectable and has its disable bit clear.
+
+The pipeline retires such an uncorrectable entry as a lookup would. In the
+cycle after the acknowledge it rewrites the row with that entry disabled and
+valid0, valid1 and dirty clear, sets the entry's disable bit and the set's
+lost mark, counts the entry in TAG_UE_COUNT and clears its dirty bit.
+Otherwise the dirty line behind the damaged entry would be destroyed by
+March C- without a lost mark. Every row is read even after a blocking one, so
+one refused request retires every damaged entry.
+
+After the last row, BIST is refused when a row blocked or any set is lost:
+``bist_refused`` is raised, the hold is released and no memory is written.
+The controller then reads LOST, deals with the lost sets, clears the marks
+and asks again. Otherwise BIST continues with the clear phase and the ring
+write is answered after ``bist_done``.
 
 Maintenance read
 ----------------
@@ -185,6 +199,9 @@ they do, and an assertion in ``bank_regs`` reports it.
    * - ``maint_req``, ``maint_set[5:0]``
      - ``bank_regs`` to pipeline
      - level, held until ``maint_ack``
+   * - ``maint_retire``
+     - ``bank_regs`` to pipeline
+     - the read is a scan read, whose damaged entries are retired
    * - ``maint_ack``, ``maint_entries[231:0]``
      - pipeline to ``bank_regs`` and ``mbist``
      - one-cycle pulse, entries valid with it
@@ -196,7 +213,11 @@ they do, and an assertion in ``bank_regs`` reports it.
      - ``maint_ack`` of a scan request
 
 ``maint_entries[29w+28:29w]`` holds, for way w, the uncorrectable bit, the
-single-error bit, the disable bit and the corrected entry bits [25:0].
+single-error bit, the disable bit and the corrected entry bits [25:0], with
+bit 23 taken from the dirty flip-flop. The pipeline takes the read only when
+no request holds a tag row that it has read and not yet used, and no older
+request of the set has a pseudo-LRU or dirty update left to apply, so the
+entries and the dirty bits belong to one state between two requests.
 
 Registers
 ---------

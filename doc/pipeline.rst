@@ -35,8 +35,8 @@ clocked.
    * - H
      - k+2
      - ``tag_lookup``
-     - entries decoded, corrected and compared; lookup facts and the eight
-       corrected entries registered
+     - entries decoded, corrected and compared; lookup facts, the eight
+       corrected entries and the set's pseudo-LRU and dirty bits registered
    * - D
      - k+3
      - ``issue_control``
@@ -111,23 +111,32 @@ found, because H holds from then on.
 Lookup
 ------
 
-The tag port serves one access a cycle, in this order of priority: the tag
-write of the request leaving H, a maintenance read, and the tag read of the
-next request. A request enters T only when T is empty after the edge, so the
-macro output stays valid for the request in T while H holds.
+The tag port serves one access a cycle, in this order of priority: a row
+write (by the request leaving H, or by the scan before a ring BIST), a
+maintenance read, and the tag read of the next request. A request enters T
+only when T is empty after the edge, so the macro output stays valid for the
+request in T while H holds.
+
+A maintenance read takes the port only when T is empty or its request moves
+to H at the same edge, so it never replaces a row that a request has read
+and not yet used. It also waits while an older request of its set has a
+pseudo-LRU or dirty update still to apply (see Pseudo-LRU and dirty bits).
+While ``maint_req`` is high no new request enters T, so traffic cannot hold
+the read off.
 
 The tag macro has no bit mask, so a request that writes its row rewrites all
 eight entries. Entries with a single error are written back corrected,
 uncorrectable entries are retired, and the target way takes its update.
 When the request in H writes the row of the set that T has read, T uses the
 row that H writes, together with H's retirements of disable and lost bits.
-The pseudo-LRU bits of an access that H commits are forwarded in the same
-way.
 
 The lookup registers its facts in H (hit, line match and its way, weak flag,
-enabled and valid ways, lost set, retirements). The victim and the outcome
-follow from them in the cycle after, together with the pseudo-LRU and dirty
-bits of the set as they stand then.
+enabled and valid ways, lost set, retirements), and with them the set's seven
+pseudo-LRU bits and eight dirty bits. An update applied to that set while the
+request waits in H is written into these registers as well. The victim and
+the outcome follow from the registers in the cycle after, so the stage D
+decision starts from flip-flops rather than from a selection among the 64
+sets.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +148,7 @@ bits of the set as they stand then.
    * - read
      - READ and EVICT hits
      - read, SEC-DED or BCH by the flag
-     - sector-1 EVICT clears valid0, valid1 and dirty
+     - sector-1 EVICT clears valid0, valid1 and dirty, whatever its status
    * - partial write
      - WRITE hit with a partial mask
      - read, merge, write-back
@@ -151,10 +160,14 @@ bits of the set as they stand then.
    * - response only
      - misses, errors, FILL of a dirty victim
      - none
-     - sector-1 EVICT of a matching line clears it
+     - sector-1 EVICT of a matching line clears it, also with ERROR in a
+       lost set
 
-Every lookup that sees an uncorrectable entry writes the row, whatever its
-outcome.
+Every lookup that sees an uncorrectable entry, or corrects a single error in
+an entry, writes the row, whatever its outcome. The write takes the tag port
+at the edge where the request leaves H, as a FILL's does. A correction is not
+known at acceptance, so it gets no acceptance bubble, and the next request
+waits a cycle in the waiting queue.
 
 Pseudo-LRU and dirty bits
 -------------------------
@@ -167,17 +180,30 @@ A READ or WRITE hit only learns from its data read whether it ends in ERROR,
 which must leave the pseudo-LRU and dirty bits alone. Every request therefore
 records its updates in its response slot when it issues: an access of its
 way (READ and WRITE hits, FILLs that write), dirty set (WRITE hits) or dirty
-clear (FILL that allocates, sector-1 EVICT of a matching line). The updates are
-applied in request order, one cycle after the response leaves the queue for
-the east register. An access and a dirty set are skipped when the response is
-ERROR, and a dirty set is skipped for an entry that has been disabled since.
-A retired entry clears its dirty bit at once.
+clear (FILL that allocates, sector-1 EVICT of a matching line).
+
+The updates are applied in request order, each as soon as its outcome is
+known, and independently of ``rsp_ready``. A pointer walks the response slots
+in acceptance order. It passes a slot once the slot's request has issued and
+either has no update or has a known outcome, and applies the update as it
+passes, one slot a cycle. The outcome of a READ hit or a partial WRITE hit is
+known when stage C or the BCH unit completes it. Every other outcome is known
+at issue, because it cannot turn into ERROR (a full WRITE, a FILL) or because
+its update does not depend on it (the dirty clear of a sector-1 EVICT). An
+access and a dirty set are skipped when the response is ERROR, and a dirty
+set is skipped for an entry that has been disabled since. A retired entry
+clears its dirty bit at once.
+
+The pointer lags the head of the response queue by at most one cycle, so a
+slot is always passed before it can be given to a new request.
 
 A request that reads these bits, or clears dirty, waits in H while any older
 request of its set still has an update to apply. These are the misses (their
 victim description), FILL without a matching line (its victim) and sector-1
-EVICT of a matching line. Hits never wait for this, so a stream of hits keeps
-its rate.
+EVICT of a matching line. A maintenance read of a set waits in the same way.
+Hits never wait for this, so a stream of hits keeps its rate. A FILL that
+allocates has its update applied in the cycle after its issue, so FILLs that
+allocate in one set keep the acceptance rate of one every two cycles.
 
 Issue and port booking
 ----------------------
@@ -186,11 +212,23 @@ Each tile has one port for its data, SEC-DED and BCH macros. In every cycle a
 tile serves at most one of a booked write-back, a replay read, and the
 request in H, in that order. Write-backs are booked ahead in a shift register
 of future edges with the target tile: a clean partial write books the edge
-four cycles after its issue, and the BCH unit books ``BCH_LANE_LATENCY`` + 2
-edges ahead when it sends the last word of a partial-write sector to its
-lanes. With a lane latency of 4 the distances are 4 and 6, so the two never
-book the same edge in one cycle. One write bus serves all tiles, so at most
-one write reaches the tiles at an edge.
+four cycles after its issue, and the BCH unit books ``BCH_LANE_LATENCY`` + 3
+edges ahead (7) when it sends the last word of a partial-write sector to its
+lanes. The two distances differ, so bookings made in one cycle never name the
+same edge, and a BCH booking is always made before a clean one for the same
+edge could be. One write bus serves all tiles, so at most one write reaches
+the tiles at an edge.
+
+The merged sector from the BCH unit reaches M one cycle before its booked
+edge and waits there for a cycle (``BCH_WRITE_HOLD``). This makes the
+distance from its read to its write-back odd (11 edges), so with reads of one
+tile two cycles apart, as a stream of masked writes to weak lines makes them,
+the write-backs fall between the reads and the stream keeps one sector every
+4/N cycles. An even distance would take every fifth read slot. In the cycle
+in which M waits, the tile ports and the write bus are free for direct
+writes. With three lanes two merged sectors can leave the BCH unit in
+consecutive cycles, so M does not wait and the distance is
+``BCH_LANE_LATENCY`` + 2.
 
 The request in H is held while any of these is true:
 
@@ -199,7 +237,8 @@ The request in H is held while any of these is true:
   request of its set has an update to apply (see Pseudo-LRU and dirty bits);
 * it accesses a tile whose port is booked for the coming edge;
 * it writes a full sector while any write-back is booked for the coming edge;
-* it is a clean partial write and the edge four cycles ahead is booked;
+* it is a clean partial write and the edge four cycles ahead is booked, or
+  the BCH unit loads M in the cycle before that edge;
 * it needs the BCH unit (weak read or weak partial write) and all BCH slots
   are reserved;
 * its row has a write-back pending from an older partial write;
@@ -211,8 +250,9 @@ cache bank, section Order). They are checked against a table with one entry
 for each response queue slot: the row and tile of its access, a busy bit from
 the issue of a clean read until stage C found no double error (or until the
 replay read issues), and a pending bit from the issue of a partial write until
-its merged sector is loaded into M. After that, the booking of the write-back
-edge keeps the tile busy until the write has reached the macro.
+its merged sector is loaded into M, or a cycle later for a sector that waits
+in M. After that, the booking of the write-back edge keeps the tile busy
+until the write has reached the macro.
 
 Data path
 ---------
@@ -337,9 +377,15 @@ of ``mbist`` through it.
    * - Signal
      - Timing
    * - ``maint_req``, ``maint_set``
-     - held until ``maint_ack``; the tag macro is read at the first edge that
-       the tag port is free, and no new read starts in the cycle of the
-       acknowledge
+     - held until ``maint_ack``; the tag macro is read at the first edge at
+       which the tag port is free, T is empty or moving on, and no older
+       request of the set has an update to apply; no new read starts in the
+       cycle of the acknowledge, and no request enters T while ``maint_req``
+       is high
+   * - ``maint_retire``
+     - high with ``maint_req`` for a scan read; every uncorrectable entry that
+       is not disabled is retired by a row write in the cycle after
+       ``maint_ack``
    * - ``maint_ack``, ``maint_entries``
      - ``maint_ack`` is high for the cycle after the read edge, and
        ``maint_entries`` is valid in that cycle only
@@ -351,8 +397,8 @@ of ``mbist`` through it.
      - registered on the free clock and applied at the following edge
    * - ``pipeline_empty``
      - no response slot in use (one cycle after the last release), no
-       write-back booked or in M, no tag event pending, and the east register
-       empty
+       write-back booked or in M, no pseudo-LRU or dirty update left to apply,
+       no tag event pending, and the east register empty
    * - ``event_corrected``, ``event_uncorrectable``
      - one cycle after the transfer of a response with status CORRECTED, or
        ERROR from uncorrectable data

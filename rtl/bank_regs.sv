@@ -28,6 +28,7 @@ module bank_regs
   // maintenance read port of the pipeline
   output logic         maint_req,
   output logic [5:0]   maint_set,
+  output logic         maint_retire,
   input  logic         maint_ack,
   input  logic [231:0] maint_entries,
 
@@ -254,6 +255,7 @@ module bank_regs
   assign own_maint_req = state == STATE_MAINT;
   assign maint_req = scan_req | own_maint_req;
   assign maint_set = scan_req ? scan_set : (request_address == ADDRESS_FLAG_MAP) ? map_set : entry_set;
+  assign maint_retire = scan_req;
   assign scan_ack = maint_ack & scan_req;
   assign own_maint_ack = maint_ack & own_maint_req & ~scan_req;
 

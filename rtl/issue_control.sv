@@ -26,16 +26,18 @@ module issue_control
   output logic                  h_issue,
   output logic                  write_back_bubble,
 
-  // responses leaving, and the pseudo-LRU and dirty updates that they release
-  input  logic                  retire_valid,
-  input  logic [ID_BITS-1:0]    retire_id,
-  input  logic                  retire_ok,
+  // pseudo-LRU and dirty updates, in request order
   output logic                  apply_valid,
   output logic [5:0]            apply_set,
   output logic [2:0]            apply_way,
   output logic                  apply_touch,
   output logic                  apply_dirty_set,
   output logic                  apply_dirty_clear,
+  output logic                  updates_pending,
+
+  // maintenance read of a set
+  input  logic [5:0]            maint_set,
+  output logic                  maint_wait,
 
   // stage L towards the sector check
   output logic                  l_valid,
@@ -54,11 +56,13 @@ module issue_control
   input  logic                  c_replay,
   input  logic                  c_partial,
   input  logic [ID_BITS-1:0]    c_id,
+  input  status_t               c_status,
   input  logic [1:0]            c_tile,
   input  logic [7:0]            c_row,
   input  logic                  b_valid,
   input  logic                  b_partial,
   input  logic [ID_BITS-1:0]    b_id,
+  input  status_t               b_status,
 
   // bch unit
   input  logic                  bch_pop,
@@ -85,11 +89,14 @@ module issue_control
   localparam int RESERVE_BITS = $clog2(BCH_SLOTS + 1);
   localparam int REPLAY_DEPTH = 3;
 
-  // a clean partial write writes back four cycles after its read, and a merge behind
-  // the bch lanes six cycles after its last word was sent.
+  // a clean partial write writes back four cycles after its read. a merge behind the bch
+  // lanes is ready six cycles after its last word was sent, and with one or two lanes it
+  // waits one more cycle in M, so that the distance from its read is odd and its write-back
+  // falls between reads of the same tile two cycles apart.
   localparam int CLEAN_BOOK = 4;
-  localparam int BCH_BOOK = BCH_LANE_LATENCY + 2;
+  localparam int BCH_BOOK = BCH_LANE_LATENCY + 2 + BCH_WRITE_HOLD;
   localparam int BOOK_DEPTH = BCH_BOOK;
+  localparam int MERGE_BOOK = BCH_LANE_LATENCY + 2;
 
   // hazard table, one entry for each response queue slot
   logic [7:0]              slot_row [QUEUE_DEPTH];
@@ -102,15 +109,26 @@ module issue_control
   logic [QUEUE_DEPTH-1:0]  slot_dirty_set;
   logic [QUEUE_DEPTH-1:0]  slot_dirty_clear;
   logic [QUEUE_DEPTH-1:0]  set_pending;
+  logic [QUEUE_DEPTH-1:0]  maint_pending;
+  logic [QUEUE_DEPTH-1:0]  slot_issued;
+  logic [QUEUE_DEPTH-1:0]  slot_known;
+  logic [QUEUE_DEPTH-1:0]  slot_ok;
 
-  // the response that left in the last cycle
-  logic                    retire_q;
-  logic [ID_BITS-1:0]      retire_q_id;
-  logic                    retire_q_ok;
+  // next slot whose updates are applied, one-hot
+  logic [QUEUE_DEPTH-1:0]  apply_at;
+  logic                    apply_pass;
+  logic                    apply_pending;
+  logic                    h_late_status;
 
   // write-back bookings, entry i for the edge i cycles after the coming one
   logic [BOOK_DEPTH-1:0]      book_valid;
   logic [BOOK_DEPTH-1:0][1:0] book_tile;
+
+  // a merge behind the lanes loads M ahead of its write-back, and partial writes wait
+  // for their row until the merged sector has reached the macro
+  logic                    merge_busy;
+  logic                    merge_done;
+  logic [ID_BITS-1:0]      merge_done_id;
 
   // replays waiting for a port
   logic [1:0]              replay_count;
@@ -165,7 +183,10 @@ module issue_control
   // every older update of its set has been applied.
   for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_set_pending
     assign set_pending[slot] = state_pending[slot] & (slot_row[slot][6:1] == h_row[6:1]);
+    assign maint_pending[slot] = state_pending[slot] & (slot_row[slot][6:1] == maint_set);
   end
+
+  assign maint_wait = |maint_pending;
 
   assign hazard = |conflict;
   assign port_taken = book_valid[0] & (book_tile[0] == h_tile);
@@ -178,7 +199,7 @@ module issue_control
               | (h_needs_state & (|set_pending))
               | (h_access & (port_taken | hazard))
               | (h_direct & book_valid[0])
-              | (h_partial & ~h_weak & book_valid[CLEAN_BOOK])
+              | (h_partial & ~h_weak & (book_valid[CLEAN_BOOK] | merge_busy))
               | (h_uses_bch & ~bch_space);
 
   assign h_issue = h_valid & ~hold;
@@ -318,17 +339,21 @@ module issue_control
     logic wait_clear;
 
     logic issued;
-    logic applied;
+    logic passed;
     logic state_set;
+    logic c_here;
+    logic b_here;
 
     assign issued = h_issue & (h_id == ID_BITS'(slot));
     assign issue_here = issued & h_access;
     assign state_set = issued & (h_touch | h_dirty_set | h_dirty_clear);
-    assign applied = retire_q & (retire_q_id == ID_BITS'(slot));
+    assign passed = apply_pass & apply_at[slot];
+    assign c_here = c_valid & (c_id == ID_BITS'(slot));
+    assign b_here = b_valid & (b_id == ID_BITS'(slot));
     assign busy_set = issue_here & h_checked;
     assign busy_clear = (c_checked & (c_id == ID_BITS'(slot))) | (replay_go & (replay_id[0] == ID_BITS'(slot)));
     assign wait_set = issue_here & h_partial;
-    assign wait_clear = (c_valid & c_partial & (c_id == ID_BITS'(slot))) | (b_valid & b_partial & (b_id == ID_BITS'(slot)));
+    assign wait_clear = (c_here & c_partial) | (merge_done & (merge_done_id == ID_BITS'(slot)));
 
     always_ff @(posedge clk) begin
       if (issued) begin
@@ -348,8 +373,24 @@ module issue_control
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state_pending[slot] <= 1'b0;
-      end else if (state_set | applied) begin
+      end else if (state_set | passed) begin
         state_pending[slot] <= state_set;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_issued[slot] <= 1'b0;
+      end else if (issued | passed) begin
+        slot_issued[slot] <= issued;
+      end
+    end
+
+    // the outcome of a read hit is known at its completion, every other outcome at issue
+    always_ff @(posedge clk) begin
+      if (issued | c_here | b_here) begin
+        slot_known[slot] <= ~issued | ~h_late_status;
+        slot_ok[slot] <= issued | (c_here ? (c_status != ST_ERROR) : (b_status != ST_ERROR));
       end
     end
 
@@ -373,6 +414,7 @@ module issue_control
       if (rst_n) begin
         assert (!(busy_set && busy_clear));
         assert (!(wait_set && wait_clear));
+        assert (!(issued && slot_issued[slot]));
       end
     end
   end
@@ -404,28 +446,74 @@ module issue_control
     end
   end
 
-  // updates of a response that left in the last cycle, skipped for an ERROR except a clear
+  // a clean partial write must not load M in the cycle that a merge behind the lanes does
+  if (BCH_WRITE_HOLD != 0) begin : g_merge_hold
+    logic [MERGE_BOOK-CLEAN_BOOK-1:0] merge_book;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        merge_book <= '0;
+      end else if ((|merge_book) | bch_book) begin
+        merge_book <= {bch_book, merge_book[MERGE_BOOK-CLEAN_BOOK-1:1]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        merge_done <= 1'b0;
+      end else if (merge_done | (b_valid & b_partial)) begin
+        merge_done <= b_valid & b_partial;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (b_valid & b_partial) begin
+        merge_done_id <= b_id;
+      end
+    end
+
+    assign merge_busy = merge_book[0];
+  end else begin : g_merge_direct
+    assign merge_busy = 1'b0;
+    assign merge_done = b_valid & b_partial;
+    assign merge_done_id = b_id;
+  end
+
+  // updates in request order, each once its outcome is known. an ERROR skips the access
+  // and the dirty set, but not a clear.
+  assign h_late_status = h_access & ~h_direct & (h_touch | h_dirty_set);
+  assign apply_pass = |(apply_at & slot_issued & (~state_pending | slot_known));
+  assign apply_pending = |(apply_at & state_pending);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retire_q <= 1'b0;
-    end else if (retire_q | retire_valid) begin
-      retire_q <= retire_valid;
+      apply_at <= QUEUE_DEPTH'(1);
+    end else if (apply_pass) begin
+      apply_at <= {apply_at[QUEUE_DEPTH-2:0], apply_at[QUEUE_DEPTH-1]};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (retire_valid) begin
-      retire_q_id <= retire_id;
-      retire_q_ok <= retire_ok;
+  // the pointer is one-hot, so that the slot's fields are picked by and-or ahead of the
+  // 64-way select of the set
+  always_comb begin
+    apply_set = 6'd0;
+    apply_way = 3'd0;
+    apply_touch = 1'b0;
+    apply_dirty_set = 1'b0;
+    apply_dirty_clear = 1'b0;
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      if (apply_at[slot]) begin
+        apply_set = apply_set | slot_row[slot][6:1];
+        apply_way = apply_way | {slot_tile[slot], slot_row[slot][7]};
+        apply_touch = apply_touch | (slot_touch[slot] & slot_ok[slot]);
+        apply_dirty_set = apply_dirty_set | (slot_dirty_set[slot] & slot_ok[slot]);
+        apply_dirty_clear = apply_dirty_clear | slot_dirty_clear[slot];
+      end
     end
   end
 
-  assign apply_valid = retire_q & state_pending[retire_q_id];
-  assign apply_set = slot_row[retire_q_id][6:1];
-  assign apply_way = {slot_tile[retire_q_id], slot_row[retire_q_id][7]};
-  assign apply_touch = slot_touch[retire_q_id] & retire_q_ok;
-  assign apply_dirty_set = slot_dirty_set[retire_q_id] & retire_q_ok;
-  assign apply_dirty_clear = slot_dirty_clear[retire_q_id];
+  assign apply_valid = apply_pass & apply_pending;
+  assign updates_pending = |state_pending;
 
   // bch slots
   assign reserve = (h_issue & h_uses_bch) | replay_go;
@@ -448,7 +536,7 @@ module issue_control
 
   assign write_back_pending = |book_valid;
   assign busy = d_valid | l_valid | replay_waiting | c_replay | (|book_valid) | (bch_reserved != '0) | event_replay
-              | (|row_busy) | (|write_back_wait) | (|state_pending) | retire_q;
+              | (|row_busy) | (|write_back_wait) | (|slot_issued) | merge_done | merge_busy;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin

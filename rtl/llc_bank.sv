@@ -85,14 +85,13 @@ module llc_bank
   logic                h_dirty_clear;
   logic                h_needs_state;
   logic                h_issue;
-  logic                release_ok;
-  logic [ID_BITS-1:0]  release_id;
   logic                apply_valid;
   logic [5:0]          apply_set;
   logic [2:0]          apply_way;
   logic                apply_touch;
   logic                apply_dirty_set;
   logic                apply_dirty_clear;
+  logic                updates_pending;
   logic                tag_busy;
   logic                tag_events_pending;
 
@@ -195,6 +194,8 @@ module llc_bank
   logic [7:0]          bist_disable_ways;
   logic                maint_req;
   logic [5:0]          maint_set;
+  logic                maint_retire;
+  logic                maint_wait;
   logic                maint_ack;
   logic [231:0]        maint_entries;
   logic                scan_req;
@@ -375,6 +376,8 @@ module llc_bank
     .apply_dirty_clear     (apply_dirty_clear),
     .maint_req             (maint_req),
     .maint_set             (maint_set),
+    .maint_retire          (maint_retire),
+    .maint_wait            (maint_wait),
     .maint_ack             (maint_ack),
     .maint_entries         (maint_entries),
     .bist_active           (bist_active),
@@ -422,15 +425,15 @@ module llc_bank
     .h_needs_state     (h_needs_state),
     .h_issue           (h_issue),
     .write_back_bubble (write_back_bubble),
-    .retire_valid      (release_slot),
-    .retire_id         (release_id),
-    .retire_ok         (release_ok),
     .apply_valid       (apply_valid),
     .apply_set         (apply_set),
     .apply_way         (apply_way),
     .apply_touch       (apply_touch),
     .apply_dirty_set   (apply_dirty_set),
     .apply_dirty_clear (apply_dirty_clear),
+    .updates_pending   (updates_pending),
+    .maint_set         (maint_set),
+    .maint_wait        (maint_wait),
     .l_valid           (l_valid),
     .l_id              (l_id),
     .l_tile            (l_tile),
@@ -445,11 +448,13 @@ module llc_bank
     .c_replay          (c_replay),
     .c_partial         (c_partial),
     .c_id              (c_id),
+    .c_status          (c_status),
     .c_tile            (c_tile),
     .c_row             (c_row),
     .b_valid           (b_valid),
     .b_partial         (b_partial),
     .b_id              (b_id),
+    .b_status          (b_status),
     .bch_pop           (bch_pop),
     .bch_book          (bch_book),
     .bch_book_tile     (bch_book_tile),
@@ -630,8 +635,6 @@ module llc_bank
     .rsp_data           (rsp_data),
     .rsp_status         (r_status),
     .release_slot       (release_slot),
-    .release_id         (release_id),
-    .release_ok         (release_ok),
     .event_corrected    (event_corrected),
     .event_uncorrectable(event_uncorrectable),
     .storage_active     (queue_storage_active),
@@ -641,8 +644,8 @@ module llc_bank
   assign rsp_valid = r_valid & port_rst_n;
   assign rsp_status = r_status;
 
-  // no request anywhere, no write-back due and no response left
-  assign pipeline_empty = ~slots_in_use & ~write_back_pending & ~m_valid & ~tag_events_pending & ~r_valid;
+  // no request anywhere, no write-back due, no update to apply and no response left
+  assign pipeline_empty = ~slots_in_use & ~write_back_pending & ~m_valid & ~updates_pending & ~tag_events_pending & ~r_valid;
 
   // memory BIST
   mbist u_mbist (
@@ -674,6 +677,7 @@ module llc_bank
     .scan_set              (scan_set),
     .scan_ack              (scan_ack),
     .maint_entries         (maint_entries),
+    .lost_any              (|lost_bits),
     .bist_start            (bist_start),
     .bist_refused          (bist_refused),
     .bist_done             (bist_done),
@@ -702,6 +706,7 @@ module llc_bank
     .lost_clear         (lost_clear),
     .maint_req          (maint_req),
     .maint_set          (maint_set),
+    .maint_retire       (maint_retire),
     .maint_ack          (maint_ack),
     .maint_entries      (maint_entries),
     .scan_req           (scan_req),

@@ -4,6 +4,9 @@ package llc_pkg;
   parameter int BCH_LANES = 2;
   parameter int BCH_LANE_LATENCY = 4;
 
+  // with one or two lanes a merged sector waits a cycle in M before its write-back
+  parameter int BCH_WRITE_HOLD = (BCH_LANES < 3) ? 1 : 0;
+
   // geometry
   parameter int WAYS = 8;
   parameter int SETS = 64;

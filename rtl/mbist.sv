@@ -41,6 +41,7 @@ module mbist
   output logic [5:0]      scan_set,
   input  logic            scan_ack,
   input  logic [231:0]    maint_entries,
+  input  logic            lost_any,
 
   // bank_regs
   input  logic            bist_start,
@@ -94,6 +95,9 @@ module mbist
   logic        hold_ready;
   logic        scan_blocked;
   logic        scan_last;
+  logic        scan_end;
+  logic        scan_refuse;
+  logic        refuse;
   logic        march_pair;
   logic        march_down;
   logic        march_we;
@@ -152,18 +156,33 @@ module mbist
   assign start_accept = bist_start & (phase == PHASE_IDLE);
   assign hold_ready = (hold_count == 2'd2) & pipeline_empty;
 
+  // a row blocks bist when an entry is enabled, valid and dirty, or when an entry is
+  // uncorrectable and not yet disabled, because the pipeline retires it and marks its set lost.
   always_comb begin
     scan_blocked = 1'b0;
     for (int way = 0; way < WAYS; way++) begin
-      // not uncorrectable, not disabled, valid and dirty
       if (~maint_entries[29 * way + 28] & ~maint_entries[29 * way + 26] & ~maint_entries[29 * way + 25]
           & (maint_entries[29 * way + 21] | maint_entries[29 * way + 22]) & maint_entries[29 * way + 23]) begin
+        scan_blocked = 1'b1;
+      end
+      if (maint_entries[29 * way + 28] & ~maint_entries[29 * way + 26]) begin
         scan_blocked = 1'b1;
       end
     end
   end
 
+  // every row is read, so that every damaged entry is retired before bist is refused
   assign scan_last = address[5:0] == 6'd63;
+  assign scan_end = (phase == PHASE_SCAN) & scan_req & scan_ack & scan_last;
+  assign refuse = scan_refuse | scan_blocked | lost_any;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_refuse <= 1'b0;
+    end else if ((phase == PHASE_HOLD) | (scan_req & scan_ack)) begin
+      scan_refuse <= (phase != PHASE_HOLD) & (scan_refuse | scan_blocked);
+    end
+  end
 
   // march c- on the tag rows, then on the data rows
   assign march_pair = (element != 3'd0) & (element != 3'd5);
@@ -200,12 +219,8 @@ module mbist
           end
         end
         PHASE_SCAN: begin
-          if (scan_req & scan_ack) begin
-            if (scan_blocked) begin
-              phase <= PHASE_IDLE;
-            end else if (scan_last) begin
-              phase <= PHASE_CLEAR;
-            end
+          if (scan_end) begin
+            phase <= refuse ? PHASE_IDLE : PHASE_CLEAR;
           end
         end
         PHASE_CLEAR: begin
@@ -268,7 +283,7 @@ module mbist
     if (!rst_n) begin
       bist_refused <= 1'b0;
     end else if (bist_refused | bist_start | scan_ack) begin
-      bist_refused <= (bist_start & ~start_accept) | ((phase == PHASE_SCAN) & scan_req & scan_ack & scan_blocked);
+      bist_refused <= (bist_start & ~start_accept) | (scan_end & refuse);
     end
   end
 

@@ -8,8 +8,10 @@ module plru (
   input  logic [5:0] update_set,
   input  logic [2:0] update_way,
 
-  // victim among enabled ways
-  input  logic [5:0] lookup_set,
+  // bits of the set that moves into H, and victim among its enabled ways
+  input  logic       load,
+  input  logic [5:0] load_set,
+  input  logic [5:0] held_set,
   input  logic [7:0] lookup_enabled,
   output logic [2:0] victim_way
 );
@@ -17,6 +19,8 @@ module plru (
   logic [6:0] bits [64];
   logic [6:0] touched;
   logic [6:0] current;
+  logic       touch_held;
+  logic       touch_loaded;
   logic [3:0] quad;
   logic [1:0] pair;
   logic       go_high;
@@ -66,8 +70,16 @@ module plru (
     end
   end
 
-  // lookup
-  assign current = bits[lookup_set];
+  // the set's bits are registered as the request enters H, so that the victim is found
+  // from flip-flops. an access applied while the request waits there is copied in as well.
+  assign touch_held = update_valid & (update_set == held_set);
+  assign touch_loaded = update_valid & (update_set == load_set);
+
+  always_ff @(posedge clk) begin
+    if (load | touch_held) begin
+      current <= (load & ~touch_loaded) ? bits[load_set] : touched;
+    end
+  end
 
   // tree walk
   assign go_high = choose_upper(current[0], |lookup_enabled[3:0], |lookup_enabled[7:4]);

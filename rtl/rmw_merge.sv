@@ -41,6 +41,8 @@ module rmw_merge
   logic [255:0] old_data;
   logic [255:0] merged;
   logic         m_load;
+  logic         m_write_next;
+  logic         m_hold;
 
   // byte merge
   assign merge_id = c_merge ? c_id : b_id;
@@ -50,14 +52,29 @@ module rmw_merge
     assign merged[8 * byte_index +: 8] = merge_mask[byte_index] ? merge_wdata[8 * byte_index +: 8] : old_data[8 * byte_index +: 8];
   end
 
-  // stage M
+  // stage M, where a sector from the bch unit can wait a cycle for its booked write-back
   assign m_load = c_merge | b_merge;
+
+  if (BCH_WRITE_HOLD != 0) begin : g_hold
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        m_hold <= 1'b0;
+      end else if (m_hold | b_merge) begin
+        m_hold <= b_merge;
+      end
+    end
+
+    assign m_write_next = c_merge | m_hold;
+  end else begin : g_direct
+    assign m_hold = 1'b0;
+    assign m_write_next = m_load;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_valid <= 1'b0;
-    end else if (m_valid | m_load) begin
-      m_valid <= m_load;
+    end else if (m_valid | m_write_next) begin
+      m_valid <= m_write_next;
     end
   end
 
@@ -87,6 +104,7 @@ module rmw_merge
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(c_merge && b_merge));
+      assert (!(m_hold && m_load));
     end
   end
 

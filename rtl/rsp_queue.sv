@@ -40,8 +40,6 @@ module rsp_queue
   output status_t            rsp_status,
 
   output logic               release_slot,
-  output logic [ID_BITS-1:0] release_id,
-  output logic               release_ok,
   output logic               event_corrected,
   output logic               event_uncorrectable,
   output logic               storage_active,
@@ -185,8 +183,6 @@ module rsp_queue
   end
 
   assign release_slot = r_load;
-  assign release_id = head;
-  assign release_ok = next_status != ST_ERROR;
 
   // events count transferred responses
   always_ff @(posedge clk) begin

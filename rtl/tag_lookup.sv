@@ -35,7 +35,7 @@ module tag_lookup
   output logic               h_needs_state,
   input  logic               h_issue,
 
-  // pseudo-LRU and dirty updates, applied in request order as responses leave
+  // pseudo-LRU and dirty updates, applied in request order once their status is known
   input  logic               apply_valid,
   input  logic [5:0]         apply_set,
   input  logic [2:0]         apply_way,
@@ -46,6 +46,8 @@ module tag_lookup
   // maintenance read
   input  logic               maint_req,
   input  logic [5:0]         maint_set,
+  input  logic               maint_retire,
+  input  logic               maint_wait,
   output logic               maint_ack,
   output logic [231:0]       maint_entries,
 
@@ -130,7 +132,7 @@ module tag_lookup
   logic               disable_write_q;
   logic [5:0]         disable_set_q;
   logic [7:0]         disable_ways_q;
-  logic [5:0]         maint_set_q;
+  logic               scan_write;
   logic               tag_check;
   logic               tag_expect;
   logic [9:0]         retire_count;
@@ -160,6 +162,10 @@ module tag_lookup
   logic               lost_now;
   logic [7:0]         h_free;
   logic [7:0]         h_dirty;
+  logic               dirty_apply;
+  logic               dirty_held;
+  logic [5:0]         dirty_set;
+  logic [7:0]         dirty_loaded;
   logic [2:0]         plru_victim;
   logic [2:0]         victim;
   logic               victim_blocked;
@@ -170,6 +176,10 @@ module tag_lookup
   logic               lookup_take;
   logic               h_commit;
   logic               tag_write_now;
+  logic               row_write;
+  logic               scan_capture;
+  logic               retire_commit;
+  logic [7:0]         disable_read;
   logic               maint_go;
   logic [25:0]        described;
   logic [29:0]        description;
@@ -220,9 +230,14 @@ module tag_lookup
   // stage advance
   assign h_commit = h_valid & h_issue;
   assign tag_write_now = h_commit & h_tag_write;
+  assign row_write = tag_write_now | scan_write;
   assign t_advance = t_valid & (~h_valid | h_issue);
-  assign maint_go = maint_req & ~maint_ack & ~tag_write_now & (~t_valid | t_advance) & ~bist_active;
-  assign lookup_ready = ~tag_write_now & ~maint_go & (~t_valid | t_advance) & ~bist_active;
+
+  // a maintenance read takes the port only while no request holds a row that it has read
+  // and not yet used, and waits like a miss for the older updates of its set. new lookups
+  // wait behind it, so that a stream of requests cannot hold it off.
+  assign maint_go = maint_req & ~maint_ack & ~maint_wait & ~row_write & (~t_valid | t_advance) & ~bist_active;
+  assign lookup_ready = ~row_write & ~maint_req & (~t_valid | t_advance) & ~bist_active;
   assign lookup_take = lookup_valid & lookup_ready;
 
   // stage T
@@ -234,10 +249,16 @@ module tag_lookup
     end
   end
 
+  // a maintenance read names its set in t_set, so that its row is checked like a lookup's
+  always_ff @(posedge clk) begin
+    if (lookup_take | maint_go) begin
+      t_set <= maint_go ? maint_set : lookup_set;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (lookup_take) begin
       t_tag <= lookup_tag;
-      t_set <= lookup_set;
       t_sector <= lookup_sector;
       t_op <= lookup_op;
       t_full <= lookup_full;
@@ -263,7 +284,8 @@ module tag_lookup
   // the row that H writes in this cycle replaces the macro output, since the macro
   // has no bit mask and T read the row before that write.
   assign forward = h_valid & h_tag_write & (h_set == t_set);
-  assign disable_row = disable_bits[t_set] | (forward ? h_retire : 8'd0);
+  assign disable_read = disable_bits[t_set];
+  assign disable_row = disable_read | (forward ? h_retire : 8'd0);
 
   for (genvar way = 0; way < 8; way++) begin : g_lookup
     assign entry[way] = forward ? new_entry[way] : read_entry[way];
@@ -294,16 +316,24 @@ module tag_lookup
     end
   end
 
+  // the scan before a ring bist retires through the same registers, while the pipeline is empty
+  assign scan_capture = maint_ack & maint_retire & retire_any;
+
+  always_ff @(posedge clk) begin
+    if (t_advance | scan_capture) begin
+      h_set <= t_set;
+      h_entries <= entry;
+      h_retire <= retire;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (t_advance) begin
       h_id <= t_id;
-      h_set <= t_set;
       h_sector <= t_sector;
       h_tag <= t_tag;
       h_op <= t_op;
       h_full <= t_full;
-      h_entries <= entry;
-      h_retire <= retire;
       h_match <= match_any;
       h_match_way <= encode_way(match);
       h_hit <= hit;
@@ -315,9 +345,29 @@ module tag_lookup
     end
   end
 
-  // victim, from the pseudo-LRU and dirty bits as they stand in H. a request that
-  // uses them waits in H until every older update of its set has been applied.
-  assign h_dirty = dirty_bits[h_set];
+  // victim, from the pseudo-LRU and dirty bits of the set, registered as the request enters H
+  // and kept up to date with the updates applied while it waits there. a request that uses
+  // them waits until every older update of its set has been applied. the dirty bit of a
+  // disabled way is never read, so the copy skips the disable check of the flip-flops.
+  assign dirty_apply = apply_valid & (apply_dirty_set | apply_dirty_clear);
+  assign dirty_held = dirty_apply & (apply_set == h_set);
+  assign dirty_set = t_advance ? t_set : h_set;
+
+  always_comb begin
+    dirty_loaded = t_advance ? dirty_bits[t_set] : h_dirty;
+    for (int way = 0; way < 8; way++) begin
+      if (dirty_apply & (apply_set == dirty_set) & (apply_way == 3'(way))) begin
+        dirty_loaded[way] = apply_dirty_set;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (t_advance | dirty_held) begin
+      h_dirty <= dirty_loaded;
+    end
+  end
+
   assign h_free = h_enabled & ~h_present;
 
   plru u_plru (
@@ -327,7 +377,9 @@ module tag_lookup
     .update_valid  (apply_valid & apply_touch),
     .update_set    (apply_set),
     .update_way    (apply_way),
-    .lookup_set    (h_set),
+    .load          (t_advance),
+    .load_set      (t_set),
+    .held_set      (h_set),
     .lookup_enabled(h_enabled),
     .victim_way    (plru_victim)
   );
@@ -346,7 +398,7 @@ module tag_lookup
     h_direct = 1'b0;
     h_partial = 1'b0;
     h_status = ST_OK;
-    h_tag_write = retire_any_h;
+    h_tag_write = retire_any_h | h_tag_corrected;
     h_update = 1'b0;
     h_update_kind = UPDATE_VALID;
     h_touch = 1'b0;
@@ -446,7 +498,7 @@ module tag_lookup
     end
 
     assign new_entry[way] = h_retire[way] ? {FLAG_DISABLED, 3'b000, h_entries[way][20:0]}
-                          : (h_update & (h_target == 3'(way))) ? updated
+                          : (h_valid & h_update & (h_target == 3'(way))) ? updated
                           : {h_entries[way][FLAG +: 2], 1'b0, h_entries[way][VALID1:0]};
   end
 
@@ -458,9 +510,9 @@ module tag_lookup
       tag_addr = bist_tag_addr;
       tag_wdata = bist_tag_flag_write ? encoded_row : {256{bist_tag_value}};
     end else begin
-      tag_ce = (tag_write_now | maint_go | lookup_take) & rst_n;
-      tag_we = tag_write_now;
-      tag_addr = tag_write_now ? h_set : maint_go ? maint_set : lookup_set;
+      tag_ce = (row_write | maint_go | lookup_take) & rst_n;
+      tag_we = row_write;
+      tag_addr = row_write ? h_set : maint_go ? maint_set : lookup_set;
       tag_wdata = encoded_row;
     end
   end
@@ -499,13 +551,16 @@ module tag_lookup
     end
   end
 
+  // retirement, by a lookup or by the scan
+  assign retire_commit = (h_commit | scan_write) & retire_any_h;
+
   // entry disable bits
   for (genvar set = 0; set < 64; set++) begin : g_disable
     logic from_bist;
     logic from_retire;
 
     assign from_bist = disable_write_q & (disable_set_q == 6'(set));
-    assign from_retire = h_commit & retire_any_h & (h_set == 6'(set));
+    assign from_retire = retire_commit & (h_set == 6'(set));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -516,7 +571,7 @@ module tag_lookup
     end
   end
 
-  // dirty bits, cleared when an entry retires and updated as responses leave
+  // dirty bits, cleared when an entry retires and by bist, and updated in request order
   for (genvar set = 0; set < 64; set++) begin : g_dirty
     logic       from_apply;
     logic       from_retire;
@@ -524,7 +579,7 @@ module tag_lookup
     logic [7:0] next_dirty;
 
     assign from_apply = apply_valid & (apply_dirty_set | apply_dirty_clear) & (apply_set == 6'(set));
-    assign from_retire = h_commit & retire_any_h & (h_set == 6'(set));
+    assign from_retire = retire_commit & (h_set == 6'(set));
     assign retired = from_retire ? h_retire : 8'd0;
 
     // a disabled entry keeps its dirty bit clear, even when an older write still sets it
@@ -545,7 +600,7 @@ module tag_lookup
   end
 
   // lost marks sit on the free clock, because lost_clear can arrive with the root gate shut.
-  assign lost_mark = (h_commit & retire_any_h) ? 64'd1 << h_set : 64'd0;
+  assign lost_mark = retire_commit ? 64'd1 << h_set : 64'd0;
 
   always_ff @(posedge free_clk) begin
     if (!rst_n) begin
@@ -566,15 +621,17 @@ module tag_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (maint_go) begin
-      maint_set_q <= maint_set;
-    end
+  for (genvar way = 0; way < 8; way++) begin : g_maint
+    assign maint_entries[29 * way +: 29] = {read_double[way], read_single[way], disable_read[way],
+                                            read_entry[way][FLAG +: 2], dirty_bits[t_set][way], read_entry[way][VALID1:0]};
   end
 
-  for (genvar way = 0; way < 8; way++) begin : g_maint
-    assign maint_entries[29 * way +: 29] = {read_double[way], read_single[way], disable_bits[maint_set_q][way],
-                                            read_entry[way][FLAG +: 2], dirty_bits[maint_set_q][way], read_entry[way][VALID1:0]};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_write <= 1'b0;
+    end else if (scan_write | scan_capture) begin
+      scan_write <= scan_capture;
+    end
   end
 
   // bist compare
@@ -603,7 +660,7 @@ module tag_lookup
   end
 
   // events, one pulse for each retired entry
-  assign retire_added = h_commit ? count_ways(h_retire) : 4'd0;
+  assign retire_added = retire_commit ? count_ways(h_retire) : 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -624,6 +681,13 @@ module tag_lookup
   end
 
   assign events_pending = event_tag_retired | event_tag_corrected;
-  assign busy = t_valid | h_valid | maint_ack | tag_check | disable_clear_q | disable_write_q | events_pending;
+  assign busy = t_valid | h_valid | maint_ack | scan_write | tag_check | disable_clear_q | disable_write_q | events_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(tag_ce && !bist_active && t_valid && !t_advance));
+      assert (!(scan_capture && (t_valid || h_valid)));
+    end
+  end
 
 endmodule
