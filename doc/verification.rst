@@ -20,6 +20,14 @@ request at a time, in the order in which the requests were transferred, which
 is the order that *Interface of the cache bank* (section Order) defines. It
 has no notion of cycles.
 
+Every lookup that corrects or retires a tag entry rewrites its row, so the
+model clears the soft errors of that row. A BIST requested through the ring
+first scans the 64 rows and retires every uncorrectable entry as a lookup
+would. The model then refuses BIST when a set is lost or when an enabled,
+correctable, valid entry is dirty. Core reset and BIST clear every dirty bit,
+and a sector-1 EVICT of a matching line clears valid0, valid1 and dirty
+whatever its status.
+
 Errors are found by comparing what a row would read back with what was
 written. For each word the model counts the bit errors that each code sees
 (data and SEC-DED check bits, or data and BCH check bits) and takes the outcome
@@ -43,21 +51,25 @@ exercised.
 
 The model was written from the specification alone, without the RTL. Where the
 specification leaves an outcome open (three or more errors in a clean word,
-four or more in a weak word, a miss in a set whose ways are all disabled, an
-uncorrectable sector-1 EVICT, a stuck bit in an entry whose contents BIST left
-unknown), the model records it, and the testbench fails the run. A case that
-depends on such an outcome is therefore a fault of the testbench.
+four or more in a weak word, a miss in a set whose ways are all disabled, a
+stuck bit in an entry whose contents BIST left unknown, a single tag error
+present when the scan refuses BIST), the model records it, and the testbench
+fails the run. A case that depends on such an outcome is therefore a fault of
+the testbench.
 
-Three points that the interface manual does not state in so many words are
+Four points that the interface manual does not state in so many words are
 read as follows:
 
 * A line whose entry has its disable bit counts as disabled in BIST_RESULT.
 * While BIST runs after a core reset, a read of STATUS may get an error reply
   or a reply with BIST_BUSY set. FLAG_MAP and ENTRY always get an error reply.
-* A WRITE hit rewrites the tag row only when it sets dirty, and a FILL that
-  writes and a sector-1 EVICT that matches always rewrite it. This decides
-  only when a single error in another entry of the row is written back, and so
-  TAG_CE_COUNT.
+* The tag macro holds the dirty field as zero, as *Pachanga-LLC bank
+  specification* (section Rules settled after review) states, so a stuck bit
+  in that field or in the check bits is judged against the entry with dirty
+  clear.
+* Whether the scan ahead of a ring BIST writes back or counts a single error
+  in an entry is not stated. A single error present when the scan refuses BIST
+  is therefore taken as an open outcome.
 
 Testbench
 ---------
@@ -78,14 +90,28 @@ it. Addresses carry random bank-select bits, which the bank must ignore.
 Soft errors are planted only when no request is in flight and the last
 write-back has had 16 cycles to finish, so that the macro models and the model
 apply them at the same point of the order. Stuck bits are planted before a
-core reset or a BIST from the ring.
+core reset or a BIST from the ring. In a tag entry they are planted under
+contents that they agree with, because the scan ahead of a ring BIST would
+otherwise retire the entry.
 
-Register reads are checked against the model while the bank is idle. The one
-exception is a CE_COUNT read during traffic, which must lie between the number
-of CORRECTED responses already taken and the number that the accepted requests
-will give. A BIST requested through the ring with reads in flight is applied to
-the model at the first transfer after ``req_ready`` has been low for more than
-256 cycles, or at its reply.
+Register reads are checked against the model while the bank is idle, with two
+exceptions. A CE_COUNT read during traffic must lie between the number of
+CORRECTED responses already taken and the number that the accepted requests
+will give. An ENTRY or FLAG_MAP read during traffic is checked against a
+window that starts with the bank idle: the model's value before the first
+request and after each accepted request is kept, and the reply must equal one
+of them. Values from before the last response that had been taken when the
+frame was sent are not allowed.
+
+A BIST requested through the ring is scanned in the model when the frame is
+sent, so the requests in flight must be reads that change no entry or dirty
+bit. When it is not refused, it is applied to the model at the first transfer
+after ``req_ready`` has been low for more than 256 cycles, or at its reply.
+
+The rate of a stream of masked writes to weak lines is checked from the first
+response to the last. That span must not exceed (n - 1) x 4 / ``BCH_LANES``
+cycles for n writes, plus the 2% margin that the sign-off goal gives the weak
+read stream.
 
 The testbench stops a run after 400,000 cycles, and a wait for responses after
 60,000. ``+verbose`` prints every register read beside the model's value.
@@ -93,7 +119,7 @@ The testbench stops a run after 400,000 cycles, and a wait for responses after
 Runs
 ----
 
-All runs together take about 10 s on the RTL.
+All runs together take about 9 s on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -109,18 +135,21 @@ All runs together take about 10 s on the RTL.
        dirty victim followed by the fills, a sector-1 EVICT followed by READ
        and FILL of the set in the next cycles, a sector-1 EVICT of a line whose
        sector 1 is invalid, zero and partial masks, latency of uncontended
-       clean read hits in every tile
-     - DR-1, DR-2, DR-14
+       clean read hits in every tile, 32 FILLs that allocate in one set back
+       to back and 16 more with ``rsp_ready`` toggling
+     - DR-1, DR-2, DR-14, DR-23
    * - ``+test=ecc``
      - Single, double and check-bit errors on clean lines, a replay that BCH
        finds uncorrectable, one to three errors in a weak word, partial writes
        that meet errors, pseudo-LRU and dirty left alone by ERROR, a write,
        FILL or EVICT in the cycle after a read that replays, single tag errors
-       until the row is written, a double error in a dirty line's entry with
-       its lost set cleared by LOST_HIGH, an entry retired by a request for
-       another address cleared by CLEAR_LOST, two stuck bits in one entry,
+       written back by the lookup, a second flip in an entry after a lookup
+       corrected the first, a double error in a dirty line's entry with its
+       lost set cleared by LOST_HIGH, an entry retired by a request for another
+       address cleared by CLEAR_LOST, sector-1 EVICTs that answer ERROR for an
+       uncorrectable word and in a lost set, two stuck bits in one entry,
        counters and their clearing
-     - DR-3, DR-8, DR-13, DR-15
+     - DR-3, DR-8, DR-13, DR-15, DR-24, DR-25
    * - ``+test=hazards +seed=1``
      - Back-to-back requests to one sector, one set, one tile and the BCH
        unit, partial writes to clean and weak sectors followed by reads of the
@@ -137,24 +166,30 @@ All runs together take about 10 s on the RTL.
      - Uncontended clean read latency, a stream of 2,048 clean and one of
        1,024 weak read hits, and streams with ``rsp_ready`` toggling. With
        ``rsp_ready`` high every other cycle, every such cycle after the first
-       response must carry one.
-     - DR-10
+       response must carry one. Then 256 masked writes to weak lines of tile 0,
+       checked for the weak rate.
+     - DR-10, DR-26
    * - ``+test=rmw_flagged``
      - 2,048 back-to-back masked writes to weak lines rotating over the four
-       tiles at the clock of the run, with stuck bits and soft errors, then a
-       read of every sector; the workload for IR drop and power
-     - DR-4
+       tiles at the clock of the run, with stuck bits and soft errors, each 512
+       checked for the weak rate, then a read of every sector; the workload
+       for IR drop and power
+     - DR-4, DR-26
    * - ``+test=bist``
      - BIST on a fault-free array, faults of every kind classified by a BIST
        from the ring, FLAG_MAP, BIST_RESULT and ENTRY, BIST refused with a
        dirty line and reads in flight, a flush found through ENTRY, BIST
-       accepted with reads in flight, FLAG_MAP and ENTRY during BIST
-     - DR-5, DR-7, DR-15, DR-16
+       accepted with reads in flight, FLAG_MAP and ENTRY during BIST, a dirty
+       line's damaged entry in an untouched set retired by the scan with BIST
+       refused until CLEAR_LOST and a flush, then ENTRY and the victims of a
+       set that held the dirty line
+     - DR-5, DR-7, DR-15, DR-16, DR-20, DR-21
    * - ``+test=core_reset +seed=3``
      - A core reset alone in mid-traffic, error replies and forwarding on the
        ring during reset and BIST, stuck bits planted during the reset, a
-       request taken at the first ready cycle, a reset of four cycles
-     - DR-6, DR-17
+       request taken at the first ready cycle, ENTRY and victims of a set whose
+       eight lines were dirty before the reset, a reset of four cycles
+     - DR-6, DR-17, DR-21
    * - ``+test=ring_reset``
      - A ring reset alone while requests stream, a frame that starts at the
        third edge after the release, a ring reset that cuts a frame short,
@@ -163,9 +198,13 @@ All runs together take about 10 s on the RTL.
    * - ``+test=ring``
      - Every register, error replies for unknown addresses and read-only
        registers, hop counts and forwarding of requests and replies, counter
-       and lost-mark clearing, a counter read during traffic, words dropped
-       while the bank sends a reply
-     -
+       and lost-mark clearing, a counter read during traffic, ENTRY and
+       FLAG_MAP reads of set 26 while a READ or FILL of set 25 waits in T
+       behind a miss held at H with ``rsp_ready`` low, then every line and
+       entry of set 25, an ENTRY read of a line whose WRITE update is deferred
+       after a FILL of its other sector, words dropped while the bank sends a
+       reply
+     - DR-19, DR-22
    * - ``+test=load``
      - A request every cycle, one every fourth cycle, then idle with the clock
        running, for the power ratios
@@ -206,6 +245,10 @@ Figures
    * - ``idle_start_ns``, ``idle_end_ns``
      - load
      - the idle phase
+   * - ``same_set_fill_cycles_per_request``
+     - basic
+     - edges from the first to the last response of 32 FILLs that allocate in
+       one set, divided by 31
 
 Not covered
 -----------
@@ -214,6 +257,13 @@ Not covered
 * The outcomes that the specification leaves open, listed above.
 * A single stuck bit in a tag entry, whose tag field after BIST is not
   specified.
+* The clearing of dirty bits by a ring BIST on its own. The scan refuses BIST
+  while a valid line is dirty and retirement clears the dirty bit of a damaged
+  entry, so no dirty bit can reach that BIST, and a core reset clears them
+  before its BIST. The checks after BIST catch a dirty bit only together with
+  a scan that failed to retire.
+* The rate of FILLs that allocate in one set, which the interface does not
+  state. The run prints it.
 * A ring with more than one bank. Forwarding is checked at this bank's output
   only.
 * A ring reset while the core serves a register access.

@@ -180,6 +180,7 @@ module llc_bank_tb;
   int latency_worst = 0;
   int latency_count = 0;
   longint stream_first_accept = -1;
+  longint stream_first_response = -1;
   longint stream_last_response = -1;
   longint stream_responses = 0;
   longint stream_ready_cycles = 0;
@@ -189,16 +190,31 @@ module llc_bank_tb;
   // BIST requested through the ring and not yet applied to the model
   bit bist_pending = 1'b0;
 
+  // a register read during traffic: the model's value before the first request of the window
+  // and after each accepted one
+  bit watch_on = 1'b0;
+  bit [15:0] watch_address;
+  register_reply_t watch_values [$];
+  longint watch_answered;
+
   function automatic string describe_request(request_t request);
     return $sformatf("op %0d address %010h mask %08h", request.op, request.address, request.mask);
+  endfunction
+
+  function automatic void report_unspecified();
+    foreach (model.unspecified[i]) begin
+      fail($sformatf("the case reaches an outcome that the specification leaves open: %s", model.unspecified[i]));
+    end
+    model.unspecified.delete();
   endfunction
 
   function automatic void accept(request_t request);
     outstanding_t item;
     if (bist_pending && ready_low_cycles > 256) begin
-      if (!model.ring_bist()) begin
+      if (model.bist_blocked() || model.any_lost()) begin
         fail("BIST ran although the model refuses it");
       end
+      model.bist_start();
       bist_pending = 1'b0;
     end
     item.request = request;
@@ -208,11 +224,9 @@ module llc_bank_tb;
     if (first_accept_cycle < 0) begin
       first_accept_cycle = cycle;
     end
-    if (model.unspecified.size() != 0) begin
-      foreach (model.unspecified[i]) begin
-        fail($sformatf("the case reaches an outcome that the specification leaves open: %s", model.unspecified[i]));
-      end
-      model.unspecified.delete();
+    report_unspecified();
+    if (watch_on) begin
+      watch_values.push_back(model.register_read(watch_address));
     end
     if (request.expect_status >= 0 && item.response.status != request.expect_status) begin
       fail($sformatf("model answers status %0d where the case expects %0d for %s", item.response.status, request.expect_status, describe_request(request)));
@@ -254,6 +268,9 @@ module llc_bank_tb;
       end
     end
     if (item.measure == MEASURE_STREAM) begin
+      if (stream_first_response < 0) begin
+        stream_first_response = cycle;
+      end
       stream_last_response = cycle;
       stream_responses++;
       latency_sum += cycle - item.accept_cycle;
@@ -650,20 +667,92 @@ module llc_bank_tb;
     bit [15:0] words [4];
     bit received;
     bit refuse;
-    refuse = model.bist_blocked();
-    if (refuse) begin
-      model.bist_refused = 1'b1;
-    end else begin
-      bist_pending = 1'b1;
-    end
+    // the model scans at once, so the traffic in flight must leave dirty bits and entries alone
+    refuse = model.bist_scan();
+    report_unspecified();
+    bist_pending = !refuse;
     ring_access(1'b1, REG_CONTROL, 32'h1, words, received, 4000);
     if (received) begin
       check_reply_head(words, 1'b1, REG_CONTROL, refuse, what);
     end
     @(negedge clk);
     if (bist_pending) begin
-      void'(model.ring_bist());
+      model.bist_start();
       bist_pending = 1'b0;
+    end
+  endtask
+
+  // register reads during traffic, against the states between two requests of the window; the
+  // window starts with the bench idle
+  task automatic watch_start(bit [15:0] address);
+    watch_on = 1'b1;
+    watch_address = address;
+    watch_values.delete();
+    watch_values.push_back(model.register_read(address));
+    watch_answered = answered_count;
+  endtask
+
+  // a state before the last response taken is too old, so the search starts after it
+  task automatic check_watched(string what, int limit);
+    bit [15:0] words [4];
+    bit received;
+    bit found;
+    int earliest;
+    earliest = int'(answered_count - watch_answered);
+    ring_access(1'b0, watch_address, '0, words, received, limit);
+    if (!received) begin
+      return;
+    end
+    check_reply_head(words, 1'b0, watch_address, watch_values[0].error, what);
+    found = 1'b0;
+    for (int i = earliest; i < watch_values.size(); i++) begin
+      if ((({words[2], words[3]} ^ watch_values[i].data) & watch_values[i].care) == '0) begin
+        found = 1'b1;
+      end
+    end
+    check_count++;
+    if (!found) begin
+      fail($sformatf("%s: register %02h reads %08h, which the model never held from request %0d to %0d of the window",
+                     what, watch_address, {words[2], words[3]}, earliest, watch_values.size() - 1));
+      for (int i = earliest; i < watch_values.size(); i++) begin
+        $display("  state %0d: %08h (care %08h)", i, watch_values[i].data, watch_values[i].care);
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(longint count);
+    int waited;
+    waited = 0;
+    while (accepted_count < count && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (accepted_count < count) begin
+      fail($sformatf("only %0d of %0d requests were taken", accepted_count, count));
+    end
+  endtask
+
+  task automatic stream_start();
+    stream_first_accept = -1;
+    stream_first_response = -1;
+    stream_last_response = -1;
+    stream_responses = 0;
+    stream_ready_cycles = 0;
+    latency_sum = 0;
+  endtask
+
+  // responses of a stream must follow one another at the stated rate, its first latency aside, with
+  // the 2% margin of the weak stream goal
+  task automatic check_rate(string what, int count, real cycles_per_sector);
+    longint span;
+    longint bound;
+    span = stream_last_response - stream_first_response;
+    bound = longint'($floor((count - 1) * cycles_per_sector * 1.02));
+    $display("%s: %0d responses over %0d cycles after the first, at most %0d allowed", what, stream_responses, span, bound);
+    check_count++;
+    if (stream_responses != count || span > bound) begin
+      fail($sformatf("%s: %0d of %0d responses, %0d cycles from the first to the last where %0d are allowed",
+                     what, stream_responses, count, span, bound));
     end
   endtask
 
@@ -788,6 +877,8 @@ module llc_bank_tb;
   task automatic test_basic();
     int touch_order [4] = '{5, 2, 7, 0};
     int partly_disabled [3] = '{7, 8, 12};
+    int same_set_fills = 32;
+    real fill_rate;
 
     check_register(REG_ID, "ID");
     check_register(REG_STATUS, "STATUS after reset");
@@ -907,6 +998,29 @@ module llc_bank_tb;
       issue(OP_FILL, address_of(21'h3200 + i, 14, 1), random256(), '1, 0);
     end
     issue(OP_READ, address_of(21'h3209, 14, 0), '0, '1, 0, ST_MISS);
+    drain();
+
+    // FILLs that allocate in one set, back to back (DR-23)
+    stream_start();
+    for (int i = 0; i < same_set_fills; i++) begin
+      issue(OP_FILL, address_of(21'h3300 + i, 16, i % 2), random256(), '1, 0, ST_OK, MEASURE_STREAM);
+    end
+    drain();
+    if (stream_responses != same_set_fills) begin
+      fail($sformatf("same-set FILLs: %0d of %0d responses", stream_responses, same_set_fills));
+    end
+    fill_rate = real'(stream_last_response - stream_first_response) / (same_set_fills - 1);
+    $display("FIGURE same_set_fill_cycles_per_request %0.2f", fill_rate);
+    ready_mode = 1;
+    ready_percent = 30;
+    for (int i = 0; i < 16; i++) begin
+      issue(OP_FILL, address_of(21'h3380 + i, 16, i % 2), random256(), '1, 0, ST_OK);
+    end
+    drain();
+    ready_mode = 0;
+    for (int i = 8; i < 16; i++) begin
+      issue(OP_READ, address_of(21'h3380 + i, 16, i % 2), '0, '1, 0, ST_OK);
+    end
     drain();
 
     check_counters("basic");
@@ -1036,7 +1150,7 @@ module llc_bank_tb;
     drain();
     check_counters("data errors");
 
-    // single errors in tag entries are corrected at every lookup until the row is written
+    // single errors in tag entries are corrected and written back by the lookup
     fill_set(22, 21'h4200, 3);
     drain();
     plant_flip(KIND_TAG, 0, 22, 32 * 1 + 7);
@@ -1053,6 +1167,48 @@ module llc_bank_tb;
     drain();
     check_register(REG_TAG_CE_COUNT, "tag single errors written back");
     check_entry(22, 1, "tag written back");
+
+    // a second flip after a corrected lookup leaves one error, so the line still hits (DR-24)
+    fill_set(23, 21'h4300, 3);
+    drain();
+    plant_flip(KIND_TAG, 0, 23, 32 * 0 + 4);
+    issue(OP_READ, address_of(21'h4301, 23, 0), '0, '1, 0, ST_OK);
+    drain();
+    check_entry(23, 0, "entry scrubbed by a lookup");
+    plant_flip(KIND_TAG, 0, 23, 32 * 0 + 15);
+    issue(OP_READ, address_of(21'h4300, 23, 1), '0, '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h4302, 23, 0), '0, '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h4300, 23, 0), '0, '1, 0, ST_OK);
+    drain();
+    check_register(REG_TAG_CE_COUNT, "second flip after a scrub");
+    check_register(REG_TAG_UE_COUNT, "second flip after a scrub");
+    check_register(REG_LOST_LOW, "second flip after a scrub");
+
+    // a sector-1 EVICT that answers ERROR still clears the line (DR-25)
+    fill_set(24, 21'h4400, 3);
+    issue(OP_WRITE, address_of(21'h4400, 24, 0), random256(), partial_mask(), 0, ST_OK);
+    drain();
+    plant_flip(KIND_DATA, tile_of(0), row_of(0, 24, 1), 64 + 12);
+    plant_flip(KIND_DATA, tile_of(0), row_of(0, 24, 1), 64 + 40);
+    plant_flip(KIND_BCH, tile_of(0), row_of(0, 24, 1), 15 + 2);
+    issue(OP_EVICT, address_of(21'h4400, 24, 1), '0, '1, 0, ST_ERROR);
+    issue(OP_READ, address_of(21'h4400, 24, 0), '0, '1, 0, ST_MISS);
+    drain();
+    check_entry(24, 0, "sector-1 EVICT of an uncorrectable word");
+    issue(OP_FILL, address_of(21'h4410, 24, 0), random256(), '1, 0, ST_OK);
+    issue(OP_WRITE, address_of(21'h4410, 24, 0), random256(), '1, 0, ST_OK);
+    drain();
+    plant_flip(KIND_TAG, 0, 24, 32 * 1 + 9);
+    plant_flip(KIND_TAG, 0, 24, 32 * 1 + 24);
+    issue(OP_READ, address_of(21'h4401, 24, 0), '0, '1, 0, ST_ERROR);
+    issue(OP_EVICT, address_of(21'h4410, 24, 1), '0, '1, 0, ST_ERROR);
+    drain();
+    check_entry(24, 0, "sector-1 EVICT in a lost set");
+    write_register(REG_LOST_LOW, 32'h0100_0000, "LOST_LOW clear");
+    issue(OP_READ, address_of(21'h4410, 24, 0), '0, '1, 0, ST_MISS);
+    issue(OP_READ, address_of(21'h4402, 24, 1), '0, '1, 0, ST_OK);
+    drain();
+    check_counters("sector-1 EVICT with ERROR");
 
     // double error in a dirty line's entry: ERROR for every miss until LOST is cleared (DR-8)
     fill_set(40, 21'h5000, 2);
@@ -1341,11 +1497,7 @@ module llc_bank_tb;
 
   // back-to-back reads of count sectors, cycling over the given sets, first acceptance to last response
   task automatic stream_reads(int first_set, int set_count, int count, output longint cycles);
-    stream_first_accept = -1;
-    stream_last_response = -1;
-    stream_responses = 0;
-    stream_ready_cycles = 0;
-    latency_sum = 0;
+    stream_start();
     for (int i = 0; i < count; i++) begin
       int way;
       int set;
@@ -1410,6 +1562,16 @@ module llc_bank_tb;
     $display("weak stream with rsp_ready three cycles in four: 256 sectors in %0d cycles", toggled_cycles);
     ready_mode = 0;
 
+    // masked writes to weak lines of one tile keep the weak rate (DR-26)
+    stream_start();
+    for (int i = 0; i < 256; i++) begin
+      int set;
+      set = 32 + (i / 2) % 8;
+      issue(OP_WRITE, address_of(tag_in(set, i % 2), set, (i / 16) % 2), random256(), partial_mask(), 0, -1, MEASURE_STREAM);
+    end
+    drain();
+    check_rate("masked writes to weak lines of tile 0", 256, 4.0 / BCH_LANES);
+
     $display("FIGURE clean_read_latency_cycles %0d", latency_worst);
     $display("FIGURE clean_stream_cycles %0d", clean_cycles);
     $display("FIGURE clean_stream_sectors %0d", clean_sectors);
@@ -1432,22 +1594,24 @@ module llc_bank_tb;
     end
     drain();
 
-    // masked writes to weak lines, rotating over the four tiles
+    // masked writes to weak lines, rotating over the four tiles, one sector every 4/N cycles (DR-26)
     for (int segment = 0; segment < 4; segment++) begin
       if (segment == 0) begin
         start_time = $realtime;
       end
+      stream_start();
       for (int i = 0; i < 512; i++) begin
         int set;
         int way;
         way = way_order[i % 8];
         set = (i / 8) % 16;
-        issue(OP_WRITE, address_of(tag_in(set, way), set, (i / 128) % 2), random256(), partial_mask());
+        issue(OP_WRITE, address_of(tag_in(set, way), set, (i / 128) % 2), random256(), partial_mask(), 0, -1, MEASURE_STREAM);
       end
       drain(0);
       if (segment == 3) begin
         end_time = $realtime;
       end
+      check_rate($sformatf("masked writes to weak lines, segment %0d", segment), 512, 4.0 / BCH_LANES);
       wait_cycles(16);
       // soft errors between segments, on top of the stuck bits
       for (int k = 0; k < 8; k++) begin
@@ -1478,6 +1642,7 @@ module llc_bank_tb;
     int flush_sets [2] = '{2, 4};
     bit [31:0] value;
     bit error;
+    bit [20:0] stuck_tag;
 
     // fault-free array: every line clean (DR-5)
     check_register(REG_STATUS, "STATUS after reset");
@@ -1501,6 +1666,21 @@ module llc_bank_tb;
     plant_stuck(KIND_DATA, 3, row_of(6, 2, 1), 200, 1'b1);
     plant_stuck(KIND_SECDED, 3, row_of(7, 2, 0), 2, 1'b1);
     plant_stuck(KIND_SECDED, 3, row_of(7, 2, 0), 5, 1'b0);
+
+    // the scan ahead of BIST would retire the entry if the stuck bits disagreed with it, so way 5
+    // first gets a tag under which they read back right
+    stuck_tag = 21'h0A48;
+    while (!(stuck_tag[1] == 1'b1 && model.entry_check_of({5'b00001, stuck_tag})[1] == 1'b0)) begin
+      stuck_tag++;
+    end
+    for (int i = 0; i < 5; i++) begin
+      issue(OP_FILL, address_of(21'h0A40 + i, 3, 0), random256(), '1, 0, ST_OK);
+    end
+    issue(OP_FILL, address_of(stuck_tag, 3, 0), random256(), '1, 0, ST_OK);
+    drain();
+    if (model.match_of(3, stuck_tag) != 5) begin
+      fail("the tag chosen for the stuck bits is not in way 5");
+    end
     plant_stuck(KIND_TAG, 0, 3, 32 * 5 + 1, 1'b1);
     plant_stuck(KIND_TAG, 0, 3, 32 * 5 + 27, 1'b0);
     for (int way = 0; way < 4; way++) begin
@@ -1589,6 +1769,43 @@ module llc_bank_tb;
     check_register(REG_STATUS, "STATUS after the reset");
     check_flag_map(2, "after the reset");
     check_flag_map(3, "after the reset");
+
+    // a damaged entry of a dirty line in a set that no request touches: the scan retires it and
+    // BIST is refused while the set is lost (DR-20)
+    fill_set(45, 21'h0C80, 2);
+    issue(OP_WRITE, address_of(21'h0C80, 45, 1), random256(), partial_mask(), 0, ST_OK);
+    drain();
+    plant_flip(KIND_TAG, 0, 45, 32 * 0 + 6);
+    plant_flip(KIND_TAG, 0, 45, 32 * 0 + 19);
+    ring_bist("BIST over a damaged dirty entry");
+    check_counters("scan retirement");
+    check_entry(45, 0, "entry retired by the scan");
+    check_flag_map(45, "entry retired by the scan");
+    write_register(REG_CONTROL, 32'h2, "CLEAR_LOST");
+
+    // after CLEAR_LOST a dirty line in another set refuses BIST until it is evicted
+    fill_set(46, 21'h0C90, 1);
+    issue(OP_WRITE, address_of(21'h0C90, 46, 0), random256(), '1, 0, ST_OK);
+    drain();
+    ring_bist("BIST with a dirty line left");
+    check_register(REG_STATUS, "refused for a dirty line");
+    issue(OP_EVICT, address_of(21'h0C90, 46, 0), '0, '1, 0, ST_OK);
+    issue(OP_EVICT, address_of(21'h0C90, 46, 1), '0, '1, 0, ST_OK);
+    drain();
+    ring_bist("BIST once no dirty line is left");
+    check_counters("BIST after the scan retirement");
+    check_register(REG_BIST_RESULT, "BIST after the scan retirement");
+    check_flag_map(45, "BIST after the scan retirement");
+
+    // no dirty bit survives the BIST: ENTRY and the victim of every miss show dirty clear (DR-21)
+    check_entry(45, 0, "formerly dirty way after BIST");
+    check_entry(46, 0, "evicted way after BIST");
+    for (int i = 0; i < 8; i++) begin
+      issue(OP_READ, address_of(21'h0CA0 + i, 45, 0), '0, '1, 0, ST_MISS);
+      issue(OP_FILL, address_of(21'h0CA0 + i, 45, 0), random256(), '1, 0, ST_OK);
+    end
+    issue(OP_READ, address_of(21'h0CB0, 46, 1), '0, '1, 0, ST_MISS);
+    drain();
   endtask
 
   // STATUS while BIST runs after a core reset: an error reply, or BIST_BUSY set
@@ -1642,6 +1859,10 @@ module llc_bank_tb;
 
     fill_set(6, 21'h0C00, 8);
     fill_set(7, 21'h0C10, 8);
+    fill_set(5, 21'h0C20, 8, 1'b0);
+    for (int i = 0; i < 8; i++) begin
+      issue(OP_WRITE, address_of(21'h0C20 + i, 5, 0), random256(), (i % 2) ? '1 : partial_mask(), 0, ST_OK);
+    end
     drain();
     plant_flip(KIND_DATA, tile_of(2), row_of(2, 7, 0), 99);
     issue(OP_READ, address_of(21'h0C12, 7, 0), '0, '1, 0, ST_CORRECTED);
@@ -1688,6 +1909,16 @@ module llc_bank_tb;
     check_counters("after the reset");
     check_flag_map(8, "stuck bits planted during the reset");
     check_register(REG_BIST_RESULT, "BIST after the reset");
+
+    // the lines of set 5 were dirty before the reset, and neither ENTRY nor a victim may show it (DR-21)
+    for (int way = 0; way < 8; way++) begin
+      check_entry(5, way, "dirty line before the reset");
+    end
+    for (int i = 0; i < 8; i++) begin
+      issue(OP_READ, address_of(21'h0C28 + i, 5, 1), '0, '1, 0, ST_MISS);
+      issue(OP_FILL, address_of(21'h0C28 + i, 5, 1), random256(), '1, 0, ST_OK);
+    end
+    drain();
 
     // the shortest reset, with traffic in flight, and an access in the first cycle after it
     fill_set(6, 21'h0C00, 8);
@@ -1853,6 +2084,92 @@ module llc_bank_tb;
     end
     drain();
     check_counters("after traffic");
+
+    // a register read of another set while a younger request holds its tag row behind a long
+    // hold at H, first a READ and then a FILL of set 25 (DR-19); either must use its own row
+    fill_set(23, 21'h0E30, 1, 1'b0);
+    fill_set(24, 21'h0E40, 8, 1'b0);
+    fill_set(25, 21'h0E60, 3, 1'b0);
+    fill_set(26, 21'h0E80, 8, 1'b0);
+    drain();
+    for (int round = 0; round < 4; round++) begin
+      longint base;
+      bit [15:0] address;
+      address = (round % 2) ? REG_FLAG_MAP : REG_ENTRY;
+      if (address == REG_ENTRY) begin
+        write_register(REG_ENTRY_SEL, {3'(round + 3), 6'd26}, "ENTRY_SEL of the read set");
+      end else begin
+        write_register(REG_MAP_SET, 26, "MAP_SET of the read set");
+      end
+      watch_start(address);
+      base = accepted_count;
+      ready_mode = 2;
+      ready_pattern = 8'h00;
+      issue(OP_READ, address_of(21'h0E30, 23, 0), '0, '1, 0, ST_OK);
+      issue(OP_READ, address_of(21'h0E42 + round, 24, 0), '0, '1, 0, ST_OK);
+      issue(OP_READ, address_of(21'h0E4C + round, 24, 0), '0, '1, 0, ST_MISS);
+      if (round < 2) begin
+        issue(OP_READ, address_of(21'h0E60 + round, 25, 0), '0, '1, 0, ST_OK);
+      end else begin
+        issue(OP_FILL, address_of(21'h0E6E + round, 25, 1), random256(), '1, 0, ST_OK);
+      end
+      wait_accepted(base + 4);
+      wait_cycles(4);
+      fork
+        check_watched($sformatf("register %02h of set 26 during a long hold", address), 1000);
+        begin
+          wait_cycles(300);
+          ready_mode = 0;
+        end
+      join
+      drain();
+      watch_on = 1'b0;
+    end
+    for (int way = 0; way < 5; way++) begin
+      check_entry(25, way, "set filled behind a register read");
+    end
+    check_flag_map(25, "set filled behind a register read");
+    for (int i = 0; i < 3; i++) begin
+      issue(OP_READ, address_of(21'h0E60 + i, 25, 0), '0, '1, 0, ST_OK);
+    end
+    issue(OP_READ, address_of(21'h0E70, 25, 1), '0, '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h0E71, 25, 1), '0, '1, 0, ST_OK);
+    for (int i = 0; i < 8; i++) begin
+      issue(OP_READ, address_of(21'h0E80 + i, 26, 0), '0, '1, 0, ST_OK);
+    end
+    drain();
+
+    // an ENTRY read while a WRITE's dirty update waits behind a held response and a FILL of the
+    // other sector has already written valid1 (DR-22)
+    issue(OP_FILL, address_of(21'h0EF0, 31, 0), random256(), '1, 0, ST_OK);
+    drain();
+    write_register(REG_ENTRY_SEL, {3'd0, 6'd31}, "ENTRY_SEL of the deferred line");
+    watch_start(REG_ENTRY);
+    begin
+      longint base;
+      base = accepted_count;
+      ready_mode = 2;
+      ready_pattern = 8'h00;
+      issue(OP_READ, address_of(21'h0E30, 23, 0), '0, '1, 0, ST_OK);
+      issue(OP_WRITE, address_of(21'h0EF0, 31, 0), random256(), partial_mask(), 0, ST_OK);
+      issue(OP_FILL, address_of(21'h0EF0, 31, 1), random256(), '1, 0, ST_OK);
+      wait_accepted(base + 3);
+      wait_cycles(4);
+    end
+    fork
+      check_watched("ENTRY of a line with deferred updates", 1000);
+      begin
+        wait_cycles(300);
+        ready_mode = 0;
+      end
+    join
+    drain();
+    watch_on = 1'b0;
+    check_entry(31, 0, "line after its deferred updates");
+    issue(OP_READ, address_of(21'h0EF0, 31, 0), '0, '1, 0, ST_OK);
+    issue(OP_READ, address_of(21'h0EF0, 31, 1), '0, '1, 0, ST_OK);
+    drain();
+    check_counters("register reads during holds");
 
     // words that arrive while the bank sends its reply are dropped
     ring_frame_send(1'b0, REG_ID, '0, 0);

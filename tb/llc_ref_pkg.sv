@@ -406,7 +406,10 @@ package llc_ref_pkg;
       bit [31:0] stuck_mask;
       bit [31:0] stuck_value;
       bit [31:0] error;
-      stored = {entry_check_of(entry_bits(set, way)), entry_bits(set, way)};
+      // the macro holds dirty as zero, because the dirty bits live in flip-flops
+      stored[25:0] = entry_bits(set, way);
+      stored[23] = 1'b0;
+      stored[31:26] = entry_check_of(stored[25:0]);
       flips = tag_flip[set][32*way +: 32];
       stuck_mask = tag_stuck_mask[set][32*way +: 32];
       stuck_value = tag_stuck_value[set][32*way +: 32];
@@ -440,7 +443,19 @@ package llc_ref_pkg;
       tag_flip[set] = '0;
     endfunction
 
-    // check every entry of the set, as a lookup does, and retire damaged entries
+    // a damaged entry is emptied and disabled, and its set is lost
+    function void retire_entry(int set, int way);
+      entry_disabled[set][way] = 1'b1;
+      entry_valid0[set][way] = 1'b0;
+      entry_valid1[set][way] = 1'b0;
+      entry_dirty[set][way] = 1'b0;
+      entry_flag[set][way] = 2'd2;
+      entry_tag_known[set][way] = 1'b0;
+      lost[set] = 1'b1;
+      tag_ue_count = saturate(tag_ue_count + 1);
+    endfunction
+
+    // check every entry of the set, as a lookup does; a correction or a retirement rewrites the row
     function void lookup_row(int set);
       bit corrected;
       bit retired;
@@ -457,14 +472,7 @@ package llc_ref_pkg;
             corrected = 1'b1;
           end
           if (count >= 2) begin
-            entry_disabled[set][way] = 1'b1;
-            entry_valid0[set][way] = 1'b0;
-            entry_valid1[set][way] = 1'b0;
-            entry_dirty[set][way] = 1'b0;
-            entry_flag[set][way] = 2'd2;
-            entry_tag_known[set][way] = 1'b0;
-            lost[set] = 1'b1;
-            tag_ue_count = saturate(tag_ue_count + 1);
+            retire_entry(set, way);
             retired = 1'b1;
           end
         end
@@ -472,8 +480,8 @@ package llc_ref_pkg;
       if (corrected) begin
         tag_ce_count = saturate(tag_ce_count + 1);
       end
-      if (retired) begin
-        tag_flip[set] = '0;
+      if (corrected || retired) begin
+        write_tag_row(set);
       end
     endfunction
 
@@ -674,10 +682,7 @@ package llc_ref_pkg;
             end
             write_row(tile, row, data);
           end
-          if (!entry_dirty[set][way]) begin
-            entry_dirty[set][way] = 1'b1;
-            write_tag_row(set);
-          end
+          entry_dirty[set][way] = 1'b1;
           plru_touch(set, way);
           return response;
         end
@@ -701,9 +706,6 @@ package llc_ref_pkg;
             response = plain(ST_OK);
             response.status = read_sector(tile, row, weak_line, data);
             response.data = data;
-            if (response.status == ST_ERROR && sector == 1) begin
-              note_unspecified($sformatf("sector-1 EVICT with an uncorrectable word in set %0d", set));
-            end
           end
           if (sector == 1) begin
             entry_valid0[set][way] = 1'b0;
@@ -785,7 +787,7 @@ package llc_ref_pkg;
       bist_done = 1'b1;
     endfunction
 
-    // a ring request for BIST is refused while an enabled, correctable, valid entry is dirty
+    // an enabled, correctable, valid entry that is dirty
     function bit bist_blocked();
       for (int set = 0; set < 64; set++) begin
         for (int way = 0; way < 8; way++) begin
@@ -919,14 +921,51 @@ package llc_ref_pkg;
       return reply;
     endfunction
 
-    // returns 1 when BIST ran
-    function bit ring_bist();
-      if (bist_blocked()) begin
-        bist_refused = 1'b1;
-        return 1'b0;
+    // the scan ahead of a ring BIST retires damaged entries as a lookup would; returns 1 when BIST
+    // is refused
+    function bit bist_scan();
+      bit refuse;
+      for (int set = 0; set < 64; set++) begin
+        for (int way = 0; way < 8; way++) begin
+          if (!entry_disabled[set][way]) begin
+            int count;
+            count = entry_errors(set, way);
+            if (count >= 3) begin
+              note_unspecified($sformatf("three or more errors in the entry of set %0d way %0d", set, way));
+            end
+            if (count >= 2) begin
+              retire_entry(set, way);
+              tag_flip[set][32*way +: 32] = '0;
+            end
+          end
+        end
       end
+      refuse = bist_blocked() || any_lost();
+      if (refuse) begin
+        bist_refused = 1'b1;
+        // whether the scan writes back a single error, or counts it, is not stated
+        for (int set = 0; set < 64; set++) begin
+          for (int way = 0; way < 8; way++) begin
+            if (!entry_disabled[set][way] && entry_errors(set, way) == 1) begin
+              note_unspecified($sformatf("single error in the entry of set %0d way %0d at a refused BIST", set, way));
+            end
+          end
+        end
+      end
+      return refuse;
+    endfunction
+
+    function void bist_start();
       bist_refused = 1'b0;
       run_bist();
+    endfunction
+
+    // returns 1 when BIST ran
+    function bit ring_bist();
+      if (bist_scan()) begin
+        return 1'b0;
+      end
+      bist_start();
       return 1'b1;
     endfunction
 
