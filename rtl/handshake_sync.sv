@@ -2,6 +2,7 @@ module handshake_sync (
   // requesting side
   input  logic source_clk,
   input  logic source_rst_n,
+  input  logic source_pin_rst_n,
   input  logic source_start,
   input  logic source_cancel,
   output logic source_idle,
@@ -22,7 +23,9 @@ module handshake_sync (
   } serve_t;
 
   logic   request;
+  logic   request_synced;
   logic   request_seen;
+  logic   source_ready;
   logic   acknowledge;
   logic   acknowledge_seen;
   logic   acknowledge_rise;
@@ -60,8 +63,20 @@ module handshake_sync (
     .clk   (destination_clk),
     .rst_n (destination_rst_n),
     .d     (request),
-    .q     (request_seen)
+    .q     (request_synced)
   );
+
+  // The request register is unknown until the requesting side's clock has
+  // taken its reset, so the serving side follows the reset pin itself and
+  // ignores the request until that side has left reset.
+  sync_2ff u_source_sync (
+    .clk   (destination_clk),
+    .rst_n (destination_rst_n),
+    .d     (source_pin_rst_n),
+    .q     (source_ready)
+  );
+
+  assign request_seen = request_synced & source_ready;
 
   // a request withdrawn while it is served leaves the service to finish without
   // an acknowledge, so that a later request never takes its acknowledge.

@@ -724,6 +724,7 @@ module llc_bank
   handshake_sync u_access_sync (
     .source_clk        (ring_clk),
     .source_rst_n      (ring_sync_rst_n),
+    .source_pin_rst_n  (ring_rst_n),
     .source_start      (access_start),
     .source_cancel     (access_cancel),
     .source_idle       (access_idle),
