@@ -209,7 +209,8 @@ memory.
      - sector 1 holds data
    * - [23]
      - dirty
-     - the line was written since it was filled
+     - the line was written since it was filled; kept in a flip-flop beside
+       the tag memory, which stores zero here, and shown by ENTRY
    * - [25:24]
      - flag
      - 0 clean, 1 weak, 2 or 3 disabled
@@ -373,9 +374,13 @@ Throughput
      - one a cycle, plus one idle acceptance cycle for the tag write
    * - partial WRITE to a clean line
      - one a cycle, plus one idle acceptance cycle for the write-back
-   * - READ hits to weak lines
+   * - READ hits and partial WRITEs to weak lines
      - one sector every 4/N cycles, N being the number of BCH decode lanes
        (``BCH_LANES``, 2)
+   * - FILLs that allocate in one set
+     - about one every two cycles
+   * - requests to a set with a correctable error in a tag entry
+     - one every two cycles, because each lookup writes the corrected row
 
 ``req_ready`` is low while the core is in reset, while BIST runs, and when the
 response queue could not take one more response.
@@ -428,7 +433,7 @@ is counted as disabled.
 
 A ring request for BIST (a write of CONTROL with BIST_START set) waits until
 the pipeline, the BCH unit and the response queue are empty, with
-``req_ready`` low, and then reads the 64 tag rows. Every uncorrectable entry
+``req_ready`` low, and then reads all 64 tag rows. Every uncorrectable entry
 that it reads is retired as a lookup would retire it, which marks its set
 lost. If an enabled, correctable entry is valid and dirty, or if any set is
 lost, BIST is refused: the write gets an error reply and STATUS.BIST_REFUSED
