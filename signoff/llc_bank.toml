@@ -98,3 +98,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# bumps on a 50 um grid alternating VDD and VSS, each fed over its 16 um pad on the M9 strap below it
+[power]
+sources.VDD = [["M9", 26.8, 17.0], ["M9", 26.8, 21.0], ["M9", 26.8, 25.0], ["M9", 26.8, 29.0], ["M9", 26.8, 33.0], ["M9", 26.8, 117.0], ["M9", 26.8, 121.0], ["M9", 26.8, 125.0], ["M9", 26.8, 129.0], ["M9", 26.8, 133.0], ["M9", 26.8, 217.0], ["M9", 26.8, 221.0], ["M9", 26.8, 225.0], ["M9", 26.8, 229.0], ["M9", 26.8, 233.0], ["M9", 76.8, 67.0], ["M9", 76.8, 71.0], ["M9", 76.8, 75.0], ["M9", 76.8, 79.0], ["M9", 76.8, 83.0], ["M9", 76.8, 167.0], ["M9", 76.8, 171.0], ["M9", 76.8, 175.0], ["M9", 76.8, 179.0], ["M9", 76.8, 183.0], ["M9", 126.8, 17.0], ["M9", 126.8, 21.0], ["M9", 126.8, 25.0], ["M9", 126.8, 29.0], ["M9", 126.8, 33.0], ["M9", 126.8, 117.0], ["M9", 126.8, 121.0], ["M9", 126.8, 125.0], ["M9", 126.8, 129.0], ["M9", 126.8, 133.0], ["M9", 126.8, 217.0], ["M9", 126.8, 221.0], ["M9", 126.8, 225.0], ["M9", 126.8, 229.0], ["M9", 126.8, 233.0], ["M9", 176.8, 67.0], ["M9", 176.8, 71.0], ["M9", 176.8, 75.0], ["M9", 176.8, 79.0], ["M9", 176.8, 83.0], ["M9", 176.8, 167.0], ["M9", 176.8, 171.0], ["M9", 176.8, 175.0], ["M9", 176.8, 179.0], ["M9", 176.8, 183.0]]
+sources.VSS = [["M9", 23.2, 67.0], ["M9", 23.2, 71.0], ["M9", 23.2, 75.0], ["M9", 23.2, 79.0], ["M9", 23.2, 83.0], ["M9", 23.2, 167.0], ["M9", 23.2, 171.0], ["M9", 23.2, 175.0], ["M9", 23.2, 179.0], ["M9", 23.2, 183.0], ["M9", 73.2, 17.0], ["M9", 73.2, 21.0], ["M9", 73.2, 25.0], ["M9", 73.2, 29.0], ["M9", 73.2, 33.0], ["M9", 73.2, 117.0], ["M9", 73.2, 121.0], ["M9", 73.2, 125.0], ["M9", 73.2, 129.0], ["M9", 73.2, 133.0], ["M9", 73.2, 217.0], ["M9", 73.2, 221.0], ["M9", 73.2, 225.0], ["M9", 73.2, 229.0], ["M9", 73.2, 233.0], ["M9", 123.2, 67.0], ["M9", 123.2, 71.0], ["M9", 123.2, 75.0], ["M9", 123.2, 79.0], ["M9", 123.2, 83.0], ["M9", 123.2, 167.0], ["M9", 123.2, 171.0], ["M9", 123.2, 175.0], ["M9", 123.2, 179.0], ["M9", 123.2, 183.0], ["M9", 173.2, 17.0], ["M9", 173.2, 21.0], ["M9", 173.2, 25.0], ["M9", 173.2, 29.0], ["M9", 173.2, 33.0], ["M9", 173.2, 117.0], ["M9", 173.2, 121.0], ["M9", 173.2, 125.0], ["M9", 173.2, 129.0], ["M9", 173.2, 133.0], ["M9", 173.2, 217.0], ["M9", 173.2, 221.0], ["M9", 173.2, 225.0], ["M9", 173.2, 229.0], ["M9", 173.2, 233.0]]
