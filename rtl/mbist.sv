@@ -85,11 +85,16 @@ module mbist
   logic [7:0]  set_march_fail;
   logic        set_tag_march_fail;
 
-  logic        result_data_read [RESULT_LATENCY];
-  logic        result_tag_read [RESULT_LATENCY];
-  logic        result_classify [RESULT_LATENCY];
-  logic        result_value [RESULT_LATENCY];
-  logic [7:0]  result_row [RESULT_LATENCY];
+  logic        issue_data_read;
+  logic        issue_tag_read;
+  logic        issue_classify;
+  logic        issue_value;
+  logic [7:0]  issue_row;
+  logic        result_data_read [1:LAST];
+  logic        result_tag_read [1:LAST];
+  logic        result_classify [1:LAST];
+  logic        result_value [1:LAST];
+  logic [7:0]  result_row [1:LAST];
 
   logic        start_accept;
   logic        hold_ready;
@@ -424,30 +429,50 @@ module mbist
   end
 
   // what each read was, until its compare result arrives
-  always_comb begin
-    result_data_read[0] = bist_data_ce & ~bist_data_we;
-    result_tag_read[0] = bist_tag_ce & ~bist_tag_we;
-    result_classify[0] = command_classify;
-    result_value[0] = bist_data_ce ? bist_data_value : bist_tag_value;
-    result_row[0] = bist_data_ce ? bist_data_addr : {2'd0, bist_tag_addr};
-  end
+  // the issue signals stay apart from the stage arrays, because Yosys read an
+  // array whose first element was combinational as one more register stage
+  assign issue_data_read = bist_data_ce & ~bist_data_we;
+  assign issue_tag_read = bist_tag_ce & ~bist_tag_we;
+  assign issue_classify = command_classify;
+  assign issue_value = bist_data_ce ? bist_data_value : bist_tag_value;
+  assign issue_row = bist_data_ce ? bist_data_addr : {2'd0, bist_tag_addr};
 
   for (genvar stage = 1; stage < RESULT_LATENCY; stage++) begin : g_result
+    logic       data_read_in;
+    logic       tag_read_in;
+    logic       classify_in;
+    logic       value_in;
+    logic [7:0] row_in;
+
+    if (stage == 1) begin : g_first
+      assign data_read_in = issue_data_read;
+      assign tag_read_in = issue_tag_read;
+      assign classify_in = issue_classify;
+      assign value_in = issue_value;
+      assign row_in = issue_row;
+    end else begin : g_later
+      assign data_read_in = result_data_read[stage - 1];
+      assign tag_read_in = result_tag_read[stage - 1];
+      assign classify_in = result_classify[stage - 1];
+      assign value_in = result_value[stage - 1];
+      assign row_in = result_row[stage - 1];
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         result_data_read[stage] <= 1'b0;
         result_tag_read[stage] <= 1'b0;
       end else if (bist_active) begin
-        result_data_read[stage] <= result_data_read[stage - 1];
-        result_tag_read[stage] <= result_tag_read[stage - 1];
+        result_data_read[stage] <= data_read_in;
+        result_tag_read[stage] <= tag_read_in;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (result_data_read[stage - 1] | result_tag_read[stage - 1]) begin
-        result_classify[stage] <= result_classify[stage - 1];
-        result_value[stage] <= result_value[stage - 1];
-        result_row[stage] <= result_row[stage - 1];
+      if (data_read_in | tag_read_in) begin
+        result_classify[stage] <= classify_in;
+        result_value[stage] <= value_in;
+        result_row[stage] <= row_in;
       end
     end
   end
