@@ -6,7 +6,7 @@ synthesize = gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(
 	> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 
 # layout stage $(1) in a session of its own, with the stage's variables in $(2)
-layout = mkdir -p $(FLOW_DIR)/logs && env $(2) laypnr -threads $(THREADS) -no_splash -exit flow/$(1).tcl \
+layout = mkdir -p $(FLOW_DIR)/logs && env $(2) LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -threads $(THREADS) -no_splash -exit flow/$(1).tcl \
 	> $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 
 # a script $(1) on a layout, with its variables in $(2)
