@@ -3,6 +3,8 @@ SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 
 include tools/tools.mk
+include tools/checks.mk
+include model/model.mk
 
 RTL_FILES := rtl/llc_pkg.sv $(filter-out rtl/llc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -95,3 +97,114 @@ unit:
 	bash tests/unit/run_ecc.sh
 
 ci: function place check check-case equiv early figures
+
+# clock tree, routing, fill, the scripted ECO and the GDS
+LATE_COMMON := flow/settings.tcl flow/corners.tcl flow/setup.tcl flow/checks.tcl flow/reports.tcl $(CONSTRAINTS)
+
+.PHONY: cts route finish eco gds layout
+cts: $(FLOW_DIR)/5_cts.odb
+route: $(FLOW_DIR)/7_detail_route.odb
+finish: $(FLOW_DIR)/8_finish.odb $(FLOW_DIR)/8_finish.v
+eco: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v
+gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
+layout: eco gds
+
+$(FLOW_DIR)/5_cts.sums: $(FLOW_DIR)/4_place.odb $(LATE_COMMON) flow/cts.tcl scripts/clock_report.tcl tools/layout_hooks.tcl FORCE
+	$(call update_sums,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.sums
+	$(call layout,cts,FLOW_INPUT=$(FLOW_DIR)/4_place.odb FLOW_SDC=constraints/func.sdc FLOW_OUTPUT=$(basename $@))
+	@cat $(FLOW_DIR)/reports/5_cts.summary.rpt
+
+$(FLOW_DIR)/6_global_route.sums: $(FLOW_DIR)/5_cts.odb $(LATE_COMMON) flow/global_route.tcl scripts/clock_report.tcl FORCE
+	$(call update_sums,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/6_global_route.odb: $(FLOW_DIR)/6_global_route.sums
+	$(call layout,global_route,FLOW_INPUT=$(FLOW_DIR)/5_cts.odb FLOW_SDC=constraints/func.sdc FLOW_OUTPUT=$(basename $@))
+	@cat $(FLOW_DIR)/reports/6_global_route.summary.rpt
+
+$(FLOW_DIR)/7_detail_route.sums: $(FLOW_DIR)/6_global_route.odb $(LATE_COMMON) flow/detail_route.tcl scripts/clock_report.tcl FORCE
+	$(call update_sums,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/7_detail_route.odb: $(FLOW_DIR)/7_detail_route.sums
+	$(call layout,detail_route,FLOW_INPUT=$(FLOW_DIR)/6_global_route.odb FLOW_SDC=constraints/func.sdc FLOW_OUTPUT=$(basename $@))
+	@cat $(FLOW_DIR)/reports/7_detail_route.summary.rpt
+
+$(FLOW_DIR)/8_finish.sums: $(FLOW_DIR)/7_detail_route.odb $(LATE_COMMON) flow/finish.tcl scripts/clock_report.tcl FORCE
+	$(call update_sums,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/8_finish.odb: $(FLOW_DIR)/8_finish.sums
+	$(call layout,finish,FLOW_INPUT=$(FLOW_DIR)/7_detail_route.odb FLOW_SDC=constraints/func.sdc FLOW_OUTPUT=$(basename $@))
+	@cat $(FLOW_DIR)/reports/8_finish.summary.rpt
+
+# signoff's extraction steers the ECO when ECO_SPEF_DIR names its folder, such as build/signoff/llc_bank/parasitics
+ECO_SPEF_DIR ?=
+ECO_SPEF := $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef)
+
+$(FLOW_DIR)/9_eco.sums: $(FLOW_DIR)/8_finish.odb $(LATE_COMMON) flow/eco.tcl scripts/clock_report.tcl tools/layout_hooks.tcl \
+		$(ECO_SPEF) FORCE
+	$(call update_sums,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.sums
+	$(call layout,eco,FLOW_INPUT=$(FLOW_DIR)/8_finish.odb FLOW_SDC=constraints/func.sdc FLOW_OUTPUT=$(basename $@) ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+	@cat $(FLOW_DIR)/reports/9_eco.summary.rpt
+
+$(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb flow/write_netlist.tcl
+	$(call layout_netlist,$<,$@)
+
+# the files that signoff/llc_bank.toml names
+$(FLOW_DIR)/final.%: $(FLOW_DIR)/9_eco.%
+	cp $< $@
+
+$(FLOW_DIR)/9_eco.def: $(FLOW_DIR)/9_eco.odb
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,fakeram7_256x256 fakeram7_256x32 fakeram_256x64 fakeram7_64x256))
+CELL_LAYOUTS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# GDS of the final DEF with the kit's cells as instances; the SRAMs have no layout and stay empty
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LAYOUT_LEFS)) \
+		$(addprefix --cells ,$(CELL_LAYOUTS)) --empty '^fakeram' $< $@
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/layout_picture.py
+	QT_QPA_PLATFORM=offscreen openroad -python -no_splash -exit scripts/layout_picture.py $(addprefix --lef ,$(LAYOUT_LEFS)) $< $@ \
+		> $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/picture.log; exit 1; }
+
+# hand-off views: Liberty for each corner in a session of its own, LEF, netlist, SPEF, SDC and GDS
+VIEWS_DIR := build/views
+.PHONY: views
+views: $(foreach corner,slow typical fast,$(VIEWS_DIR)/llc_bank_$(corner).lib) $(VIEWS_DIR)/llc_bank.gds \
+		$(VIEWS_DIR)/llc_bank_func.sdc $(VIEWS_DIR)/llc_bank_shift.sdc
+
+$(VIEWS_DIR)/llc_bank_%.lib: $(FLOW_DIR)/final.odb flow/views.tcl
+	@mkdir -p $(@D)
+	$(call layout_script,flow/views.tcl,FLOW_INPUT=$< VIEW_CORNER=$* VIEW_DIR=$(@D)) > $(@D)/$*.log 2>&1 \
+		|| { tail -20 $(@D)/$*.log; exit 1; }
+
+$(VIEWS_DIR)/llc_bank.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/llc_bank_%.sdc: constraints/%.sdc constraints/bank.sdc
+	@mkdir -p $(@D)
+	awk '/^source .*bank.sdc/ { while ((getline line < "constraints/bank.sdc") > 0) print line; next } { print }' $< > $@
+
+# the README's picture, reduced from the final layout's
+.PHONY: picture
+picture: doc/layout.png
+doc/layout.png: $(FLOW_DIR)/final.png
+	convert $< -resize 480x -colors 64 $@
+
+# every level from a clean checkout to GDS, then the sign-off command and the project's checks
+.PHONY: signoff own-checks
+signoff: layout views
+	signoff run signoff/llc_bank.toml -j $(THREADS)
+	$(MAKE) own-checks
+
+own-checks: $(FLOW_DIR)/final.v
+	python3 scripts/netlist_figures.py $(FLOW_DIR)/final.v
+	$(MAKE) four-state macro-enables power-ratios CHECK_LAYOUT=1 LAYOUT_DEF=$(FLOW_DIR)/final.def POWER_SPEF=$(FLOW_DIR)/9_eco.spef
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) checks-cases

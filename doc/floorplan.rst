@@ -79,6 +79,12 @@ is aligned with that of the BCH macro, so the notch behind it opens into the mid
 not cut short. The macros of the north row are flush with the top of the core and those of the south
 row with the bottom, because rows shorter than about 14 um beside a macro get no tap.
 
+The SEC-DED macro stands 0.48 um (ten M4 tracks) above the BCH macro. Its lowest pin (``rd_out[0]``)
+lies 48 nm above its lower edge, and with the two macros abutted that pin is 48 nm from the M4
+obstruction of the BCH macro, closer than the router can reach it at legal spacing. The first routed
+run left exactly this marker in all four tiles. In the north row the gap is taken below the BCH macro,
+and in the south row above the SEC-DED macro, so each column reaches 0.48 um into the middle band.
+
 The tile index is read from the macro's instance name by the pattern in the settings, and the macro
 script stops unless it finds exactly four data, four SEC-DED, four BCH and one tag macro, with one of
 each data-side kind in every tile.
@@ -168,6 +174,151 @@ stages of every synchronizer are kept together in this way, so no chain ends on 
 stage. The stitch writes the flops of every chain in shift order to ``build/flow/3_scan_stitch.chains``
 for the shift simulation. Note that the kit's scan flop has only an inverted output, so every chain
 inverts its data at each flop.
+
+Clock tree and routing
+----------------------
+
+The stages after placement build the clock tree, route the bank, fill the rows and run a scripted ECO.
+Each reads the database of the stage before it and times both corners, SS and FF, with the typical
+view of the SRAMs in both. The settings of every stage are in ``flow/settings.tcl``.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The gates are those of *Pipeline* (section Clock gating), with the leaf gates that synthesis infers
+from register enables. The counts are those of the current netlist.
+
+==========================  ===========  ===============================================================
+Gate                        Clock input  Loads
+==========================  ===========  ===============================================================
+``clk`` port                             root gate, 318 leaf gates with 1,661 registers, and 35
+                                         registers, among them ``root_enable`` and the east register
+``u_root_gate``             ``clk``      six branch gates, 13 macro gates, 506 leaf gates with 2,643
+                                         registers, and 93 registers
+``g_tile[m].u_tile_gate``   root         53 leaf gates with 356 registers, in each tile
+``u_bch_unit_gate``         root         284 leaf gates with 1,933 registers, and 12 registers
+``u_queue_gate``            root         344 leaf gates with 2,328 registers
+macro gates                 root         one SRAM clock pin each
+``ring_clk`` port                        83 registers, 67 of them behind 13 leaf gates
+==========================  ===========  ===============================================================
+
+The tree builder balances every register of ``clk`` through all gate levels with SLVT buffers
+(``BUFx4`` to ``BUFx24``), a skew bound of 40 ps and a slew bound of 70 ps at SS on every register
+clock pin. Sign-off holds every register on a port path within 5% of the period (47 ps) of the mean
+arrival, and the skew bound leaves 7 ps of that for routing. Sign-off also holds the clock slew at TT to
+60 ps. At TT a clock pin has about 0.72 of its slew at SS (52.7 ps against 73.4 ps at the worst pin of
+the first signed-off layout, behind a leaf gate that the slew aim alone did not reach), so the bound of
+70 ps at SS keeps every register pin near 50 ps at TT.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The response outputs have 943 - 470 - 28 = 445 ps for the clock latency of the east register, its
+clock-to-output and the port buffer, which leaves about 300 ps of latency. Port budgets count from the
+mean clock arrival at the registers, and sign-off holds the east registers within 47 ps of it, so they
+cannot sit on a branch of their own that is much shorter than the rest. The whole tree is kept short
+instead. With LVT buffers the mean latency after extraction was 338 ps at SS, and with SLVT buffers it
+is about 257 ps, for about 10 uW more leakage on some 340 buffers.
+
+The root gate hangs one buffer below the ``clk`` port, and its enable comes from the flip-flop
+``root_enable`` through one inverter. The gating check of the root gate therefore has about 480 ps of
+slack at SS, although ``root_enable`` is clocked at the full latency and the gate near the root.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM is clocked by its own gate, and its clock pin has 25 fF, on which the ``ICGx2`` of the
+wrapper gave a slew of 220 ps. The placer also leaves these gates near their enable logic, up to 180 um
+from the pin. Before the tree is built, every macro gate is therefore sized to ``ICGx8DC``, moved
+beside its macro's clock pin and legalized, and the macro's clock pin is taken off the gate, so that
+the tree builder treats the gate as a register sink and builds no separate macro tree. Once the tree
+stands, each pin is joined to its gate again. The gate's own delay (about 40 ps at SS) would then
+clock the SRAM that much after the registers, which together with the SRAMs' hold requirement of
+50 ps took 1,940 hold buffers in the first run. Each macro gate is therefore moved one tree level
+towards the root, up to three levels, while that brings its SRAM's clock nearer the registers' mean
+arrival. The hold repair after the tree then took about 1,200 buffers.
+
+After the tree is built, ``::clock_tree_built`` is set and the SDC is read again, so that every port
+delay counts from the register nearest the mean arrival, as at sign-off. Setup and hold are repaired
+at both corners, hold with a margin of 5 ps, and the new cells are legalized.
+``scripts/clock_report.tcl`` writes the latency of the registers, the SRAMs, the port registers, the
+east registers and the root gate at each corner, with the skew, to ``build/flow/reports/*.clock.rpt``.
+
+=================  ===========  ===========  ===========
+Latency at SS      Least (ps)   Mean (ps)    Most (ps)
+=================  ===========  ===========  ===========
+registers          233          257          294
+SRAMs              222          235          254
+port registers     238          256          274
+east registers     241          250          256
+root gate          63           63           63
+=================  ===========  ===========  ===========
+
+The latencies are read after extraction of the final layout. At FF the registers' mean is 160 ps.
+
+Routing
+~~~~~~~
+
+Signals are routed on M2 to M7 and clocks on M4 to M7, so that M8 and M9 carry only the supply.
+Global routing uses the full capacity of every layer. The first routes overflow on about 10,000 gcell
+edges, and the router clears them in six rounds. The fullest gcells lie over the data macros and at
+the pin edges of the columns, and about 3.5% of the die is above what detailed routing can fill, which
+it still routes without violation. The kit's LEF has no antenna rules and no diode cell, so the antenna
+check finds nothing.
+
+Slew and load limits are repaired on the global routes with a margin of 10%, and with the case
+analysis of ``scan_en`` and ``test_mode`` lifted. Both are constant in func, so their buffer trees have
+no slew there, while sign-off checks the limits in every mode. The first signed-off layout failed on
+exactly this, with an ``INVx2`` of the ``scan_en`` tree at 334 ps against the limit of 320 ps at SS.
+Setup and hold are then repaired, and an incremental global route follows the changes. Detailed
+routing follows the global routes, and the database and the DEF are written before extraction, which
+drops the router's patches. The routing stages count the markers in the router's report, which also
+holds those between a wire and a macro.
+
+Fill and ECO
+~~~~~~~~~~~~
+
+Every row is filled with ``FILLER`` and ``FILLERxp5`` cells of all three threshold voltages, because a
+gap must take the implant of its neighbours. This takes about 600,000 cells, since the kit has no wider
+fill. Decap cells are not used, because cells placed after routing can break spacing to the wires.
+The finish stage checks that cells cover every site of every row, and writes the database, the DEF and
+a netlist without taps and fill.
+
+The ECO stage runs on the filled database and must run even when nothing fails. It removes the fill and
+reads sign-off's extracted parasitics when ``ECO_SPEF_DIR`` names their folder (``SS.spef`` and
+``FF.spef``, as in ``make eco ECO_SPEF_DIR=build/signoff/llc_bank/parasitics``), or estimates them from
+the global routes otherwise. Slew and load limits are repaired as at global routing. Of timing, only
+what fails is repaired, setup on the cells of failing paths and hold with a margin just under zero,
+because a repair of a layout that meets timing still resizes cells for area and slack. Every cell that
+kept its size and place is locked during legalization, so that only new and resized cells move. The wires of every net whose pins changed or moved are removed, those nets are
+routed again, and the rows are filled again. The result is written as ``build/flow/final.odb``,
+``final.def`` and ``final.v``, the files that the sign-off configuration names.
+
+The GDS is streamed from ``final.def`` with the platform's layer map. Every standard cell stays an
+instance of the kit's layout, and the SRAMs are empty cells, since they have no layout. The shapes of
+the top-level pins are also drawn on their metal layer, so that every label lies on metal.
+
+Results
+~~~~~~~
+
+Slacks are in ps, from estimates on the placement at the clock tree and on the global routes at global
+routing, and after extraction from detailed routing on. The global route had no overflow, detailed
+routing left no violation, and the ECO found nothing to repair.
+
+============  ===========  ===========  ===========  ===========  =========  ==============  ===========
+Stage         Setup SS     Hold SS      Setup FF     Hold FF      Cells      Cell area um2   Utilization
+============  ===========  ===========  ===========  ===========  =========  ==============  ===========
+clock tree    15.4         15.4         240.5        6.1          54,702     8,862           56.2%
+global route  16.4         14.2         226.3        8.7          55,012     8,897           56.2%
+route         29.1         12.4         242.6        9.4          55,012     8,897           56.2%
+ECO           29.1         12.4         242.6        9.4          55,012     8,897           56.2%
+============  ===========  ===========  ===========  ===========  =========  ==============  ===========
+
+Cells exclude the 5,913 taps and the fill, and utilization counts cells, taps and SRAMs over the core.
+The total negative slack is zero at every stage. The worst setup paths end at the write data of the tag
+macro (29 ps at SS), and the worst hold checks are scan inputs of the tile output registers and of the
+BCH lanes at FF (9 ps). SLVT cells are 6.6% of all cells. The stages from the clock tree to the GDS take
+about six minutes on eight threads, of which the GDS takes two.
 
 Checks
 ------

@@ -69,6 +69,9 @@ proc check_constrained {} {
     set open_ends {}
     foreach line [split [read $channel] \n] {
         if {![regexp {^\s+(\S+)$} $line -> name]} continue
+        # an input that drives nothing, such as the byte offset bits of req_addr, is listed once its delay counts from a register
+        set port [[ord::get_db_block] findBTerm $name]
+        if {$port ne "NULL" && ![llength [[$port getNet] getITerms]]} continue
         set object [expr {[llength [get_ports -quiet $name]] ? [get_ports $name] : [get_pins $name]}]
         if {![llength [find_timing_paths -to $object]]} {
             lappend open_ends $name
@@ -77,5 +80,26 @@ proc check_constrained {} {
     close $channel
     if {[llength $open_ends]} {
         error "[llength $open_ends] unconstrained endpoints, first [lindex $open_ends 0], see $report.ends"
+    }
+}
+
+# every site of every row is taken by a cell, fill included
+proc check_filled {} {
+    set block [ord::get_db_block]
+    set row_area 0
+    foreach row [$block getRows] {
+        set site [$row getSite]
+        incr row_area [expr {[$row getSiteCount] * [$site getWidth] * [$site getHeight]}]
+    }
+    set cell_area 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            incr cell_area [expr {[$master getWidth] * [$master getHeight]}]
+        }
+    }
+    if {$cell_area != $row_area} {
+        set dbu [$block getDbUnitsPerMicron]
+        error [format "rows hold %.3f um2 that no cell covers" [expr {($row_area - $cell_area) / double($dbu) / $dbu}]]
     }
 }

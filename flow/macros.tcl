@@ -45,24 +45,27 @@ proc place_macro_at {inst x y orientation} {
 }
 
 # tiles: the data macro faces its SEC-DED over BCH column across the channel, data macros at the core's sides
+# the two column macros stand a small gap apart, because the lowest SEC-DED pin lies 48 nm above the top
+# of the BCH macro's M4 obstruction when they abut, and no wire can reach it at legal spacing
 set north_y [snap_down [expr {$core_top - $data_height}] $track_pitch]
 set south_y [snap_up $core_bottom $track_pitch]
 dict for {index place} $tile_places {
     lassign [split $place _] row side
     set y [expr {$row eq "north" ? $north_y : $south_y}]
+    set bch_y [expr {$row eq "north" ? $y - $column_gap : $y}]
+    set secded_y [expr {$bch_y + $bch_height + $column_gap}]
     if {$side eq "west"} {
         set data_x [snap_up $core_left $site_width]
         set column_x [snap_up [expr {$data_x + $data_width + $tile_channel}] $site_width]
         place_macro_at [dict get $tiles $index data] $data_x $y MY
-        place_macro_at [dict get $tiles $index bch] $column_x $y R0
-        place_macro_at [dict get $tiles $index secded] $column_x [expr {$y + $bch_height}] R0
+        place_macro_at [dict get $tiles $index bch] $column_x $bch_y R0
+        place_macro_at [dict get $tiles $index secded] $column_x $secded_y R0
     } else {
         set data_x [snap_down [expr {$core_right - $data_width}] $site_width]
         set column_x [snap_down [expr {$data_x - $tile_channel - $bch_width}] $site_width]
         place_macro_at [dict get $tiles $index data] $data_x $y R0
-        place_macro_at [dict get $tiles $index bch] $column_x $y MY
-        place_macro_at [dict get $tiles $index secded] [expr {$column_x + $bch_width - $secded_width}] \
-            [expr {$y + $bch_height}] MY
+        place_macro_at [dict get $tiles $index bch] $column_x $bch_y MY
+        place_macro_at [dict get $tiles $index secded] [expr {$column_x + $bch_width - $secded_width}] $secded_y MY
     }
 }
 

@@ -7,6 +7,8 @@ set vt_tags {L R SL}
 set macro_masters {fakeram7_256x256 fakeram7_256x32 fakeram_256x64 fakeram7_64x256}
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
+# timing corners from the clock tree on, each with the suffix of its Liberty files
+set corners {slow SS fast FF}
 
 # floorplan
 set core_utilization 0.53
@@ -14,6 +16,7 @@ set core_utilization 0.53
 set frozen_core_width ""
 set die_margin 2.16
 set tile_channel 20.0
+set column_gap 0.48
 set band_margin 8.6
 set input_stage_width 20.0
 set macro_halo 2.0
@@ -35,13 +38,40 @@ set top_strap_spacing 2.0
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 
-# routing
-set signal_layers M2-M7
-set clock_layers M4-M7
-
 # global placement
 set place_density 0.62
 
 # scan
 set scan_chain_count 16
 set ring_scan_chains {15}
+set test_controls {scan_en test_mode}
+
+# clock tree
+set macro_clock_pin clk
+set macro_clock_gate ICGx8DC_ASAP7_75t_L
+set macro_hang_levels 3
+set clock_max_skew 40
+set clock_max_slew 70
+# SLVT buffers keep the insertion delay under the 300 ps at SS that the east output registers allow, for about
+# 10 uW more leakage than LVT ones
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+    BUFx24_ASAP7_75t_SL}
+set east_registers {u_rsp_queue.rsp_data* u_rsp_queue.rsp_status* u_rsp_queue.rsp_valid*}
+set hold_margin 5
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set electrical_margin 10
+set detail_route_iterations 64
+
+# fill of each threshold voltage, so that a gap takes the implant of its neighbours, and no decap cells,
+# which break spacing to routed wires
+set fill_masters {}
+foreach vt $vt_tags {
+    lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# scripted ECO
+# a hold margin just under zero mends real misses alone and pads no end that meets hold narrowly
+set eco_hold_margin -0.01
