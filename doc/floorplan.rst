@@ -191,8 +191,8 @@ from register enables. The counts are those of the current netlist.
 ==========================  ===========  ===============================================================
 Gate                        Clock input  Loads
 ==========================  ===========  ===============================================================
-``clk`` port                             root gate, 318 leaf gates with 1,661 registers, and 35
-                                         registers, among them ``root_enable`` and the east register
+``clk`` port                             root gate, 318 leaf gates with 1,661 registers, the east
+                                         register among them, and 35 registers such as ``root_enable``
 ``u_root_gate``             ``clk``      six branch gates, 13 macro gates, 506 leaf gates with 2,643
                                          registers, and 93 registers
 ``g_tile[m].u_tile_gate``   root         53 leaf gates with 356 registers, in each tile
@@ -319,6 +319,10 @@ The total negative slack is zero at every stage. The worst setup paths end at th
 macro (29 ps at SS), and the worst hold checks are scan inputs of the tile output registers and of the
 BCH lanes at FF (9 ps). SLVT cells are 6.6% of all cells. The stages from the clock tree to the GDS take
 about six minutes on eight threads, of which the GDS takes two.
+
+Sign-off's own extraction of the same layout gives 38.5 ps of setup slack at SS and 9.6 ps of hold slack
+at FF, in both modes, a mean clock latency of 236 ps at SS, 18 ps of port skew and a clock slew of 48 ps
+at TT, and passes its slew and load limits.
 
 Checks
 ------
