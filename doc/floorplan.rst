@@ -134,10 +134,13 @@ The request count is 1 + 1 + 40 + 2 + 256 + 32, the response count 1 + 1 + 256 +
 Power grid
 ----------
 
-The grid runs from the M1 rails to wide M8 and M9 straps, which lie under bumps on a 50 um pitch that
-alternate between VDD and VSS. Every bump row and bump column has a pair of straps, VSS on the west or
-south side and VDD on the east or north side, centred on the bump line at 25 + 50 k um from the die's
-lower-left corner. A bump of either supply therefore has its own strap below it.
+The grid runs from the M1 rails to wide M8 and M9 straps under bumps on a 50 um pitch that alternate
+between VDD and VSS. The straps come in pairs, VSS on the west or south side and VDD on the east or
+north side, every 12.5 um, so that one pair is centred on each bump line at 25 + 50 k um from the
+die's lower-left corner and three more lie between bump lines. A bump of either supply therefore has
+its own strap below it. The straps are 2 um wide, the widest that the kit allows on M8 and M9, and the
+three pairs between bump lines were added after the first sign-off run, which measured 3.2% of drop on
+VDD and 3.6% on VSS with pairs on the bump lines alone (see the run record *Static IR drop*).
 
 =====  ==========  ========================  ========  ========  =========================================
 Layer  Direction   Use                       Width     Pitch     Vias
@@ -147,8 +150,8 @@ M2     horizontal  rails (followpins)        0.018     0.54      to M5
 M5     vertical    straps, also over SRAMs   0.12      5.4       to M6, and to the SRAMs' M4 stripes
 M6     horizontal  straps, also over SRAMs   0.288     5.4       to M7, cut pitch 0.078
 M7     vertical    sparse straps             0.544     10.8      to M8
-M8     horizontal  pairs under bump rows     1.6       50        to M9, cut pitch 0.114
-M9     vertical    pairs under bump columns  1.6       50        block pins of VDD and VSS
+M8     horizontal  pairs along bump rows     2.0       12.5      to M9, cut pitch 0.114
+M9     vertical    pairs along bump columns  2.0       12.5      block pins of VDD and VSS
 =====  ==========  ========================  ========  ========  =========================================
 
 Widths and pitches are in um. A pitch is that of one supply, and the two straps of a pair are 2 um

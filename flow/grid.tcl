@@ -13,9 +13,9 @@ add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing 0.96 -pitch 
 # each pair is centred on a bump line, and pdngen counts the offset from the core's corner to the first strap's centre
 set pair_offset [expr {$bump_offset - $die_margin - ($top_strap_width + $top_strap_spacing) / 2}]
 add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_spacing \
-    -pitch $bump_pitch -offset $pair_offset
+    -pitch $top_strap_pitch -offset $pair_offset
 add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing $top_strap_spacing \
-    -pitch $bump_pitch -offset $pair_offset
+    -pitch $top_strap_pitch -offset $pair_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -33,7 +33,8 @@ set pin_spacing_tracks 2
 # power grid
 set bump_pitch 50.0
 set bump_offset 25.0
-set top_strap_width 1.6
+set top_strap_pitch 12.5
+set top_strap_width 2.0
 set top_strap_spacing 2.0
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8

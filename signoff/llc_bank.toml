@@ -101,5 +101,5 @@ reason = "scan chains are stitched after the first global placement"
 
 # bumps on a 50 um grid alternating VDD and VSS, each fed over its 16 um pad on the M9 strap below it
 [power]
-sources.VDD = [["M9", 26.8, 17.0], ["M9", 26.8, 21.0], ["M9", 26.8, 25.0], ["M9", 26.8, 29.0], ["M9", 26.8, 33.0], ["M9", 26.8, 117.0], ["M9", 26.8, 121.0], ["M9", 26.8, 125.0], ["M9", 26.8, 129.0], ["M9", 26.8, 133.0], ["M9", 26.8, 217.0], ["M9", 26.8, 221.0], ["M9", 26.8, 225.0], ["M9", 26.8, 229.0], ["M9", 26.8, 233.0], ["M9", 76.8, 67.0], ["M9", 76.8, 71.0], ["M9", 76.8, 75.0], ["M9", 76.8, 79.0], ["M9", 76.8, 83.0], ["M9", 76.8, 167.0], ["M9", 76.8, 171.0], ["M9", 76.8, 175.0], ["M9", 76.8, 179.0], ["M9", 76.8, 183.0], ["M9", 126.8, 17.0], ["M9", 126.8, 21.0], ["M9", 126.8, 25.0], ["M9", 126.8, 29.0], ["M9", 126.8, 33.0], ["M9", 126.8, 117.0], ["M9", 126.8, 121.0], ["M9", 126.8, 125.0], ["M9", 126.8, 129.0], ["M9", 126.8, 133.0], ["M9", 126.8, 217.0], ["M9", 126.8, 221.0], ["M9", 126.8, 225.0], ["M9", 126.8, 229.0], ["M9", 126.8, 233.0], ["M9", 176.8, 67.0], ["M9", 176.8, 71.0], ["M9", 176.8, 75.0], ["M9", 176.8, 79.0], ["M9", 176.8, 83.0], ["M9", 176.8, 167.0], ["M9", 176.8, 171.0], ["M9", 176.8, 175.0], ["M9", 176.8, 179.0], ["M9", 176.8, 183.0]]
-sources.VSS = [["M9", 23.2, 67.0], ["M9", 23.2, 71.0], ["M9", 23.2, 75.0], ["M9", 23.2, 79.0], ["M9", 23.2, 83.0], ["M9", 23.2, 167.0], ["M9", 23.2, 171.0], ["M9", 23.2, 175.0], ["M9", 23.2, 179.0], ["M9", 23.2, 183.0], ["M9", 73.2, 17.0], ["M9", 73.2, 21.0], ["M9", 73.2, 25.0], ["M9", 73.2, 29.0], ["M9", 73.2, 33.0], ["M9", 73.2, 117.0], ["M9", 73.2, 121.0], ["M9", 73.2, 125.0], ["M9", 73.2, 129.0], ["M9", 73.2, 133.0], ["M9", 73.2, 217.0], ["M9", 73.2, 221.0], ["M9", 73.2, 225.0], ["M9", 73.2, 229.0], ["M9", 73.2, 233.0], ["M9", 123.2, 67.0], ["M9", 123.2, 71.0], ["M9", 123.2, 75.0], ["M9", 123.2, 79.0], ["M9", 123.2, 83.0], ["M9", 123.2, 167.0], ["M9", 123.2, 171.0], ["M9", 123.2, 175.0], ["M9", 123.2, 179.0], ["M9", 123.2, 183.0], ["M9", 173.2, 17.0], ["M9", 173.2, 21.0], ["M9", 173.2, 25.0], ["M9", 173.2, 29.0], ["M9", 173.2, 33.0], ["M9", 173.2, 117.0], ["M9", 173.2, 121.0], ["M9", 173.2, 125.0], ["M9", 173.2, 129.0], ["M9", 173.2, 133.0], ["M9", 173.2, 217.0], ["M9", 173.2, 221.0], ["M9", 173.2, 225.0], ["M9", 173.2, 229.0], ["M9", 173.2, 233.0]]
+sources.VDD = [["M9", 27.0, 17.0], ["M9", 27.0, 21.0], ["M9", 27.0, 25.0], ["M9", 27.0, 29.0], ["M9", 27.0, 33.0], ["M9", 27.0, 117.0], ["M9", 27.0, 121.0], ["M9", 27.0, 125.0], ["M9", 27.0, 129.0], ["M9", 27.0, 133.0], ["M9", 27.0, 217.0], ["M9", 27.0, 221.0], ["M9", 27.0, 225.0], ["M9", 27.0, 229.0], ["M9", 27.0, 233.0], ["M9", 77.0, 67.0], ["M9", 77.0, 71.0], ["M9", 77.0, 75.0], ["M9", 77.0, 79.0], ["M9", 77.0, 83.0], ["M9", 77.0, 167.0], ["M9", 77.0, 171.0], ["M9", 77.0, 175.0], ["M9", 77.0, 179.0], ["M9", 77.0, 183.0], ["M9", 127.0, 17.0], ["M9", 127.0, 21.0], ["M9", 127.0, 25.0], ["M9", 127.0, 29.0], ["M9", 127.0, 33.0], ["M9", 127.0, 117.0], ["M9", 127.0, 121.0], ["M9", 127.0, 125.0], ["M9", 127.0, 129.0], ["M9", 127.0, 133.0], ["M9", 127.0, 217.0], ["M9", 127.0, 221.0], ["M9", 127.0, 225.0], ["M9", 127.0, 229.0], ["M9", 127.0, 233.0], ["M9", 177.0, 67.0], ["M9", 177.0, 71.0], ["M9", 177.0, 75.0], ["M9", 177.0, 79.0], ["M9", 177.0, 83.0], ["M9", 177.0, 167.0], ["M9", 177.0, 171.0], ["M9", 177.0, 175.0], ["M9", 177.0, 179.0], ["M9", 177.0, 183.0]]
+sources.VSS = [["M9", 23.0, 67.0], ["M9", 23.0, 71.0], ["M9", 23.0, 75.0], ["M9", 23.0, 79.0], ["M9", 23.0, 83.0], ["M9", 23.0, 167.0], ["M9", 23.0, 171.0], ["M9", 23.0, 175.0], ["M9", 23.0, 179.0], ["M9", 23.0, 183.0], ["M9", 73.0, 17.0], ["M9", 73.0, 21.0], ["M9", 73.0, 25.0], ["M9", 73.0, 29.0], ["M9", 73.0, 33.0], ["M9", 73.0, 117.0], ["M9", 73.0, 121.0], ["M9", 73.0, 125.0], ["M9", 73.0, 129.0], ["M9", 73.0, 133.0], ["M9", 73.0, 217.0], ["M9", 73.0, 221.0], ["M9", 73.0, 225.0], ["M9", 73.0, 229.0], ["M9", 73.0, 233.0], ["M9", 123.0, 67.0], ["M9", 123.0, 71.0], ["M9", 123.0, 75.0], ["M9", 123.0, 79.0], ["M9", 123.0, 83.0], ["M9", 123.0, 167.0], ["M9", 123.0, 171.0], ["M9", 123.0, 175.0], ["M9", 123.0, 179.0], ["M9", 123.0, 183.0], ["M9", 173.0, 17.0], ["M9", 173.0, 21.0], ["M9", 173.0, 25.0], ["M9", 173.0, 29.0], ["M9", 173.0, 33.0], ["M9", 173.0, 117.0], ["M9", 173.0, 121.0], ["M9", 173.0, 125.0], ["M9", 173.0, 129.0], ["M9", 173.0, 133.0], ["M9", 173.0, 217.0], ["M9", 173.0, 221.0], ["M9", 173.0, 225.0], ["M9", 173.0, 229.0], ["M9", 173.0, 233.0]]
