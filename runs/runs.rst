@@ -39,3 +39,13 @@ the design area that the placer reports (cells and macros).
      - not routed
      - 25,989 (56%)
      - *First placement*
+   * - 08:15 layout, sign-off from 08:22
+     - synthesis of 46,327 cells
+     - ECO, GDS, whole sign-off
+     - +45.1 (sign-off, SS)
+     - 0
+     - +4.1 (sign-off, FF)
+     - 0 (router)
+     - 0 (router, deck); GDS unmatched
+     - 8,973 cells; 56.4%
+     - *First whole sign-off run*
