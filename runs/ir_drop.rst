@@ -19,7 +19,12 @@ straps were 1.6 um pairs on the bump lines only, 50 um apart, and the kit's
 The fix widened the M8 and M9 straps to 2 um, the largest width that the kit
 allows on those layers (the grid generator refused 4 um with PDN-0107), and
 placed a pair every 12.5 um instead of every 50 um. A trial in a scratch copy
-of the flow, with the sources moved to the new strap centres, gave:
+of the flow, with the sources moved to the new strap centres, passed the ir
+check of a partial sign-off run (``--only ir``, 09:35 to 09:54)::
+
+    PASS  ir  drop/VDD: 2.0497 % (at most 2.4), 14.3 mV at g_tile[2].u_data_tile.u_sram_bch.u_ram (63.818, 23.328)
+              drop/VSS: 1.7989 % (at most 2.4), 12.6 mV at clkbuf_leaf_6_clk (26.622, 145.26)
+
 
 .. list-table::
    :header-rows: 1
@@ -29,10 +34,10 @@ of the flow, with the sources moved to the new strap centres, gave:
      - 2 um pairs every 12.5 um
    * - VDD
      - 3.24% (22.7 mV)
-     - 2.05% (14.4 mV, from the trial's voltage file)
+     - 2.05% (14.3 mV)
    * - VSS
      - 3.61% (25.2 mV)
-     - not read before the trial was stopped
+     - 1.80% (12.6 mV)
 
 The change went into the grid for the next full run. M5, M6 and M7 were left
 as they were, because they also carry signals.
