@@ -87,7 +87,7 @@ $(FLOW_DIR)/4_place.v: $(FLOW_DIR)/4_place.odb flow/write_netlist.tcl
 
 # testbench, its mutants and the design description
 function:
-	signoff run signoff/llc_bank.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	signoff run signoff/llc_bank.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # flip-flops behind clock gates and SLVT share of the placed netlist
 figures: $(FLOW_DIR)/4_place.v

@@ -362,8 +362,13 @@ every cycle at 8 mW (256x256), 4 mW (64x256), 3 mW (256x64) and 2 mW
 Floorplan
 ---------
 
-The outline is fixed at RTL freeze for 53% utilization (cells, taps and
-macros over the core area), near square. The thirteen macros cover
+RTL freeze was declared on 2026-12-20 with the RTL of the commit that
+keeps the BIST read issue apart from its result arrays. Later RTL changes
+need a reason from a report, a review or a failing test. The outline was
+fixed then from the frozen design's area at 53% utilization (cells, taps and
+macros over the core area): a core of 199.206 x 232.2 um (46,256 um2, aspect
+1.17) inside a die of 203.526 x 236.52 um (48,138 um2), with 52.6% at the
+floorplan and 56.4% after routing. The thirteen macros cover
 16,942 um2 (4 x 2,793 + 4 x 351 + 4 x 702 + 1,556). With about 7,000 um2 of
 cells the core is about 45,000 um2. Two rows of 84 um tiles and a middle band
 that holds the 46.8 um tag macro with its halos need about 232 um of height,

@@ -12,8 +12,8 @@ set corners {slow SS fast FF}
 
 # floorplan
 set core_utilization 0.53
-# the core width follows the synthesized cell area until RTL freeze, and is then written here in um
-set frozen_core_width ""
+# core width in um, fixed at RTL freeze from the frozen design's area at 53% utilization
+set frozen_core_width 199.206
 set die_margin 2.16
 set tile_channel 20.0
 set column_gap 0.48
