@@ -333,7 +333,9 @@ CORRECTED when any bit of the sector's words was corrected, data or check
 bits, and ERROR when a
 word could not be corrected, in which case ``rsp_data`` is zero. With three or
 more errors in one word of a clean line, SEC-DED can miscorrect, and the
-outcome is not specified.
+outcome is not specified. With four or more errors in a word of a weak line,
+the outcome is that of the BCH decoder as *Error-correcting codes* defines it
+(section Decoding): a word can be miscorrected or pass unflagged.
 
 A tag entry with a single error is corrected where it is read, and the lookup
 writes the corrected row back. A tag entry with a double error is

@@ -33,12 +33,17 @@ written. For each word the model counts the bit errors that each code sees
 (data and SEC-DED check bits, or data and BCH check bits) and takes the outcome
 that *Error-correcting codes* gives for that count. A clean line is read by
 SEC-DED, and a double error replays the whole sector through BCH. A weak line
-is always read by BCH. A correction of a check bit alone counts as CORRECTED,
-as the status table of *Pipeline* states. The check bits of both word codes
-and of the tag entry code are built from the definitions in *Error-correcting
-codes* (the columns by rule and the BCH check bits from the generator). They
-are needed to know whether a stuck check bit disagrees with the stored word.
-The mask tables of that document were used only to check the model's codes.
+is always read by BCH. A word with four or more errors under BCH is decoded as
+that document (section Decoding) states. Its syndrome is looked up in a table
+of the 3,160 patterns of one or two errors. A pattern that is found is applied,
+which miscorrects the word, a zero syndrome passes the word unflagged, and any
+other syndrome makes it uncorrectable. A correction of a check bit alone counts
+as CORRECTED, as the status table of *Pipeline* states. The check bits of both
+word codes and of the tag entry code are built from the definitions in
+*Error-correcting codes* (the columns by rule and the BCH check bits from the
+generator). They are needed to know whether a stuck check bit disagrees with
+the stored word. The mask tables of that document were used only to check the
+model's codes.
 
 BIST is modelled from the stuck bits alone, counted in each word over its
 data, SEC-DED and BCH bits. A line is weak when it has stuck bits but no word
@@ -50,12 +55,11 @@ stuck and flipped bits that the macro models take, so that rule is not
 exercised.
 
 The model was written from the specification alone, without the RTL. Where the
-specification leaves an outcome open (three or more errors in a clean word,
-four or more in a weak word, a miss in a set whose ways are all disabled, a
-stuck bit in an entry whose contents BIST left unknown, a single tag error
-present when the scan refuses BIST), the model records it, and the testbench
-fails the run. A case that depends on such an outcome is therefore a fault of
-the testbench.
+specification leaves an outcome open (three or more errors in a clean word, a
+miss in a set whose ways are all disabled, a stuck bit in an entry whose
+contents BIST left unknown, a single tag error present when the scan refuses
+BIST), the model records it, and the testbench fails the run. A case that
+depends on such an outcome is therefore a fault of the testbench.
 
 Four points that the interface manual does not state in so many words are
 read as follows:
@@ -119,7 +123,7 @@ The testbench stops a run after 400,000 cycles, and a wait for responses after
 Runs
 ----
 
-All runs together take about 9 s on the RTL.
+All runs together take 6 to 9 s on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +140,9 @@ All runs together take about 9 s on the RTL.
        and FILL of the set in the next cycles, a sector-1 EVICT of a line whose
        sector 1 is invalid, zero and partial masks, latency of uncontended
        clean read hits in every tile, 32 FILLs that allocate in one set back
-       to back and 16 more with ``rsp_ready`` toggling
+       to back and 16 more with ``rsp_ready`` toggling, then in every set that
+       has an enabled way, eight FILLs and twice a read of the victim followed
+       by a miss, whose description must name another way
      - DR-1, DR-2, DR-14, DR-23
    * - ``+test=ecc``
      - Single, double and check-bit errors on clean lines, a replay that BCH
@@ -147,7 +153,12 @@ All runs together take about 9 s on the RTL.
        corrected the first, a double error in a dirty line's entry with its
        lost set cleared by LOST_HIGH, an entry retired by a request for another
        address cleared by CLEAR_LOST, sector-1 EVICTs that answer ERROR for an
-       uncorrectable word and in a lost set, two stuck bits in one entry,
+       uncorrectable word and in a lost set, the dirty lines of two other sets
+       kept through these retirements, an uncorrectable READ and then a partial
+       WRITE of the victim line, each alone in the bank, followed by misses that
+       must still name it with dirty clear, four errors in a weak word with a
+       single locator root in the word (uncorrectable) and four that lie two
+       bits from another codeword (miscorrected), two stuck bits in one entry,
        counters and their clearing
      - DR-3, DR-8, DR-13, DR-15, DR-24, DR-25
    * - ``+test=hazards +seed=1``
@@ -177,12 +188,13 @@ All runs together take about 9 s on the RTL.
      - DR-4, DR-26
    * - ``+test=bist``
      - BIST on a fault-free array, faults of every kind classified by a BIST
-       from the ring, FLAG_MAP, BIST_RESULT and ENTRY, BIST refused with a
-       dirty line and reads in flight, a flush found through ENTRY, BIST
-       accepted with reads in flight, FLAG_MAP and ENTRY during BIST, a dirty
-       line's damaged entry in an untouched set retired by the scan with BIST
-       refused until CLEAR_LOST and a flush, then ENTRY and the victims of a
-       set that held the dirty line
+       from the ring (among them a line whose two failing bits in one word
+       both fail the zeros read), FLAG_MAP, BIST_RESULT and ENTRY, BIST
+       refused with a dirty line and reads in flight, a flush found through
+       ENTRY, BIST accepted with reads in flight, FLAG_MAP and ENTRY during
+       BIST, a dirty line's damaged entry in an untouched set retired by the
+       scan with BIST refused until CLEAR_LOST and a flush, then ENTRY and the
+       victims of a set that held the dirty line
      - DR-5, DR-7, DR-15, DR-16, DR-20, DR-21
    * - ``+test=core_reset +seed=3``
      - A core reset alone in mid-traffic, error replies and forwarding on the
@@ -271,3 +283,34 @@ Not covered
   have scripts of their own.
 * Timing beyond order, latency and stream rate, such as the length of
   ``req_ready`` bubbles and the latency of weak and replayed reads.
+
+Surviving mutants
+-----------------
+
+The mutant check of sign-off leaves the control mutants below alive. None of
+them changes what the ports show in functional mode, so no test can catch
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Place
+     - Change
+     - Why the ports do not show it
+   * - ``bank_regs``, ``regs_pending``
+     - inverted
+     - The root clock gate is then open while no register access runs, and
+       shut for up to two cycles at the start of an access to an idle bank.
+       A maintenance read keeps the gate open through its own request, so an
+       ENTRY or FLAG_MAP read ends at most two core cycles later, and the ring
+       fixes no time for its reply.
+   * - ``tag_lookup``, reset of the dirty bits
+     - reset lost
+     - Every core reset starts BIST, which clears the dirty bits before
+       ``req_ready`` rises, and ENTRY gets an error reply until then.
+   * - ``tag_lookup``, enable of the BIST disable strobes
+     - stuck at 1
+     - The strobe registers load their inputs in every cycle with or without
+       the enable, so the mutant is equivalent. An induction proof on a copy
+       of the two registers confirms it.

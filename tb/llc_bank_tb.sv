@@ -1023,6 +1023,26 @@ module llc_bank_tb;
     end
     drain();
 
+    // pseudo-LRU of every set: a read of the victim moves the victim elsewhere
+    for (int set = 0; set < 64; set++) begin
+      if (!model.any_enabled(set, 0, 8)) begin
+        continue;
+      end
+      for (int i = 0; i < 8; i++) begin
+        issue(OP_FILL, address_of(21'h3400 + i, set, 0), random256());
+      end
+      drain(0);
+      for (int round = 0; round < 2; round++) begin
+        int way;
+        way = model.victim_of(set);
+        if (model.entry_valid0[set][way]) begin
+          issue(OP_READ, address_of(tag_in(set, way), set, 0), '0, '1, 0, ST_OK);
+        end
+        issue(OP_READ, address_of(21'h3480 + round, set, 0), '0, '1, 0, ST_MISS);
+        drain(0);
+      end
+    end
+
     check_counters("basic");
   endtask
 
@@ -1030,9 +1050,21 @@ module llc_bank_tb;
     bit [15:0] counter_registers [5] = '{REG_CE_COUNT, REG_UE_COUNT, REG_TAG_CE_COUNT, REG_TAG_UE_COUNT, REG_REPLAY_COUNT};
     bit [255:0] value;
     int way;
+    int dirty_sets [2] = '{4, 12};
+    int one_root_pattern [4] = '{0, 6, 9, 31};
+    int two_root_pattern [4] = '{0, 1, 2, 13};
 
     fill_set(21, 21'h4000, 8);
     fill_set(20, 21'h4100, 8);
+    drain();
+
+    // dirty lines in sets that no retirement below touches
+    foreach (dirty_sets[k]) begin
+      fill_set(dirty_sets[k], 21'h4700 + 21'h10 * k, 8);
+      for (int i = 0; i < 8; i++) begin
+        issue(OP_WRITE, address_of(21'h4700 + 21'h10 * k + i, dirty_sets[k], i % 2), random256(), (i % 3 == 0) ? '1 : partial_mask(), 0, ST_OK);
+      end
+    end
     drain();
 
     // single error on a clean line stays until the sector is written
@@ -1150,6 +1182,55 @@ module llc_bank_tb;
     drain();
     check_counters("data errors");
 
+    // an ERROR met with nothing else in flight leaves pseudo-LRU and dirty as they were
+    fill_set(26, 21'h4600, 8);
+    drain();
+    way = model.victim_of(26);
+    plant_flip(KIND_DATA, tile_of(way), row_of(way, 26, 0), 64 + 20);
+    plant_flip(KIND_DATA, tile_of(way), row_of(way, 26, 0), 64 + 45);
+    plant_flip(KIND_BCH, tile_of(way), row_of(way, 26, 0), 15 + 6);
+    issue(OP_READ, address_of(tag_in(26, way), 26, 0), '0, '1, 0, ST_ERROR);
+    drain();
+    issue(OP_READ, address_of(21'h46F0, 26, 0), '0, '1, 0, ST_MISS);
+    drain();
+    issue(OP_WRITE, address_of(tag_in(26, way), 26, 0), random256(), partial_mask(), 0, ST_ERROR);
+    drain();
+    issue(OP_READ, address_of(21'h46F1, 26, 1), '0, '1, 0, ST_MISS);
+    drain();
+    check_entry(26, way, "line after an ERROR alone");
+    issue(OP_WRITE, address_of(tag_in(26, way), 26, 0), random256(), '1, 0, ST_OK);
+    issue(OP_READ, address_of(tag_in(26, way), 26, 0), '0, '1, 0, ST_OK);
+    drain();
+
+    // four errors in a weak word: data bits 0, 6, 9 and 31 lie two bits from a codeword of the
+    // unshortened code that differs at positions 34 and 78, so only one locator root falls in the
+    // word and it must be reported uncorrectable. the pattern goes to a different word of each
+    // line so that every lane decodes it.
+    for (int w = 0; w < 4; w++) begin
+      foreach (one_root_pattern[i]) begin
+        plant_flip(KIND_DATA, tile_of(w), row_of(w, 20, 0), 64 * ((w + 1) % 4) + one_root_pattern[i]);
+      end
+    end
+    for (int w = 0; w < 4; w++) begin
+      issue(OP_READ, address_of(tag_in(20, w), 20, 0), '0, '1, 0, ST_ERROR);
+    end
+    drain();
+
+    // four errors two bits from another codeword are miscorrected to it
+    foreach (two_root_pattern[i]) begin
+      plant_flip(KIND_DATA, tile_of(3), row_of(3, 20, 1), 64 * 2 + two_root_pattern[i]);
+    end
+    issue(OP_READ, address_of(tag_in(20, 3), 20, 1), '0, '1, 0, ST_CORRECTED);
+    drain();
+    for (int w = 0; w < 4; w++) begin
+      issue(OP_WRITE, address_of(tag_in(20, w), 20, 0), random256(), '1, 0, ST_OK);
+    end
+    issue(OP_WRITE, address_of(tag_in(20, 3), 20, 1), random256(), '1, 0, ST_OK);
+    for (int w = 0; w < 4; w++) begin
+      issue(OP_READ, address_of(tag_in(20, w), 20, 0));
+    end
+    drain();
+
     // single errors in tag entries are corrected and written back by the lookup
     fill_set(22, 21'h4200, 3);
     drain();
@@ -1255,6 +1336,16 @@ module llc_bank_tb;
     write_register(REG_CONTROL, 32'h2, "CLEAR_LOST");
     check_register(REG_LOST_LOW, "CLEAR_LOST");
     issue(OP_READ, address_of(21'h5100, 5, 0), '0, '1, 0, ST_MISS);
+    drain();
+
+    // the retirements above left the dirty bits of other sets alone
+    foreach (dirty_sets[k]) begin
+      for (int w = 0; w < 8; w++) begin
+        check_entry(dirty_sets[k], w, "dirty line beside retirements");
+      end
+      issue(OP_READ, address_of(21'h47F0, dirty_sets[k], 0), '0, '1, 0, ST_MISS);
+      issue(OP_FILL, address_of(21'h47F0, dirty_sets[k], 0), random256(), '1, 0, ST_MISS);
+    end
     drain();
 
     // two stuck bits in one entry cost that way only (DR-15)
@@ -1689,6 +1780,9 @@ module llc_bank_tb;
     for (int way = 0; way < 8; way++) begin
       make_disabled(61, way);
     end
+    // both bits fail the zeros reads, where every other disabled line fails one read each
+    plant_stuck(KIND_DATA, tile_of(5), row_of(5, 60, 1), 64 + 7, 1'b1);
+    plant_stuck(KIND_DATA, tile_of(5), row_of(5, 60, 1), 64 + 30, 1'b1);
     ring_bist("BIST with planted faults");
     check_register(REG_STATUS, "STATUS after BIST");
     check_register(REG_BIST_RESULT, "BIST_RESULT with faults");

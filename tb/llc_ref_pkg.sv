@@ -87,6 +87,9 @@ package llc_ref_pkg;
     bit [63:0] bch_row [15];
     bit [25:0] entry_row [6];
 
+    // data bits of the one or two error pattern that has each BCH syndrome
+    bit [63:0] bch_pattern [bit [14:0]];
+
     function new();
       build_code_rows();
       clear_stuck();
@@ -154,6 +157,41 @@ package llc_ref_pkg;
         for (int r = 0; r < 6; r++) begin
           entry_row[r][i] = entry_column[i][r];
         end
+      end
+
+      build_bch_patterns();
+    endfunction
+
+    // the 79 bits of a BCH word in position order: check[13:0], the data, then check[14]
+    function void bch_position(int position, output bit [14:0] syndrome, output bit [63:0] data);
+      data = '0;
+      if (position < 14) begin
+        syndrome = 15'(1) << position;
+      end else if (position < 14 + word_bits) begin
+        data[position - 14] = 1'b1;
+        syndrome = bch_of(data);
+      end else begin
+        syndrome = 15'(1) << 14;
+      end
+    endfunction
+
+    function void build_bch_patterns();
+      int positions;
+      positions = 15 + word_bits;
+      for (int first = 0; first < positions; first++) begin
+        bit [14:0] first_syndrome;
+        bit [63:0] first_data;
+        bch_position(first, first_syndrome, first_data);
+        bch_pattern[first_syndrome] = first_data;
+        for (int second = first + 1; second < positions; second++) begin
+          bit [14:0] second_syndrome;
+          bit [63:0] second_data;
+          bch_position(second, second_syndrome, second_data);
+          bch_pattern[first_syndrome ^ second_syndrome] = first_data ^ second_data;
+        end
+      end
+      if (bch_pattern.num() != positions * (positions + 1) / 2 || bch_pattern.exists(15'd0)) begin
+        $error("the BCH patterns of one or two errors do not have distinct non-zero syndromes");
       end
     endfunction
 
@@ -336,9 +374,11 @@ package llc_ref_pkg;
       bit corrected;
       bit failed;
       bit replay;
+      bit [255:0] residual;
       corrected = 1'b0;
       failed = 1'b0;
       replay = 1'b0;
+      residual = '0;
 
       if (!weak_line) begin
         for (int j = 0; j < 4; j++) begin
@@ -365,8 +405,22 @@ package llc_ref_pkg;
         for (int j = 0; j < 4; j++) begin
           int count;
           count = bch_errors(tile, row, j);
+          // with four or more errors the codeword within two bits is taken, if there is one
           if (count >= 4) begin
-            note_unspecified($sformatf("four or more errors in word %0d of tile %0d row %0d", j, tile, row));
+            bit [255:0] data_bad;
+            bit [63:0] check_bad;
+            bit [14:0] syndrome;
+            data_bad = data_error(tile, row);
+            check_bad = bch_error(tile, row);
+            syndrome = bch_of(data_bad[64*j +: 64]) ^ check_bad[15*j +: 15];
+            if (syndrome == '0) begin
+              residual[64*j +: 64] = data_bad[64*j +: 64];
+            end else if (bch_pattern.exists(syndrome)) begin
+              residual[64*j +: 64] = data_bad[64*j +: 64] ^ bch_pattern[syndrome];
+              corrected = 1'b1;
+            end else begin
+              failed = 1'b1;
+            end
           end
           if (count == 3) begin
             failed = 1'b1;
@@ -382,7 +436,7 @@ package llc_ref_pkg;
         ue_count = saturate(ue_count + 1);
         return ST_ERROR;
       end
-      data = data_value[tile][row];
+      data = data_value[tile][row] ^ residual;
       if (corrected) begin
         ce_count = saturate(ce_count + 1);
         return ST_CORRECTED;
