@@ -49,3 +49,13 @@ the design area that the placer reports (cells and macros).
      - 0 (router, deck); GDS unmatched
      - 8,973 cells; 56.4%
      - *First whole sign-off run*
+   * - 09:53 layout, sign-off from 10:01
+     - synthesis of 46,314 cells
+     - ECO, GDS, whole sign-off
+     - +30.1 (sign-off, SS)
+     - 0
+     - +9.4 (sign-off, FF)
+     - 0 (router)
+     - 0 (router, deck)
+     - 8,979 cells; 56.4%
+     - *Sign-off of the frozen design*
