@@ -81,3 +81,8 @@ max = 1.01
 figure = "flagged_rate_against_lanes"
 value = "bench_flagged_stream_cycles * bench_bch_lanes / (4.0 * bench_flagged_stream_sectors)"
 max = 1.02
+
+# outline fixed at RTL freeze: core 199.206 x 232.2 um at 53% utilization, die 203.526 x 236.52 um
+[[goal]]
+figure = "die_area_um2"
+max = 48140
