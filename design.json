@@ -74,7 +74,7 @@
       "+test=bist",
       "+test=core_reset +seed=3",
       "+test=ring_reset",
-      "+test=ring",
+      "+test=ring +ring_period_ns=6.601",
       "+test=load"
     ],
     "timescale": "1ns/1ps"

@@ -504,6 +504,39 @@ FLAG_MAP or ENTRY while BIST runs, and a BIST_START while a BIST runs (the one
 after reset included) get an error reply. The last also sets BIST_REFUSED. A
 request for a bank that is still busy with an earlier one is dropped.
 
+Reply time
+~~~~~~~~~~
+
+The reply to a register access comes at a fixed edge, counted in rising
+edges. R0 is the ``ring_clk`` edge that takes the last word of the request,
+R1 the next ``ring_clk`` edge, and C1 the first ``clk`` edge after R1. The
+core answers at C5, or at C7 for a read of FLAG_MAP or ENTRY. A1 is the first
+``ring_clk`` edge after that answer, and the first reply word leaves at A4,
+with ``ring_out_valid`` high from that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Answer
+     - Holds when
+   * - any register, except a write of CONTROL with BIST_START set
+     - C5
+     - address bits [15:8] are zero, both domains are out of reset and no
+       BIST runs, whatever the request traffic
+   * - read of FLAG_MAP or ENTRY
+     - C7
+     - as above, and no request is outstanding and none has been
+       transferred on either port in the last 16 ``clk`` cycles
+
+A read of FLAG_MAP or ENTRY on a busy bank waits for the tag port, for a time
+that is not specified. The edge counts take each crossing as two edges of the
+receiving clock, as a simulation with ideal clocks shows. In silicon either
+crossing can take one edge more, and where an edge of one clock falls on an
+edge of the other the order is open. The counts also need the handshake of
+the previous access to be at rest. This holds whenever ``ring_clk`` is no
+faster than ``clk``, because the next request can only follow the reply.
+
 Registers
 ~~~~~~~~~
 

@@ -323,6 +323,26 @@ target needs the power drawn with the root open and no stage valid to stay
 under about 20% of full load. Idle power is bounded by the closed root,
 because gating at the leaves alone would leave the trunk of the tree toggling.
 
+The root gate must be shut whenever the bank is idle, that is when all of
+the following hold:
+
+* no request is accepted in the cycle, and none is held in the input stage,
+  in a pipeline stage, in the BCH unit or in the response queue
+* no write-back, pseudo-LRU or dirty update, or tag event is pending
+* no register access is being served, and no dirty-line scan runs
+* BIST is not running
+
+The enable flip-flop samples these conditions at every edge, so the gate
+passes the edge at the end of the last busy cycle and one more. Seen from the
+ports, with no request outstanding, the gate passes no ``clk`` edge from the
+16th after the last transfer on the request or response port, and none after
+the first edge that follows the answer to a register access. A register
+access opens the gate itself. In the cycle after the core takes the request,
+the access only wakes the gate, and every access spends that cycle whether
+the gate was open or shut. A register access on an idle bank therefore costs
+no latency over one on a busy bank, and its reply time is the one that
+*Interface of the cache bank* (section Reply time) gives.
+
 Targets
 -------
 

@@ -79,17 +79,19 @@ Testbench
 ---------
 
 ``clk`` runs at the period given by ``+period_ns`` (0.943 ns by default), and
-``ring_clk`` at 10 ns with a phase offset of 3.217 ns. Requests are taken
-from a queue and offered back to back or with the gaps that a case sets, and
-the model executes each one at the edge that transfers it. Responses are
-compared in order, status and data, with the tag field of a victim
-description ignored only for a way that was never filled. The testbench also
-checks that an offered response holds its data until it is taken, that
-``req_ready`` and ``rsp_valid`` are low from the second edge after ``rst_n``
-falls until BIST ends (so that no transfer happens from the third edge on),
-that BIST lasts at least 2,000 cycles after a reset, and
-that ``ring_out_valid`` is low through a ring reset and the two edges after
-it. Addresses carry random bank-select bits, which the bank must ignore.
+``ring_clk`` at ``+ring_period_ns`` (10 ns by default) with a phase offset of
+``+ring_phase_ns`` (3.217 ns by default). The edges of both clocks are set
+from absolute times, so that neither drifts against the other. Requests are
+taken from a queue and offered back to back or with the gaps that a case sets,
+and the model executes each one at the edge that transfers it. Responses are
+compared in order, status and data, with the tag field of a victim description
+ignored only for a way that was never filled. The testbench also checks that
+an offered response holds its data until it is taken, that ``req_ready`` and
+``rsp_valid`` are low from the second edge after ``rst_n`` falls until BIST
+ends (so that no transfer happens from the third edge on), that BIST lasts at
+least 2,000 cycles after a reset, and that ``ring_out_valid`` is low through a
+ring reset and the two edges after it. Addresses carry random bank-select
+bits, which the bank must ignore.
 
 Soft errors are planted only when no request is in flight and the last
 write-back has had 16 cycles to finish, so that the macro models and the model
@@ -107,6 +109,17 @@ request and after each accepted request is kept, and the reply must equal one
 of them. Values from before the last response that had been taken when the
 frame was sent are not allowed.
 
+Every register access through the ring also has its reply time checked
+against *Interface of the cache bank* (section Reply time). The testbench
+records the rising edges of both clocks, finds R1, C1, the answer edge and A1
+among them, and requires the first reply word at A4, which it samples one
+``ring_clk`` edge later. An access outside the conditions of that rule is not
+timed: during a reset or BIST, a write of BIST_START, an address with bits
+[15:8] set, and a read of FLAG_MAP or ENTRY unless no request is outstanding
+and none was transferred in the last 16 cycles. Nor is an access whose
+crossing meets an edge of the other clock within 2 ps. Each run prints how
+many replies it timed.
+
 A BIST requested through the ring is scanned in the model when the frame is
 sent, so the requests in flight must be reads that change no entry or dirty
 bit. When it is not refused, it is applied to the model at the first transfer
@@ -123,7 +136,10 @@ The testbench stops a run after 400,000 cycles, and a wait for responses after
 Runs
 ----
 
-All runs together take 6 to 9 s on the RTL.
+In the sign-off run of 2026-12-20 at 12:08 UTC (``signoff run
+signoff/llc_bank.toml --only design,bench,coverage -j 4``) every run passed,
+and the twelve runs took 7.2 s together on the RTL, by the simulator's wall
+times. They timed 707 register replies and left 20 untimed.
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +223,12 @@ All runs together take 6 to 9 s on the RTL.
        third edge after the release, a ring reset that cuts a frame short,
        registers kept
      - DR-17
-   * - ``+test=ring``
-     - Every register, error replies for unknown addresses and read-only
+   * - ``+test=ring +ring_period_ns=6.601``
+     - With ``ring_clk`` at seven ``clk`` periods, so that every ``ring_clk``
+       edge falls 0.388 ns after a ``clk`` edge and an answer one ``clk``
+       cycle late moves the reply by a whole ``ring_clk`` cycle: reply times
+       of every register and of FLAG_MAP and ENTRY on a quiet bank, every
+       register, error replies for unknown addresses and read-only
        registers, hop counts and forwarding of requests and replies, counter
        and lost-mark clearing, a counter read during traffic, ENTRY and
        FLAG_MAP reads of set 26 while a READ or FILL of set 25 waits in T
@@ -281,36 +301,72 @@ Not covered
 * A ring reset while the core serves a register access.
 * Scan shift, clock gating, power and the four-state check after reset, which
   have scripts of their own.
-* Timing beyond order, latency and stream rate, such as the length of
-  ``req_ready`` bubbles and the latency of weak and replayed reads.
+* Timing beyond order, latency, stream rate and the reply time of register
+  accesses, such as the length of ``req_ready`` bubbles, the latency of weak
+  and replayed reads, and the reply time of a FLAG_MAP or ENTRY read on a busy
+  bank.
+* Whether the root clock gate shuts when the bank is idle. The ports do not
+  show it, and the idle power ratio of the power script measures it.
 
 Surviving mutants
 -----------------
 
-The mutant check of sign-off leaves the control mutants below alive. None of
-them changes what the ports show in functional mode, so no test can catch
-them.
+The mutant check of 2026-12-20 at 11:34 UTC
+(``signoff run signoff/llc_bank.toml --only bench,mutants -j 4``, 10 minutes)
+caught 27 of 30 mutants drawn over all modules and 18 of 20 in control logic.
+The inverted ``regs_pending`` of ``bank_regs`` (mutant 90), which survived
+earlier runs, is now caught by ``+test=ring +ring_period_ns=6.601``. It leaves
+the root clock gate open while the bank is idle, and on a quiet bank it shuts
+the gate for the two cycles after the wake cycle, so that a FLAG_MAP or ENTRY
+read is answered one ``clk`` cycle late. A copy of the RTL with only that line
+inverted by hand failed that run with eight late replies, the first being::
+
+    ERROR 5937.516 ns cycle 6296:  read of register 13: reply starts at
+    5914.412 ns, expected at 5907.811 ns (1.0 ring cycles late)
+
+The same copy passed the other eleven runs, and ``+test=ring`` with
+``ring_clk`` at 10 ns, where the late answer still reaches the same
+``ring_clk`` edge. With ``ring_clk`` at half a ``clk`` period its replies came
+0.943 ns late, which is one ``clk`` cycle. The unchanged RTL passed all three.
+
+The two control mutants below survive. Neither changes what the ports show
+within the specification.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 55
+   :widths: 25 15 60
 
    * - Place
      - Change
      - Why the ports do not show it
-   * - ``bank_regs``, ``regs_pending``
-     - inverted
-     - The root clock gate is then open while no register access runs, and
-       shut for up to two cycles at the start of an access to an idle bank.
-       A maintenance read keeps the gate open through its own request, so an
-       ENTRY or FLAG_MAP read ends at most two core cycles later, and the ring
-       fixes no time for its reply.
-   * - ``tag_lookup``, reset of the dirty bits
+   * - ``tag_lookup``, reset of the dirty bits (mutant 92)
      - reset lost
-     - Every core reset starts BIST, which clears the dirty bits before
-       ``req_ready`` rises, and ENTRY gets an error reply until then.
-   * - ``tag_lookup``, enable of the BIST disable strobes
+     - Every core reset puts ``mbist`` in its hold phase, and its clear phase
+       zeroes the dirty flip-flops at the fifth ``clk`` edge after the
+       synchronized reset ends, and nothing reads them before that edge.
+       ``req_ready`` stays low until BIST ends, the dirty-line scan runs only
+       for a BIST asked for through the ring, and the ring node learns that
+       the core has left reset two ``ring_clk`` edges after the synchronized
+       reset ends, from when FLAG_MAP and ENTRY get an error reply until BIST
+       ends. A core reset during BIST
+       starts the hold phase again. The frames sent during a core reset and
+       the BIST after it, and the ENTRY reads of lines that were dirty before
+       it (``+test=core_reset``), therefore get the same replies with or
+       without the mutant.
+   * - ``tag_lookup``, enable of the BIST disable strobes (mutant 106,
+       ``disable_write_q`` stuck at 1 in the enable)
      - stuck at 1
-     - The strobe registers load their inputs in every cycle with or without
-       the enable, so the mutant is equivalent. An induction proof on a copy
-       of the two registers confirms it.
+     - The enable is low only when both strobe registers and both of their
+       inputs are low, so loading the inputs in that cycle changes nothing.
+       ``make proof-strobe`` proves ``tag_lookup`` with this term stuck at 1
+       equal to ``tag_lookup`` as written, for every input sequence after a
+       reset, with the equivalence checker. ``make proof-strobe-case`` drops
+       ``disable_clear_q`` from the enable, and the checker must find that
+       copy different.
+
+The proof first proves a netlist of the changed copy against that copy, and
+then against the unchanged RTL. Both proofs are unbounded, and the checker's
+own proof checker accepted their certificates. On 2026-12-20 at 11:59 UTC
+``make proof-strobe THREADS=1`` passed in 21 s, and ``make proof-strobe-case
+THREADS=1`` found the copy different at output ``busy`` in the eighth frame
+after reset, in 33 s.

@@ -29,9 +29,13 @@ module llc_bank_tb;
   localparam int MEASURE_LATENCY = 1;
   localparam int MEASURE_STREAM = 2;
 
-  localparam real RING_PERIOD_NS = 10.0;
-  localparam real RING_PHASE_NS = 3.217;
   localparam int WATCHDOG_CYCLES = 400000;
+
+  // register reply time
+  localparam int SERVE_REGISTER_EDGES = 5;
+  localparam int SERVE_MAINTENANCE_EDGES = 7;
+  localparam int QUIET_CYCLES = 16;
+  localparam int EDGE_HISTORY = 1024;
 
   // ports
   logic clk;
@@ -86,6 +90,8 @@ module llc_bank_tb;
   int seed = 1;
   bit verbose = 1'b0;
   real period_ns = 0.943;
+  real ring_period_ns = 10.0;
+  real ring_phase_ns = 3.217;
   bit clocks_started = 1'b0;
   bit test_started = 1'b0;
   bit test_finished = 1'b0;
@@ -134,14 +140,33 @@ module llc_bank_tb;
     end
   end
 
+  // ring edges come from absolute times, so that a period in fractions of a picosecond cannot
+  // drift against clk
   initial begin
+    realtime start;
     ring_clk = 1'b0;
     wait (clocks_started);
-    #(RING_PHASE_NS);
-    forever begin
-      #(RING_PERIOD_NS / 2.0);
+    start = $realtime + ring_phase_ns;
+    for (longint edge_index = 1; 1; edge_index++) begin
+      #(start + edge_index * ring_period_ns / 2.0 - $realtime);
       ring_clk = ~ring_clk;
     end
+  end
+
+  // rising edges of both clocks
+  realtime clk_rise [EDGE_HISTORY];
+  realtime ring_rise [EDGE_HISTORY];
+  longint clk_rises = 0;
+  longint ring_rises = 0;
+
+  always @(posedge clk) begin
+    clk_rise[clk_rises % EDGE_HISTORY] = $realtime;
+    clk_rises++;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_rise[ring_rises % EDGE_HISTORY] = $realtime;
+    ring_rises++;
   end
 
   // request driver and response checker
@@ -186,6 +211,9 @@ module llc_bank_tb;
   longint stream_ready_cycles = 0;
   longint latency_sum = 0;
   longint corrected_answered = 0;
+  longint last_transfer_cycle = 0;
+  int replies_timed = 0;
+  int replies_untimed = 0;
 
   // BIST requested through the ring and not yet applied to the model
   bit bist_pending = 1'b0;
@@ -236,6 +264,7 @@ module llc_bank_tb;
     end
     expected.push_back(item);
     accepted_count++;
+    last_transfer_cycle = cycle;
   endfunction
 
   function automatic void check_response();
@@ -247,6 +276,7 @@ module llc_bank_tb;
     end
     item = expected.pop_front();
     answered_count++;
+    last_transfer_cycle = cycle;
     check_count++;
     difference = (rsp_data ^ item.response.data) & item.response.care;
     if ($isunknown(rsp_status) || $isunknown(rsp_data & item.response.care) || rsp_status != item.response.status || difference != '0) begin
@@ -393,9 +423,21 @@ module llc_bank_tb;
     bit [15:0] data;
   } ring_word_t;
 
+  typedef struct {
+    bit [63:0] words;
+    realtime start;
+  } ring_frame_t;
+
   ring_word_t ring_send [$];
   bit [15:0] ring_frame [$];
-  bit [63:0] ring_received [$];
+  realtime ring_frame_start;
+  ring_frame_t ring_received [$];
+
+  // edge that takes the last word of a request for this bank
+  int ring_in_position = 0;
+  bit ring_in_request = 1'b0;
+  realtime request_end_time = 0.0;
+
   int ring_reset_edge = -1;
   bit ring_in_reset = 1'b1;
 
@@ -424,15 +466,32 @@ module llc_bank_tb;
         fail("ring_out_valid is unknown");
       end
       if (ring_out_valid === 1'b1) begin
+        if (ring_frame.size() == 0) begin
+          ring_frame_start = $realtime;
+        end
         ring_frame.push_back(ring_out_data);
         if (ring_frame.size() == 4) begin
-          ring_received.push_back({ring_frame[0], ring_frame[1], ring_frame[2], ring_frame[3]});
+          ring_received.push_back('{{ring_frame[0], ring_frame[1], ring_frame[2], ring_frame[3]}, ring_frame_start});
           ring_frame.delete();
         end
       end else if (ring_frame.size() != 0) begin
         fail($sformatf("ring frame of %0d words", ring_frame.size()));
         ring_frame.delete();
       end
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_in_valid !== 1'b1) begin
+      ring_in_position = 0;
+    end else begin
+      if (ring_in_position == 0) begin
+        ring_in_request = !ring_in_data[15] && ring_in_data[5:0] == 6'd0;
+      end
+      if (ring_in_position == 3 && ring_in_request) begin
+        request_end_time = $realtime;
+      end
+      ring_in_position = (ring_in_position + 1) % 4;
     end
   end
 
@@ -564,16 +623,25 @@ module llc_bank_tb;
   endtask
 
   task automatic ring_wait_frame(output bit [15:0] words [4], output bit received, input int limit = 400);
+    realtime start;
+    ring_wait_timed_frame(words, received, start, limit);
+  endtask
+
+  task automatic ring_wait_timed_frame(output bit [15:0] words [4], output bit received, output realtime start,
+                                       input int limit = 400);
     int waited;
     waited = 0;
     received = 1'b0;
+    start = 0.0;
     while (ring_received.size() == 0 && waited < limit) begin
       @(negedge ring_clk);
       waited++;
     end
     if (ring_received.size() != 0) begin
       bit [63:0] frame;
-      frame = ring_received.pop_front();
+      frame = ring_received[0].words;
+      start = ring_received[0].start;
+      void'(ring_received.pop_front());
       words[0] = frame[63:48];
       words[1] = frame[47:32];
       words[2] = frame[31:16];
@@ -584,10 +652,94 @@ module llc_bank_tb;
 
   task automatic ring_access(bit write, bit [15:0] address, bit [31:0] value, output bit [15:0] words [4],
                              output bit received, input int limit = 400);
+    int serve_edges;
+    realtime start;
+    serve_edges = reply_serve_edges(write, address, value);
     ring_frame_send(write, address, value, 0);
-    ring_wait_frame(words, received, limit);
+    ring_wait_timed_frame(words, received, start, limit);
     if (!received) begin
       fail($sformatf("no ring reply to a %s of register %02h", write ? "write" : "read", address));
+    end else if (serve_edges > 0) begin
+      check_reply_time(serve_edges, start, $sformatf("%s of register %02h", write ? "write" : "read", address));
+    end else begin
+      replies_untimed++;
+    end
+  endtask
+
+  // clk edges to the core's answer, or 0 where the reply time is not fixed
+  function automatic int reply_serve_edges(bit write, bit [15:0] address, bit [31:0] value);
+    bit quiet;
+    if (core_in_reset || ring_in_reset || bist_pending || address[15:8] != 8'd0) begin
+      return 0;
+    end
+    if (address == REG_CONTROL && write && value[0]) begin
+      return 0;
+    end
+    if ((address == REG_ENTRY || address == REG_FLAG_MAP) && !write) begin
+      quiet = expected.size() == 0 && pending.size() == 0 && !offering && cycle - last_transfer_cycle >= QUIET_CYCLES;
+      return quiet ? SERVE_MAINTENANCE_EDGES : 0;
+    end
+    return SERVE_REGISTER_EDGES;
+  endfunction
+
+  // first rising edge after time_ns, or -1
+  function automatic longint edge_after(bit ring, realtime time_ns);
+    longint rises;
+    longint oldest;
+    rises = ring ? ring_rises : clk_rises;
+    oldest = rises > EDGE_HISTORY ? rises - EDGE_HISTORY : 0;
+    if (rises == 0 || edge_time(ring, rises - 1) <= time_ns) begin
+      return -1;
+    end
+    for (longint index = rises - 1; index > oldest; index--) begin
+      if (edge_time(ring, index - 1) <= time_ns) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic realtime edge_time(bit ring, longint index);
+    return ring ? ring_rise[index % EDGE_HISTORY] : clk_rise[index % EDGE_HISTORY];
+  endfunction
+
+  // A crossing that meets an edge of the other clock within 2 ps has no defined order, so such an
+  // access is not timed.
+  task automatic check_reply_time(int serve_edges, realtime reply_start, string what);
+    longint raise;
+    longint serve;
+    longint answer;
+    realtime raise_time;
+    realtime answer_time;
+    realtime expected_start;
+    check_count++;
+    raise = edge_after(1'b1, request_end_time);
+    serve = raise < 0 ? -1 : edge_after(1'b0, edge_time(1'b1, raise));
+    if (serve < 1 || serve + serve_edges - 1 >= clk_rises) begin
+      fail($sformatf("%s: reply at %0.3f ns cannot be timed, its edges are not recorded", what, reply_start));
+      return;
+    end
+    raise_time = edge_time(1'b1, raise);
+    answer_time = edge_time(1'b0, serve + serve_edges - 1);
+    answer = edge_after(1'b1, answer_time);
+    if (answer < 1) begin
+      fail($sformatf("%s: reply at %0.3f ns cannot be timed, its edges are not recorded", what, reply_start));
+      return;
+    end
+    if (edge_time(1'b0, serve) - raise_time < 0.002 || raise_time - edge_time(1'b0, serve - 1) < 0.002
+        || edge_time(1'b1, answer) - answer_time < 0.002 || answer_time - edge_time(1'b1, answer - 1) < 0.002) begin
+      replies_untimed++;
+      return;
+    end
+    replies_timed++;
+    if (answer + 4 >= ring_rises) begin
+      fail($sformatf("%s: reply starts at %0.3f ns, before the ring edge that the rule gives", what, reply_start));
+      return;
+    end
+    expected_start = edge_time(1'b1, answer + 4);
+    if (reply_start != expected_start) begin
+      fail($sformatf("%s: reply starts at %0.3f ns, expected at %0.3f ns (%0.1f ring cycles late)", what,
+                     reply_start, expected_start, (reply_start - expected_start) / ring_period_ns));
     end
   endtask
 
@@ -795,6 +947,7 @@ module llc_bank_tb;
       fail($sformatf("%0d ring frames came that nothing asked for", ring_received.size()));
     end
     $display("checks %0d, requests %0d, responses %0d, errors %0d", check_count, accepted_count, answered_count, error_count);
+    $display("register replies timed %0d, not timed %0d", replies_timed, replies_untimed);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2364,6 +2517,8 @@ module llc_bank_tb;
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
+    void'($value$plusargs("ring_phase_ns=%f", ring_phase_ns));
     random_state ^= 64'(seed) * 64'hD1B5_4A32_D192_ED03;
     ready_random_state ^= 32'(seed) * 32'h9E37_79B9;
     void'(random32());
@@ -2387,7 +2542,7 @@ module llc_bank_tb;
     setup_faults();
     model.core_reset();
 
-    $display("test %s seed %0d clock %0.4f ns", test_name, seed, period_ns);
+    $display("test %s seed %0d clock %0.4f ns ring clock %0.4f ns", test_name, seed, period_ns, ring_period_ns);
     clocks_started = 1'b1;
 
     fork
