@@ -169,33 +169,115 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 		$(addprefix --cells ,$(CELL_LAYOUTS)) --empty '^fakeram' $< $@
 
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/layout_picture.py
-	QT_QPA_PLATFORM=offscreen openroad -python -no_splash -exit scripts/layout_picture.py $(addprefix --lef ,$(LAYOUT_LEFS)) $< $@ \
-		> $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/picture.log; exit 1; }
+	$(call layout_picture,floorplan $< $@,$(FLOW_DIR)/logs/picture.log)
 
-# hand-off views: Liberty for each corner in a session of its own, LEF, netlist, SPEF, SDC and GDS
+# hand-off views: abstract, netlist and parasitics of the final layout, a timing model for each mode and corner
+# from a router run of its own, a stand-alone SDC for each mode, the GDS, and the pins of all of them held to
+# the layout
 VIEWS_DIR := build/views
-.PHONY: views
-views: $(foreach corner,slow typical fast,$(VIEWS_DIR)/llc_bank_$(corner).lib) $(VIEWS_DIR)/llc_bank.gds \
-		$(VIEWS_DIR)/llc_bank_func.sdc $(VIEWS_DIR)/llc_bank_shift.sdc
+VIEW_MODES := func shift
+VIEW_CORNERS := slow typical fast
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/llc_bank_$(mode)_$(corner).lib))
+VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/llc_bank_$(mode).sdc)
+VIEW_FILES := $(VIEWS_DIR)/llc_bank.gds $(VIEWS_DIR)/llc_bank.lef $(VIEWS_DIR)/llc_bank.v \
+	$(foreach corner,SS TT FF,$(VIEWS_DIR)/llc_bank_$(corner).spef) $(VIEW_MODELS) $(VIEW_CONSTRAINTS)
+.PHONY: views views-trial views-case
+views: $(VIEWS_DIR)/pins.txt
 
-$(VIEWS_DIR)/llc_bank_%.lib: $(FLOW_DIR)/final.odb flow/views.tcl
+$(VIEWS_DIR)/llc_bank.lef $(VIEWS_DIR)/llc_bank.v $(VIEWS_DIR)/llc_bank.spef &: $(FLOW_DIR)/final.odb scripts/view_abstract.tcl \
+		flow/settings.tcl
 	@mkdir -p $(@D)
-	$(call layout_script,flow/views.tcl,FLOW_INPUT=$< VIEW_CORNER=$* VIEW_DIR=$(@D)) > $(@D)/$*.log 2>&1 \
+	$(call layout_script,scripts/view_abstract.tcl,FLOW_INPUT=$< VIEW_DIR=$(@D)) > $(@D)/abstract.log 2>&1 \
+		|| { tail -20 $(@D)/abstract.log; exit 1; }
+
+# the stem is the mode and the corner, such as func_slow
+$(VIEWS_DIR)/llc_bank_%.lib: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/llc_bank.spef flow/views.tcl flow/settings.tcl $(CONSTRAINTS)
+	$(call layout_script,flow/views.tcl,FLOW_INPUT=$< VIEW_SPEF=$(@D)/llc_bank.spef VIEW_DIR=$(@D) \
+		VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*))) > $(@D)/$*.log 2>&1 \
 		|| { tail -20 $(@D)/$*.log; exit 1; }
 
-$(VIEWS_DIR)/llc_bank.gds: $(FLOW_DIR)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+# each mode's SDC takes the clock arrivals that its models' runs measured
+$(VIEWS_DIR)/llc_bank_%.sdc: constraints/%.sdc constraints/bank.sdc scripts/view_sdc.py \
+		$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/llc_bank_%_$(corner).lib)
+	python3 scripts/view_sdc.py $< $@ $(foreach corner,$(VIEW_CORNERS),--arrival $(corner)=$(@D)/llc_bank_$*_$(corner).arrival)
 
-$(VIEWS_DIR)/llc_bank_%.sdc: constraints/%.sdc constraints/bank.sdc
-	@mkdir -p $(@D)
-	awk '/^source .*bank.sdc/ { while ((getline line < "constraints/bank.sdc") > 0) print line; next } { print }' $< > $@
+# the kit has one set of extraction rules, and sign-off's SS, TT and FF parasitics are the same file, so each
+# corner's name links to the one extraction
+$(foreach corner,SS TT FF,$(VIEWS_DIR)/llc_bank_$(corner).spef): $(VIEWS_DIR)/llc_bank.spef
+	ln -f $< $@
 
-# the README's picture, reduced from the final layout's
+# the layout's SRAM cells are empty, since the kit has no SRAM layout, so the view gives them the kit's abstracts
+$(VIEWS_DIR)/llc_bank.gds: $(FLOW_DIR)/final.gds scripts/view_gds.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/view_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(firstword $(LAYOUT_LEFS)) \
+		$(addprefix --lef ,$(filter-out $(firstword $(LAYOUT_LEFS)) %_1x_220121a.lef,$(LAYOUT_LEFS))) $< $@
+
+view_pins = $(PYTHON_EXE) scripts/view_pins.py --def $(FLOW_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--power signoff/llc_bank.toml --gds $(1)/llc_bank.gds --lef $(1)/llc_bank.lef --netlist $(1)/llc_bank.v \
+	$(foreach model,$(VIEW_MODELS),--liberty $(1)/$(notdir $(model)))
+
+$(VIEWS_DIR)/pins.txt: $(VIEW_FILES) $(FLOW_DIR)/final.def scripts/view_pins.py signoff/llc_bank.toml
+	$(call view_pins,$(@D)) > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# the integrator's trial: the bank as one cell from its abstract and models, in a die of its own size, and the
+# routed netlist with its parasitics, each timed from the stand-alone SDC at every corner in both modes against
+# the layout's own port slack
+TRIAL_DIR := build/views_trial
+views-trial: $(VIEWS_DIR)/pins.txt scripts/integrator_trial.tcl
+	@mkdir -p $(TRIAL_DIR)
+	@for view in model netlist; do for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		$(call layout_script,scripts/integrator_trial.tcl,VIEW_DIR=$(VIEWS_DIR) TRIAL_DIR=$(TRIAL_DIR) TRIAL_VIEW=$$view \
+			TRIAL_MODE=$$mode TRIAL_CORNER=$$corner) > $(TRIAL_DIR)/$${view}_$${mode}_$$corner.log 2>&1 \
+			|| { tail -20 $(TRIAL_DIR)/$${view}_$${mode}_$$corner.log; exit 1; }; \
+	done; done; done
+	@awk 'FNR > 1 || NR == 1' $(foreach view,model netlist,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+		$(TRIAL_DIR)/llc_bank_$(mode)_$(corner)_$(view).tsv))) > $(TRIAL_DIR)/ports.tsv
+	@column -t $(TRIAL_DIR)/ports.tsv
+
+# the pin check and the trial must fail on views that were damaged on purpose
+VIEWS_CASE_DIR := build/views_case
+views-case: $(VIEWS_DIR)/pins.txt tests/cases/views_damaged.py scripts/integrator_trial.tcl
+	rm -rf $(VIEWS_CASE_DIR)
+	$(PYTHON_EXE) tests/cases/views_damaged.py $(VIEWS_DIR) $(VIEWS_CASE_DIR)
+	! $(call view_pins,$(VIEWS_CASE_DIR)) > $(VIEWS_CASE_DIR)/pins.txt
+	cat $(VIEWS_CASE_DIR)/pins.txt
+	@test $$(grep -c '^FAIL names\|^FAIL directions\|^FAIL buses\|^FAIL abstract\|^FAIL supplies' $(VIEWS_CASE_DIR)/pins.txt) = 5
+	! $(call layout_script,scripts/integrator_trial.tcl,VIEW_DIR=$(VIEWS_CASE_DIR) TRIAL_DIR=$(VIEWS_CASE_DIR) TRIAL_VIEW=model \
+		TRIAL_MODE=func TRIAL_CORNER=slow) > $(VIEWS_CASE_DIR)/trial.log 2>&1
+	grep 'negative slack from the model of func at slow' $(VIEWS_CASE_DIR)/trial.log
+
+# the README's picture, that of the final layout
 .PHONY: picture
 picture: doc/layout.png
 doc/layout.png: $(FLOW_DIR)/final.png
-	convert $< -resize 480x -colors 64 $@
+	cp $< $@
+
+# supply grid picture, and IR maps from the voltages of the sign-off run in SIGNOFF_DIR
+# the maps stop unless PICTURE_DEF is the layout that this run read
+SIGNOFF_DIR ?= build/signoff/llc_bank
+PICTURE_DEF ?= $(FLOW_DIR)/final.def
+PICTURE_LOGS := build/pictures
+
+# a mode of the picture script with its arguments in $(1), logged to $(2)
+layout_picture = mkdir -p $(dir $(2)) && QT_QPA_PLATFORM=offscreen openroad -python -no_splash -exit scripts/layout_picture.py \
+	$(addprefix --lef ,$(LAYOUT_LEFS)) $(1) > $(2) 2>&1 || { tail -5 $(2); exit 1; }
+
+.PHONY: grid-picture ir-maps
+grid-picture: doc/supply_grid.png
+doc/supply_grid.png: $(PICTURE_DEF) signoff/llc_bank.toml scripts/layout_picture.py
+	$(call layout_picture,--width 840 grid --config signoff/llc_bank.toml $< $@,$(PICTURE_LOGS)/grid.log)
+
+ir-maps: doc/ir_vdd.png doc/ir_vss.png
+doc/ir_vdd.png: IR_NET := VDD
+doc/ir_vss.png: IR_NET := VSS
+doc/ir_vdd.png: $(SIGNOFF_DIR)/ir/VDD.voltage.csv
+doc/ir_vss.png: $(SIGNOFF_DIR)/ir/VSS.voltage.csv
+doc/ir_vdd.png doc/ir_vss.png: $(SIGNOFF_DIR)/report.json $(PICTURE_DEF) signoff/llc_bank.toml signoff/llc_bank.limits.toml \
+		scripts/layout_picture.py
+	$(call layout_picture,--width 560 ir --config signoff/llc_bank.toml --signoff-dir $(SIGNOFF_DIR) --net $(IR_NET) \
+		$(PICTURE_DEF) $@,$(PICTURE_LOGS)/ir_$(IR_NET).log)
 
 # every level from a clean checkout to GDS, then the sign-off command and the project's checks
 .PHONY: signoff own-checks
@@ -203,8 +285,23 @@ signoff: layout views
 	signoff run signoff/llc_bank.toml -j $(THREADS)
 	$(MAKE) own-checks
 
+# the pictures are drawn again from this layout and this sign-off run
 own-checks: $(FLOW_DIR)/final.v
 	python3 scripts/netlist_figures.py $(FLOW_DIR)/final.v
 	$(MAKE) four-state macro-enables power-ratios CHECK_LAYOUT=1 LAYOUT_DEF=$(FLOW_DIR)/final.def POWER_SPEF=$(FLOW_DIR)/9_eco.spef
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v
-	$(MAKE) checks-cases
+	$(MAKE) checks-cases SCAN_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) views-trial views-case
+	$(MAKE) proof-strobe proof-strobe-case
+	$(MAKE) picture grid-picture ir-maps
+
+# tag_lookup with a term of the strobe enable stuck at 1 equals the RTL from reset, and a copy
+# with a term dropped must be found different (exit 1)
+PROOF_DIR := build/proofs
+.PHONY: proof-strobe proof-strobe-case
+proof-strobe:
+	tests/proofs/strobe_enable.sh stuck $(PROOF_DIR)/strobe_stuck $(THREADS)
+
+proof-strobe-case:
+	tests/proofs/strobe_enable.sh dropped $(PROOF_DIR)/strobe_dropped $(THREADS); \
+		status=$$?; echo "strobe enable with a term dropped: exit $$status"; test $$status -eq 1
