@@ -37,19 +37,21 @@ macro, so it is 46.8 + 2 x 8.6 = 64 um tall. The core is therefore 2 x 84 + 64 =
 The width of the core follows from the utilization of 53%, counted as cells, taps and macros over the
 core area. Taps and end caps take one tap width (0.108 um) in every 25 um of row, about 0.4% of the core,
 so the width is the area of cells and macros divided by (0.53 - 0.0043) and by the height, rounded up to
-whole sites of 0.054 um. The width follows the synthesized cell area until RTL freeze, when it is written
-into the settings (``frozen_core_width``) and stays. The current synthesis gives 44,253 cells with
-6,953 um2 of area.
+whole sites of 0.054 um. The width followed the synthesized cell area until RTL freeze, when it was
+written into the settings (``frozen_core_width``) and stays. The frozen RTL synthesizes to 46,314 cells
+with 7,371 um2 of area (synthesis of 2026-12-20, 11:10 UTC, in the clean-checkout ``make signoff`` run).
 
 =====================  ====================  ======================================================
 Figure                 Value                 Derivation
 =====================  ====================  ======================================================
 core height            232.200 um            2 x 84 + 46.8 + 2 x 8.6, on the row grid
-core width             195.804 um            (6,953 + 16,942) um2 / 0.5257 / 232.2 um, on sites
-core area              45,466 um2            aspect 1.19
-utilization            52.9%                 at the floorplan, with 5,515 taps and end caps
-die                    200.124 x 236.520 um  core plus 2.16 um on every side
+core width             199.206 um            (7,371 + 16,942) um2 / 0.5257 / 232.2 um, on sites
+core area              46,256 um2            aspect 1.17
+utilization            52.6%                 at the floorplan, before taps, scan and repair
+die                    203.526 x 236.520 um  core plus 2.16 um on every side
 =====================  ====================  ======================================================
+
+The die area of 48,138 um2 is within the specification's limit of 48,140 um2 for the outline.
 
 The margin of 2.16 um is a whole multiple of the row height (0.27 um), the site width (0.054 um) and the
 M4 pitch (0.048 um). Macros whose lower edge lies on the M4 pitch have their pins on M4 tracks, and the
@@ -159,6 +161,15 @@ apart. The SRAMs have their supply stripes on M4, and the M5 straps that cross t
 stripes by the macro grid. The via cut pitches between M6 and M7 and between M8 and M9 keep the cuts at
 the kit's spacing. The M9 straps are the block's supply pins, and sign-off feeds each rail at its bump
 points on them.
+
+.. image:: supply_grid.png
+   :alt: VDD and VSS straps on M5 to M9 by layer, with the SRAM outlines and the bumps
+
+The picture shows the straps of each supply from M5 to M9, coloured by layer, with the SRAM outlines
+and every bump with the five points at which sign-off feeds it. The grid has no straps of its own on M3
+and M4, and the M1 and M2 rails are left out because at this scale they would cover the core. It is a
+generated file, made by ``make grid-picture`` (``scripts/layout_picture.py``) from the final DEF of the
+clean-checkout ``make signoff`` run of 2026-12-20, whose layout was written at 11:14 UTC.
 
 Scan
 ----
@@ -305,27 +316,64 @@ Results
 ~~~~~~~
 
 Slacks are in ps, from estimates on the placement at the clock tree and on the global routes at global
-routing, and after extraction from detailed routing on. The global route had no overflow, detailed
-routing left no violation, and the ECO found nothing to repair.
+routing, and after extraction from detailed routing on. The figures are those of the clean-checkout
+``make signoff`` run of 2026-12-20 (layout stages from 11:10 to 11:14 UTC, eight threads). The global
+route ended with no overflow, detailed routing left no violation, and the ECO found nothing to repair.
 
 ============  ===========  ===========  ===========  ===========  =========  ==============  ===========
 Stage         Setup SS     Hold SS      Setup FF     Hold FF      Cells      Cell area um2   Utilization
 ============  ===========  ===========  ===========  ===========  =========  ==============  ===========
-clock tree    15.4         15.4         240.5        6.1          54,702     8,862           56.2%
-global route  16.4         14.2         226.3        8.7          55,012     8,897           56.2%
-route         29.1         12.4         242.6        9.4          55,012     8,897           56.2%
-ECO           29.1         12.4         242.6        9.4          55,012     8,897           56.2%
+clock tree    22.8         14.9         226.6        6.2          54,705     8,862           56.2%
+global route  14.5         14.9         235.5        8.7          56,060     8,979           56.4%
+route         27.4         13.7         247.5        9.6          56,060     8,979           56.4%
+ECO           27.4         13.7         247.5        9.6          56,060     8,979           56.4%
 ============  ===========  ===========  ===========  ===========  =========  ==============  ===========
 
 Cells exclude the 5,913 taps and the fill, and utilization counts cells, taps and SRAMs over the core.
-The total negative slack is zero at every stage. The worst setup paths end at the write data of the tag
-macro (29 ps at SS), and the worst hold checks are scan inputs of the tile output registers and of the
-BCH lanes at FF (9 ps). SLVT cells are 6.6% of all cells. The stages from the clock tree to the GDS take
-about six minutes on eight threads, of which the GDS takes two.
+The total negative slack is zero at every stage. SLVT cells are 8.7% of all cells.
 
-Sign-off's own extraction of the same layout gives 38.5 ps of setup slack at SS and 9.6 ps of hold slack
-at FF, in both modes, a mean clock latency of 236 ps at SS, 18 ps of port skew and a clock slew of 48 ps
-at TT, and passes its slew and load limits.
+Sign-off's own extraction of the same layout gives 30.1 ps of setup slack at SS in mode func and 9.4 ps
+of hold slack at FF in both modes (run of 11:15 to 12:08 UTC in the same checkout).
+
+Worst paths
+~~~~~~~~~~~
+
+The five worst setup paths at SS in mode func, and the worst hold paths at FF, as sign-off reports them
+for that run:
+
+==========  =========================================  =========================================  ===========
+Check       Start (unit)                               End (unit)                                 Slack (ps)
+==========  =========================================  =========================================  ===========
+setup SS    ``req_valid`` (port)                       ``ready`` (request stage)                  30.1
+setup SS    tag macro (tag lookup)                     ``h_match`` (tag lookup)                   31.8
+setup SS    tag macro (tag lookup)                     ``h_hit`` (tag lookup)                     33.4
+setup SS    tag macro (tag lookup)                     ``h_weak`` (tag lookup)                    34.4
+setup SS    ``req_mask[13]`` (port)                    ``capture[3]`` (request stage)             41.8
+hold FF     ``read_data[149]`` (data tile 2)           ``read_data[181]`` SI (data tile 2)        9.4
+hold FF     ``h_present[6]`` (tag lookup)              ``h_present[3]`` SI (tag lookup)           9.7
+hold FF     ``bist_active`` (memory test)              ``bist_data_addr[4]`` SI (memory test)     10.0
+hold FF     ``slot_mask[1][17]`` (response queue)      ``slot_data[2][141]`` SI (response queue)  10.0
+hold FF     ``bist_expect`` (data tile 2)              ``read_bch[47]`` SI (data tile 2)          10.2
+==========  =========================================  =========================================  ===========
+
+The hold list is the same in modes func and shift. Every one of its paths ends at a scan input
+(``SI``), where a flop's output feeds the next flop of its chain with no logic between them. The scan
+flop's hold check at ``SI`` does not depend on ``scan_en``, so the shift paths are timed in both modes.
+
+Each group has its own first remedy if the margin had to grow:
+
+* Request inputs to the request stage. ``req_valid`` passes a port buffer and a chain of four full adders
+  (the response-slot credit count and its compare with the queue depth) before ``ready``. Both outcomes
+  of the compare would first be computed from the registered count, so that ``req_valid`` only selects
+  between them. Moving the request stage closer to the west pins
+  would help less, because the port budget of 425 ps leaves most of the period to the logic.
+* Tag macro to the H registers. The tag macro's read time (typical-only, derated by 10%) is followed by
+  the entry check, the tag compare and the hit logic. The first step would be to move the tag compare
+  against the still-encoded entry and its check in parallel, and the second to raise the SRAM clock
+  slightly earlier than the H registers' clock by a leaf delay on the tag macro's clock pin.
+* Scan connections at FF. These are flop-to-flop shift paths. A hold buffer on the scan net of each
+  short connection would add margin without touching a functional path, and stitching the chains with
+  a minimum distance between neighbours would remove the shortest connections.
 
 Checks
 ------
