@@ -1,4 +1,4 @@
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 CHECK_THREADS ?= 4
 CHECK_SEED ?= 1
 CHECK_NETLIST ?= build/synth/llc_bank.v
@@ -19,10 +19,10 @@ POWER_DEF := $(LAYOUT_DIR)/llc_bank.def
 CHECK_INPUTS := $(LAYOUT_DIR)/llc_bank.v
 endif
 
-.PHONY: four-state macro-enables power-ratios scan-shift checks-cases
+.PHONY: four-state macro-enables power-ratios scan-shift shift-power checks-cases
 
 # the scripts share a module, whose compiled copy stays out of the checkout
-four-state macro-enables power-ratios scan-shift checks-cases: export PYTHONDONTWRITEBYTECODE = 1
+four-state macro-enables power-ratios scan-shift shift-power checks-cases: export PYTHONDONTWRITEBYTECODE = 1
 
 CHECK_RTL := rtl/llc_pkg.sv $(filter-out rtl/llc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CHECK_MODELS := $(sort $(wildcard tb/models/*.sv))
@@ -107,6 +107,10 @@ while read phase start end; do \
 	$(call simulate,$(1)/$$phase,$(2),$(CELL_LIBRARIES) --random-start $(CHECK_SEED) --activity $(subst /,.,$(4)) $$from_ps,$$sources +test=load +start_ns=$$start +stop_ns=$$end $$open) \
 		|| { tail -5 $(1)/$$phase/sim.log; exit 1; }; \
 	scripts/saif_pins.py $(1)/llc_bank.v $(1)/$$phase/activity.saif $(1)/$$phase.saif --scope $(4) || exit 1; \
+	scripts/macro_activity.py $(1)/llc_bank.v $(1)/$$phase/activity.saif --scope $(4) --name $$phase --config signoff/llc_bank.toml \
+		--period-ns 0.943 > $(1)/$$phase.macros.txt \
+		|| { grep '^FAIL' $(1)/$$phase.macros.txt; exit 1; }; \
+	grep '^FIGURE' $(1)/$$phase.macros.txt; \
 done < $(1)/windows.txt && \
 scripts/load_phases.py marks $(1)/full/sim.log $(1)/quarter/sim.log $(1)/idle/sim.log $(1)/open/sim.log && \
 { $(call layout_script,scripts/power_ratios.tcl,POWER_NETLIST=$(1)/llc_bank.v POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) \
@@ -130,6 +134,28 @@ if [ $$status -eq 0 ] && grep -q '^SCAN-SHIFT PASS' $(1)/shift/sim.log; then ech
 else echo "scan shift: FAIL"; exit 1; fi
 endef
 
+# shift power in folder $(1) of netlist $(2), from harness top $(3) with more files $(4) and the design at
+# scope $(5): both clocks at 100 MHz with scan_en and test_mode at 1, and activity recorded from 16 cycles
+# after the longest chain has filled to the end of the shift
+define shift_power
+$(call snapshot,$(2),$(1)) && \
+{ scripts/scan_chains.py $(1)/llc_bank.v > $(1)/chains.txt || { grep '^FAIL' $(1)/chains.txt; exit 1; }; } && \
+chains=$$(awk '$$1 == "chain" { printf "+chain_%s=%s,%s,%s ", $$2, $$4, $$5, $$3 }' $(1)/chains.txt) && \
+from_ns=$$(awk '$$1 == "chain" && $$4 > longest { longest = $$4 } END { print 10 * (longest + 16) }' $(1)/chains.txt) && \
+$(call simulate,$(1)/shift,$(3),$(CELL_LIBRARIES) --random-start $(CHECK_SEED) --activity $(subst /,.,$(5)) $$((from_ns * 1000)),$(1)/llc_bank.v $(CHECK_MODELS) tb/llc_fault_pkg.sv tests/harness/scan_shift_top.sv $(4) $$chains +window_from_ns=$$from_ns) \
+	|| { tail -5 $(1)/shift/sim.log; exit 1; }; \
+grep '^SHIFT WINDOW\|^ERROR' $(1)/shift/sim.log; \
+grep -q '^SCAN-SHIFT PASS' $(1)/shift/sim.log || { echo "FAIL the chains did not shift in the power run"; exit 1; }; \
+scripts/saif_pins.py $(1)/llc_bank.v $(1)/shift/activity.saif $(1)/shift.saif --scope $(5) || exit 1; \
+scripts/macro_activity.py $(1)/llc_bank.v $(1)/shift/activity.saif --scope $(5) --name shift --config signoff/llc_bank.toml \
+	--period-ns 10 --held scan_en=1 --held test_mode=1 > $(1)/shift.macros.txt; status=$$?; \
+grep '^FIGURE\|^FAIL' $(1)/shift.macros.txt; [ $$status -eq 0 ] || exit 1; \
+$(call layout_script,scripts/shift_power.tcl,POWER_NETLIST=$(1)/llc_bank.v POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) \
+	POWER_ACTIVITY=$(1)/shift.saif POWER_SCOPE=$(5)) > $(1)/power.log 2>&1; status=$$?; \
+grep '^FIGURE\|^FAIL\|^SHIFT POWER\|^wire loads' $(1)/power.log; \
+grep -q '^SHIFT POWER PASS' $(1)/power.log && exit $$status; exit 1
+endef
+
 # no control output unknown after reset, on the RTL and on the netlist
 four-state: $(CELL_MODELS)/stamp $(CHECK_INPUTS)
 	@$(call four_state,$(CHECKS_DIR)/four_state,four_state_top,,rtl netlist,$(FOUR_STATE_TESTS))
@@ -145,6 +171,11 @@ power-ratios: $(CELL_MODELS)/stamp $(CHECK_INPUTS)
 # shift through every chain of the stitched netlist, with lengths and parities traced from it
 scan-shift: $(CELL_MODELS)/stamp
 	@$(call scan_shift,$(CHECKS_DIR)/scan,$(SCAN_NETLIST))
+
+# standard-cell power in scan shift, on the layout's netlist and wire loads
+shift-power: $(CELL_MODELS)/stamp $(CHECK_INPUTS)
+	@test -n "$(POWER_DEF)" || { echo "FAIL shift power is taken on a layout: give CHECK_LAYOUT=1 and LAYOUT_DEF"; exit 1; }
+	@$(call shift_power,$(CHECKS_DIR)/shift_power,$(CHECK_NETLIST),scan_shift_top,,scan_shift_top/dut)
 
 # each check on its bad input from tests/cases, where it must fail and say why
 CASES_DIR := $(CHECKS_DIR)/cases
@@ -171,4 +202,8 @@ checks-cases: $(CELL_MODELS)/stamp $(CHECK_INPUTS)
 	@grep '^FAIL chain 3:\|^FAIL chain 9:\|^FAIL chain 15: mixes' $(CASES_DIR)/scan.log
 	@test $$(grep -c '^FAIL chain 3:\|^FAIL chain 9:\|^FAIL chain 15: mixes' $(CASES_DIR)/scan.log) = 3
 	@grep -m 2 '^ERROR clk alone\|^ERROR both clocks' $(CASES_DIR)/scan.log
+	@echo "shift-power: the chains shifted at 125 MHz"
+	@! ( $(call shift_power,$(CASES_DIR)/shift_power,$(SCAN_NETLIST),shift_power_fast,tests/cases/shift_power_fast.sv,shift_power_fast/harness/dut) ) \
+		> $(CASES_DIR)/shift_power.log 2>&1
+	@grep '^FAIL clk toggles at a period of 8' $(CASES_DIR)/shift_power.log
 	@echo "every check failed on its bad input"
