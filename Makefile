@@ -288,7 +288,7 @@ signoff: layout views
 # the pictures are drawn again from this layout and this sign-off run
 own-checks: $(FLOW_DIR)/final.v
 	python3 scripts/netlist_figures.py $(FLOW_DIR)/final.v
-	$(MAKE) four-state macro-enables power-ratios CHECK_LAYOUT=1 LAYOUT_DEF=$(FLOW_DIR)/final.def POWER_SPEF=$(FLOW_DIR)/9_eco.spef
+	$(MAKE) four-state macro-enables power-ratios shift-power CHECK_LAYOUT=1 LAYOUT_DEF=$(FLOW_DIR)/final.def POWER_SPEF=$(FLOW_DIR)/9_eco.spef
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) checks-cases SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) views-trial views-case

@@ -1,10 +1,11 @@
-module scan_shift_top;
+module scan_shift_top #(
+  parameter real HALF_PERIOD_NS = 5.0
+);
 
   timeunit 1ns;
   timeprecision 1ps;
 
   localparam int CHAINS = 16;
-  localparam real HALF_PERIOD_NS = 5.0;
   localparam int EXTRA_CYCLES = 32;
 
   logic clk = 1'b0;
@@ -51,6 +52,8 @@ module scan_shift_top;
   int chain_checked [CHAINS];
   bit [31:0] pattern_state [CHAINS];
   int errors = 0;
+  bit power_window = 1'b0;
+  real window_from_ns = -1.0;
 
   function automatic void read_chains();
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -128,9 +131,40 @@ module scan_shift_top;
     end
   endtask
 
+  function automatic logic [255:0] random_row();
+    logic [255:0] row;
+    for (int part = 0; part < 8; part++) begin
+      row[32 * part +: 32] = $urandom();
+    end
+    return row;
+  endfunction
+
+  // the macro models start with unknown rows, and shift enables the macros with whatever the chains hold,
+  // so a power run gives every row a random word to keep the reads and the logic behind them known
+  task automatic fill_macros();
+    for (int row = 0; row < 256; row++) begin
+      dut.\g_tile[0].u_data_tile.u_sram_data.u_ram .memory[row] = random_row();
+      dut.\g_tile[1].u_data_tile.u_sram_data.u_ram .memory[row] = random_row();
+      dut.\g_tile[2].u_data_tile.u_sram_data.u_ram .memory[row] = random_row();
+      dut.\g_tile[3].u_data_tile.u_sram_data.u_ram .memory[row] = random_row();
+      dut.\g_tile[0].u_data_tile.u_sram_secded.u_ram .memory[row] = random_row();
+      dut.\g_tile[1].u_data_tile.u_sram_secded.u_ram .memory[row] = random_row();
+      dut.\g_tile[2].u_data_tile.u_sram_secded.u_ram .memory[row] = random_row();
+      dut.\g_tile[3].u_data_tile.u_sram_secded.u_ram .memory[row] = random_row();
+      dut.\g_tile[0].u_data_tile.u_sram_bch.u_ram .memory[row] = random_row();
+      dut.\g_tile[1].u_data_tile.u_sram_bch.u_ram .memory[row] = random_row();
+      dut.\g_tile[2].u_data_tile.u_sram_bch.u_ram .memory[row] = random_row();
+      dut.\g_tile[3].u_data_tile.u_sram_bch.u_ram .memory[row] = random_row();
+    end
+    for (int row = 0; row < 64; row++) begin
+      dut.\u_tag_lookup.u_sram_tag.u_ram .memory[row] = random_row();
+    end
+  endtask
+
   initial begin
     int longest;
     int passed;
+    int phases;
     read_chains();
     longest = 0;
     foreach (chain_length[chain]) begin
@@ -139,10 +173,26 @@ module scan_shift_top;
       end
     end
 
+    // a power run shifts with both clocks only, and its activity must start once every chain holds the pattern
+    power_window = $value$plusargs("window_from_ns=%f", window_from_ns);
+    if (power_window) begin
+      fill_macros();
+    end
+    if (power_window && (window_from_ns < 2.0 * HALF_PERIOD_NS * (longest + 1) || window_from_ns > 2.0 * HALF_PERIOD_NS * (2 * longest))) begin
+      $display("ERROR window from %0.1f ns does not start after the longest chain has filled", window_from_ns);
+      errors++;
+    end
+
     #(HALF_PERIOD_NS);
     shift("both clocks", 1'b1, 1'b1, 2 * longest + EXTRA_CYCLES);
-    shift("clk alone", 1'b1, 1'b0, 2 * longest + EXTRA_CYCLES);
-    shift("ring_clk alone", 1'b0, 1'b1, 2 * longest + EXTRA_CYCLES);
+    phases = 1;
+    if (power_window) begin
+      $display("SHIFT WINDOW %0.1f to %0.1f ns at %0.1f MHz", window_from_ns, $realtime, 1000.0 / (2.0 * HALF_PERIOD_NS));
+    end else begin
+      shift("clk alone", 1'b1, 1'b0, 2 * longest + EXTRA_CYCLES);
+      shift("ring_clk alone", 1'b0, 1'b1, 2 * longest + EXTRA_CYCLES);
+      phases = 2;
+    end
 
     passed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -150,7 +200,7 @@ module scan_shift_top;
         continue;
       end
       // each phase that clocks the chain checks every bit that reached scan_out
-      if (chain_checked[chain] != 2 * (2 * longest + EXTRA_CYCLES - chain_length[chain] + 1)) begin
+      if (chain_checked[chain] != phases * (2 * longest + EXTRA_CYCLES - chain_length[chain] + 1)) begin
         $display("ERROR chain %0d: %0d bits checked", chain, chain_checked[chain]);
         errors++;
       end else if (chain_errors[chain] == 0) begin
