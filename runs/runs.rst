@@ -3,8 +3,9 @@ Runs
 
 One row for each run of the flow that decided something. Times are UTC on
 2026-12-20. Slack is the worst setup slack at SS in mode func, with OCV and
-uncertainty, on ideal clocks before the tree and propagated after it. Area is
-the design area that the placer reports (cells and macros).
+uncertainty, on ideal clocks before the tree and propagated after it. Cell area
+is the area of the standard cells without taps, fill and SRAMs, and
+utilization counts cells, taps and SRAMs over the core.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +18,8 @@ the design area that the placer reports (cells and macros).
      - Hold (ps)
      - Overflow
      - DRC
-     - Area (um2)
+     - Cell area (um2)
+     - Utilization
      - Record
    * - 05:57 placement
      - synthesis of 44,253 cells
@@ -28,6 +30,7 @@ the design area that the placer reports (cells and macros).
      - 0.096 (placer)
      - not routed
      - not recorded
+     - 55.7%
      - *First placement*
    * - 06:52 placement
      - synthesis of 47,735 cells
@@ -37,7 +40,8 @@ the design area that the placer reports (cells and macros).
      - not timed
      - 0.095 (placer)
      - not routed
-     - 25,989 (56%)
+     - 8,875 (1)
+     - 56%
      - *First placement*
    * - 08:15 layout, sign-off from 08:22
      - synthesis of 46,327 cells
@@ -47,7 +51,8 @@ the design area that the placer reports (cells and macros).
      - +4.1 (sign-off, FF)
      - 0 (router)
      - 0 (router, deck); GDS unmatched
-     - 8,973 cells; 56.4%
+     - 8,973
+     - 56.4%
      - *First whole sign-off run*
    * - 09:53 layout, sign-off from 10:01
      - synthesis of 46,314 cells
@@ -57,5 +62,21 @@ the design area that the placer reports (cells and macros).
      - +9.4 (sign-off, FF)
      - 0 (router)
      - 0 (router, deck)
-     - 8,979 cells; 56.4%
+     - 8,979
+     - 56.4%
      - *Sign-off of the frozen design*
+   * - 11:10 clean checkout, ``make signoff``
+     - synthesis of 46,314 cells
+     - ECO, GDS, views, whole sign-off, own checks but their bad-input cases
+     - +30.1 (sign-off, SS)
+     - 0
+     - +9.4 (sign-off, FF)
+     - 0 (router)
+     - 0 (router, deck)
+     - 8,979
+     - 56.4%
+     - *First clean-checkout sign-off*
+
+(1) The placer reported a design area of 25,989 um2 and 56% for this run.
+The cell area is that figure less the 13 SRAMs (16,942 um2) and the 5,913
+taps (172 um2). The 05:57 run kept only its utilization.
