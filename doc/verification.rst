@@ -136,10 +136,15 @@ The testbench stops a run after 400,000 cycles, and a wait for responses after
 Runs
 ----
 
-In the sign-off run of 2026-12-20 at 12:08 UTC (``signoff run
+In the sign-off run of 2026-12-20 at 12:34 UTC (``signoff run
 signoff/llc_bank.toml --only design,bench,coverage -j 4``) every run passed,
-and the twelve runs took 7.2 s together on the RTL, by the simulator's wall
-times. They timed 707 register replies and left 20 untimed.
+and the twelve runs took 9.1 s together on the RTL, by the simulator's wall
+times, of which ``+test=bist`` took 3.6 s. They timed 965 register replies and
+left 24 untimed. Coverage reached 98.5% of lines (1,290 of 1,309) and 98.5%
+of branches (714 of 725). ``+test=bist`` also passed in the simulator on the
+netlist of the hand-off views, from a random start (seed 3) and from all ones.
+The other runs were not repeated on a netlist, and the netlist check of
+sign-off was not run.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +215,10 @@ times. They timed 707 register replies and left 20 untimed.
        ENTRY, BIST accepted with reads in flight, FLAG_MAP and ENTRY during
        BIST, a dirty line's damaged entry in an untouched set retired by the
        scan with BIST refused until CLEAR_LOST and a flush, then ENTRY and the
-       victims of a set that held the dirty line
+       victims of a set that held the dirty line. Last come two BISTs in which
+       352 lines hold one stuck bit each and no other failing bit, placed so
+       that every pair of compared bits of every word in the four tiles fails
+       in some line, each followed by FLAG_MAP of all 64 sets and BIST_RESULT.
      - DR-5, DR-7, DR-15, DR-16, DR-20, DR-21
    * - ``+test=core_reset +seed=3``
      - A core reset alone in mid-traffic, error replies and forwarding on the
@@ -311,9 +319,27 @@ Not covered
 Surviving mutants
 -----------------
 
-The mutant check of 2026-12-20 at 11:34 UTC
-(``signoff run signoff/llc_bank.toml --only bench,mutants -j 4``, 10 minutes)
-caught 27 of 30 mutants drawn over all modules and 18 of 20 in control logic.
+The mutant check of 2026-12-20 at 12:25 UTC
+(``signoff run signoff/llc_bank.toml --only bench,mutants -j 4``, 8 minutes)
+caught 28 of 30 mutants drawn over all modules and 18 of 20 in control logic.
+Of the other two in the first draw, one was proved equivalent and one set
+aside.
+
+The OR of ``any_bit`` in the compare tree of ``data_tile`` stuck at 0
+(mutant 8) survived the earlier checks. It breaks the node over compared bits
+60 to 63 of word 0 in tile 0, which are data bits 37 to 40. The only line of
+that tile with a failing bit there also had another failing bit, so it was
+flagged weak anyway. ``+test=bist`` now ends with the two BISTs of one stuck
+bit a line. A copy of the RTL with that node held at 0 in tile 0, word 0 alone
+failed ``+test=bist`` with three errors, the first being::
+
+    ERROR 60053.217 ns cycle 63683: BIST_RESULT after the compare cover:
+    register 03 reads 0000015e, expected 00000160 (care ffffffff)
+
+and the other two were FLAG_MAP of sets 30 and 31 showing way 0 clean where
+it is weak. The mutant check caught mutant 8 in ``+test=bist`` with the
+same three errors. The unchanged RTL passed.
+
 The inverted ``regs_pending`` of ``bank_regs`` (mutant 90), which survived
 earlier runs, is now caught by ``+test=ring +ring_period_ns=6.601``. It leaves
 the root clock gate open while the bank is idle, and on a quiet bank it shuts
@@ -329,7 +355,7 @@ The same copy passed the other eleven runs, and ``+test=ring`` with
 ``ring_clk`` edge. With ``ring_clk`` at half a ``clk`` period its replies came
 0.943 ns late, which is one ``clk`` cycle. The unchanged RTL passed all three.
 
-The two control mutants below survive. Neither changes what the ports show
+The four mutants below survive. None of them changes what the ports show
 within the specification.
 
 .. list-table::
@@ -339,6 +365,33 @@ within the specification.
    * - Place
      - Change
      - Why the ports do not show it
+   * - ``plru``, value loaded by ``clear_all`` (mutant 3)
+     - bit 3 inverted
+     - Pseudo-LRU is cleared only in the clear phase of BIST, and that BIST
+       then writes every tag row with valid0 and valid1 clear. Bit b3 decides
+       a victim only when no enabled way is free and ways 0 and 1 are both
+       enabled. Both then hold lines, which only a FILL can put there, and a
+       FILL of either way rewrites b3. While either is empty, the victim is
+       the lowest free way, and a way that is disabled stays so until the
+       next BIST. The inverted b3 is therefore rewritten before any victim
+       depends on it. Only three or more errors in one tag entry could show a
+       line that no FILL wrote, and the interface defines the outcome of one
+       or two errors alone. The model
+       clears pseudo-LRU at BIST as *Interface of the cache bank* (section
+       Pseudo-LRU) states, and a copy of the RTL with the constant changed by
+       hand passed all twelve runs.
+   * - ``issue_control``, ``tile_data_ce[3]`` (mutant 27)
+     - stuck at 1
+     - The data macro of tile 3 then reads the row on its address pins in
+       every cycle without a write, and the tile's output register loads it.
+       Stage L uses a tile's output only in the cycle after the read that it
+       issued, and BIST drives the macro pins itself, so no response or
+       register changes. A copy of the RTL with this change by hand passed all
+       twelve runs. The extra reads keep the tile's branch gate and the root
+       gate open, which is a power defect, and ``make macro-enables`` with
+       ``CHECK_RTL`` pointing at that copy failed with a clean read enabling
+       10 macros and 160 enables that belonged to no read, where the
+       unchanged RTL passed with 3 and none.
    * - ``tag_lookup``, reset of the dirty bits (mutant 92)
      - reset lost
      - Every core reset puts ``mbist`` in its hold phase, and its clear phase

@@ -2053,6 +2053,48 @@ module llc_bank_tb;
     end
     issue(OP_READ, address_of(21'h0CB0, 46, 1), '0, '1, 0, ST_MISS);
     drain();
+
+    // compare tree of every word
+    cover_compare_pairs(0);
+    cover_compare_pairs(2);
+  endtask
+
+  // One stuck bit a line, since a second failing bit would mark the line weak even where the
+  // compare of the first is broken. The 87 compared bits of a word (BCH, SEC-DED, then data)
+  // make 44 pairs at the leaves of the compare tree, and a tile holds 128 lines, so each BIST
+  // covers two words in all four tiles.
+  task automatic cover_compare_pairs(int first_word);
+    model.clear_stuck();
+    llc_fault_pkg::clear_stuck();
+    for (int tile = 0; tile < 4; tile++) begin
+      for (int line = 0; line < 88; line++) begin
+        int word;
+        int pair;
+        int position;
+        int way;
+        int set;
+        int row;
+        word = first_word + line / 44;
+        pair = line % 44;
+        position = (pair % 2 == 0 || pair == 43) ? 2 * pair : 2 * pair + 1;
+        way = 2 * tile + line / 64;
+        set = line % 64;
+        row = row_of(way, set, (line / 2) % 2);
+        if (position < 15) begin
+          plant_stuck(KIND_BCH, tile, row, 15 * word + position, line[0]);
+        end else if (position < 23) begin
+          plant_stuck(KIND_SECDED, tile, row, 8 * word + position - 15, line[0]);
+        end else begin
+          plant_stuck(KIND_DATA, tile, row, 64 * word + position - 23, line[0]);
+        end
+      end
+    end
+    ring_bist($sformatf("BIST over one stuck bit a line, words %0d and %0d", first_word, first_word + 1));
+    check_register(REG_STATUS, "STATUS after the compare cover");
+    check_register(REG_BIST_RESULT, "BIST_RESULT after the compare cover");
+    for (int set = 0; set < 64; set++) begin
+      check_flag_map(set, $sformatf("compare cover of words %0d and %0d", first_word, first_word + 1));
+    end
   endtask
 
   // STATUS while BIST runs after a core reset: an error reply, or BIST_BUSY set

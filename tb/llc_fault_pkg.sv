@@ -31,6 +31,14 @@ package llc_fault_pkg;
     flip_bit.delete();
   endfunction
 
+  function automatic void clear_stuck();
+    stuck_kind.delete();
+    stuck_tile.delete();
+    stuck_row.delete();
+    stuck_bit.delete();
+    stuck_value.delete();
+  endfunction
+
   // a stuck bit reads as value from now on, whatever is written
   function automatic void add_stuck(int kind, int tile, int row, int bit_index, bit value);
     stuck_kind.push_back(kind);
