@@ -10,7 +10,12 @@ platform=$FLOW_HOME/platforms/asap7
 
 # eqcheck refuses paths through a link and inputs in its working folder
 build=$(readlink -f build)
-work=$build/equiv/$name
+mkdir -p "${EQUIV_DIR:-$build/equiv}"
+root=$(readlink -f "${EQUIV_DIR:-$build/equiv}")
+stages=$(readlink -f "${EQUIV_STAGES:-$build/synth/stages}")
+test -d "$stages" || { echo "no synthesis stages in $stages"; exit 1; }
+budget=${EQUIV_BUDGET:-900}
+work=$root/$name
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -42,7 +47,7 @@ head = re.sub(r",\s*scan_out\b", "", head)
 rest = re.sub(r"\boutput\s*\[15:0\]\s*scan_out\s*;", "wire [15:0] scan_out;", rest, count=1)
 open(sys.argv[2], "w").write(head + ");" + rest)
 PY
-cp -r "$build/synth/stages" "$work/in/stages"
+cp -r "$stages" "$work/in/stages"
 
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -61,7 +66,7 @@ constants: {scan_en: 0, test_mode: 0}
 ignored_cells: ['TAPCELL_ASAP7_75t_R', 'TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t_SL']
 hints: ['in/stages']
 threads: $threads
-budget_wall_s: 900
+budget_wall_s: $budget
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
