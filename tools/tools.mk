@@ -26,9 +26,6 @@ equivalence = tools/equivalence.sh $(1) $(2) $(THREADS) $(RTL_FILES)
 equiv-final: $(FLOW_DIR)/final.v
 	$(call equivalence,$<,final)
 
-# this file comes first, so its rule must not become the default goal
-.DEFAULT_GOAL :=
-
 # netlist of a layout database, without taps
 layout_netlist = env FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) laypnr -threads 1 -no_splash -exit flow/write_netlist.tcl \
 	> $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
