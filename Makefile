@@ -1,4 +1,7 @@
 THREADS ?= 8
+
+# the includes define rules too, so the default goal is named here
+.DEFAULT_GOAL := layout
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 
@@ -292,6 +295,7 @@ own-checks: $(FLOW_DIR)/final.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) checks-cases SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) views-trial views-case
+	$(MAKE) equiv-final
 	$(MAKE) proof-strobe proof-strobe-case
 	$(MAKE) picture grid-picture ir-maps
 

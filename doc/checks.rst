@@ -39,6 +39,10 @@ run crashes, times out, or leaves a line that the check needs unprinted.
      - a shifted pattern through each of the 16 chains
      - every chain
      - ``SCAN_NETLIST``
+   * - ``shift-power``
+     - standard-cell and macro power in shift mode at 100 MHz
+     - shift clocks at 10 ns
+     - ``CHECK_NETLIST`` with ``CHECK_LAYOUT=1``
    * - ``checks-cases``
      - each check on its bad input from ``tests/cases``
      - each must fail
@@ -210,6 +214,18 @@ The figures have these limits.
 * Macro power comes from the kit's typical-only macro Liberty and is reported
   as an estimate beside each phase, outside the ratios.
 
+Shift power
+-----------
+
+``make shift-power`` runs the scan harness with both clocks at 100 MHz,
+``scan_en`` and ``test_mode`` at 1 and the SRAM rows filled with random data,
+and records the activity of every net from 16 cycles after the longest chain
+has filled. ``scripts/shift_power.tcl`` reads the netlist of the layout with
+its parasitics and ``constraints/shift.sdc``, fails when the constraints'
+clock period and the simulated one disagree, and reports standard-cell and
+macro power as the power ratios do. It also gives the macros' stated power at
+the share of cycles in which each macro is enabled.
+
 Scan shift
 ----------
 
@@ -263,6 +279,36 @@ each check fails for the reason given.
        ``scan_out[9]`` without driver, a flip-flop of chain 15 clocked from
        ``clk``, a clock gate in front of chain 5 with its test pin tied low
      - three failing traces and a shift that loses its pattern
+   * - shift-power
+     - ``shift_power_fast.sv``: the chains shifted with 8 ns clocks
+     - ``clk`` toggles at a period of 8 ns, 10 ns expected
+
+The other checks that ``make signoff`` runs after the sign-off command have
+bad inputs of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Bad input and expected failure
+   * - ``views-trial``
+     - the hand-off views timed as the slice will time them, in both modes
+       at SS, TT and FF (record *Hand-off views and the integrator's trial*)
+     - ``views-case``: a model timed at a core clock of 700 ps must show
+       negative slack
+   * - ``views``, pin check
+     - names, directions, bus widths and supply pins agree across the GDS,
+       LEF, Liberty and netlist views and the final DEF
+     - ``views-case``: ``tests/cases/views_damaged.py`` drops a response pin
+       and the M8 straps of ``VDD`` from the LEF, narrows ``req_addr`` in the
+       netlist and turns ``req_ready`` into an input in one model, so that
+       five rules fail
+   * - ``proof-strobe``
+     - the BIST disable-strobe enable of ``tag_lookup`` with one term stuck
+       at 1 is equal to the RTL from reset
+     - ``proof-strobe-case``: the same enable with a term dropped must be
+       found different
 
 Latest results
 --------------
