@@ -313,53 +313,42 @@ bad inputs of their own.
 Latest results
 --------------
 
+The own checks of the clean-checkout ``make signoff`` run of 2026-12-20
+(commit ``e223bc1``, record *Sign-off from a clean checkout*), on the final
+layout. The netlist written from the final DEF has the sum
+``ebc0a34e8157cdf0`` and ``build/flow/final.v`` the sum ``31ba23b0e84526eb``.
+
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Netlist (SHA-256 prefix)
+     - Netlist
      - Figures
      - Result
    * - four-state
-     - RTL
-     - no unknown output in 7777 (``basic``) and 20,333 (``core_reset``)
+     - RTL and ``ebc0a34e``
+     - no unknown output in 11,044 (``basic``) and 20,333 (``core_reset``)
        cycles
      - pass
-   * - four-state
-     - synthesized, ``c2a33b115a765ec7``; placed, ``ca726f5a61c01c19``
-     - ``req_ready`` unknown from 4247 ns, at the end of BIST, no response
-     - fail
    * - macro-enables
-     - RTL; synthesized, ``c2a33b115a765ec7``; placed, ``ca726f5a61c01c19``
+     - RTL and ``ebc0a34e``
      - three enables for every read alone and in the stream (mean 3.000 over
        512 reads), none unowned
      - pass
    * - power-ratios
-     - synthesized, ``c2a33b115a765ec7``, pin loads only
-     - full load 11.68 mW, idle 2.23%, quarter load 39.07%, root open 15.20%
+     - ``ebc0a34e``, layout parasitics, propagated clocks
+     - full load 22.79 mW, idle 5.54%, quarter load 37.82%, root open 13.65%
      - pass
-   * - power-ratios
-     - placed, ``ca726f5a61c01c19``, placement wire loads, no clock tree
-     - full load 19.72 mW, idle 1.65%, quarter load 34.53%, root open 9.50%
+   * - shift-power
+     - ``ebc0a34e``, layout parasitics, propagated clocks
+     - 5.97 mW of standard cells and 5.22 mW of macro Liberty power at
+       100 MHz
      - pass
    * - scan-shift
-     - placed and stitched, ``c7c6a05cb201fdab``
-     - 16 chains, 10,162 flip-flops, longest 673, none outside a chain
+     - ``31ba23b0``
+     - 16 chains, 10,212 flip-flops, longest 676, none outside a chain
      - pass
    * - checks-cases
-     - RTL; synthesized, ``c2a33b115a765ec7``; placed and stitched,
-       ``c7c6a05cb201fdab``
+     - RTL, ``ebc0a34e`` and ``31ba23b0``
      - each check failed on its bad input
      - pass
-
-The four-state failure of the netlists comes from the register crossing. The
-core side of ``handshake_sync`` leaves reset after 12 ``clk`` cycles, about
-11 ns, and samples the ``ring_clk`` request register, which is reset only at
-the third ``ring_clk`` edge, about 28 ns. The core then starts a register
-access from an unknown request, and the unknown state reaches the root gate
-enable and ``req_ready``. With the core reset held until the ring reset has
-acted, the same netlist runs ``test=basic`` with no unknown output. The RTL
-run hides the fault, because an unknown request takes the ``else`` branch.
-
-The quarter-load ratio sits on the power drawn with the root open, 9.50% of
-full load on the placed netlist, plus about a quarter of the rest.

@@ -34,8 +34,9 @@ Block
    * - corners
      - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
 
-The cell and utilization figures are those of the sign-off run of 10:01 on
-2026-12-20 (record *Sign-off of the frozen design*). The floorplan is
+The cell and utilization figures are those of the sign-off run of the
+clean-checkout ``make signoff`` of 2026-12-20 at commit ``e223bc1`` (record
+*Sign-off from a clean checkout*). The floorplan is
 derived in *Floorplan and power grid*.
 
 .. list-table::
@@ -188,7 +189,7 @@ FF.
 
 Inside the bank, ``clk`` reaches the registers after a mean of 236 ps at SS,
 with 57 ps of skew and a port skew of 20 ps across the registers on port
-paths (sign-off run of 10:01). The port budgets below count from this
+paths (record *Sign-off from a clean checkout*). The port budgets below count from this
 mean arrival and not from the ``clk`` pin. A slice whose registers on the
 request and response paths receive their clock edge at the same time as the
 bank's registers keeps the budgets as they stand. Any difference counts
@@ -671,8 +672,8 @@ Static IR drop
 The specification allows 3% of static drop on each rail at 1.25 times the
 power of the IR workload. Drop is linear in current, which makes this 2.4% at the
 workload's own power, and the bank's grid, fed at its bumps, was signed off
-against 2.4%. The sign-off run of 10:01 measured the following at 93.6 mW
-and 0.7 V.
+against 2.4%. The sign-off run of the clean-checkout ``make signoff``
+measured the following at 93.65 mW and 0.7 V.
 
 .. list-table::
    :header-rows: 1
@@ -699,7 +700,11 @@ same shares are 0.35% and 0.60%. The bank's current at the workload is about
 rail, and about 167 mA at 1.25 times the power.
 
 The figures *Static drop on VDD* and *Static drop on VSS* show where the
-drop lies across the die.
+drop lies across the die, with the bumps of each rail and its three worst
+points. They are generated files, drawn by ``make ir-maps``
+(``scripts/layout_picture.py``) from the node voltages of the sign-off run of
+the clean-checkout ``make signoff`` and its final DEF, and were drawn again,
+pixel for pixel the same, by the second such run.
 
 .. figure:: ir_vdd.png
    :width: 360
@@ -719,6 +724,11 @@ Views
 ``make views`` writes the hand-off views into ``build/views/`` from the
 final layout (``build/flow/final.odb`` and the files beside it), and
 ``make signoff`` builds them after the layout and before the sign-off run.
+In the clean-checkout run at commit ``e223bc1`` they took 3 minutes 14 s
+(12:59:35 to 13:02:49 UTC), and ``make views-trial`` then read them back as
+the slice will, in both modes at three corners (record *Hand-off views and
+the integrator's trial*). ``build/views/pins.txt`` is the pin check that
+holds every view to the layout.
 
 .. list-table::
    :header-rows: 1

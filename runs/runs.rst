@@ -75,7 +75,18 @@ utilization counts cells, taps and SRAMs over the core.
      - 0 (router, deck)
      - 8,979
      - 56.4%
-     - *First clean-checkout sign-off*
+     - *Sign-off from a clean checkout*
+   * - 12:53 clean checkout, ``make signoff``
+     - synthesis of 46,314 cells
+     - ECO, GDS, views, whole sign-off, all own checks
+     - +30.1 (sign-off, SS)
+     - 0
+     - +9.4 (sign-off, FF)
+     - 0 (router)
+     - 0 (router, deck)
+     - 8,979
+     - 56.4%
+     - *Sign-off from a clean checkout*
 
 (1) The placer reported a design area of 25,989 um2 and 56% for this run.
 The cell area is that figure less the 13 SRAMs (16,942 um2) and the 5,913
