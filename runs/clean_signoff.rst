@@ -137,6 +137,39 @@ The project's own checks then passed on the same layout:
      - the stuck strobe enable proved equal, the dropped term found
        different (exit 1)
 
+Worst paths
+-----------
+
+The five worst setup paths at SS in mode func, from the run's
+``timing/func/SS/setup.rpt``, with the unit of each start and end point::
+
+    Startpoint: req_valid (input port clocked by clk)                 port
+    Endpoint: u_req_stage.ready$_SDFF_PP0_                            request stage   30.1 ps
+    Startpoint: u_tag_lookup.u_sram_tag.u_ram                         tag macro
+    Endpoint: u_tag_lookup.h_match$_DFFE_PP_                          tag lookup      31.8 ps
+    Startpoint: u_tag_lookup.u_sram_tag.u_ram                         tag macro
+    Endpoint: u_tag_lookup.h_hit$_DFFE_PP_                            tag lookup      33.4 ps
+    Startpoint: u_tag_lookup.u_sram_tag.u_ram                         tag macro
+    Endpoint: u_tag_lookup.h_weak$_DFFE_PP_                           tag lookup      34.4 ps
+    Startpoint: req_mask[13] (input port clocked by clk)              port
+    Endpoint: u_req_stage.capture[3]$_DFFE_PP_                        request stage   41.8 ps
+
+The worst hold paths at FF are the same in modes func and shift
+(``timing/func/FF/hold.rpt`` and ``timing/shift/FF/hold.rpt``). Each ends at
+the scan input of the next flip-flop of its chain::
+
+    Startpoint: g_tile[2].u_data_tile.read_data[149]$_DFFE_PP_        data tile 2
+    Endpoint: g_tile[2].u_data_tile.read_data[181]$_DFFE_PP_ (SI)     data tile 2     9.4 ps
+    Startpoint: u_tag_lookup.h_present[6]$_DFFE_PP_                   tag lookup
+    Endpoint: u_tag_lookup.h_present[3]$_DFFE_PP_ (SI)                tag lookup      9.7 ps
+    Startpoint: u_mbist.bist_active$_SDFFE_PP0P_                      memory test
+    Endpoint: u_mbist.bist_data_addr[4]$_DFFE_PP_ (SI)                memory test     10.0 ps
+
+In mode shift the worst setup path at SS runs from the register bank's read
+data to the ring node (740 ps of slack at 10 ns). What would be tried first on
+each group if its margin had to grow is given in *Floorplan and power grid*,
+section Worst paths.
+
 The figures of ``runs/signoff.csv`` were renewed from the same checkout with
 ``signoff run signoff/llc_bank.toml --only design,bench,coverage,mutants
 --record`` (13:44 to 13:51), which wrote the 15 figures of the testbench.
