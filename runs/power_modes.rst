@@ -227,5 +227,7 @@ The functional windows are those of one testbench run with one seed, and the
 shift window holds one pseudo-random pattern, with the macro rows filled at
 random before the shift because the models start unknown. Capture cycles of
 a scan test were not simulated, so their power is not known. The
-``shift-power`` rule is not yet among the checks that ``make signoff`` runs
-after the sign-off command.
+``shift-power`` rule now runs among the own checks of ``make signoff``, and
+the clean-checkout run at commit ``e223bc1`` gave the same figures on the
+same layout (5.97 mW of standard cells, 5.22 mW of macro Liberty power and
+1.70 mW of stated macro power at 100 MHz).
