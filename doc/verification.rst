@@ -143,8 +143,10 @@ times, of which ``+test=bist`` took 3.6 s. They timed 965 register replies and
 left 24 untimed. Coverage reached 98.5% of lines (1,290 of 1,309) and 98.5%
 of branches (714 of 725). ``+test=bist`` also passed in the simulator on the
 netlist of the hand-off views, from a random start (seed 3) and from all ones.
-The other runs were not repeated on a netlist, and the netlist check of
-sign-off was not run.
+The sign-off run of the clean-checkout ``make signoff`` at commit ``e223bc1``
+(13:03 to 13:42 UTC) then ran all twelve runs on the synthesized and the
+final netlist, each from three random starts and from all ones, and every one
+passed (record *Tests on the final netlist*).
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +323,9 @@ Surviving mutants
 
 The mutant check of 2026-12-20 at 12:25 UTC
 (``signoff run signoff/llc_bank.toml --only bench,mutants -j 4``, 8 minutes)
-caught 28 of 30 mutants drawn over all modules and 18 of 20 in control logic.
+caught 28 of 30 mutants drawn over all modules and 18 of 20 in control logic,
+and the clean-checkout sign-off run at commit ``e223bc1`` gave the same
+counts.
 Of the other two in the first draw, one was proved equivalent and one set
 aside.
 
