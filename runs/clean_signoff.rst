@@ -176,6 +176,19 @@ The figures of ``runs/signoff.csv`` were renewed from the same checkout with
 They equal those already in the file, and the run's ``record`` check had
 compared every other figure within 2%.
 
+CI
+--
+
+``make ci`` (through ``.ci/run``) was run in one go on a clean clone with an
+empty HOME twice: at commit ``0b85446`` from 12:22 to 12:34 (730 s) and at
+commit ``7b681ef``, whose design, flow and tests are those of ``e223bc1``,
+from 14:44 to 14:58 (835 s, with a DRC draw of four threads running beside
+it). Both exited 0: design, bench, coverage and mutants passed, the flow
+reached detailed placement, the floorplan check passed and failed its
+damaged copy on its three rules, the equivalence checker proved the placed
+netlist, the early sign-off passed and the netlist figures passed. The
+``lock`` check had nothing to compare in that clone and was not applicable.
+
 Not run: capture in scan mode, ATPG, the DRC deck on the 403 windows that
 the run did not draw, and timing of the SRAMs beyond their typical-only
 views.
