@@ -31,5 +31,13 @@ hardened block, and the project lists no fault of its own.
 
 The DRC deck judges 101 of the die's 504 windows in each run. Two more
 draws were run on the same GDS with ``signoff run signoff/llc_bank.toml
---only drc --seed N -j 4``: seed 2 passed (13:53 to 14:27), and seed 3 is
-recorded below.
+--only drc --seed N -j 4``, seed 2 from 13:53 to 14:27 and seed 3 from 14:34
+to 15:07. Both passed::
+
+    PASS  drc          3 of 3 items passed, 2019 s
+            note: 83816 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  drc          3 of 3 items passed, 1987 s
+            note: 85499 markers lie in 13 rules that stock blocks break too, and are not judged
+
+The draws may overlap, so three draws of 101 windows judge at most 303 of
+the 504, and the windows that no draw reached were not checked.
