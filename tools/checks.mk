@@ -5,6 +5,11 @@ CHECK_NETLIST ?= build/synth/llc_bank.v
 LAYOUT_DEF ?= build/flow/4_place.def
 LAYOUT_DIR := $(CHECKS_DIR)/layout
 SCAN_NETLIST ?= build/flow/4_place.v
+CAPTURE_REFERENCE ?= build/synth/llc_bank.v
+CAPTURE_LAYOUT ?= build/flow/final.def
+CAPTURE_SPEF_DIR ?= build/signoff/llc_bank/parasitics
+CAPTURE_SDC ?= constraints/capture.sdc
+CAPTURE_RENAMED ?=
 FOUR_STATE_TESTS ?= basic core_reset
 POWER_IDLE_LIMIT ?= 0.15
 POWER_QUARTER_LIMIT ?= 0.40
@@ -19,10 +24,10 @@ POWER_DEF := $(LAYOUT_DIR)/llc_bank.def
 CHECK_INPUTS := $(LAYOUT_DIR)/llc_bank.v
 endif
 
-.PHONY: four-state macro-enables power-ratios scan-shift shift-power checks-cases
+.PHONY: four-state macro-enables power-ratios scan-shift scan-capture capture-timing shift-power checks-cases
 
 # the scripts share a module, whose compiled copy stays out of the checkout
-four-state macro-enables power-ratios scan-shift shift-power checks-cases: export PYTHONDONTWRITEBYTECODE = 1
+four-state macro-enables power-ratios scan-shift scan-capture shift-power checks-cases: export PYTHONDONTWRITEBYTECODE = 1
 
 CHECK_RTL := rtl/llc_pkg.sv $(filter-out rtl/llc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CHECK_MODELS := $(sort $(wildcard tb/models/*.sv))
@@ -134,6 +139,35 @@ if [ $$status -eq 0 ] && grep -q '^SCAN-SHIFT PASS' $(1)/shift/sim.log; then ech
 else echo "scan shift: FAIL"; exit 1; fi
 endef
 
+# one capture of every chain of netlist $(2) in folder $(1), against the same capture of reference netlist $(3)
+CAPTURE_HARNESS := tests/harness/scan_capture_pkg.sv tests/harness/scan_capture_top.sv
+
+define scan_capture
+$(call snapshot,$(2),$(1)) && \
+{ test -f $(3) || { echo "no reference netlist $(3)"; exit 1; }; } && \
+echo "reference $(3) sha256 $$(sha256sum $(3) | cut -c1-16)" | tee -a $(1)/netlist.txt && \
+scripts/scan_chains.py $(1)/llc_bank.v --order $(1)/order.txt > $(1)/chains.txt; status=$$?; \
+grep '^FAIL' $(1)/chains.txt; \
+scripts/scan_capture.py prepare $(1)/order.txt $(1)/llc_bank.v $(3) --out $(1) --seed $(CHECK_SEED) \
+	$(if $(CAPTURE_RENAMED),--renamed $(CAPTURE_RENAMED)) > $(1)/prepare.txt || status=1; \
+grep '^FIGURE\|^FAIL\|^spare\|^reference\|^renamed' $(1)/prepare.txt; \
+test -s $(1)/reference.v || { echo "FAIL no reference was written"; exit 1; }; \
+$(call simulate,$(1)/netlist,scan_capture_top,$(CELL_LIBRARIES),$(1)/llc_bank.v $(CHECK_MODELS) tb/llc_fault_pkg.sv $(CAPTURE_HARNESS) \
+	+mode=netlist +input=$(1)/load.txt +output=$(1)/unload.txt) || echo "simulation failed, see $(1)/netlist/sim.log"; \
+grep '^ERROR\|^LOADED\|^CAPTURED\|^UNLOADED' $(1)/netlist/sim.log | sed "s/^/netlist: /"; \
+grep -q '^CAPTURE RUN DONE' $(1)/netlist/sim.log || status=1; \
+$(call simulate,$(1)/reference,scan_capture_top,$(CELL_LIBRARIES),$(1)/reference.v $(CHECK_MODELS) tb/llc_fault_pkg.sv \
+	tests/harness/scan_capture_pkg.sv tests/harness/scan_capture_cells.sv tests/harness/scan_capture_top.sv \
+	+mode=reference +input=$(1)/state.txt +output=$(1)/captured.txt) || echo "simulation failed, see $(1)/reference/sim.log"; \
+grep '^ERROR\|^LOADED\|^CAPTURED' $(1)/reference/sim.log | sed "s/^/reference: /"; \
+grep -q '^CAPTURE RUN DONE' $(1)/reference/sim.log || status=1; \
+scripts/scan_capture.py compare $(1)/order.txt $(1)/state.txt $(1)/captured.txt $(1)/spares.txt $(1)/unload.txt \
+	$(if $(CAPTURE_RENAMED),--renamed $(CAPTURE_RENAMED)) > $(1)/compare.txt || status=1; \
+grep '^FIGURE\|^FAIL' $(1)/compare.txt; \
+if [ $$status -eq 0 ] && grep -q '^SCAN-CAPTURE PASS' $(1)/compare.txt; then echo "scan capture: PASS"; \
+else echo "scan capture: FAIL"; exit 1; fi
+endef
+
 # shift power in folder $(1) of netlist $(2), from harness top $(3) with more files $(4) and the design at
 # scope $(5): both clocks at 100 MHz with scan_en and test_mode at 1, and activity recorded from 16 cycles
 # after the longest chain has filled to the end of the shift
@@ -172,6 +206,29 @@ power-ratios: $(CELL_MODELS)/stamp $(CHECK_INPUTS)
 scan-shift: $(CELL_MODELS)/stamp
 	@$(call scan_shift,$(CHECKS_DIR)/scan,$(SCAN_NETLIST))
 
+# one capture cycle through every chain of the stitched netlist, compared flip-flop by flip-flop with the
+# synthesized netlist before scan
+scan-capture: $(CELL_MODELS)/stamp
+	@$(call scan_capture,$(CHECKS_DIR)/capture,$(SCAN_NETLIST),$(CAPTURE_REFERENCE))
+
+# capture paths that the functional constraints leave untimed, in folder $(1) with constraints $(2): setup at
+# the slow corner and hold at the fast one, each corner in a session of its own
+define capture_timing
+mkdir -p $(1) && status=0 && \
+for corner in slow fast; do \
+	$(call layout_script,scripts/capture_timing.tcl,CAPTURE_CORNER=$$corner CAPTURE_LAYOUT=$(CAPTURE_LAYOUT) \
+		CAPTURE_SPEF_DIR=$(CAPTURE_SPEF_DIR) CAPTURE_SDC=$(2)) > $(1)/$$corner.log 2>&1 || status=1; \
+	grep '^FIGURE\|^FAIL\|^worst\|WARNING STA\|ERROR\|^Error' $(1)/$$corner.log | sed "s/^/$$corner: /"; \
+	if grep -q 'WARNING STA\|ERROR\|^Error' $(1)/$$corner.log; then echo "$$corner: FAIL the session warned"; status=1; fi; \
+	grep -q '^CAPTURE TIMING PASS' $(1)/$$corner.log || status=1; \
+done; \
+if [ $$status -eq 0 ]; then echo "capture timing: PASS"; else echo "capture timing: FAIL"; exit 1; fi
+endef
+
+# setup and hold of the capture cycle on the final layout with the sign-off parasitics
+capture-timing:
+	@$(call capture_timing,$(CHECKS_DIR)/capture_timing,$(CAPTURE_SDC))
+
 # standard-cell power in scan shift, on the layout's netlist and wire loads
 shift-power: $(CELL_MODELS)/stamp $(CHECK_INPUTS)
 	@test -n "$(POWER_DEF)" || { echo "FAIL shift power is taken on a layout: give CHECK_LAYOUT=1 and LAYOUT_DEF"; exit 1; }
@@ -202,6 +259,18 @@ checks-cases: $(CELL_MODELS)/stamp $(CHECK_INPUTS)
 	@grep '^FAIL chain 3:\|^FAIL chain 9:\|^FAIL chain 15: mixes' $(CASES_DIR)/scan.log
 	@test $$(grep -c '^FAIL chain 3:\|^FAIL chain 9:\|^FAIL chain 15: mixes' $(CASES_DIR)/scan.log) = 3
 	@grep -m 2 '^ERROR clk alone\|^ERROR both clocks' $(CASES_DIR)/scan.log
+	@echo "scan-capture: clock gates opened by scan_en alone, a flip-flop without data, a spare that is none, two true spares"
+	@mkdir -p $(CASES_DIR)/capture_input
+	@tests/cases/capture_damaged.py $(SCAN_NETLIST) $(CASES_DIR)/capture_input/llc_bank.v
+	@! ( $(call scan_capture,$(CASES_DIR)/capture,$(CASES_DIR)/capture_input/llc_bank.v,$(CAPTURE_REFERENCE)) ) > $(CASES_DIR)/capture.log 2>&1
+	@grep -m 1 '^FIGURE capture_spare_flops 2$$' $(CASES_DIR)/capture.log
+	@grep '^FAIL spare_case_flop_2 is in no reference' $(CASES_DIR)/capture.log
+	@grep '^FAIL chain [0-9]*: u_rsp_queue.rsp_status\[0\]\$$_SDFFE_PP0P_ unloaded as x' $(CASES_DIR)/capture.log
+	@grep -m 2 '^FAIL chain [0-9]*: .* captured [01], [01] expected' $(CASES_DIR)/capture.log
+	@! grep '^FAIL.*spare_case_flop_[01]\b' $(CASES_DIR)/capture.log
+	@echo "capture-timing: clk delayed by 4.99 ns, which takes away the stagger of the capture edges"
+	@! ( $(call capture_timing,$(CASES_DIR)/capture_timing,tests/cases/capture_skewed.sdc) ) > $(CASES_DIR)/capture_timing.log 2>&1
+	@grep '^slow: FAIL max clk_to_ring_clk slack -' $(CASES_DIR)/capture_timing.log
 	@echo "shift-power: the chains shifted at 125 MHz"
 	@! ( $(call shift_power,$(CASES_DIR)/shift_power,$(SCAN_NETLIST),shift_power_fast,tests/cases/shift_power_fast.sv,shift_power_fast/harness/dut) ) \
 		> $(CASES_DIR)/shift_power.log 2>&1

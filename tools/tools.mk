@@ -18,12 +18,14 @@ synthesis_summary = awk -v when="$$(date -u +%Y-%m-%dT%H:%MZ)" -v inputs="$$(sha
 	END {printf "%s\tinputs %s\tcells %d\tarea %.0f um2\tSLVT %.1f%%\n", when, inputs, total, area, 100 * slvt / cells}' \
 	$(SYNTH_DIR)/cell_counts.txt
 
-# equivalence of a netlist $(1) with the RTL, named $(2)
-equivalence = tools/equivalence.sh $(1) $(2) $(THREADS) $(RTL_FILES)
+# equivalence of a netlist $(1) with the RTL in EQUIV_RTL, named $(2)
+EQUIV_RTL ?= $(RTL_FILES)
+equivalence = tools/equivalence.sh $(1) $(2) $(THREADS) $(EQUIV_RTL)
 
-# equivalence of the final netlist, after the clock tree, hold repair and the ECO
+# equivalence of a final netlist, after the clock tree, hold repair and the ECO; the base's unless named
+EQUIV_NETLIST ?= $(FLOW_DIR)/final.v
 .PHONY: equiv-final
-equiv-final: $(FLOW_DIR)/final.v
+equiv-final: $(EQUIV_NETLIST)
 	$(call equivalence,$<,final)
 
 # netlist of a layout database, without taps
