@@ -1,7 +1,7 @@
 THREADS ?= 8
 
 # the includes define rules too, so the default goal is named here
-.DEFAULT_GOAL := layout
+.DEFAULT_GOAL := release
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 
@@ -10,15 +10,17 @@ include tools/checks.mk
 include model/model.mk
 
 RTL_FILES := rtl/llc_pkg.sv $(filter-out rtl/llc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+# the modes that the flow and the views read; capture is timed by a check of its own
+CONSTRAINTS := constraints/bank.sdc constraints/func.sdc constraints/shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/setup.tcl flow/checks.tcl $(CONSTRAINTS)
 
-.PHONY: synth floorplan global_place stitch place check check-case early FORCE
+.PHONY: synth floorplan global_place spares stitch place check check-case early FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/llc_bank.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 global_place: $(FLOW_DIR)/2_global_place.odb
+spares: $(FLOW_DIR)/2_spares.odb
 stitch: $(FLOW_DIR)/3_scan_stitch.odb
 place: $(FLOW_DIR)/4_place.odb
 
@@ -49,11 +51,19 @@ $(FLOW_DIR)/2_global_place.sums: $(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow
 $(FLOW_DIR)/2_global_place.odb: $(FLOW_DIR)/2_global_place.sums
 	$(call layout,global_place,FLOW_INPUT=$(FLOW_DIR)/1_floorplan.odb FLOW_SDC=constraints/func.sdc FLOW_OUTPUT=$(basename $@))
 
-$(FLOW_DIR)/3_scan_stitch.sums: $(FLOW_DIR)/2_global_place.odb $(FLOW_COMMON) flow/scan_stitch.tcl FORCE
+# the spare pool joins the placed units, ahead of the scan stitch that puts its flops on chains
+$(FLOW_DIR)/2_spares.sums: $(FLOW_DIR)/2_global_place.odb $(FLOW_COMMON) flow/spares.tcl FORCE
+	$(call update_sums,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/2_spares.odb: $(FLOW_DIR)/2_spares.sums
+	$(call layout,spares,FLOW_INPUT=$(FLOW_DIR)/2_global_place.odb FLOW_SDC=constraints/func.sdc FLOW_OUTPUT=$(basename $@))
+	@grep '^spare' $(FLOW_DIR)/logs/spares.log
+
+$(FLOW_DIR)/3_scan_stitch.sums: $(FLOW_DIR)/2_spares.odb $(FLOW_COMMON) flow/scan_stitch.tcl FORCE
 	$(call update_sums,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/3_scan_stitch.odb: $(FLOW_DIR)/3_scan_stitch.sums
-	$(call layout,scan_stitch,FLOW_INPUT=$(FLOW_DIR)/2_global_place.odb FLOW_SDC=constraints/func.sdc FLOW_OUTPUT=$(basename $@))
+	$(call layout,scan_stitch,FLOW_INPUT=$(FLOW_DIR)/2_spares.odb FLOW_SDC=constraints/func.sdc FLOW_OUTPUT=$(basename $@))
 
 $(FLOW_DIR)/4_place.sums: $(FLOW_DIR)/3_scan_stitch.odb $(FLOW_COMMON) flow/detail_place.tcl FORCE
 	$(call update_sums,$(LAYOUT_VERSION))
@@ -78,7 +88,7 @@ check-case: $(FLOW_DIR)/4_place.odb
 
 # constraints and taps of the placed design, before routing
 early: $(FLOW_DIR)/4_place.odb
-	signoff run signoff/llc_bank.toml --early $(FLOW_DIR)/4_place.def
+	signoff run signoff/llc_bank_base.toml --early $(FLOW_DIR)/4_place.def --out build/signoff/early
 
 # equivalence of the placed netlist with the RTL
 .PHONY: equiv function figures unit ci
@@ -88,8 +98,8 @@ equiv: $(FLOW_DIR)/4_place.v
 $(FLOW_DIR)/4_place.v: $(FLOW_DIR)/4_place.odb flow/write_netlist.tcl
 	$(call layout_netlist,$<,$@)
 
-# testbench, its mutants and the design description
-function:
+# testbench, its mutants and the design description, of release 1.1 on the patched copy
+function: release-sources
 	signoff run signoff/llc_bank.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # flip-flops behind clock gates and SLVT share of the placed netlist
@@ -100,6 +110,36 @@ unit:
 	bash tests/unit/run_ecc.sh
 
 ci: function place check check-case equiv early figures
+
+# release 1.1: the register change of eco/ on a copy of the frozen RTL and testbench, and its synthesis,
+# which the metal-only ECO of the routed base must equal
+RELEASE_DIR := build/release_1_1
+RELEASE_PATCH := eco/release_1_1.patch
+RELEASE_RTL := $(patsubst rtl/%,$(RELEASE_DIR)/rtl/%,$(RTL_FILES))
+RELEASE_SYNTH := $(RELEASE_DIR)/synth
+.PHONY: release-sources release-synth
+release-sources: $(RELEASE_DIR)/sources.stamp
+release-synth: $(RELEASE_SYNTH)/llc_bank.v
+
+$(RELEASE_DIR)/sources.sums: $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.sv)) $(RELEASE_PATCH) FORCE
+	$(call update_sums,patch)
+
+$(RELEASE_DIR)/sources.stamp: $(RELEASE_DIR)/sources.sums
+	rm -rf $(RELEASE_DIR)/rtl $(RELEASE_DIR)/tb
+	cp -r rtl tb $(RELEASE_DIR)/
+	patch -d $(RELEASE_DIR) -p1 --no-backup-if-mismatch --quiet < $(RELEASE_PATCH)
+	@touch $@
+
+$(RELEASE_RTL): $(RELEASE_DIR)/sources.stamp ;
+
+$(RELEASE_SYNTH)/synth.sums: $(RELEASE_RTL) $(CONSTRAINTS) tools/synth.tcl FORCE
+	$(call update_sums,$(SYNTHESIS_VERSION))
+
+$(RELEASE_SYNTH)/llc_bank.v: SYNTH_DIR := $(RELEASE_SYNTH)
+$(RELEASE_SYNTH)/llc_bank.v: RTL_FILES := $(RELEASE_RTL)
+$(RELEASE_SYNTH)/llc_bank.v: $(RELEASE_SYNTH)/synth.sums
+	$(synthesize)
+	@$(synthesis_summary) | tee -a $(SYNTH_DIR)/history.tsv
 
 # clock tree, routing, fill, the scripted ECO and the GDS
 LATE_COMMON := flow/settings.tcl flow/corners.tcl flow/setup.tcl flow/checks.tcl flow/reports.tcl $(CONSTRAINTS)
@@ -161,6 +201,79 @@ $(FLOW_DIR)/final.%: $(FLOW_DIR)/9_eco.%
 
 $(FLOW_DIR)/9_eco.def: $(FLOW_DIR)/9_eco.odb
 
+# metal-only ECO of release 1.1 on the routed base: spare cells joined by a hand-written script, their nets
+# routed on M2 and M3 alone with every other wire held, and the result extracted and timed
+ECO_DIR := build/eco
+ECO_LAYERS ?= M2 M3
+ECO_BASE ?= $(FLOW_DIR)/final.odb
+.PHONY: release metal-eco metal-eco-case
+release: metal-eco
+metal-eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.odb $(ECO_DIR)/final.v $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/1_edit.sums: $(ECO_BASE) flow/metal_eco.tcl flow/settings.tcl flow/libraries.tcl FORCE
+	$(call update_sums,$(LAYOUT_VERSION))
+
+$(ECO_DIR)/1_edit.def $(ECO_DIR)/1_edit.nets $(ECO_DIR)/1_edit.registers &: $(ECO_DIR)/1_edit.sums
+	$(call layout_script,flow/metal_eco.tcl,FLOW_INPUT=$(ECO_BASE) FLOW_OUTPUT=$(ECO_DIR)/1_edit) > $(ECO_DIR)/edit.log 2>&1 \
+		|| { grep 'metal ECO\|Error' $(ECO_DIR)/edit.log | tail -20; exit 1; }
+	@grep '^metal ECO' $(ECO_DIR)/edit.log
+
+$(ECO_DIR)/2_route.def: $(ECO_DIR)/1_edit.def $(ECO_DIR)/1_edit.nets flow/eco_route.tcl
+	$(call layout_script,flow/eco_route.tcl,ECO_INPUT_DEF=$(ECO_DIR)/1_edit.def ECO_NETS=$(ECO_DIR)/1_edit.nets \
+		ECO_BOTTOM_LAYER=$(word 1,$(ECO_LAYERS)) ECO_TOP_LAYER=$(word 2,$(ECO_LAYERS)) ECO_THREADS=$(THREADS) \
+		ECO_OUTPUT=$(basename $@)) > $(ECO_DIR)/route.log 2>&1 || { tail -20 $(ECO_DIR)/route.log; exit 1; }
+	@grep '^eco:' $(ECO_DIR)/route.log
+
+# the routed nets spliced into the edited DEF, and every other net, cell and fill held to the base
+$(ECO_DIR)/final.def: $(ECO_DIR)/1_edit.def $(ECO_DIR)/2_route.def $(ECO_DIR)/1_edit.nets scripts/eco_splice.py \
+		scripts/eco_compare.py $(FLOW_DIR)/final.def
+	python3 scripts/eco_splice.py $(ECO_DIR)/1_edit.def $(ECO_DIR)/2_route.def $(ECO_DIR)/1_edit.nets $@.new
+	python3 scripts/eco_compare.py $(FLOW_DIR)/final.def $@.new --nets $(ECO_DIR)/1_edit.nets > $(ECO_DIR)/compare.txt \
+		|| { rm $@.new; tail -20 $(ECO_DIR)/compare.txt; exit 1; }
+	@tail -5 $(ECO_DIR)/compare.txt
+	@mv $@.new $@
+
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: $(ECO_DIR)/final.def flow/eco_finish.tcl $(LATE_COMMON)
+	$(call layout_script,flow/eco_finish.tcl,FLOW_INPUT=$< FLOW_SDC=constraints/func.sdc FLOW_OUTPUT=$(ECO_DIR)/final) \
+		> $(ECO_DIR)/finish.log 2>&1 || { tail -20 $(ECO_DIR)/finish.log; exit 1; }
+	@cat $(ECO_DIR)/reports/final.summary.rpt
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LAYOUT_LEFS)) \
+		$(addprefix --cells ,$(CELL_LAYOUTS)) --empty '^fakeram' $< $@
+
+# the ECO must stop, naming the cell, on a base whose pool has lost every spare of one type that it needs
+ECO_CASE_DIR := build/eco_case
+metal-eco-case: $(ECO_BASE) tests/cases/eco_pool_short.tcl flow/metal_eco.tcl
+	@mkdir -p $(ECO_CASE_DIR)
+	$(call layout_script,tests/cases/eco_pool_short.tcl,FLOW_INPUT=$(ECO_BASE) CASE_OUTPUT=$(ECO_CASE_DIR)/short.odb) \
+		> $(ECO_CASE_DIR)/short.log 2>&1 || { tail -5 $(ECO_CASE_DIR)/short.log; exit 1; }
+	! $(call layout_script,flow/metal_eco.tcl,FLOW_INPUT=$(ECO_CASE_DIR)/short.odb FLOW_OUTPUT=$(ECO_CASE_DIR)/edit) \
+		> $(ECO_CASE_DIR)/edit.log 2>&1
+	grep 'metal ECO: the spare pool has no free AO21x1 left' $(ECO_CASE_DIR)/edit.log
+
+# the sign-off's equivalence check leaves four registers of u_sector_check undecided against the synthesis of
+# the changed RTL, and the checker of tools/ finds no relation within its budget (see Metal-only change,
+# section Checks); their input cones must equal the base's cell by cell, and a register whose cone the
+# change touched must be found different
+ECO_CONES := u_sector_check.c_checked u_sector_check.c_replay u_sector_check.c_status[0] u_sector_check.c_valid
+.PHONY: eco-cones eco-cones-case
+eco-cones: $(FLOW_DIR)/final.v $(ECO_DIR)/final.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py $(FLOW_DIR)/final.v $(ECO_DIR)/final.v $(ECO_CONES)
+
+eco-cones-case: $(FLOW_DIR)/final.v $(ECO_DIR)/final.v scripts/eco_cones.py
+	! python3 scripts/eco_cones.py $(FLOW_DIR)/final.v $(ECO_DIR)/final.v 'u_bank_regs.access_read_data[4]'
+
+# the comparison must fail on an ECO layout in which a cell moved and a net outside the list was rerouted
+.PHONY: eco-compare-case
+eco-compare-case: $(ECO_DIR)/final.def tests/cases/eco_compare_damaged.py scripts/eco_compare.py
+	@mkdir -p $(ECO_CASE_DIR)
+	python3 tests/cases/eco_compare_damaged.py $< $(ECO_CASE_DIR)/damaged.def $(ECO_DIR)/1_edit.nets
+	! python3 scripts/eco_compare.py $(FLOW_DIR)/final.def $(ECO_CASE_DIR)/damaged.def --nets $(ECO_DIR)/1_edit.nets \
+		> $(ECO_CASE_DIR)/damaged.txt
+	@grep '^FAIL cell .* moved$$\|^FAIL net .* outside the list differs' $(ECO_CASE_DIR)/damaged.txt
+	@test $$(grep -c '^FAIL cell .* moved$$\|^FAIL net .* outside the list differs' $(ECO_CASE_DIR)/damaged.txt) = 2
+
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,fakeram7_256x256 fakeram7_256x32 fakeram_256x64 fakeram7_64x256))
@@ -177,7 +290,9 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/layout_picture.py
 # hand-off views: abstract, netlist and parasitics of the final layout, a timing model for each mode and corner
 # from a router run of its own, a stand-alone SDC for each mode, the GDS, and the pins of all of them held to
 # the layout
-VIEWS_DIR := build/views
+# the views are made from VIEW_LAYOUT, the metal-only ECO of release 1.1 unless the base is named
+VIEW_LAYOUT ?= $(ECO_DIR)
+VIEWS_DIR ?= build/views
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast
 VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/llc_bank_$(mode)_$(corner).lib))
@@ -187,14 +302,14 @@ VIEW_FILES := $(VIEWS_DIR)/llc_bank.gds $(VIEWS_DIR)/llc_bank.lef $(VIEWS_DIR)/l
 .PHONY: views views-trial views-case
 views: $(VIEWS_DIR)/pins.txt
 
-$(VIEWS_DIR)/llc_bank.lef $(VIEWS_DIR)/llc_bank.v $(VIEWS_DIR)/llc_bank.spef &: $(FLOW_DIR)/final.odb scripts/view_abstract.tcl \
+$(VIEWS_DIR)/llc_bank.lef $(VIEWS_DIR)/llc_bank.v $(VIEWS_DIR)/llc_bank.spef &: $(VIEW_LAYOUT)/final.odb scripts/view_abstract.tcl \
 		flow/settings.tcl
 	@mkdir -p $(@D)
 	$(call layout_script,scripts/view_abstract.tcl,FLOW_INPUT=$< VIEW_DIR=$(@D)) > $(@D)/abstract.log 2>&1 \
 		|| { tail -20 $(@D)/abstract.log; exit 1; }
 
 # the stem is the mode and the corner, such as func_slow
-$(VIEWS_DIR)/llc_bank_%.lib: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/llc_bank.spef flow/views.tcl flow/settings.tcl $(CONSTRAINTS)
+$(VIEWS_DIR)/llc_bank_%.lib: $(VIEW_LAYOUT)/final.odb $(VIEWS_DIR)/llc_bank.spef flow/views.tcl flow/settings.tcl $(CONSTRAINTS)
 	$(call layout_script,flow/views.tcl,FLOW_INPUT=$< VIEW_SPEF=$(@D)/llc_bank.spef VIEW_DIR=$(@D) \
 		VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*))) > $(@D)/$*.log 2>&1 \
 		|| { tail -20 $(@D)/$*.log; exit 1; }
@@ -210,16 +325,16 @@ $(foreach corner,SS TT FF,$(VIEWS_DIR)/llc_bank_$(corner).spef): $(VIEWS_DIR)/ll
 	ln -f $< $@
 
 # the layout's SRAM cells are empty, since the kit has no SRAM layout, so the view gives them the kit's abstracts
-$(VIEWS_DIR)/llc_bank.gds: $(FLOW_DIR)/final.gds scripts/view_gds.py
+$(VIEWS_DIR)/llc_bank.gds: $(VIEW_LAYOUT)/final.gds scripts/view_gds.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/view_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(firstword $(LAYOUT_LEFS)) \
 		$(addprefix --lef ,$(filter-out $(firstword $(LAYOUT_LEFS)) %_1x_220121a.lef,$(LAYOUT_LEFS))) $< $@
 
-view_pins = $(PYTHON_EXE) scripts/view_pins.py --def $(FLOW_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	--power signoff/llc_bank.toml --gds $(1)/llc_bank.gds --lef $(1)/llc_bank.lef --netlist $(1)/llc_bank.v \
+view_pins = $(PYTHON_EXE) scripts/view_pins.py --def $(VIEW_LAYOUT)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--power signoff/llc_bank.common.toml --gds $(1)/llc_bank.gds --lef $(1)/llc_bank.lef --netlist $(1)/llc_bank.v \
 	$(foreach model,$(VIEW_MODELS),--liberty $(1)/$(notdir $(model)))
 
-$(VIEWS_DIR)/pins.txt: $(VIEW_FILES) $(FLOW_DIR)/final.def scripts/view_pins.py signoff/llc_bank.toml
+$(VIEWS_DIR)/pins.txt: $(VIEW_FILES) $(VIEW_LAYOUT)/final.def scripts/view_pins.py signoff/llc_bank.common.toml
 	$(call view_pins,$(@D)) > $@.new || { cat $@.new; rm $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
@@ -227,7 +342,7 @@ $(VIEWS_DIR)/pins.txt: $(VIEW_FILES) $(FLOW_DIR)/final.def scripts/view_pins.py 
 # the integrator's trial: the bank as one cell from its abstract and models, in a die of its own size, and the
 # routed netlist with its parasitics, each timed from the stand-alone SDC at every corner in both modes against
 # the layout's own port slack
-TRIAL_DIR := build/views_trial
+TRIAL_DIR ?= build/views_trial
 views-trial: $(VIEWS_DIR)/pins.txt scripts/integrator_trial.tcl
 	@mkdir -p $(TRIAL_DIR)
 	@for view in model netlist; do for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
@@ -240,7 +355,7 @@ views-trial: $(VIEWS_DIR)/pins.txt scripts/integrator_trial.tcl
 	@column -t $(TRIAL_DIR)/ports.tsv
 
 # the pin check and the trial must fail on views that were damaged on purpose
-VIEWS_CASE_DIR := build/views_case
+VIEWS_CASE_DIR ?= build/views_case
 views-case: $(VIEWS_DIR)/pins.txt tests/cases/views_damaged.py scripts/integrator_trial.tcl
 	rm -rf $(VIEWS_CASE_DIR)
 	$(PYTHON_EXE) tests/cases/views_damaged.py $(VIEWS_DIR) $(VIEWS_CASE_DIR)
@@ -251,16 +366,20 @@ views-case: $(VIEWS_DIR)/pins.txt tests/cases/views_damaged.py scripts/integrato
 		TRIAL_MODE=func TRIAL_CORNER=slow) > $(VIEWS_CASE_DIR)/trial.log 2>&1
 	grep 'negative slack from the model of func at slow' $(VIEWS_CASE_DIR)/trial.log
 
-# the README's picture, that of the final layout
+# the README's picture, that of the shipped layout
 .PHONY: picture
 picture: doc/layout.png
-doc/layout.png: $(FLOW_DIR)/final.png
+doc/layout.png: $(ECO_DIR)/final.png
 	cp $< $@
+
+$(ECO_DIR)/final.png: $(ECO_DIR)/final.def scripts/layout_picture.py
+	$(call layout_picture,floorplan $< $@,$(ECO_DIR)/logs/picture.log)
 
 # supply grid picture, and IR maps from the voltages of the sign-off run in SIGNOFF_DIR
 # the maps stop unless PICTURE_DEF is the layout that this run read
 SIGNOFF_DIR ?= build/signoff/llc_bank
-PICTURE_DEF ?= $(FLOW_DIR)/final.def
+PICTURE_DEF ?= $(ECO_DIR)/final.def
+PICTURE_CONFIG ?= signoff/llc_bank.toml
 PICTURE_LOGS := build/pictures
 
 # a mode of the picture script with its arguments in $(1), logged to $(2)
@@ -269,35 +388,71 @@ layout_picture = mkdir -p $(dir $(2)) && QT_QPA_PLATFORM=offscreen openroad -pyt
 
 .PHONY: grid-picture ir-maps
 grid-picture: doc/supply_grid.png
-doc/supply_grid.png: $(PICTURE_DEF) signoff/llc_bank.toml scripts/layout_picture.py
-	$(call layout_picture,--width 840 grid --config signoff/llc_bank.toml $< $@,$(PICTURE_LOGS)/grid.log)
+doc/supply_grid.png: $(PICTURE_DEF) $(PICTURE_CONFIG) signoff/llc_bank.common.toml scripts/layout_picture.py
+	$(call layout_picture,--width 840 grid --config $(PICTURE_CONFIG) $< $@,$(PICTURE_LOGS)/grid.log)
 
 ir-maps: doc/ir_vdd.png doc/ir_vss.png
 doc/ir_vdd.png: IR_NET := VDD
 doc/ir_vss.png: IR_NET := VSS
 doc/ir_vdd.png: $(SIGNOFF_DIR)/ir/VDD.voltage.csv
 doc/ir_vss.png: $(SIGNOFF_DIR)/ir/VSS.voltage.csv
-doc/ir_vdd.png doc/ir_vss.png: $(SIGNOFF_DIR)/report.json $(PICTURE_DEF) signoff/llc_bank.toml signoff/llc_bank.limits.toml \
-		scripts/layout_picture.py
-	$(call layout_picture,--width 560 ir --config signoff/llc_bank.toml --signoff-dir $(SIGNOFF_DIR) --net $(IR_NET) \
+doc/ir_vdd.png doc/ir_vss.png: $(SIGNOFF_DIR)/report.json $(PICTURE_DEF) $(PICTURE_CONFIG) signoff/llc_bank.common.toml \
+		signoff/llc_bank.limits.toml scripts/layout_picture.py
+	$(call layout_picture,--width 560 ir --config $(PICTURE_CONFIG) --signoff-dir $(SIGNOFF_DIR) --net $(IR_NET) \
 		$(PICTURE_DEF) $@,$(PICTURE_LOGS)/ir_$(IR_NET).log)
 
-# every level from a clean checkout to GDS, then the sign-off command and the project's checks
-.PHONY: signoff own-checks
-signoff: layout views
-	signoff run signoff/llc_bank.toml -j $(THREADS)
-	$(MAKE) own-checks
+# every level from a clean checkout to GDS: the base with its spare pool, signed off, then release 1.1 made
+# from it in metal alone, signed off, each followed by the project's checks
+.PHONY: signoff signoff-base signoff-release own-checks own-checks-base own-checks-release
+signoff: signoff-base signoff-release
 
-# the pictures are drawn again from this layout and this sign-off run
-own-checks: $(FLOW_DIR)/final.v
-	python3 scripts/netlist_figures.py $(FLOW_DIR)/final.v
-	$(MAKE) four-state macro-enables power-ratios shift-power CHECK_LAYOUT=1 LAYOUT_DEF=$(FLOW_DIR)/final.def POWER_SPEF=$(FLOW_DIR)/9_eco.spef
-	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v
-	$(MAKE) checks-cases SCAN_NETLIST=$(FLOW_DIR)/final.v
-	$(MAKE) views-trial views-case
-	$(MAKE) equiv-final
-	$(MAKE) proof-strobe proof-strobe-case
+signoff-base: layout
+	$(MAKE) views VIEW_LAYOUT=$(FLOW_DIR) VIEWS_DIR=build/views_base
+	signoff run signoff/llc_bank_base.toml -j $(THREADS)
+	$(MAKE) own-checks-base
+
+signoff-release: metal-eco views
+	signoff run signoff/llc_bank.toml -j $(THREADS)
+	$(MAKE) own-checks-release
+
+own-checks-base:
+	$(MAKE) own-checks OWN_LAYOUT=$(FLOW_DIR) OWN_SPEF=$(FLOW_DIR)/9_eco.spef OWN_SYNTH=$(SYNTH_DIR) \
+		OWN_SIGNOFF=build/signoff/llc_bank_base OWN_RTL="$(RTL_FILES)" OWN_TB=tb OWN_CHECKS=build/checks_base \
+		OWN_VIEWS=build/views_base OWN_EQUIV=build/equiv_base OWN_RENAMED= OWN_EQUIVALENCE=equiv-final
+
+# the pictures are drawn again from the shipped layout and its sign-off run
+own-checks-release: release-sources
+	$(MAKE) own-checks
+	$(MAKE) metal-eco-case eco-compare-case
 	$(MAKE) picture grid-picture ir-maps
+
+# the project's checks on one signed-off layout, release 1.1 unless the base is named
+OWN_LAYOUT ?= $(ECO_DIR)
+OWN_SPEF ?= $(ECO_DIR)/final.spef
+OWN_SYNTH ?= $(RELEASE_SYNTH)
+OWN_SIGNOFF ?= build/signoff/llc_bank
+OWN_RTL ?= $(RELEASE_RTL)
+OWN_TB ?= $(RELEASE_DIR)/tb
+OWN_CHECKS ?= build/checks
+OWN_VIEWS ?= build/views
+OWN_EQUIV ?= build/equiv
+OWN_RENAMED ?= $(ECO_DIR)/1_edit.registers
+OWN_EQUIVALENCE ?= eco-cones eco-cones-case
+OWN_BENCH = $(sort $(wildcard tb/models/*.sv)) $(OWN_TB)/llc_fault_pkg.sv $(OWN_TB)/llc_ref_pkg.sv $(OWN_TB)/llc_bank_tb.sv
+own_check_layout = CHECKS_DIR=$(OWN_CHECKS) CHECK_RTL="$(OWN_RTL)" CHECK_BENCH="$(OWN_BENCH)" SCAN_NETLIST=$(OWN_LAYOUT)/final.v \
+	CAPTURE_REFERENCE=$(OWN_SYNTH)/llc_bank.v CAPTURE_LAYOUT=$(OWN_LAYOUT)/final.def CAPTURE_SPEF_DIR=$(OWN_SIGNOFF)/parasitics \
+	CAPTURE_RENAMED=$(OWN_RENAMED)
+
+own-checks: $(OWN_LAYOUT)/final.v
+	python3 scripts/netlist_figures.py $(OWN_LAYOUT)/final.v
+	$(MAKE) four-state macro-enables power-ratios shift-power $(own_check_layout) CHECK_LAYOUT=1 \
+		LAYOUT_DEF=$(OWN_LAYOUT)/final.def POWER_SPEF=$(OWN_SPEF)
+	$(MAKE) scan-shift scan-capture capture-timing $(own_check_layout)
+	$(MAKE) checks-cases $(own_check_layout)
+	$(MAKE) views-trial views-case VIEW_LAYOUT=$(OWN_LAYOUT) VIEWS_DIR=$(OWN_VIEWS) TRIAL_DIR=$(OWN_VIEWS)_trial \
+		VIEWS_CASE_DIR=$(OWN_VIEWS)_case
+	$(MAKE) $(OWN_EQUIVALENCE) EQUIV_NETLIST=$(OWN_LAYOUT)/final.v EQUIV_RTL="$(OWN_RTL)" EQUIV_DIR=$(OWN_EQUIV)
+	$(MAKE) proof-strobe proof-strobe-case
 
 # tag_lookup with a term of the strobe enable stuck at 1 equals the RTL from reset, and a copy
 # with a term dropped must be found different (exit 1)

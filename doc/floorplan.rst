@@ -189,6 +189,79 @@ stage. The stitch writes the flops of every chain in shift order to ``build/flow
 for the shift simulation. Note that the kit's scan flop has only an inverted output, so every chain
 inverts its data at each flop.
 
+Spare cells
+-----------
+
+From release 1.1 on, the base layers carry a pool of spare cells, so that a later change of the logic can
+be made in metal alone. The pool is placed by the stage ``flow/spares.tcl`` between global placement and
+the scan stitch. Its settings are in ``flow/settings.tcl`` (``spare_*``).
+
+The pool is made of groups of 27 gates, each with four low tie cells of its own:
+
+==========  =====  ==========================================
+Cell        Count  Typical use in a change
+==========  =====  ==========================================
+INVx1       4      polarity of flop outputs, which are inverted
+BUFx2       1      a split of a long branch
+NAND2x1     2      two-input terms
+NOR2x1      2      two-input terms, next-state logic
+AND2x2      2      select terms
+OR2x2       2      a new source merged into a data input
+AND3x1      1      state and field decodes
+OR3x1       1      enable terms
+AO21x1      2      a field added to a read multiplexer
+OA21x2      1      a field masked off
+AOI22x1     1      two-way selection
+AND4x1      2      address decodes
+OR4x1       4      all-ones and all-zeros tests of counter and mask bits
+AND5x1      1      wide decodes
+XOR2x1      1      parity and compare
+==========  =====  ==========================================
+
+Groups stand in clusters, each at the middle of the flops of one unit after global placement (the median
+of their x and of their y, found by the register names that synthesis keeps). A cluster's groups stand
+on a square spiral of 4 um steps around that point, and the detailed placement that follows makes them
+legal. The clusters follow the units where a late change is likely and where a change would otherwise
+need long wires:
+
+==============  =====================================  ======  ======  ========
+Cluster         Unit                                   Groups  Flops   Clock
+==============  =====================================  ======  ======  ========
+registers       ``u_bank_regs``                        7       2       clk
+ring_node       ``u_ring_node``                        1       2       ring_clk
+issue           ``u_issue_control``                    1       2       clk
+tag_lookup      ``u_tag_lookup``                       2       2       clk
+request         ``u_req_stage``                        1       2       clk
+response        ``u_rsp_queue``                        2       2       clk
+tile_0 to 3     check and merge logic of each tile     1 each  2 each  clk
+bch_lane_0, 1   each BCH lane                          1 each  2 each  clk
+==============  =====================================  ======  ======  ========
+
+The register bank gets seven groups because register changes are the most frequent late changes and
+often test the error counters. A status bit over all five 16-bit counters needs 80 inputs, which is 25
+four-input gates (20 for the 16-bit quarters and 5 to join them), so the cluster holds 28 ``OR4x1``. The
+tag lookup and the response queue get two groups for their size (1,900 and 2,600 flops). Every cell is
+of the regular threshold voltage, the kit's middle flavour, because a spare cannot be swapped to another
+flavour without a change of the base layers.
+
+Every input of a spare gate is tied low, each group's inputs spread over its four ``TIELOx1`` cells so
+that no tie drives more than about 18 inputs, and every output is left unconnected. One ``TIEHIx1`` per
+cluster is kept for a change that needs a constant one. The gates and ties are set ``dont_touch``, so
+that repair neither resizes nor removes them, and fill only fills the gaps around them. They have no
+clock pin, so the clock tree does not see them.
+
+Each cluster also has two scan flops (``SDFHx1``) whose data input is tied low. They are clocked straight
+by the unit's clock, with no clock gate, so that once a change uses one it obeys the test rules with no
+further step. Their scan and test pins are those of every other flop, and the stitch puts them on a chain
+of their clock. A gate with its enable tied low would leave them without a clock in mode func, and the
+scan inputs that follow them on a chain untimed, which the sign-off rejects as unconstrained ends (seen
+in an early run of the first base). The flops are left free of ``dont_touch``, because the tree builder
+stops on a ``dont_touch`` sink.
+
+The pool has 656 cells: 540 gates, 80 low and 12 high ties, and 24 flops. A group covers 2.62 um2, and
+the pool 20 x 2.62 + 24 x 0.36 + 12 x 0.04 = 61.8 um2, which is 0.67% of the 9,172 um2 of cells of the
+routed base.
+
 Clock tree and routing
 ----------------------
 

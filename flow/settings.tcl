@@ -42,6 +42,29 @@ set m7_strap_pitch 10.8
 # global placement
 set place_density 0.62
 
+# spare cells: each cluster stands at the middle of its unit's flops and holds that many groups of gates
+# and that many scan flops on the unit's clock
+set spare_vt R
+set spare_group {INVx1 4 BUFx2 1 NAND2x1 2 NOR2x1 2 AND2x2 2 OR2x2 2 AND3x1 1 OR3x1 1 AO21x1 2 OA21x2 1 AOI22x1 1
+    AND4x1 2 OR4x1 4 AND5x1 1 XOR2x1 1}
+set spare_ties_low 4
+set spare_flops 2
+set spare_group_pitch 4.0
+set spare_clusters {
+    registers   {u_bank_regs.*}                 7 clk
+    ring_node   {u_ring_node.*}                 1 ring_clk
+    issue       {u_issue_control.*}             1 clk
+    tag_lookup  {u_tag_lookup.*}                2 clk
+    request     {u_req_stage.*}                 1 clk
+    response    {u_rsp_queue.*}                 2 clk
+    tile_0      {g_tile??0??.u_data_tile.*}     1 clk
+    tile_1      {g_tile??1??.u_data_tile.*}     1 clk
+    tile_2      {g_tile??2??.u_data_tile.*}     1 clk
+    tile_3      {g_tile??3??.u_data_tile.*}     1 clk
+    bch_lane_0  {u_bch_unit.g_lane??0??.*}      1 clk
+    bch_lane_1  {u_bch_unit.g_lane??1??.*}      1 clk
+}
+
 # scan
 set scan_chain_count 16
 set ring_scan_chains {15}
@@ -59,6 +82,8 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
     BUFx24_ASAP7_75t_SL}
 set east_registers {u_rsp_queue.rsp_data* u_rsp_queue.rsp_status* u_rsp_queue.rsp_valid*}
 set hold_margin 5
+# hold uncertainty of the first flop of each chain: the constraints' 8 ps and 15 ps more
+set port_hold_uncertainty 23
 
 # routing
 set signal_layers M2-M7

@@ -20,3 +20,18 @@ source $platform_dir/setRC.tcl
 
 # the cells that synthesis bars, with the scan flops free
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* SDFL* DHL* DLL*}
+
+# sign-off reads the fast corner's mean clock arrival, from which every port budget counts, about 10 ps
+# earlier than this flow does with its own extraction and cell views; a scan input reaches the first flop of
+# its chain through one port buffer, which leaves it the least hold slack of all ports, so those flops get that
+# much more hold margin here
+set chain_heads {}
+foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
+    set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+    if {[llength $clock_pin]} {
+        lappend chain_heads $clock_pin
+    }
+}
+if {[llength $chain_heads]} {
+    set_clock_uncertainty -hold $port_hold_uncertainty [lsort -unique $chain_heads]
+}

@@ -29,3 +29,33 @@ llc_bank,setup_slack_ns,0.030128
 llc_bank,synth_cells,46314
 llc_bank,timed_endpoints,48412
 llc_bank,wire_length_um,848200
+llc_bank_base,bench_bch_lanes,2
+llc_bank_base,bench_clean_read_latency_cycles,7
+llc_bank_base,bench_clean_stream_cycles,2054
+llc_bank_base,bench_clean_stream_sectors,2048
+llc_bank_base,bench_flagged_stream_cycles,2059
+llc_bank_base,bench_flagged_stream_sectors,1024
+llc_bank_base,bench_full_load_end_ns,6657.6
+llc_bank_base,bench_full_load_start_ns,4766.9
+llc_bank_base,bench_idle_end_ns,10452.2
+llc_bank_base,bench_idle_start_ns,8566.2
+llc_bank_base,bench_quarter_load_end_ns,8543.6
+llc_bank_base,bench_quarter_load_start_ns,6657.6
+llc_bank_base,bench_rmw_end_ns,8723.7
+llc_bank_base,bench_rmw_start_ns,4766.9
+llc_bank_base,bench_same_set_fill_cycles_per_request,2.03
+llc_bank_base,cell_area_um2,9133.6
+llc_bank_base,clean_cycles_per_sector,1.00293
+llc_bank_base,core_area_um2,46255.6
+llc_bank_base,die_area_um2,48138
+llc_bank_base,excepted_endpoints,324
+llc_bank_base,exceptions,10
+llc_bank_base,flagged_rate_against_lanes,1.00537
+llc_bank_base,hold_slack_ns,0.009351
+llc_bank_base,max_delays_ns,0.943
+llc_bank_base,period_ns,0.943
+llc_bank_base,power_mw,93.4507
+llc_bank_base,setup_slack_ns,0.016064
+llc_bank_base,synth_cells,46314
+llc_bank_base,timed_endpoints,48460
+llc_bank_base,wire_length_um,858276

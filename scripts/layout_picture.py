@@ -345,8 +345,14 @@ def floorplan(args):
 
 def bumps(config_file, net):
     """Bumps of one net as (x, y, feed points), from the sign-off configuration's power sources."""
-    with open(config_file, "rb") as stream:
-        sources = tomllib.load(stream).get("power", {}).get("sources", {}).get(net)
+    sources = None
+    configs = [config_file]
+    while configs and not sources:
+        with open(configs.pop(), "rb") as stream:
+            config = tomllib.load(stream)
+        sources = config.get("power", {}).get("sources", {}).get(net)
+        includes = config.get("include", [])
+        configs.extend([includes] if isinstance(includes, str) else includes)
     if not sources:
         raise SystemExit(f"error: {config_file} has no power sources for {net}")
     groups = []

@@ -38,17 +38,38 @@ reason = [
 ]
 
 
+skipping = []
+
+
 def rewrite(line):
+    # the procedure that picks the reference register goes, since the arrivals below replace it
+    if skipping:
+        if re.match(r"\}\s*$", line):
+            skipping.clear()
+        return []
+    if re.match(r"proc port_clock\b", line):
+        skipping.append(line)
+        return []
     if re.match(r"\s*source\s+/opt/signoff/", line):
         return reason
-    found = re.match(r"(\s*)set (\w+)_clock \[at_mean_arrival (\w+)\]\s*$", line)
+    found = re.match(r"(\s*)set (\w+)_(setup|hold) \[port_clock (\w+) (max|min)\]\s*$", line)
     if found:
-        indent, prefix, clock = found.groups()
+        indent, prefix, _, clock, _ = found.groups()
         if clock not in clocks:
             sys.exit(f"no arrival measured for {clock}")
+        if prefix in clock_variables:
+            return []
         clock_variables[prefix] = clock
         return [f"{indent}set {prefix}_clock {{-clock {clock}}}",
                 f"{indent}lassign [dict get $clock_arrival {clock}] {prefix}_early {prefix}_late"]
+    found = re.match(r"(\s*set_(input|output)_delay )\{\*\}\$(\w+)_(setup|hold) (-max|-min) (\S+)( .*)$", line)
+    if found:
+        head, direction, prefix, _, side, delay, tail = found.groups()
+        if prefix not in clock_variables:
+            sys.exit(f"a port delay uses ${prefix}_setup or _hold before it is set: {line.strip()}")
+        sign = "+" if direction == "input" else "-"
+        edge = "late" if (direction == "input") == (side == "-max") else "early"
+        return [f"{head}{{*}}${prefix}_clock {side} [expr {{{delay} {sign} ${prefix}_{edge}}}]{tail}"]
     found = re.match(r"(\s*set_(input|output)_delay \{\*\}\$(\w+)_clock (-max|-min)) (\S+)( .*)$", line)
     if found:
         head, direction, prefix, side, delay, tail = found.groups()
@@ -71,7 +92,8 @@ for line in args.mode_sdc.read_text().splitlines():
 
 # nothing may lead outside the file
 text = "\n".join(lines) + "\n"
-left = [line for line in lines if re.match(r"\s*source\b", line) or "at_mean_arrival" in line or "/opt/" in line]
+left = [line for line in lines if re.match(r"\s*source\b", line) or "at_mean_arrival" in line or "port_clock" in line
+        or "/opt/" in line]
 if left:
     sys.exit("lines that need another file:\n" + "\n".join(left))
 args.output.write_text(text)

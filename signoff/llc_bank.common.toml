@@ -1,10 +1,4 @@
 include = "signoff/llc_bank.limits.toml"
-design = "design.json"
-
-[files]
-synth = "build/synth/llc_bank.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
