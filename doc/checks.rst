@@ -6,8 +6,9 @@ on its netlists. A few targets of the specification, and two properties that
 the test plan asks for, are measured by the project's own scripts instead:
 the idle and quarter-load power ratios, the power drawn with the root clock
 gate open and no stage valid, the macros that a clean read enables, the
-control outputs after reset in a four-state simulation, and the scan shift
-through every chain. Flip-flops behind clock gates and the SLVT share are
+control outputs after reset in a four-state simulation, the scan shift
+through every chain, and the capture of one scan pattern with its timing.
+Flip-flops behind clock gates and the SLVT share are
 counted by ``scripts/netlist_figures.py``.
 
 Each check is a make target. It copies the netlist that it reads into its own
@@ -39,6 +40,15 @@ run crashes, times out, or leaves a line that the check needs unprinted.
      - a shifted pattern through each of the 16 chains
      - every chain
      - ``SCAN_NETLIST``
+   * - ``scan-capture``
+     - one capture of a loaded pattern, flip-flop by flip-flop
+     - every bit known and equal to the reference
+     - ``SCAN_NETLIST`` and ``CAPTURE_REFERENCE``
+   * - ``capture-timing``
+     - setup at SS and hold at FF of the capture paths that mode func leaves
+       untimed
+     - slack >= 0
+     - ``CAPTURE_LAYOUT`` and ``CAPTURE_SPEF_DIR``
    * - ``shift-power``
      - standard-cell and macro power in shift mode at 100 MHz
      - shift clocks at 10 ns
@@ -46,7 +56,7 @@ run crashes, times out, or leaves a line that the check needs unprinted.
    * - ``checks-cases``
      - each check on its bad input from ``tests/cases``
      - each must fail
-     - RTL, ``CHECK_NETLIST``, ``SCAN_NETLIST``
+     - RTL, ``CHECK_NETLIST``, ``SCAN_NETLIST``, the capture inputs
 
 The targets are defined in ``tools/checks.mk``. Its variables are these.
 
@@ -73,9 +83,22 @@ The targets are defined in ``tools/checks.mk``. Its variables are these.
    * - ``SCAN_NETLIST``
      - ``build/flow/4_place.v``
      - stitched netlist of the scan check, written by the flow
+   * - ``CAPTURE_REFERENCE``
+     - ``build/synth/llc_bank.v``
+     - synthesized netlist before scan, the reference of the capture check
+   * - ``CAPTURE_LAYOUT``
+     - ``build/flow/final.def``
+     - layout of the capture timing
+   * - ``CAPTURE_SPEF_DIR``
+     - ``build/signoff/llc_bank/parasitics``
+     - folder of the sign-off parasitics ``SS.spef`` and ``FF.spef``
+   * - ``CAPTURE_SDC``
+     - ``constraints/capture.sdc``
+     - constraints of the capture timing
    * - ``CHECK_SEED``
      - 1
-     - random start of the macro and power runs
+     - random start of the macro and power runs, and the loaded pattern of the
+       capture check
    * - ``FOUR_STATE_TESTS``
      - ``basic core_reset``
      - testbench runs of the four-state check
@@ -248,7 +271,145 @@ from the chain's length on, ``scan_out[i]`` must equal the bit that entered
 one chain length earlier, inverted when the parity is odd. A chain that mixes
 in a flip-flop of the other clock loses its pattern in the phase that runs
 its own clock alone, and a clock gate that stays shut in shift loses the
-pattern in every phase. Capture and the timing of the chains are not checked.
+pattern in every phase. The timing of the chains is not checked here, and
+capture has a check of its own.
+
+Scan capture
+------------
+
+``make scan-capture`` loads a pattern into every chain of ``SCAN_NETLIST``,
+applies the capture frame of the specification (section Scan capture) and
+unloads the chains. The result is compared, flip-flop by flip-flop, with the
+same capture in the synthesized netlist before scan (``CAPTURE_REFERENCE``).
+That netlist has no scan flip-flops, clock tree, hold buffers or ECO, so the
+reference shares none of the layout's changes with the netlist under test.
+The RTL is no reference here, because an inferred clock gate held open turns
+a register's enable into a plain load, which the RTL does not show.
+
+``scripts/scan_chains.py`` traces the chains as for the scan shift and also
+writes their order, with the parity from ``scan_in[i]`` to the scan input of
+each flip-flop. ``scripts/scan_capture.py`` then gives every flip-flop a
+random state from seed ``CHECK_SEED`` and turns it into the bits that each
+``scan_in[i]`` must carry. It writes a copy of the reference whose inferred
+clock gates take the test enable of the instantiated ones, as the floorplan
+stage joins them.
+
+The harness ``tests/harness/scan_capture_top.sv`` runs twice. The netlist
+run shifts the load in for the length of the longest chain with ``scan_en``
+and ``test_mode`` high, runs the capture frame and shifts the response out
+while sampling ``scan_out`` before every edge. It reaches inside the design
+only to set the read data of the 13 macro models before the capture edge,
+because that data comes from whatever the last shift edge read. The
+reference run replaces the synthesized netlist's flip-flops with the models
+of ``tests/harness/scan_capture_cells.sv``, which take their state by
+instance name, since the kit's models keep it in a primitive. It sets every
+flip-flop and the same macro read data, runs the same frame and writes every
+flip-flop's state.
+
+The check fails on any bit that is not 0 or 1 on either side, on a chain
+that is not traced or has fewer unloaded bits than flip-flops, on a
+difference, on a reference flip-flop that no chain holds, and when no
+flip-flop changes at the capture. A flip-flop that the reference lacks is
+accepted only as a spare, that is when a tie-low cell drives its ``D`` pin.
+Its expected value is 0, because ``test_mode`` opens its gate, and it is
+loaded with 1. Spares are counted and listed. Any other such flip-flop fails.
+
+On the release 1.0 layout (``build/flow/final.v`` with the sum
+``31ba23b0e84526eb``, reference ``b98e6540c69679ce``) the check passed in
+about 15 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seed 1
+     - Seed 3
+   * - chains read
+     - 16
+     - 16
+   * - flip-flops compared
+     - 10,212
+     - 10,212
+   * - flip-flops changed by the capture
+     - 5,072
+     - 5,068
+   * - unknown or wrong bits
+     - 0
+     - 0
+   * - spare flip-flops
+     - 0
+     - 0
+   * - inferred gates joined in the reference
+     - 1,677
+     - 1,677
+
+Few registers take a value across the clocks, and most patterns leave them
+masked. With seed 1 no expected bit depends on the order of the two capture
+edges. With seed 3 one does (``u_access_sync.u_acknowledge_sync.first``),
+and a run of the netlist with both clocks on one edge failed on exactly that
+flip-flop. The registers behind the macros are compared against the set read
+data only, so the macros' own read at the capture edge is not checked.
+
+Capture timing
+--------------
+
+``make capture-timing`` runs ``scripts/capture_timing.tcl`` twice on
+``CAPTURE_LAYOUT``, at SS for setup and at FF for hold, each in a session of
+its own with the kit's Liberty of that corner and the sign-off parasitics of
+``CAPTURE_SPEF_DIR``, under ``constraints/capture.sdc``. The script first
+checks that ``test_mode`` reaches nothing but the test pins of clock gates.
+It then reports the worst slack of each group below. A group fails on
+negative slack, on an unconstrained endpoint, on a selection that matches
+no object and on a query that finds no path. The target also fails when a
+session prints a timer warning or error, such as a constraint that matches
+nothing.
+
+The two groups of one clock are not needed for coverage, since mode func
+times them with the same clock network. They are reported to compare with
+sign-off, whose worst hold in func at FF is the same path at +9.4 ps.
+
+On the release 1.0 layout (``build/flow/final.def`` and the sign-off
+parasitics of that build) the check passed. ``test_mode`` reaches the test
+pins of all 1,697 clock gates and nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Endpoints
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``clk`` to ``ring_clk``
+     - 35
+     - 4,608.6
+     - 15,109.2
+   * - ``ring_clk`` to ``clk``
+     - 60
+     - 14,588.4
+     - 4,930.6
+   * - ``rst_n``, ``ring_rst_n``
+     - 4
+     - 5,043.6
+     - 9,951.3
+   * - ``scan_en``
+     - 10,212
+     - 4,092.6
+     - 10,048.1
+   * - ``clk`` to ``clk``
+     - 23,632
+     - 19,088.3
+     - 9.3
+   * - ``ring_clk`` to ``ring_clk``
+     - 161
+     - 19,246.3
+     - 11.1
+
+The worst crossing for hold is ``u_ring_node.frame_address[7]`` to
+``u_bank_regs.request_address[7]``, and for setup
+``u_bank_regs.access_read_data[25]`` to ``u_ring_node.frame_data[25]``. The
+``scan_en`` tree takes about 0.9 ns of the 5 ns at SS. The ``ring_clk`` to
+``clk`` group includes the ring outputs, which the tester strobes at the
+first unload edge.
 
 Bad inputs
 ----------
@@ -282,6 +443,22 @@ each check fails for the reason given.
    * - shift-power
      - ``shift_power_fast.sv``: the chains shifted with 8 ns clocks
      - ``clk`` toggles at a period of 8 ns, 10 ns expected
+   * - scan-capture
+     - ``capture_damaged.py``: the test pins of 20 inferred clock gates on
+       ``scan_en`` alone, the ``D`` pin of ``u_rsp_queue.rsp_status[0]``
+       left open, and three flip-flops spliced into a chain, two of them
+       spares as the flow builds them and one with a ``D`` pin that is no tie
+     - differences behind the shut gates, an X unloaded, the third flip-flop
+       refused as a spare, and the two spares counted without a failure
+   * - capture-timing
+     - ``capture_skewed.sdc``: the capture constraints with ``clk`` delayed
+       by 4.99 ns at its source
+     - negative setup slack from ``clk`` to ``ring_clk`` at SS
+
+On the release 1.0 layout both capture cases failed as required. The damaged
+netlist gave 59 wrong bits and one X, refused the third flip-flop and counted
+the two spares without a failure, and the skewed constraints gave -381.4 ps
+of setup from ``clk`` to ``ring_clk`` at SS.
 
 The other checks that ``make signoff`` runs after the sign-off command have
 bad inputs of their own.

@@ -20,6 +20,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--chains", type=int, default=16)
+    parser.add_argument("--order", help="file for each chain's flip-flops in shift order, with the parity at each scan input")
     arguments = parser.parse_args()
 
     ports, instances, aliases = read_netlist(arguments.netlist)
@@ -91,12 +92,14 @@ def main():
 
     problems = []
     chained = set()
+    orders = []
     for chain in range(arguments.chains):
         start = f"scan_in[{chain}]"
         if start not in port_set:
             problems.append(f"chain {chain}: no port {start}")
             continue
         flops = []
+        entry_parity = []
         parity = 0
         net = start
         while True:
@@ -123,6 +126,7 @@ def main():
                 break
             chained.add(name)
             flops.append(name)
+            entry_parity.append(parity)
             parity ^= 1 if "QN" in pins_of[name] else 0
             net = pins_of[name].get("QN", pins_of[name].get("Q"))
         if flops is None:
@@ -139,6 +143,7 @@ def main():
             continue
         clock = next(iter(clocks))
         print(f"chain {chain} {clock} {len(flops)} {parity} {flops[0]} {flops[-1]}")
+        orders.append((chain, clock, parity, flops, entry_parity))
 
     flops_total = [name for name, master, _ in instances if FLOP.match(master)]
     outside = [name for name in flops_total if name not in chained]
@@ -150,6 +155,11 @@ def main():
         problems.append(f"and {len(outside) - 5} more flip-flops on no chain")
     for line in problems:
         print(f"FAIL {line}")
+    if arguments.order:
+        with open(arguments.order, "w") as listing:
+            for chain, clock, parity, flops, entry_parity in orders:
+                for position, (flop, inversions) in enumerate(zip(flops, entry_parity)):
+                    listing.write(f"{chain} {clock} {parity} {position} {inversions} {flop}\n")
     return 1 if problems else 0
 
 
