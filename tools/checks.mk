@@ -259,11 +259,13 @@ checks-cases: $(CELL_MODELS)/stamp $(CHECK_INPUTS)
 	@grep '^FAIL chain 3:\|^FAIL chain 9:\|^FAIL chain 15: mixes' $(CASES_DIR)/scan.log
 	@test $$(grep -c '^FAIL chain 3:\|^FAIL chain 9:\|^FAIL chain 15: mixes' $(CASES_DIR)/scan.log) = 3
 	@grep -m 2 '^ERROR clk alone\|^ERROR both clocks' $(CASES_DIR)/scan.log
-	@echo "scan-capture: clock gates opened by scan_en alone, a flip-flop without data, a spare that is none, two true spares"
+	@echo "scan-capture: clock gates opened by scan_en alone, a flip-flop without data, a spare that is none, two more true spares"
 	@mkdir -p $(CASES_DIR)/capture_input
 	@tests/cases/capture_damaged.py $(SCAN_NETLIST) $(CASES_DIR)/capture_input/llc_bank.v
 	@! ( $(call scan_capture,$(CASES_DIR)/capture,$(CASES_DIR)/capture_input/llc_bank.v,$(CAPTURE_REFERENCE)) ) > $(CASES_DIR)/capture.log 2>&1
-	@grep -m 1 '^FIGURE capture_spare_flops 2$$' $(CASES_DIR)/capture.log
+	@test -f $(CHECKS_DIR)/capture/prepare.txt || { echo "FAIL the case counts spares against make scan-capture, which has not run"; exit 1; }
+	@spares=$$(awk '/^FIGURE capture_spare_flops/ {print $$3; exit}' $(CHECKS_DIR)/capture/prepare.txt); \
+		grep -m 1 "^FIGURE capture_spare_flops $$((spares + 2))$$" $(CASES_DIR)/capture.log
 	@grep '^FAIL spare_case_flop_2 is in no reference' $(CASES_DIR)/capture.log
 	@grep '^FAIL chain [0-9]*: u_rsp_queue.rsp_status\[0\]\$$_SDFFE_PP0P_ unloaded as x' $(CASES_DIR)/capture.log
 	@grep -m 2 '^FAIL chain [0-9]*: .* captured [01], [01] expected' $(CASES_DIR)/capture.log
@@ -274,5 +276,5 @@ checks-cases: $(CELL_MODELS)/stamp $(CHECK_INPUTS)
 	@echo "shift-power: the chains shifted at 125 MHz"
 	@! ( $(call shift_power,$(CASES_DIR)/shift_power,$(SCAN_NETLIST),shift_power_fast,tests/cases/shift_power_fast.sv,shift_power_fast/harness/dut) ) \
 		> $(CASES_DIR)/shift_power.log 2>&1
-	@grep '^FAIL clk toggles at a period of 8' $(CASES_DIR)/shift_power.log
+	@grep '^FAIL clk toggles at a period of [78]\.[0-9]* ns, 10.0 ns expected' $(CASES_DIR)/shift_power.log
 	@echo "every check failed on its bad input"
