@@ -108,8 +108,9 @@ figures: $(FLOW_DIR)/4_place.v
 
 unit:
 	bash tests/unit/run_ecc.sh
+	bash tests/unit/run_bank_regs.sh build/unit/bank_regs
 
-ci: function place check check-case equiv early figures
+ci: function unit place check check-case equiv early figures
 
 # release 1.1: the register change of eco/ on a copy of the frozen RTL and testbench, and its synthesis,
 # which the metal-only ECO of the routed base must equal

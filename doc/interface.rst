@@ -553,17 +553,20 @@ All registers are 32 bits and live in the core domain. Counters saturate at
    * - 0x00
      - ID
      - read
-     - [31:16] 0x11C0, [15:8] ``BCH_LANES``, [7:0] 0x01
+     - [31:16] 0x11C0, [15:8] ``BCH_LANES``, [7:0] revision of the metal
+       layers, 0x02
    * - 0x01
      - CONTROL
      - write
      - [0] BIST_START, [1] CLEAR_LOST (clears every lost mark); reads 0
    * - 0x02
      - STATUS
-     - read
+     - read, read clears [5]
      - [0] BIST_BUSY, [1] BIST_DONE (a BIST ended since reset), [2]
        BIST_REFUSED (the last ring request for BIST was refused), [3] LOST
-       (some set is lost)
+       (some set is lost), [4] SATURATED (a counter from 0x04 to 0x08 stands
+       at 65535), [5] UE_PENDING (an uncorrectable data error since the
+       last read of STATUS that returned it)
    * - 0x03
      - BIST_RESULT
      - read
@@ -614,6 +617,21 @@ All registers are 32 bits and live in the core domain. Counters saturate at
      - read
      - [25:0] corrected entry bits [25:0], [26] disable bit, [27] a single
        error was corrected, [28] uncorrectable
+
+ID[7:0] is the revision of the metal layers. It is 0x02 in release 1.1,
+which changes the metal layers alone, and was 0x01 in release 1.0.
+
+SATURATED follows the current values of the five counters, so the write that
+clears the last counter at 65535 also clears SATURATED.
+
+UE_PENDING is set by every response that UE_COUNT counts, also while
+UE_COUNT stands at 65535, and a core reset clears it. Such a response is
+counted, and sets UE_PENDING, at the first ``clk`` edge after the edge that
+transfers it. A read of STATUS returns UE_PENDING as it stood before the edge
+at which the core answers (C5 in Reply time) and clears it at that edge. When
+a response sets UE_PENDING at that same edge, the set wins and the next read
+returns it, so no uncorrectable error is lost between two reads. Writes, and
+reads of other registers, leave UE_PENDING unchanged.
 
 Test ports
 ----------

@@ -96,7 +96,8 @@ Units
    * - ``ring_node``
      - register ring node on ``ring_clk``
    * - ``bank_regs``
-     - configuration, counters and BIST control on ``clk``
+     - configuration, ID, STATUS with its saturation and pending-error
+       bits, error counters and BIST control on ``clk``
    * - ``clock_gate``, ``sync_2ff``, ``reset_sync``, ``handshake_sync``
      - wrappers of the ICG cell and the synchronizers
    * - ``sram_data``, ``sram_secded``, ``sram_bch``, ``sram_tag``
@@ -342,6 +343,63 @@ the access only wakes the gate, and every access spends that cycle whether
 the gate was open or shut. A register access on an idle bank therefore costs
 no latency over one on a busy bank, and its reply time is the one that
 *Interface of the cache bank* (section Reply time) gives.
+
+Scan capture
+~~~~~~~~~~~~
+
+A pattern is shifted in and out with both clocks at 10 ns, as in mode
+shift. Between load and unload lies one capture frame of 20 ns, in which
+``test_mode`` stays high and ``rst_n`` and ``ring_rst_n`` stay high. Times
+below count from the capture edge of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Event
+   * - -20 ns
+     - last shift edge of both clocks
+   * - -5 ns
+     - ``scan_en`` falls
+   * - 0
+     - ``clk`` rises once (capture)
+   * - 5 ns
+     - ``ring_clk`` rises once (capture)
+   * - 15 ns
+     - ``scan_en`` rises
+   * - 20 ns
+     - first unload edge of both clocks
+
+The two capture edges are staggered because the trees of ``clk`` and
+``ring_clk`` are not balanced against each other. A ``ring_clk`` register
+fed from the core domain captures the value that ``clk`` has just launched.
+The macros are clocked through their open gates at the capture edge like any
+register, but their read data at that edge is what the last shift edge
+read, so registers behind a macro capture a value that the pattern does not
+set.
+
+``test_mode`` reaches only the test pins of the clock gates, through
+``test_mode | scan_en``. The bank has no clock multiplexer, no reset bypass
+and no asynchronous set or clear, since both resets are synchronized by
+plain flip-flops. The clock network is therefore the same in capture as in
+func, and the hold check of mode func at FF covers every capture path
+between registers of one clock, since a hold check of one clock does not
+depend on its period. The gate enables do not matter in capture, because the
+test pin holds every gate open.
+
+Mode func leaves these capture paths untimed:
+
+* crossings between ``clk`` and ``ring_clk``, which func treats as
+  asynchronous (no hold check, setup bounded to 943 ps)
+* ``rst_n`` and ``ring_rst_n``, which func bounds by a maximum delay without
+  a hold check
+* ``scan_en``, which is constant in func and in shift but changes twice in
+  the frame
+
+The capture constraints (mode capture) time them with both clocks at a
+period of 20 ns, ``ring_clk`` rising 5 ns after ``clk``, and every input
+changed by the tester 15 ns into the frame. Each crossing then has 5 ns of
+setup (``clk`` to ``ring_clk``) or of hold (``ring_clk`` to ``clk``).
 
 Targets
 -------

@@ -295,7 +295,8 @@ Figures
 Not covered
 -----------
 
-* Counter saturation at 65535, which needs far longer runs.
+* Counter saturation at 65535 in the release 1.0 testbench, and TAG_UE_COUNT
+  at 65535 at the ports in release 1.1 (see Release 1.1).
 * The outcomes that the specification leaves open, listed above.
 * A single stuck bit in a tag entry, whose tag field after BIST is not
   specified.
@@ -427,3 +428,80 @@ own proof checker accepted their certificates. On 2026-12-20 at 11:59 UTC
 ``make proof-strobe THREADS=1`` passed in 21 s, and ``make proof-strobe-case
 THREADS=1`` found the copy different at output ``busy`` in the eighth frame
 after reset, in 33 s.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the registers alone: ID[7:0] reads 0x02, and STATUS
+gains SATURATED and UE_PENDING (*Interface of the cache bank*, section
+Registers). Its testbench and model are those of ``tb/`` with
+``eco/release_1_1.patch`` applied to a copy, as its RTL is. The model sets
+UE_PENDING with every data error that it counts in UE_COUNT, clears it when
+it answers a read of STATUS, and takes SATURATED from its counters, so every
+STATUS read of the twelve runs checks both bits. Three runs have new cases.
+
+* ``+test=ecc`` ends by taking UE_COUNT, REPLAY_COUNT, TAG_CE_COUNT and
+  CE_COUNT to 65535 one at a time, each while the others are below it. All
+  counters and STATUS are read there, and STATUS again after the counter's
+  clear. A read of way 2 in set 50 or 52 is replayed and uncorrectable, and
+  its lookup corrects a stuck bit in its set's tag entry, so it counts in the
+  first three. The two sets alternate, because a lookup right behind one of
+  its own set takes the row that the one ahead writes (*Pipeline*, section
+  Lookup) and sees no error. CE_COUNT comes from reads of a sector with one
+  flipped bit. One more uncorrectable read once UE_COUNT stands at 65535 must
+  leave it there and set UE_PENDING. This part takes about 131,000 reads and
+  270,000 cycles.
+* ``+test=ring +ring_period_ns=6.601`` checks that an uncorrectable read sets
+  UE_PENDING, that reads of other registers and a write of STATUS keep it,
+  that the read which returns it clears it, and that corrected reads, a
+  replay, a tag correction and a retirement with its ERROR responses leave it
+  clear. An ERROR response is then held at the port with ``rsp_ready`` low
+  and taken so that it sets UE_PENDING at one of the five edges from two
+  before the answer edge of a STATUS read to two after, with UE_PENDING clear
+  and set beforehand. The testbench finds the answer edge by the rule of
+  Reply time, and the model orders the error against the read by that edge.
+  The run fails unless the error met the answer edge itself in both cases.
+* ``+test=core_reset +seed=3`` has an uncorrectable read before the reset in
+  mid-traffic, and the reset must clear its UE_PENDING.
+
+TAG_UE_COUNT is not taken to 65535 at the ports. At most 512 entries retire
+between two BISTs, so it would take 128 rounds of retirements, CLEAR_LOST and
+a ring BIST of at least 4,680 cycles (*Integration notes*, section Register
+ring), over 600,000 cycles in all. The unit test covers it.
+
+The unit test (``tests/unit/run_bank_regs.sh BUILD_DIR``) applies the patch
+to a copy in BUILD_DIR and drives ``bank_regs`` alone through its event and
+access ports. It takes each of the five counters to 65535 alone and reads
+STATUS one event short of it, at it, three events on and after the clear,
+then all five at once, cleared one by one. It raises an uncorrectable event
+one cycle before, in and after the decode cycle of a STATUS read, with
+UE_PENDING clear and set beforehand, checks that the four other events never
+set it, and that a core reset clears it. It makes 412 checks in about a
+second.
+
+``tests/unit/bank_regs_mutants.sh BUILD_DIR`` applies 25 hand-written mutants
+of the new lines to the patched copy, one at a time: each bit of ID[7:0],
+each counter's term of SATURATED and their OR, the set and clear terms of
+UE_PENDING with the parts of the clear, the priority of set over clear, the
+reset of UE_PENDING, and the positions of the two bits. For each it builds
+the testbench in Verilator, as the sign-off does, runs the runs that check
+that part and the unit test, and prints a table. Every mutant was caught.
+The TAG_UE_COUNT term of SATURATED was caught by the unit test alone, and the
+other 24 by both. The lost reset of UE_PENDING first passed ``+test=core_reset``,
+because the read of STATUS during the BIST after the reset cleared the bit
+before any check saw it. That read must now also show SATURATED and UE_PENDING
+clear, and the run catches the mutant with::
+
+    ERROR 6133.217 ns cycle 6504: frame during BIST: STATUS reply 8000 0002
+    0000 0021 is neither an error reply nor BIST_BUSY with SATURATED and
+    UE_PENDING clear
+
+All twelve runs passed on the patched RTL in Verilator. On a loaded machine
+they took 21.7 s of CPU time together, of which ``+test=ecc`` took 9.0 s,
+against 13.0 s for the release 1.0 testbench on the release 1.0 RTL run just
+before (9.1 s in the sign-off run above). They timed 1,053 register replies
+and left 24 untimed, where release 1.0 timed 965. All twelve also passed in
+the four-state simulator on a netlist synthesized from the patched RTL,
+starting from unknown values, and ``basic``, ``ecc``, ``core_reset`` and
+``ring`` again from a random start (seed 3). ``+test=ecc`` took 44 s there.
+The routed netlist of release 1.1 has not been simulated.
