@@ -6,6 +6,7 @@ read_db $::env(FLOW_INPUT)
 set removed 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_* [$inst getName]] && [string match AO21x1_* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
         incr removed
     }
