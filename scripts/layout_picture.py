@@ -33,6 +33,7 @@ UNITS = [
     ("memory test", "#9c755f", ["u_mbist"]),
     ("ring and registers", "#8cd17d", ["u_bank_regs", "u_ring_node", "u_access_sync", "u_ring_reset"]),
     ("clock tree", "#404040", ["clkbuf", "u_root_gate", "u_bch_unit_gate", "u_queue_gate"]),
+    ("spare cells", "#17becf", ["spare_"]),
     ("other", "#b0b0b0", []),
 ]
 
@@ -191,7 +192,7 @@ def unit_of(name):
     prefix = re.sub(r"\[\d+\]$", "", name.split(".", 1)[0])
     for number, (_, _, prefixes) in enumerate(UNITS):
         for start in prefixes:
-            if prefix == start or (start == "clkbuf" and prefix.startswith(start)):
+            if prefix == start or (start in ("clkbuf", "spare_") and prefix.startswith(start)):
                 return number
     if "." in name:
         return len(UNITS) - 1
