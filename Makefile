@@ -412,7 +412,7 @@ signoff-base: layout
 	signoff run signoff/llc_bank_base.toml -j $(THREADS)
 	$(MAKE) own-checks-base
 
-signoff-release: metal-eco views
+signoff-release: metal-eco views release-sources release-synth
 	signoff run signoff/llc_bank.toml -j $(THREADS)
 	$(MAKE) own-checks-release
 
