@@ -259,8 +259,28 @@ in an early run of the first base). The flops are left free of ``dont_touch``, b
 stops on a ``dont_touch`` sink.
 
 The pool has 656 cells: 540 gates, 80 low and 12 high ties, and 24 flops. A group covers 2.62 um2, and
-the pool 20 x 2.62 + 24 x 0.36 + 12 x 0.04 = 61.8 um2, which is 0.67% of the 9,172 um2 of cells of the
+the pool 20 x 2.62 + 24 x 0.36 + 12 x 0.04 = 61.8 um2, which is 0.67% of the 9,134 um2 of cells of the
 routed base.
+
+The project's figures count the pool as the layout holds it. Its cells are in the cell counts, the cell
+area and the utilization, because they take sites. Its 24 flops count as flops without a clock gate in
+the gated share, because they have none, and its gates as RVT cells in the SLVT share. Its leakage and
+the clock pins of its flops are in every power figure, since the power checks read the layout's netlist.
+The targets were measured again on the base with the pool, in the clean-checkout ``make signoff`` of
+commit ``0066008``, and compare with release 1.0 as follows:
+
+=========================================  ===============  ===============  ===========
+Figure                                     Release 1.0      Base with pool   Target
+=========================================  ===============  ===============  ===========
+idle standard-cell power, of full load     5.54%            5.31%            15%
+quarter load, of full load                 37.8%            37.4%            40%
+root gate open, no stage valid             13.65%           12.95%           about 20%
+flops behind clock gates                   99.5%            99.27%           92%
+SLVT cells                                 8.7%             6.88%            35%
+hold at FF (sign-off)                      +9.4 ps          +9.4 ps          0
+IR drop, VDD and VSS (sign-off)            2.05%, 1.80%     2.07%, 1.90%     2.4%
+die                                        48,138 um2       48,138 um2       48,140 um2
+=========================================  ===============  ===============  ===========
 
 Clock tree and routing
 ----------------------
@@ -389,52 +409,59 @@ Results
 ~~~~~~~
 
 Slacks are in ps, from estimates on the placement at the clock tree and on the global routes at global
-routing, and after extraction from detailed routing on. The figures are those of the clean-checkout
-``make signoff`` run of 2026-12-20 (layout stages from 11:10 to 11:14 UTC, eight threads). The global
-route ended with no overflow, detailed routing left no violation, and the ECO found nothing to repair.
+routing, and after extraction from detailed routing on. The figures are those of the base of release 1.1,
+with the spare pool, in the clean-checkout ``make signoff`` of commit ``0066008`` (layout stages from
+19:42 UTC on 2026-12-20, eight threads). The global route ended with no overflow, detailed routing left no
+violation, and the ECO stage repaired the setup misses that detailed routing left.
 
 ============  ===========  ===========  ===========  ===========  =========  ==============  ===========
 Stage         Setup SS     Hold SS      Setup FF     Hold FF      Cells      Cell area um2   Utilization
 ============  ===========  ===========  ===========  ===========  =========  ==============  ===========
-clock tree    22.8         14.9         226.6        6.2          54,705     8,862           56.2%
-global route  14.5         14.9         235.5        8.7          56,060     8,979           56.4%
-route         27.4         13.7         247.5        9.6          56,060     8,979           56.4%
-ECO           27.4         13.7         247.5        9.6          56,060     8,979           56.4%
+clock tree    3.7          10.2         225.5        6.9          55,463     8,940           56.3%
+global route  2.6          12.7         244.4        9.7          57,581     9,134           56.7%
+route         -4.0         12.2         240.3        9.8          57,581     9,134           56.7%
+ECO           2.1          12.2         240.3        9.8          57,581     9,134           56.7%
 ============  ===========  ===========  ===========  ===========  =========  ==============  ===========
 
 Cells exclude the 5,913 taps and the fill, and utilization counts cells, taps and SRAMs over the core.
-The total negative slack is zero at every stage. SLVT cells are 8.7% of all cells.
-
-Sign-off's own extraction of the same layout gives 30.1 ps of setup slack at SS in mode func and 9.4 ps
-of hold slack at FF in both modes (run of 11:15 to 12:08 UTC in the same checkout).
+The total negative slack is zero at every stage but routing (-10.3 ps). SLVT cells are 6.9% of all
+cells. The flow reads setup about 14 ps short of sign-off's own extraction, which gives +16.1 ps at SS in
+mode func and +9.4 ps of hold at FF in both modes for the base, and the same for release 1.1.
 
 Worst paths
 ~~~~~~~~~~~
 
-The five worst setup paths at SS in mode func, and the worst hold paths at FF, as sign-off reports them
-for that run:
+The five worst setup paths at SS in mode func, and the worst hold paths at FF, as the sign-off run of the
+base in that run reports them. Release 1.1 has the same worst paths, because the change adds no cell to
+any of them:
 
 ==========  =========================================  =========================================  ===========
 Check       Start (unit)                               End (unit)                                 Slack (ps)
 ==========  =========================================  =========================================  ===========
-setup SS    ``req_valid`` (port)                       ``ready`` (request stage)                  30.1
-setup SS    tag macro (tag lookup)                     ``h_match`` (tag lookup)                   31.8
-setup SS    tag macro (tag lookup)                     ``h_hit`` (tag lookup)                     33.4
-setup SS    tag macro (tag lookup)                     ``h_weak`` (tag lookup)                    34.4
-setup SS    ``req_mask[13]`` (port)                    ``capture[3]`` (request stage)             41.8
-hold FF     ``read_data[149]`` (data tile 2)           ``read_data[181]`` SI (data tile 2)        9.4
-hold FF     ``h_present[6]`` (tag lookup)              ``h_present[3]`` SI (tag lookup)           9.7
-hold FF     ``bist_active`` (memory test)              ``bist_data_addr[4]`` SI (memory test)     10.0
-hold FF     ``slot_mask[1][17]`` (response queue)      ``slot_data[2][141]`` SI (response queue)  10.0
-hold FF     ``bist_expect`` (data tile 2)              ``read_bch[47]`` SI (data tile 2)          10.2
+setup SS    ``out_tag[15]`` (BCH lane 0)               ``m_data[55]`` (write merge)               16.1
+setup SS    ``out_tag[15]`` (BCH lane 0)               ``m_data[176]`` (write merge)              16.7
+setup SS    ``out_tag[15]`` (BCH lane 0)               ``m_data[179]`` (write merge)              17.1
+setup SS    ``out_tag[15]`` (BCH lane 0)               ``m_data[180]`` (write merge)              17.9
+setup SS    ``out_tag[15]`` (BCH lane 0)               ``m_data[177]`` (write merge)              18.6
+hold FF     ``read_data[244]`` (data tile 0)           ``read_data[226]`` (data tile 0)           9.4
+hold FF     ``bist_tag_addr[0]`` (memory test)         ``bist_data_ce`` (memory test)             10.1
+hold FF     ``read_data[133]`` (data tile 2)           ``read_data[143]`` (data tile 2)           10.2
+hold FF     ``march_fail[15][1]`` (memory test)        ``march_fail[21][3]`` (memory test)        10.3
+hold FF     ``read_data[90]`` (data tile 2)            ``read_data[83]`` (data tile 2)            10.4
 ==========  =========================================  =========================================  ===========
 
-The hold list is the same in modes func and shift. Every one of its paths ends at a scan input
-(``SI``), where a flop's output feeds the next flop of its chain with no logic between them. The scan
-flop's hold check at ``SI`` does not depend on ``scan_en``, so the shift paths are timed in both modes.
+The hold list is the same in modes func and shift. The short paths between registers of one unit are
+shift connections, from a flop's output to the scan input of the next flop of its chain, whose hold
+check does not depend on ``scan_en``. In release 1.0 the worst setup paths ran from the request inputs
+and the tag macro, with 30 ps or more of slack. The base's placement, changed by the spare pool, gives
+the BCH lanes' path into the write merge the least margin.
 
 Each group has its own first remedy if the margin had to grow:
 
+* BCH lane to the write merge. The lane's output tag passes 14 levels of logic into the merge register,
+  and then five hold buffers (118 ps at SS) that hold repair put on the register's data input for a short
+  path that meets it there. Moving that repair onto the short path alone, ahead of the point where the two
+  meet, would return most of those 118 ps.
 * Request inputs to the request stage. ``req_valid`` passes a port buffer and a chain of four full adders
   (the response-slot credit count and its compare with the queue depth) before ``ready``. Both outcomes
   of the compare would first be computed from the registered count, so that ``req_valid`` only selects

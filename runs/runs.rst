@@ -87,7 +87,72 @@ utilization counts cells, taps and SRAMs over the core.
      - 8,979
      - 56.4%
      - *Sign-off from a clean checkout*
-
+   * - 16:21 base with spare cells, early sign-off
+     - synthesis of 46,314 cells, spare flops behind shut gates
+     - detailed placement, ``--early``
+     - +43.1
+     - 0
+     - not timed
+     - 0 (placer)
+     - not routed
+     - not recorded
+     - 56%
+     - *Base with spare cells*
+   * - 16:35 base layout, sign-off from 16:45
+     - synthesis of 46,314 cells, spare flops on their clocks
+     - ECO, GDS, whole sign-off
+     - +22.0 (sign-off, SS)
+     - 0
+     - -1.2 (sign-off, FF)
+     - 0 (router)
+     - 0 (router, deck)
+     - 9,172
+     - 56.8%
+     - *Base with spare cells*
+   * - 17:25 base layout, sign-off from 18:12
+     - as above, port budgets per corner
+     - ECO, GDS, whole sign-off
+     - +16.1 (sign-off, SS)
+     - 0
+     - +9.4 (sign-off, FF)
+     - 0 (router)
+     - 0 (router, deck)
+     - 9,134
+     - 56.7%
+     - *Base with spare cells*
+   * - 19:04 release 1.1, partial sign-off
+     - the base of 17:25 with 45 spare cells joined
+     - metal-only ECO, GDS, timing, power
+     - +16.1 (sign-off, SS)
+     - 0
+     - +9.4 (sign-off, FF)
+     - 0 (router, 176 nets)
+     - not run
+     - 9,134
+     - 56.7%
+     - *Release 1.1*
+   * - 19:41 clean checkout, ``make signoff``, base
+     - synthesis of 46,314 cells, spare pool
+     - ECO, GDS, views, whole sign-off, all own checks
+     - +16.1 (sign-off, SS)
+     - 0
+     - +9.4 (sign-off, FF)
+     - 0 (router)
+     - 0 (router, deck)
+     - 9,134
+     - 56.7%
+     - *Release 1.1*
+   * - same run, release 1.1 (its sign-off from 20:54)
+     - the base with 45 spare cells joined; changed RTL synthesized to 46,682 cells
+     - metal-only ECO, GDS, views, whole sign-off (equivalence open), all own checks
+     - +16.1 (sign-off, SS)
+     - 0
+     - +9.4 (sign-off, FF)
+     - 0 (router, 176 nets)
+     - 0 (router, deck)
+     - 9,134
+     - 56.7%
+     - *Release 1.1*
 (1) The placer reported a design area of 25,989 um2 and 56% for this run.
 The cell area is that figure less the 13 SRAMs (16,942 um2) and the 5,913
 taps (172 um2). The 05:57 run kept only its utilization.
