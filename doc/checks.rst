@@ -490,10 +490,12 @@ bad inputs of their own.
 Latest results
 --------------
 
-The own checks of the clean-checkout ``make signoff`` run of 2026-12-20
-(commit ``e223bc1``, record *Sign-off from a clean checkout*), on the final
-layout. The netlist written from the final DEF has the sum
-``ebc0a34e8157cdf0`` and ``build/flow/final.v`` the sum ``31ba23b0e84526eb``.
+The project's checks of the clean-checkout ``make signoff`` of 2026-12-20 started at 19:41 from commit
+``0066008`` (record *Release 1.1*), on the final layout of release 1.1. The netlist written from its final
+DEF has the sum ``2e695a836ff75969`` and ``build/eco/final.v`` the sum ``02ee6407117b9346``. The same
+checks on the base, after the sign-off run of the base in that run, passed with the same figures but for
+those that the change touches (the base has 24 unused spare flops, and its capture reference is the
+synthesis of the release 1.0 RTL).
 
 .. list-table::
    :header-rows: 1
@@ -503,29 +505,52 @@ layout. The netlist written from the final DEF has the sum
      - Figures
      - Result
    * - four-state
-     - RTL and ``ebc0a34e``
-     - no unknown output in 11,044 (``basic``) and 20,333 (``core_reset``)
+     - RTL of release 1.1 and ``2e695a83``
+     - no unknown output in 11,044 (``basic``) and 20,365 (``core_reset``)
        cycles
      - pass
    * - macro-enables
-     - RTL and ``ebc0a34e``
+     - RTL of release 1.1 and ``2e695a83``
      - three enables for every read alone and in the stream (mean 3.000 over
        512 reads), none unowned
      - pass
    * - power-ratios
-     - ``ebc0a34e``, layout parasitics, propagated clocks
-     - full load 22.79 mW, idle 5.54%, quarter load 37.82%, root open 13.65%
+     - ``2e695a83``, layout parasitics, propagated clocks
+     - full load 22.63 mW, idle 5.31%, quarter load 37.40%, root open 12.95%
      - pass
    * - shift-power
-     - ``ebc0a34e``, layout parasitics, propagated clocks
-     - 5.97 mW of standard cells and 5.22 mW of macro Liberty power at
+     - ``2e695a83``, layout parasitics, propagated clocks
+     - 6.03 mW of standard cells and 5.22 mW of macro Liberty power at
        100 MHz
      - pass
    * - scan-shift
-     - ``31ba23b0``
-     - 16 chains, 10,212 flip-flops, longest 676, none outside a chain
+     - ``02ee6407``
+     - 16 chains, 10,236 flip-flops, longest 677, none outside a chain
      - pass
-   * - checks-cases
-     - RTL, ``ebc0a34e`` and ``31ba23b0``
+   * - scan-capture
+     - ``02ee6407`` against the synthesis of the release 1.1 RTL
+       (``97abc4ed``)
+     - 16 chains read, 10,236 flip-flops compared, 4,733 changed by the
+       capture, 23 spare flops capturing 0, ``u_bank_regs.ue_pending`` held
+       by ``spare_registers_flop_0``, no unknown or wrong bit
+     - pass
+   * - capture-timing
+     - final DEF and the sign-off parasitics of release 1.1
+     - least slack: crossings 4,590 ps (setup) and 4,919 ps (hold), resets
+       5,063 and 9,950 ps, ``scan_en`` 4,053 and 9,976 ps; the gate pins
+       that ``test_mode`` reaches: 1,697
+     - pass
+   * - eco-cones
+     - ``build/flow/final.v`` against ``02ee6407``
+     - the input cones of the four ``u_sector_check`` registers that the
+       equivalence check leaves undecided are equal, 3,675 to 3,703 cells
+     - pass
+   * - views, views-trial, views-case
+     - views of release 1.1
+     - pin check, trial in both modes at three corners, damaged copies fail
+     - pass
+   * - checks-cases, metal-eco-case, eco-cones-case, eco-compare-case,
+       proof-strobe-case
+     - damaged copies
      - each check failed on its bad input
      - pass

@@ -2,13 +2,23 @@ Integration notes
 =================
 
 The bank ``llc_bank`` is a hard block of the last-level cache, one flat
-rectangle in ASAP7 that holds 13 SRAM macros and about 56,000 standard cells,
+rectangle in ASAP7 that holds 13 SRAM macros and about 58,000 standard cells,
 runs at 1.06 GHz (943 ps at SS) and is fed from bumps over its area. The
 chip's 4 MB cache is built from 128 of these banks. What the bank does at its
 ports and registers is specified in *Interface of the cache bank*.
 
-The slice receives the views listed under Views, which ``make views`` writes
-from the final layout, together with this manual and the interface manual.
+This manual describes release 1.1, the shipped block. The slice receives the
+views listed under Views, which ``make views`` writes from the final layout
+of release 1.1, together with this manual and the interface manual.
+
+The figures of release 1.1 come from the clean-checkout ``make signoff`` of
+commit ``0066008``, started on 2026-12-20 at 19:41 UTC. Each names the part of
+that run that made it: the sign-off run of release 1.1 (configuration
+``signoff/llc_bank.toml``), the project's checks on release 1.1 that follow
+it, or the sign-off run of the base (``signoff/llc_bank_base.toml``). Two
+later commits, up to ``877640a``, fixed a bad-input case of the ECO and the
+picture's colours, and were taken into that checkout before its checks ran
+(record *Release 1.1*).
 
 Block
 -----
@@ -26,18 +36,19 @@ Block
      - four ``fakeram7_256x256``, four ``fakeram7_256x32``, four
        ``fakeram_256x64`` and one ``fakeram7_64x256`` (16,942 um2)
    * - standard cells
-     - 56,060 placed cells (8,979 um2), 5,913 taps and end caps, and fill
+     - 57,581 placed cells (9,134 um2), 656 of them in the spare pool,
+       5,913 taps and end caps, and fill
    * - utilization
-     - 56.4% of the core after routing (cells, taps and macros)
+     - 56.7% of the core after routing (cells, taps and macros)
    * - supply
      - one pair, ``VDD`` and ``VSS``, without power domains
    * - corners
      - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
 
-The cell and utilization figures are those of the sign-off run of the
-clean-checkout ``make signoff`` of 2026-12-20 at commit ``e223bc1`` (record
-*Sign-off from a clean checkout*). The floorplan is
-derived in *Floorplan and power grid*.
+The cell and utilization figures are those of the sign-off run of release
+1.1 in the clean-checkout ``make signoff`` of commit ``0066008``, and the
+router's summary of the final layout of that run gives the same. The
+floorplan is derived in *Floorplan and power grid*.
 
 .. list-table::
    :header-rows: 1
@@ -108,10 +119,11 @@ rst_n           in   1      north  M5      100.764
 ==============  ===  =====  =====  ======  ===========================
 
 The tables of pins, positions and straps were written by
-``scripts/pin_table.py`` (``ports``, ``positions`` and ``straps``) from
-``build/flow/final.def`` of the clean-checkout build started at 11:09 on
-2026-12-20, whose final DEF was written at 11:14. The pins and straps are
-placed at the floorplan and stay unchanged through the later stages.
+``scripts/pin_table.py`` (``ports``, ``positions`` and ``straps``) from the
+final DEF of release 1.1 (``build/eco/final.def``) of the clean-checkout
+``make signoff`` of commit ``0066008``. They are the same as those of
+release 1.0. The pins and straps are placed at the floorplan and stay
+unchanged through the later stages and the metal-only change.
 
 Supply straps and bumps
 -----------------------
@@ -187,12 +199,13 @@ Clock-domain crossing). Sign-off timed both clocks with 28 ps of setup and
 8 ps of hold uncertainty and 5% of derate on cells and wires, at SS, TT and
 FF.
 
-Inside the bank, ``clk`` reaches the registers after a mean of 236 ps at SS,
-with 57 ps of skew and a port skew of 20 ps across the registers on port
-paths (record *Sign-off from a clean checkout*). The port budgets below count from this
-mean arrival and not from the ``clk`` pin. A slice whose registers on the
-request and response paths receive their clock edge at the same time as the
-bank's registers keeps the budgets as they stand. Any difference counts
+Inside the bank, ``clk`` reaches the registers after a mean of 252 ps at SS,
+with 80 ps of skew, a port skew of 17 ps across the registers on port paths
+and a worst clock slew of 44.6 ps at TT (sign-off run of release 1.1, commit
+``0066008``). The port budgets below count from this mean arrival and not
+from the ``clk`` pin. A slice whose registers on the request and response
+paths receive their clock edge at the same time as the bank's registers
+keeps the budgets as they stand. Any difference counts
 against them.
 
 .. list-table::
@@ -369,15 +382,16 @@ by a write of any value.
    * - 0x00
      - ID
      - read
-     - [31:16] 0x11C0, [15:8] ``BCH_LANES`` (2), [7:0] 0x01
+     - [31:16] 0x11C0, [15:8] ``BCH_LANES`` (2), [7:0] 0x02
    * - 0x01
      - CONTROL
      - write
      - [0] BIST_START, [1] CLEAR_LOST
    * - 0x02
      - STATUS
-     - read
-     - [0] BIST_BUSY, [1] BIST_DONE, [2] BIST_REFUSED, [3] LOST
+     - read, read clears [5]
+     - [0] BIST_BUSY, [1] BIST_DONE, [2] BIST_REFUSED, [3] LOST,
+       [4] SATURATED, [5] UE_PENDING
    * - 0x03
      - BIST_RESULT
      - read
@@ -428,10 +442,19 @@ The tag entry fields in ENTRY are those of *Interface of the cache bank*
 (section Lines and tag entries): the tag in [20:0], valid0 in [21], valid1 in
 [22], dirty in [23] and the flag in [25:24].
 
+ID[7:0] is the revision of the metal layers. It reads 0x02 in release 1.1
+and read 0x01 in release 1.0. SATURATED is set while any of the five
+counters from CE_COUNT to REPLAY_COUNT stands at 65535. UE_PENDING is set by
+every response that UE_COUNT counts and cleared by the read of STATUS that
+returns it. A controller that polls STATUS, for BIST_DONE for example, must
+therefore act on UE_PENDING in every reply, because the next read no longer
+shows it. The exact timing of the set and the clear is
+specified in *Interface of the cache bank* (section Registers).
+
 Sequences
 ~~~~~~~~~
 
-After reset, the controller reads ID and expects 0x11C0_0201. It then reads
+After reset, the controller reads ID and expects 0x11C0_0202. It then reads
 STATUS until BIST_DONE is set and BIST_BUSY is clear, repeating a read that
 got an error reply while the core was still in reset, and reads BIST_RESULT
 for the number of weak and disabled lines.
@@ -466,7 +489,7 @@ requests, and which point is free.
      - Meaning
    * - 1
      - 0000 0000 0000 0000
-     - 8000 0000 11C0 0201
+     - 8000 0000 11C0 0202
      - read ID of the first bank
    * - 2
      - 0000 0002 0000 0000
@@ -520,7 +543,7 @@ flip-flops delivers its input inverted.
      - ``scan_out`` against ``scan_in``
    * - 0, 2, 3, 4, 6, 7, 8, 10, 11, 12, 14
      - ``clk``
-     - 675 each
+     - 677 each
      - inverted
    * - 1, 5, 9, 13
      - ``clk``
@@ -528,15 +551,20 @@ flip-flops delivers its input inverted.
      - not inverted
    * - 15
      - ``ring_clk``
-     - 83
+     - 85
      - inverted
 
 The lengths and inversions were traced by ``scripts/scan_chains.py`` on the
-final netlist of the clean-checkout build of 2026-12-20 (``final.v``, SHA-256
-prefix ``31ba23b0e84526eb``), 10,212 flip-flops in all, with none outside a
-chain. The scan-shift check of the same build (``make scan-shift`` within
-``make signoff``) shifted a pattern through all 16 chains with these
-lengths.
+final netlist of release 1.1 (``build/eco/final.v``, SHA-256 prefix
+``02ee6407117b9346``) in the project's checks on release 1.1 of commit
+``0066008``, 10,236 flip-flops in all, with none outside a chain. The scan-shift
+check of the same checks passed on all 16 chains with these lengths.
+
+The chains include the 24 spare flip-flops of the spare pool (see Release
+1.1), 22 on chains 0 to 14 and two on chain 15. Each is clocked straight by
+the clock of its unit. Release 1.1 uses one of them for UE_PENDING. The
+other 23 are still spares with their data inputs tied low, so they capture
+0.
 
 .. list-table::
    :header-rows: 1
@@ -568,21 +596,92 @@ lengths.
    * - ``clk``, ``ring_clk``
      - running
      - 10 ns (100 MHz)
-     - one pulse of one clock
+     - one pulse of each, ``ring_clk`` 5 ns after ``clk``
 
 In shift, all clock gates are open, because each gate's test input is driven
 by ``test_mode | scan_en``, and the chains of the two clocks shift together
 or alone. Shift is signed off at SS and FF in mode shift, and the scan-shift
 check shifts a pattern through all 16 chains with both clocks, with ``clk``
-alone and with ``ring_clk`` alone.
+alone and with ``ring_clk`` alone. ``test_mode`` is constant in every mode,
+and the tester must change it with both clocks stopped.
 
-``scan_en`` and ``test_mode`` are constant in both signed-off modes, so their
-changes are not timed, and the tester must change them with both clocks
-stopped. Capture is not a signed-off mode. With ``test_mode`` high the
-clock gates pass the clock, so a capture pulse exercises the functional
-paths, whose timing is signed off in mode func. Paths between ``clk`` and
-``ring_clk`` have no hold check, and a capture cycle must pulse only one of
-the two clocks.
+A capture frame of 20 ns lies between the last shift edge and the first
+unload edge, with ``test_mode`` high throughout. Times are counted from the
+capture edge of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Event
+   * - -20 ns
+     - last shift edge of both clocks
+   * - -5 ns
+     - ``scan_en`` falls
+   * - 0
+     - ``clk`` rises once (capture)
+   * - 5 ns
+     - ``ring_clk`` rises once (capture)
+   * - 15 ns
+     - ``scan_en`` rises
+   * - 20 ns
+     - first unload edge of both clocks
+
+The two capture edges are staggered because the trees of ``clk`` and
+``ring_clk`` are not balanced against each other, so that a ``ring_clk``
+register fed from the core domain captures what ``clk`` has just launched.
+The tester changes its inputs 5 ns before a ``clk`` edge and strobes the
+outputs at the first unload edge. The read data of the macros at the capture
+edge is what the last shift edge read, so the registers behind a macro
+capture a value that the pattern does not set. The tester must mask those
+bits or predict that read.
+
+Capture is not a mode of the sign-off. The hold check of mode func at FF
+covers every capture path between registers of one clock. The project's
+checks time the paths that mode func leaves untimed (the crossings between
+the clocks, both resets and ``scan_en``) under the capture constraints, with
+both clocks at 20 ns (*Project checks*, section Capture timing). In the
+project's checks on release 1.1 of commit ``0066008``, every group passed, and
+``test_mode`` reached the test pins of all 1,697 clock gates and nothing
+else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Endpoints
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``clk`` to ``ring_clk``
+     - 35
+     - 4,589.6
+     - 15,120.5
+   * - ``ring_clk`` to ``clk``
+     - 60
+     - 14,627.6
+     - 4,919.4
+   * - ``rst_n``, ``ring_rst_n``
+     - 4
+     - 5,062.6
+     - 9,950.1
+   * - ``scan_en``
+     - 10,236
+     - 4,052.9
+     - 9,976.3
+   * - ``clk`` to ``clk``
+     - 23,655
+     - 19,073.1
+     - 9.3
+   * - ``ring_clk`` to ``ring_clk``
+     - 163
+     - 19,240.4
+     - 10.7
+
+The same checks simulated one capture through all 16 chains of the final
+netlist and compared it, flip-flop by flip-flop, with the same capture in the
+synthesized netlist before scan (*Project checks*, section Scan capture). All
+10,236 flip-flops were compared, 4,733 of them changed at the capture, and no
+bit was unknown or wrong.
 
 Power
 -----
@@ -595,6 +694,13 @@ its own, and a clean read enables three macros (see *Pipeline*, section Clock
 gating). The registers ahead of the root gate, the port registers among them,
 keep running whenever ``clk`` runs.
 
+In the final netlist of release 1.1, 10,161 of the 10,236 flip-flops
+(99.27%) are behind clock gates, and 6.88% of the 57,581 standard cells are
+SLVT cells. The 24 spare flip-flops are among those without a gate. The
+macro-enable check found at most three macros enabled by a clean read, and
+3.000 on average over a stream of 512 clean reads. These figures are from the
+project's checks on release 1.1 of commit ``0066008``.
+
 Power is given at TT for the standard cells and the macros apart, because
 the SRAM Liberty is typical-only and the macros' power is a stated figure.
 Each functional row is a phase of the testbench run ``test=load`` on the
@@ -603,9 +709,10 @@ final netlist with its extracted parasitics, whose phases are described in
 pseudo-random patterns through all 16 chains with both clocks at 100 MHz and
 ``scan_en`` and ``test_mode`` at 1. The stated macro column is each macro's
 stated power scaled by the share of cycles in which it is enabled. The
-figures were measured by ``make power-ratios`` and ``make shift-power`` on
-the layout of the clean-checkout ``make signoff`` run of 2026-12-20 (netlist
-``ebc0a34e``), from 12:06 to 12:11 UTC, and are recorded in *Power by mode*.
+figures were measured by ``make power-ratios`` and ``make shift-power`` in
+the project's checks on release 1.1 of commit ``0066008``, on the netlist
+written from the final DEF of release 1.1 (SHA-256 prefix
+``2e695a836ff75969``) with the router's parasitics of that layout.
 
 .. list-table::
    :header-rows: 1
@@ -617,34 +724,34 @@ the layout of the clean-checkout ``make signoff`` run of 2026-12-20 (netlist
      - Macros, stated (mW)
      - Macros, Liberty (mW)
    * - functional, full load, a request every cycle
-     - 22.79
+     - 22.63
      - 100%
      - none
      - 14.69
      - 11.36
    * - functional, quarter load, a request every fourth cycle
-     - 8.62
-     - 37.8%
+     - 8.46
+     - 37.40%
      - 40%
      - 3.69
      - 4.12
    * - functional, idle, clock running and no request
-     - 1.263
-     - 5.54%
+     - 1.202
+     - 5.31%
      - 15%
      - 0
      - 1.68
    * - functional, root gate held open, no stage valid
-     - 3.110
-     - 13.6%
+     - 2.930
+     - 12.95%
      - 20%
      - 0
      - 1.68
    * - shift at 100 MHz
-     - 5.97
-     - 26.2%
+     - 6.03
+     - 26.63%
      - none
-     - 1.70
+     - 1.69
      - 5.22
 
 The idle figure is what the SoC's standby budget counts for each of the
@@ -655,25 +762,28 @@ it. In shift, ``test_mode`` opens every clock gate and the chains drive the
 macro enables with whatever they hold, so every macro clock runs.
 
 For the IR workload (testbench run ``test=rmw_flagged``, back-to-back masked
-writes to weak lines across all four data macros), the sign-off run
-reported 93.65 mW at TT. Of this, 16.57 mW is the standard cells (clock
-network 5.21 mW, sequential cells 2.89 mW, combinational cells 8.46 mW),
-21.08 mW the macros' Liberty power with the workload's activity, and
-56.00 mW the macros' stated power, which sign-off adds to each instance as
-if it were enabled in every cycle (four data macros at 8 mW, the tag macro
-at 4 mW, four BCH macros at 3 mW and four SEC-DED macros at 2 mW). The
-macros are enabled in 35% to 43% of the workload's cycles, so their stated
-power at those enables would be 23.5 mW. The 93.65 mW therefore bounds the
-workload's power from above, and the IR drop below is judged at that bound.
+writes to weak lines across all four data macros), the sign-off run of
+release 1.1 of commit ``0066008`` reported 93.45 mW at TT. Of this, 16.37 mW
+is the standard cells (clock network 4.94 mW, sequential cells 2.92 mW,
+combinational cells 8.51 mW), 21.08 mW the macros' Liberty power with the
+workload's activity, and 56.00 mW the macros' stated power, which sign-off
+adds to each instance as if it were enabled in every cycle (four data macros
+at 8 mW, the tag macro at 4 mW, four BCH macros at 3 mW and four SEC-DED
+macros at 2 mW). The macros are enabled in 35% to 43% of the workload's
+cycles, so their stated power at those enables would be 23.5 mW. The
+93.45 mW therefore bounds the workload's power from above, and the IR drop
+below is judged at that bound.
 
 Static IR drop
 --------------
 
 The specification allows 3% of static drop on each rail at 1.25 times the
 power of the IR workload. Drop is linear in current, which makes this 2.4% at the
-workload's own power, and the bank's grid, fed at its bumps, was signed off
-against 2.4%. The sign-off run of the clean-checkout ``make signoff``
-measured the following at 93.65 mW and 0.7 V.
+workload's own power, and the bank's grid, fed at its bumps, is signed off
+against 2.4%. The table gives the drop of the base of release 1.1, measured
+by the sign-off run of the base of commit ``0066008`` at 93.45 mW and 0.7 V.
+Release 1.1 adds no cell to its base. Its own drop is measured by the sign-off
+run of release 1.1 and is given in the README (section Targets).
 
 .. list-table::
    :header-rows: 1
@@ -683,28 +793,29 @@ measured the following at 93.65 mW and 0.7 V.
      - Worst place
      - Limit
    * - VDD
-     - 2.05% (14.3 mV)
-     - ``g_tile[2].u_data_tile.u_sram_bch.u_ram``
+     - 2.07% (14.5 mV)
+     - ``rebuffer8116``
      - 2.4%
    * - VSS
-     - 1.80% (12.6 mV)
-     - ``clkbuf_leaf_6_clk``
+     - 1.90% (13.3 mV)
+     - ``clkbuf_leaf_3_clk``
      - 2.4%
 
 The drop of the SoC's grid, from its supply to the bumps, adds to the
 bank's. The SoC's share is what the bank leaves of the 3% at 1.25 times the
-workload's power, which is 3% - 1.25 x 2.05% = 0.44% (3.1 mV) on VDD and
-3% - 1.25 x 1.80% = 0.75% (5.3 mV) on VSS. At the workload's own power the
-same shares are 0.35% and 0.60%. The bank's current at the workload is about
-134 mA on each rail (93.6 mW at 0.7 V), spread over the ten bumps of that
+workload's power, which is 3% - 1.25 x 2.07% = 0.41% (2.9 mV) on VDD and
+3% - 1.25 x 1.90% = 0.63% (4.4 mV) on VSS. At the workload's own power the
+same shares are 0.33% and 0.50%. The bank's current at the workload is about
+134 mA on each rail (93.45 mW at 0.7 V), spread over the ten bumps of that
 rail, and about 167 mA at 1.25 times the power.
 
 The figures *Static drop on VDD* and *Static drop on VSS* show where the
 drop lies across the die, with the bumps of each rail and its three worst
 points. They are generated files, drawn by ``make ir-maps``
-(``scripts/layout_picture.py``) from the node voltages of the sign-off run of
-the clean-checkout ``make signoff`` and its final DEF, and were drawn again,
-pixel for pixel the same, by the second such run.
+(``scripts/layout_picture.py``) at the end of the clean-checkout ``make
+signoff`` from the node voltages of the sign-off run of release 1.1 and the
+final DEF of release 1.1, so they show the drop of release 1.1 rather than
+the base's figures in the table.
 
 .. figure:: ir_vdd.png
    :width: 360
@@ -722,13 +833,15 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the
-final layout (``build/flow/final.odb`` and the files beside it), and
-``make signoff`` builds them after the layout and before the sign-off run.
-In the clean-checkout run at commit ``e223bc1`` they took 3 minutes 14 s
-(12:59:35 to 13:02:49 UTC), and ``make views-trial`` then read them back as
-the slice will, in both modes at three corners (record *Hand-off views and
-the integrator's trial*). ``build/views/pins.txt`` is the pin check that
-holds every view to the layout.
+final layout of release 1.1 (``build/eco/final.odb`` and the files beside
+it), and ``make signoff`` builds them after the metal-only change and before
+the sign-off run of release 1.1. The project's checks on release 1.1 then
+read them back as the slice will with ``make views-trial``, in both modes at
+three corners (the trial is described in record *Hand-off views and the
+integrator's trial*). ``build/views/pins.txt`` is the pin check that holds
+every view to the layout. The views of the base, which ``make signoff``
+writes into ``build/views_base/`` for the base's own checks, are not handed
+off.
 
 .. list-table::
    :header-rows: 1
@@ -770,21 +883,60 @@ holds every view to the layout.
      - Parasitics of the final layout for flat timing, from the router's
        extraction with the kit's rules. The kit has one set of extraction
        rules, which sign-off takes for SS, TT and FF alike, so one file
-       serves all three corners. It gives 7.2% more capacitance than
-       sign-off's own extraction of the same layout.
+       serves all three corners. For release 1.1 it gives 7.2% more
+       capacitance than the extraction of the sign-off run of release 1.1
+       (163.2 against 152.3 pF over the 59,103 nets that both have).
    * - constraints
      - ``llc_bank_func.sdc``, ``llc_bank_shift.sdc``
      - The constraints of each mode as a stand-alone file. The sign-off
        constraints count each port budget from the clock arrival at the
-       register nearest the mean, which a helper of the sign-off command
-       finds. In the hand-off files the early and late arrivals of that
-       register on the final layout are written in as numbers for each
-       corner. They take the slow corner unless ``bank_corner`` is set to
-       ``typical`` or ``fast`` before the file is read.
+       register nearest the mean, which the sign-off command finds. In the
+       hand-off files the early and late arrivals of that register on the
+       final layout are written in as numbers for each corner. They take
+       the slow corner unless ``bank_corner`` is set to ``typical`` or
+       ``fast`` before the file is read.
 
 The kit's SRAM views are needed beside the bank's views for flat timing and
 simulation: the Liberty and LEF of ``fakeram7_256x256``,
 ``fakeram7_256x32``, ``fakeram_256x64`` and ``fakeram7_64x256``.
+
+Release 1.1
+-----------
+
+Release 1.1 is made in two steps. Its base is the RTL of release 1.0 with a
+pool of 656 spare cells, placed and routed again from the same floorplan.
+The registers are then changed in metal alone on that base, with 45 of the
+spare cells (*Metal-only change of release 1.1*). The change sets ID[7:0] to
+0x02 and adds SATURATED and UE_PENDING to STATUS, as given under Registers.
+Nothing else changes at the ports or in the registers.
+
+The ports, the pins and their positions, the supply straps and the outline
+are those of release 1.0. So are the clocks and the port budgets, which set
+the targets of the timing views. The base layers of release 1.1 differ from
+those of release 1.0, however, because the base was laid out again, so every
+view must be taken anew from release 1.1. ``make views`` makes them from the
+release 1.1 layout. Against its own base, the metal-only change alters the
+masks of M2 to M7 and V1 to V6 and leaves the base layers, M8, M9 and the
+vias between them as they are.
+
+The sign-off run of release 1.1 of commit ``0066008`` found a worst setup
+slack of +16.1 ps (mode func at SS) and a worst hold slack of +9.4 ps (both
+modes at FF).
+
+Spare cells
+~~~~~~~~~~~
+
+The spare pool is described in *Floorplan and power grid* (section Spare
+cells). It holds 540 gates in 20 groups of 27, 80 low and 12 high tie cells,
+and 24 scan flip-flops. The groups stand in 12 clusters, each at the middle
+of the flip-flops of one unit, and the cluster of the register bank holds
+seven groups. The inputs of every spare gate are tied low and its output is
+left open. Every spare cell is of the regular threshold voltage, and the
+gates and ties are protected from resizing and removal. Every cluster has
+two of the spare flip-flops, which lie on the scan chains (see Scan).
+
+Release 1.1 uses 44 gates and one flip-flop of the pool, so 496 gates and 23
+flip-flops remain for later changes in metal.
 
 Estimates
 ---------
@@ -801,7 +953,7 @@ on models of the parts, and are estimates for that reason.
      - The kit's SRAM Liberty is typical only (0.7 V, 25 C). Sign-off uses it
        at both corners, with 10% of derate on the SRAM delays and checks in
        place of the 5% of the cells.
-   * - macro power, the 93.65 mW of the IR workload and the IR drop
+   * - macro power, the 93.45 mW of the IR workload and the IR drop
      - The macros' power is their typical-only Liberty power plus a stated
        figure for each macro enabled in every cycle, not a model of the
        memories. At the workload this counts each access twice, so the
@@ -826,13 +978,19 @@ Open points
 * The views have been read back only by the project's own trial (record
   *Hand-off views and the integrator's trial*), not by the slice's tools.
 * The timing models bound the asynchronous reset inputs ``rst_n`` and
-  ``ring_rst_n`` 73 to 120 ps more loosely than the layout, because a model
+  ``ring_rst_n`` 74 to 121 ps more loosely than the layout (trial in the
+  project's checks on release 1.1 of commit ``0066008``), because a model
   cannot express a bound that ignores clock latency. Time these two inputs
-  from the netlist, or allow the bank's own 143 ps at SS.
+  from the netlist, or allow the bank's own 142 ps at SS.
 * The models' checks include the bank's 5% derates but their delay arcs do
   not, so the slice must keep those derates on the block's arcs.
-* Capture in test mode has been neither timed nor simulated.
-* Sign-off's DRC deck ran on 101 of the die's 504 windows.
+* Sign-off's DRC deck runs on a sample of the die's windows, 101 of 504 in
+  the sign-off run of the base of commit ``0066008``.
+* The equivalence check of release 1.1 leaves four registers of
+  ``u_sector_check`` undecided. The change does not touch their logic, and
+  their input cones are held equal to those of the base, whose own
+  equivalence check passes (*Metal-only change of release 1.1*, section
+  Checks).
 * A ring of more than one bank has not been simulated. Forwarding has been
   checked at one bank's output only.
 * A ring reset while the core serves a register access is handled by the

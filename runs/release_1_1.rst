@@ -116,7 +116,13 @@ among them. The project's checks of release 1.1 followed in the same clone (*Che
 results); the scan shift passed through all 16 chains of the changed netlist and the scan capture
 compared all 10,236 flops, ``u_bank_regs.ue_pending`` on its spare flop included.
 
-The release run (``signoff run signoff/llc_bank.toml --release``) was started in the same clone after the
-sign-off run; with the equivalence row open, its bars cannot all pass.
+The project's checks of release 1.1 first stopped at 21:55 in their bad-input cases, and a release run
+started beside them at once, because the machine's disk had filled with older build folders
+(``OSError: [Errno 28] No space left on device``). With those folders removed, ``make own-checks-release
+THREADS=8`` ran again in the same clone from 22:00:39 to 22:15:46 and passed every check, with the figures
+of *Checks*, section Latest results, and redrew the pictures in ``doc/``.
+
+The release run (``signoff run signoff/llc_bank.toml --release``) was started again in the same clone at
+22:00; with the equivalence row open, its bars cannot all pass.
 
 
