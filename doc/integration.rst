@@ -15,9 +15,10 @@ The figures of release 1.1 come from the clean-checkout ``make signoff`` of
 commit ``0066008``, started on 2026-12-20 at 19:41 UTC. Each names the part of
 that run that made it: the sign-off run of release 1.1 (configuration
 ``signoff/llc_bank.toml``), the project's checks on release 1.1 that follow
-it, or the sign-off run of the base (``signoff/llc_bank_base.toml``). Two
-later commits, up to ``877640a``, fixed a bad-input case of the ECO and the
-picture's colours, and were taken into that checkout before its checks ran
+it, or the sign-off run of the base (``signoff/llc_bank_base.toml``). Three
+later commits, up to ``e5e3c31``, fixed a bad-input case of the ECO, the
+picture's colours and the order in which the release part builds its
+sources, and were taken into that checkout before its release part ran
 (record *Release 1.1*).
 
 Block

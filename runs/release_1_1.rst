@@ -122,6 +122,11 @@ started beside them at once, because the machine's disk had filled with older bu
 THREADS=8`` ran again in the same clone from 22:00:39 to 22:15:46 and passed every check, with the figures
 of *Checks*, section Latest results, and redrew the pictures in ``doc/``.
 
+``.ci/run`` ran in a clean clone of ``877640a`` with an empty HOME from 19:46 to 20:01 (14.8 minutes) and
+ended with exit 0: the testbench, coverage and mutants of release 1.1 (28 of 30 and 18 of 20), the unit
+tests with that of the changed ``bank_regs``, the base's flow through placement with the floorplan check
+and its damaged case, the equivalence of the placed netlist, the early sign-off and the netlist figures.
+
 The release run (``signoff run signoff/llc_bank.toml --release``) was started again in the same clone at
 22:00; with the equivalence row open, its bars cannot all pass.
 
