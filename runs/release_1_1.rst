@@ -127,7 +127,17 @@ ended with exit 0: the testbench, coverage and mutants of release 1.1 (28 of 30 
 tests with that of the changed ``bank_regs``, the base's flow through placement with the floorplan check
 and its damaged case, the equivalence of the placed netlist, the early sign-off and the netlist figures.
 
-The release run (``signoff run signoff/llc_bank.toml --release``) was started again in the same clone at
-22:00; with the equivalence row open, its bars cannot all pass.
+The release run (``signoff run signoff/llc_bank.toml --release -j 8 --out build/signoff/release``) ran
+again in the same clone from 22:00:41 to 23:00:31. A release allows no open row, so the equivalence check
+counted as failed::
+
+    ERROR equiv        5 of 6 items passed, 922 s
+    PASS  gatesim      24 of 24 items passed, 2747 s
+    PASS  ir           2 of 2 items passed, 3003 s
+    PASS  record       32 of 32 items passed, 0 s
+    SIGNOFF FAIL llc_bank (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+
+Every other bar of the release passed, with the figures of the sign-off run. Release 1.1 is therefore not
+released: it stays open on the four undecided registers of ``u_sector_check``.
 
 
