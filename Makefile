@@ -12,6 +12,7 @@ include model/model.mk
 RTL_FILES := rtl/llc_pkg.sv $(filter-out rtl/llc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 # the modes that the flow and the views read; capture is timed by a check of its own
 CONSTRAINTS := constraints/bank.sdc constraints/func.sdc constraints/shift.sdc
+SYNTH_INPUTS := tools/synth.tcl constraints/bank_regs.sdc scripts/join_netlist.py
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/setup.tcl flow/checks.tcl $(CONSTRAINTS)
 
 .PHONY: synth floorplan global_place spares stitch place check check-case early FORCE
@@ -31,7 +32,7 @@ define update_sums
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 
-$(SYNTH_DIR)/synth.sums: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl FORCE
+$(SYNTH_DIR)/synth.sums: $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_INPUTS) FORCE
 	$(call update_sums,$(SYNTHESIS_VERSION))
 
 $(SYNTH_DIR)/llc_bank.v: $(SYNTH_DIR)/synth.sums
@@ -133,14 +134,19 @@ $(RELEASE_DIR)/sources.stamp: $(RELEASE_DIR)/sources.sums
 
 $(RELEASE_RTL): $(RELEASE_DIR)/sources.stamp ;
 
-$(RELEASE_SYNTH)/synth.sums: $(RELEASE_RTL) $(CONSTRAINTS) tools/synth.tcl FORCE
+$(RELEASE_SYNTH)/synth.sums: $(RELEASE_RTL) $(CONSTRAINTS) $(SYNTH_INPUTS) FORCE
 	$(call update_sums,$(SYNTHESIS_VERSION))
 
 $(RELEASE_SYNTH)/llc_bank.v: SYNTH_DIR := $(RELEASE_SYNTH)
 $(RELEASE_SYNTH)/llc_bank.v: RTL_FILES := $(RELEASE_RTL)
-$(RELEASE_SYNTH)/llc_bank.v: $(RELEASE_SYNTH)/synth.sums
+# the register bank is the only unit that the change touches, so the rest of the bank must synthesize as in the
+# base, byte for byte, which lets the equivalence checks pair the unchanged logic of the ECO layout one to one
+$(RELEASE_SYNTH)/llc_bank.v: $(RELEASE_SYNTH)/synth.sums build/synth/llc_bank.v
 	$(synthesize)
 	@$(synthesis_summary) | tee -a $(SYNTH_DIR)/history.tsv
+	cmp build/synth/top/llc_bank.v $(SYNTH_DIR)/top/llc_bank.v
+	@echo "release synthesis: the bank outside the register bank equals the base's, byte for byte"
+
 
 # clock tree, routing, fill, the scripted ECO and the GDS
 LATE_COMMON := flow/settings.tcl flow/corners.tcl flow/setup.tcl flow/checks.tcl flow/reports.tcl $(CONSTRAINTS)
@@ -252,18 +258,6 @@ metal-eco-case: $(ECO_BASE) tests/cases/eco_pool_short.tcl flow/metal_eco.tcl
 	! $(call layout_script,flow/metal_eco.tcl,FLOW_INPUT=$(ECO_CASE_DIR)/short.odb FLOW_OUTPUT=$(ECO_CASE_DIR)/edit) \
 		> $(ECO_CASE_DIR)/edit.log 2>&1
 	grep 'metal ECO: the spare pool has no free AO21x1 left' $(ECO_CASE_DIR)/edit.log
-
-# the sign-off's equivalence check leaves four registers of u_sector_check undecided against the synthesis of
-# the changed RTL, and the checker of tools/ finds no relation within its budget (see Metal-only change,
-# section Checks); their input cones must equal the base's cell by cell, and a register whose cone the
-# change touched must be found different
-ECO_CONES := u_sector_check.c_checked u_sector_check.c_replay u_sector_check.c_status[0] u_sector_check.c_valid
-.PHONY: eco-cones eco-cones-case
-eco-cones: $(FLOW_DIR)/final.v $(ECO_DIR)/final.v scripts/eco_cones.py
-	python3 scripts/eco_cones.py $(FLOW_DIR)/final.v $(ECO_DIR)/final.v $(ECO_CONES)
-
-eco-cones-case: $(FLOW_DIR)/final.v $(ECO_DIR)/final.v scripts/eco_cones.py
-	! python3 scripts/eco_cones.py $(FLOW_DIR)/final.v $(ECO_DIR)/final.v 'u_bank_regs.access_read_data[4]'
 
 # the comparison must fail on an ECO layout in which a cell moved and a net outside the list was rerouted
 .PHONY: eco-compare-case
@@ -407,19 +401,22 @@ doc/ir_vdd.png doc/ir_vss.png: $(SIGNOFF_DIR)/report.json $(PICTURE_DEF) $(PICTU
 .PHONY: signoff signoff-base signoff-release own-checks own-checks-base own-checks-release
 signoff: signoff-base signoff-release
 
+# release 1.1 is signed off with the release bars, under which no item may stay open; SIGNOFF_FLAGS=--record
+# writes both runs' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff-base: layout
 	$(MAKE) views VIEW_LAYOUT=$(FLOW_DIR) VIEWS_DIR=build/views_base
-	signoff run signoff/llc_bank_base.toml -j $(THREADS)
+	signoff run signoff/llc_bank_base.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks-base
 
 signoff-release: metal-eco views release-sources release-synth
-	signoff run signoff/llc_bank.toml -j $(THREADS)
+	signoff run signoff/llc_bank.toml --release -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks-release
 
 own-checks-base:
 	$(MAKE) own-checks OWN_LAYOUT=$(FLOW_DIR) OWN_SPEF=$(FLOW_DIR)/9_eco.spef OWN_SYNTH=$(SYNTH_DIR) \
 		OWN_SIGNOFF=build/signoff/llc_bank_base OWN_RTL="$(RTL_FILES)" OWN_TB=tb OWN_CHECKS=build/checks_base \
-		OWN_VIEWS=build/views_base OWN_EQUIV=build/equiv_base OWN_RENAMED= OWN_EQUIVALENCE=equiv-final
+		OWN_VIEWS=build/views_base OWN_EQUIV=build/equiv_base OWN_RENAMED=
 
 # the pictures are drawn again from the shipped layout and its sign-off run
 own-checks-release: release-sources
@@ -438,7 +435,6 @@ OWN_CHECKS ?= build/checks
 OWN_VIEWS ?= build/views
 OWN_EQUIV ?= build/equiv
 OWN_RENAMED ?= $(ECO_DIR)/1_edit.registers
-OWN_EQUIVALENCE ?= eco-cones eco-cones-case
 OWN_BENCH = $(sort $(wildcard tb/models/*.sv)) $(OWN_TB)/llc_fault_pkg.sv $(OWN_TB)/llc_ref_pkg.sv $(OWN_TB)/llc_bank_tb.sv
 own_check_layout = CHECKS_DIR=$(OWN_CHECKS) CHECK_RTL="$(OWN_RTL)" CHECK_BENCH="$(OWN_BENCH)" SCAN_NETLIST=$(OWN_LAYOUT)/final.v \
 	CAPTURE_REFERENCE=$(OWN_SYNTH)/llc_bank.v CAPTURE_LAYOUT=$(OWN_LAYOUT)/final.def CAPTURE_SPEF_DIR=$(OWN_SIGNOFF)/parasitics \
@@ -452,8 +448,9 @@ own-checks: $(OWN_LAYOUT)/final.v
 	$(MAKE) checks-cases $(own_check_layout)
 	$(MAKE) views-trial views-case VIEW_LAYOUT=$(OWN_LAYOUT) VIEWS_DIR=$(OWN_VIEWS) TRIAL_DIR=$(OWN_VIEWS)_trial \
 		VIEWS_CASE_DIR=$(OWN_VIEWS)_case
-	$(MAKE) $(OWN_EQUIVALENCE) EQUIV_NETLIST=$(OWN_LAYOUT)/final.v EQUIV_RTL="$(OWN_RTL)" EQUIV_DIR=$(OWN_EQUIV)
 	$(MAKE) proof-strobe proof-strobe-case
+	$(MAKE) equiv-final EQUIV_NETLIST=$(OWN_LAYOUT)/final.v EQUIV_RTL="$(OWN_RTL)" EQUIV_DIR=$(OWN_EQUIV) \
+		EQUIV_STAGES=$(OWN_SYNTH)/top/stages EQUIV_SYNTH=$(OWN_SYNTH)/llc_bank.v
 
 # tag_lookup with a term of the strobe enable stuck at 1 equals the RTL from reset, and a copy
 # with a term dropped must be found different (exit 1)
