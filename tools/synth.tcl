@@ -1,5 +1,11 @@
-lassign $argv out_dir threads
-set rtl_files [lrange $argv 2 end]
+# part: top builds the bank with the register bank as a black box, bank_regs builds the register bank alone;
+# scripts/join_netlist.py joins the two, so that a change inside the register bank leaves the rest's netlist
+# as it was, byte for byte
+lassign $argv part out_dir threads
+set rtl_files [lrange $argv 3 end]
+if {$part ni {top bank_regs}} {
+    error "synth.tcl: unknown part $part"
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $threads
 
@@ -22,14 +28,23 @@ set_dont_use {
     DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 }
 
-set_reset_inputs {rst_n ring_rst_n}
+if {$part eq "top"} {
+    set_reset_inputs {rst_n ring_rst_n}
+} else {
+    set_reset_inputs {rst_n}
+}
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 set_clock_gating -cells ICGx1_ASAP7_75t_L
 
-read_rtl -top llc_bank {*}$rtl_files
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+if {$part eq "top"} {
+    read_rtl -blackbox bank_regs -top llc_bank {*}$rtl_files
+    read_sdc -read_dir /opt/signoff constraints/func.sdc
+} else {
+    read_rtl -top bank_regs {*}$rtl_files
+    read_sdc constraints/bank_regs.sdc
+}
 
 # the clock gates of the RTL stay as written, also where an enable turns out constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
@@ -37,6 +52,6 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 synthesize -stages $out_dir/stages
 write_hints $out_dir/stages
 report_results
-write_netlist $out_dir/llc_bank.v
+set top [expr {$part eq "top" ? "llc_bank" : "bank_regs"}]
+write_netlist $out_dir/$top.v
 write_reference $out_dir/reference.v
-write_cell_counts -netlist $out_dir/llc_bank.v -top llc_bank $out_dir/cell_counts.txt

@@ -2,8 +2,17 @@ SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 
 # synthesis: netlist, stages and hints for the equivalence checker, reference and cell counts
-synthesize = gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(RTL_FILES) \
-	> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+# in two parts, the bank with the register bank as a black box and the register bank alone, joined into one
+# flat netlist; the cell counts are those of the joined netlist
+synth_part = mkdir -p $(SYNTH_DIR)/$(1) && gatesyn --run-record $(SYNTH_DIR)/$(1)/synth.run.json tools/synth.tcl $(1) \
+	$(SYNTH_DIR)/$(1) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/$(1)/synth.log; exit 1; }
+synthesize = $(call synth_part,top) && $(call synth_part,bank_regs) && \
+	python3 scripts/join_netlist.py $(SYNTH_DIR)/top/llc_bank.v $(SYNTH_DIR)/bank_regs/bank_regs.v u_bank_regs $(SYNTH_DIR)/joined.v && \
+	gatesyn counts $(foreach file,$(SYNTH_LIBRARIES),--lib $(file)) --top llc_bank -o $(SYNTH_DIR)/cell_counts.txt $(SYNTH_DIR)/joined.v \
+		> $(SYNTH_DIR)/counts.log 2>&1 && mv $(SYNTH_DIR)/joined.v $(SYNTH_DIR)/llc_bank.v
+SYNTH_LIBRARIES = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
+	$(foreach macro,fakeram7_256x256 fakeram7_256x32 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
 # layout stage $(1) in a session of its own, with the stage's variables in $(2)
 layout = mkdir -p $(FLOW_DIR)/logs && env $(2) LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -threads $(THREADS) -no_splash -exit flow/$(1).tcl \
@@ -20,7 +29,8 @@ synthesis_summary = awk -v when="$$(date -u +%Y-%m-%dT%H:%MZ)" -v inputs="$$(sha
 
 # equivalence of a netlist $(1) with the RTL in EQUIV_RTL, named $(2)
 EQUIV_RTL ?= $(RTL_FILES)
-equivalence = tools/equivalence.sh $(1) $(2) $(THREADS) $(EQUIV_RTL)
+EQUIV_SYNTH ?= $(SYNTH_DIR)/llc_bank.v
+equivalence = EQUIV_SYNTH=$(EQUIV_SYNTH) tools/equivalence.sh $(1) $(2) $(THREADS) $(EQUIV_RTL)
 
 # equivalence of a final netlist, after the clock tree, hold repair and the ECO; the base's unless named
 EQUIV_NETLIST ?= $(FLOW_DIR)/final.v
