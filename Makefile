@@ -245,6 +245,12 @@ $(ECO_DIR)/final.odb $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: $(ECO_DIR)/fina
 		> $(ECO_DIR)/finish.log 2>&1 || { tail -20 $(ECO_DIR)/finish.log; exit 1; }
 	@cat $(ECO_DIR)/reports/final.summary.rpt
 
+# the ECO replayed on the base's synthesized netlist: the team's equivalence check proves it against the
+# changed RTL and the changed layout against it, since the synthesis of the changed RTL differs from the
+# hand-written change in states that no reset reaches
+$(ECO_DIR)/synth_replay.v: $(SYNTH_DIR)/llc_bank.v $(ECO_DIR)/final.v $(ECO_DIR)/1_edit.def scripts/eco_replay.py
+	python3 scripts/eco_replay.py $(SYNTH_DIR)/llc_bank.v $(ECO_DIR)/final.v $(ECO_DIR)/edit.log $@
+
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LAYOUT_LEFS)) \
 		$(addprefix --cells ,$(CELL_LAYOUTS)) --empty '^fakeram' $< $@
@@ -416,13 +422,21 @@ signoff-release: metal-eco views release-sources release-synth
 own-checks-base:
 	$(MAKE) own-checks OWN_LAYOUT=$(FLOW_DIR) OWN_SPEF=$(FLOW_DIR)/9_eco.spef OWN_SYNTH=$(SYNTH_DIR) \
 		OWN_SIGNOFF=build/signoff/llc_bank_base OWN_RTL="$(RTL_FILES)" OWN_TB=tb OWN_CHECKS=build/checks_base \
-		OWN_VIEWS=build/views_base OWN_EQUIV=build/equiv_base OWN_RENAMED=
+		OWN_VIEWS=build/views_base OWN_EQUIV=build/equiv_base OWN_RENAMED= \
+		OWN_EQUIV_SYNTH=$(SYNTH_DIR)/llc_bank.v
 
 # the pictures are drawn again from the shipped layout and its sign-off run
 own-checks-release: release-sources
 	$(MAKE) own-checks
-	$(MAKE) metal-eco-case eco-compare-case
+	$(MAKE) metal-eco-case eco-compare-case equiv-case
 	$(MAKE) picture grid-picture ir-maps
+
+# the team's equivalence check must find the layout of release 1.1 different from the RTL of release 1.0
+.PHONY: equiv-case
+equiv-case: $(ECO_DIR)/final.v $(ECO_DIR)/synth_replay.v
+	! $(MAKE) equiv-final EQUIV_NETLIST=$(ECO_DIR)/final.v EQUIV_RTL="$(RTL_FILES)" EQUIV_DIR=build/equiv_case \
+		EQUIV_STAGES=$(SYNTH_DIR)/top/stages EQUIV_SYNTH=$(ECO_DIR)/synth_replay.v > build/equiv_case.log 2>&1
+	grep '^equivalence final (rtl_synth) exit 1$$' build/equiv_case.log
 
 # the project's checks on one signed-off layout, release 1.1 unless the base is named
 OWN_LAYOUT ?= $(ECO_DIR)
@@ -435,6 +449,7 @@ OWN_CHECKS ?= build/checks
 OWN_VIEWS ?= build/views
 OWN_EQUIV ?= build/equiv
 OWN_RENAMED ?= $(ECO_DIR)/1_edit.registers
+OWN_EQUIV_SYNTH ?= $(ECO_DIR)/synth_replay.v
 OWN_BENCH = $(sort $(wildcard tb/models/*.sv)) $(OWN_TB)/llc_fault_pkg.sv $(OWN_TB)/llc_ref_pkg.sv $(OWN_TB)/llc_bank_tb.sv
 own_check_layout = CHECKS_DIR=$(OWN_CHECKS) CHECK_RTL="$(OWN_RTL)" CHECK_BENCH="$(OWN_BENCH)" SCAN_NETLIST=$(OWN_LAYOUT)/final.v \
 	CAPTURE_REFERENCE=$(OWN_SYNTH)/llc_bank.v CAPTURE_LAYOUT=$(OWN_LAYOUT)/final.def CAPTURE_SPEF_DIR=$(OWN_SIGNOFF)/parasitics \
@@ -449,8 +464,9 @@ own-checks: $(OWN_LAYOUT)/final.v
 	$(MAKE) views-trial views-case VIEW_LAYOUT=$(OWN_LAYOUT) VIEWS_DIR=$(OWN_VIEWS) TRIAL_DIR=$(OWN_VIEWS)_trial \
 		VIEWS_CASE_DIR=$(OWN_VIEWS)_case
 	$(MAKE) proof-strobe proof-strobe-case
+	$(MAKE) $(OWN_EQUIV_SYNTH)
 	$(MAKE) equiv-final EQUIV_NETLIST=$(OWN_LAYOUT)/final.v EQUIV_RTL="$(OWN_RTL)" EQUIV_DIR=$(OWN_EQUIV) \
-		EQUIV_STAGES=$(OWN_SYNTH)/top/stages EQUIV_SYNTH=$(OWN_SYNTH)/llc_bank.v
+		EQUIV_STAGES=$(OWN_SYNTH)/top/stages EQUIV_SYNTH=$(OWN_EQUIV_SYNTH)
 
 # tag_lookup with a term of the strobe enable stuck at 1 equals the RTL from reset, and a copy
 # with a term dropped must be found different (exit 1)
