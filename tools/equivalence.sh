@@ -1,7 +1,8 @@
 #!/bin/sh
 # eqcheck of a netlist against the synthesis reference of the RTL
 # usage: tools/equivalence.sh NETLIST NAME THREADS RTL_FILES..
-# In two jobs, with EQUIV_SYNTH naming the joined synthesized netlist: the RTL's reference against that
+# In two jobs, with EQUIV_SYNTH naming a synthesized netlist (the joined netlist of the synthesis, or for
+# a metal-only change the base's with the change replayed on it): the RTL's reference against that
 # netlist with the hints of the bank part's stages, then that netlist against NETLIST. The stages hold the
 # register bank as a box, which a layout netlist lacks, so a single job could read no stage.
 set -eu
@@ -53,6 +54,7 @@ open(sys.argv[2], "w").write(head + ");" + rest)
 PY
 }
 strip_scan_out "$netlist" "$work/in/netlist.v"
+
 cp -r "$stages" "$work/in/stages"
 
 # job GOLDEN CANDIDATE NAME HINTS [EXTRA]: writes NAME.yaml, with the lines of EXTRA added
