@@ -150,7 +150,7 @@ def prepare(arguments):
         if any(re.match(rf"\s*ICG\w+\s+\\?{re.escape(name)}\s", statement) for name in kept):
             return statement
         for net in tie_nets:
-            pattern = rf"\.SE\(\s*{re.escape(net)}\s*\)"
+            pattern = rf"\.SE\(\s*\\?{re.escape(net)}\s*\)"
             if re.search(pattern, statement):
                 joined += 1
                 return re.sub(pattern, f".SE({test_enable})", statement)
