@@ -15,7 +15,11 @@ The frozen RTL and testbench in ``rtl/`` and ``tb/`` stay those of release 1.0, 
 rebuilds the base from them. The change to the RTL, the reference model and the testbench is the patch
 ``eco/release_1_1.patch``, which ``make`` applies to a copy under ``build/release_1_1/``. That copy is
 synthesized on its own (``build/release_1_1/synth/``), and its netlist is the reference that the
-equivalence check compares the changed layout with. ``eco/design.json`` describes release 1.1 for the
+equivalence check compares the changed layout with. Synthesis runs in two parts for both releases: the
+bank with the register bank as a black box, and the register bank alone, joined into one flat netlist
+(*Tools*, section Synthesis). The change lies inside the register bank, so the bank part of the
+release 1.1 synthesis equals the base's byte for byte, which ``make`` checks with ``cmp``, and the
+unchanged logic of the changed layout has a reference drawn exactly as its own cells. ``eco/design.json`` describes release 1.1 for the
 sign-off, with the copy's files.
 
 ================================  ==============================================================
@@ -70,14 +74,14 @@ synchronized reset (``u_core_reset.rst_n_out``), the same that resets the counte
 The data inputs of four access_read_data registers are moved from their old nets to the new gates,
 which take the old nets as one input. The registers load only when a reply is taken, so the new terms
 need the decode state only to keep the gates equal to the RTL in every state. The change uses 45 spare
-cells: 44 gates and one flop, all from the register cluster except four ``OR4x1`` of the ring node
-cluster and one ``INVx1`` of the issue cluster, which were nearer to their drivers.
+cells: 44 gates and one flop, all from the register cluster except one ``INVx1`` of the issue cluster,
+which was nearer to its driver.
 
 Routing
 -------
 
 The edit leaves every net whose connections changed without wires: the new nets, the nets that gained a
-spare input, the four data inputs that lost their register and the spare ties that lost a load (176
+spare input, the four data inputs that lost their register and the spare ties that lost a load (172
 nets in all). ``flow/eco_route.tcl`` then reads the edited DEF in a session of its own and makes every
 other net special, with its shapes as special wires, so that the router takes them as fixed. Run on the
 whole database, the router rips up and moves other nets' wires as it goes, and holding them keeps them
@@ -87,33 +91,42 @@ if a net outside the list changed, or if any special net, pin or other section d
 
 The listed nets are routed on M2 and M3 alone, with V1 and V2. The cell pins are on M1 and are reached
 through V1, and M2 (horizontal) and M3 (vertical) are the lowest pair of layers that gives both
-directions, so no smaller set routes a change. Each listed net is routed again in full, however, and 41
-of them lose old wires that went up to M7 (M4 on 41 nets, M5 on 6, M6 on 3, M7 on 2). The masks that
-change are therefore M2 to M7 and V1 to V6, and those of M8, M9 and the vias between them, which carry
-only the supply straps, do not. Keeping the old wires and routing only the new branches would confine
+directions, so no smaller set routes a change. Each listed net is routed again in full, however, and 39
+of them lose old wires that went up to M5 (M4 on 39 nets, M5 on 10; ``build/eco/compare.txt``). The
+masks that change are therefore M2 to M5 and V1 to V4; those from V5 up, M8 and M9 with the supply
+straps among them, do not, and the frozen table holds them. Keeping the old wires and routing only the new branches would confine
 the change to M1 to M3. A trial of that joined each branch to the nearest M2 or M3 segment of its net
 through a small pin cut into the held wire, and left 167 violations in the router's own check (97
 overlaps where a branch met a segment part-way along it, shorts and spacing faults at the cuts, and two
 nets broken by the pruning), so the stage routes whole nets.
+
 Checks
 ------
 
 ``signoff/llc_bank.toml`` has a ``[frozen]`` table that names the base DEF as its start and keeps the
 ports, the placement, the base layers (cells, places and fill), the pins, the pin order, the outline
-and the clock tree, and the wires and vias of M8, V8, M9 and V7. Its RTL check compares the changed
+and the clock tree, and the wires and vias of every layer from V5 to M9. Its RTL check compares the changed
 layout with the changed RTL, and its equivalence check with the synthesis of the changed RTL.
 
-That synthesis is flat, so the small change in ``u_bank_regs`` draws the cells of the whole bank anew.
-The equivalence check proves 10,235 of the 10,239 registers of the changed layout against it, and leaves
-four registers of ``u_sector_check`` undecided (``c_checked``, ``c_replay``, ``c_status[0]`` and
-``c_valid``), whose next states pass through the SEC-DED parity trees of all four tiles. Four times the
-time, and a synthesis guided by the choices of the base's synthesis (``synthesize -like``), gave the same
-four. The equivalence checker of ``tools/`` finds no relation between the registers of the two within
-900 s, with the hints of either synthesis. The logic of those four registers is not part of the change:
-``make eco-cones`` holds their input cones in the changed netlist (3,675 to 3,703 cells, back to flops,
-macros and ports) equal, cell by cell and pin by pin, to the base's, whose own equivalence check passes
-against the same RTL of ``u_sector_check``. ``make eco-cones-case`` must find the cone of
-``access_read_data[4]``, which the change touched, different. The row stands in ``signoff/pending``.
+A synthesis of the whole bank at once draws all its cells anew for a change of text anywhere: with the
+release 1.0 base synthesized flat, the change of ``u_bank_regs`` redrew the SEC-DED trees of
+``u_sector_check``, and the equivalence check proved 10,235 of the 10,239 registers of the changed
+layout and left four of ``u_sector_check`` undecided (record *Release 1.1*, first runs). The base is
+therefore synthesized in two parts, the bank with the register bank as a black box and the register bank
+alone, and both releases are synthesized so. The bank part of release 1.1 then equals the base's byte for
+byte, and the equivalence check needs to prove only the register bank's logic anew. The figures of the
+check are in the record *Release 1.1*.
+
+The project's own equivalence check (``make equiv-final``) proves the changed RTL against a synthesized
+netlist and the changed layout against that netlist. For release 1.1 that netlist is the base's, with the
+change replayed on it by ``scripts/eco_replay.py``: the 45 spare cells under their layout names, each input
+on the synthesized net that the same driver drives, and the four moved data pins on the new nets. Against
+the synthesis of the changed RTL the second proof stayed open (inconclusive with a search of 1,497 s):
+the checker's counter-example holds the inputs of three ``access_read_data`` registers different in a code
+of ``u_bank_regs.state`` that no reset reaches, where the hand-written decode of ``STATE_DECODE``, which
+compares all three bits, and the synthesis's decode may differ. That cause is read from the
+counter-example, not proved. ``make equiv-case`` must find the changed
+layout different from the RTL of release 1.0.
 
 ``make metal-eco-case`` runs the edit on a copy of the base from which every spare ``AO21x1`` was taken
 out, and must stop with ``metal ECO: the spare pool has no free AO21x1 left``.
