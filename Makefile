@@ -408,7 +408,8 @@ doc/ir_vdd.png doc/ir_vss.png: $(SIGNOFF_DIR)/report.json $(PICTURE_DEF) $(PICTU
 signoff: signoff-base signoff-release
 
 # release 1.1 is signed off with the release bars, under which no item may stay open; SIGNOFF_FLAGS=--record
-# writes both runs' figures to runs/signoff.csv
+# writes the base's figures to runs/signoff.csv, and record-release those of release 1.1, since the sign-off
+# command writes no record in a release run
 SIGNOFF_FLAGS ?=
 signoff-base: layout
 	$(MAKE) views VIEW_LAYOUT=$(FLOW_DIR) VIEWS_DIR=build/views_base
@@ -416,8 +417,13 @@ signoff-base: layout
 	$(MAKE) own-checks-base
 
 signoff-release: metal-eco views release-sources release-synth
-	signoff run signoff/llc_bank.toml --release -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/llc_bank.toml --release -j $(THREADS)
 	$(MAKE) own-checks-release
+
+.PHONY: record-release
+record-release: metal-eco release-sources release-synth
+	signoff run signoff/llc_bank.toml --only design,bench,size,placement,routing,power,timing --record \
+		-j $(THREADS) --out build/signoff/llc_bank_record
 
 own-checks-base:
 	$(MAKE) own-checks OWN_LAYOUT=$(FLOW_DIR) OWN_SPEF=$(FLOW_DIR)/9_eco.spef OWN_SYNTH=$(SYNTH_DIR) \
