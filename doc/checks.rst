@@ -486,13 +486,21 @@ bad inputs of their own.
        at 1 is equal to the RTL from reset
      - ``proof-strobe-case``: the same enable with a term dropped must be
        found different
+   * - ``equiv-final``
+     - the RTL equal to a synthesized netlist (with the stages of the bank
+       part as hints), and the final netlist equal to that netlist from the
+       resets; for release 1.1 the netlist is the base's with the change
+       replayed on it (``scripts/eco_replay.py``)
+     - ``equiv-case``: the final netlist of release 1.1 against the RTL of
+       release 1.0 must be found different (exit 1 in the first job)
 
 Latest results
 --------------
 
-The project's checks of the clean-checkout ``make signoff`` of 2026-12-20 started at 19:41 from commit
-``0066008`` (record *Release 1.1*), on the final layout of release 1.1. The netlist written from its final
-DEF has the sum ``2e695a836ff75969`` and ``build/eco/final.v`` the sum ``02ee6407117b9346``. The same
+The project's checks of the clean-checkout ``make signoff`` of 2026-12-21 started at 01:47 from commit
+``120d36e`` (record *Release 1.1 on a base synthesized in two parts*), on the final layout of release 1.1,
+with the commits up to ``7cf9df9`` taken in before the release part. The netlist written from its final
+DEF has the sum ``c0ffc52dfc53474d`` and ``build/eco/final.v`` the sum ``71d556d31580ff29``. The same
 checks on the base, after the sign-off run of the base in that run, passed with the same figures but for
 those that the change touches (the base has 24 unused spare flops, and its capture reference is the
 synthesis of the release 1.0 RTL).
@@ -505,51 +513,52 @@ synthesis of the release 1.0 RTL).
      - Figures
      - Result
    * - four-state
-     - RTL of release 1.1 and ``2e695a83``
+     - RTL of release 1.1 and ``c0ffc52d``
      - no unknown output in 11,044 (``basic``) and 20,365 (``core_reset``)
        cycles
      - pass
    * - macro-enables
-     - RTL of release 1.1 and ``2e695a83``
+     - RTL of release 1.1 and ``c0ffc52d``
      - three enables for every read alone and in the stream (mean 3.000 over
        512 reads), none unowned
      - pass
    * - power-ratios
-     - ``2e695a83``, layout parasitics, propagated clocks
-     - full load 22.63 mW, idle 5.31%, quarter load 37.40%, root open 12.95%
+     - ``c0ffc52d``, layout parasitics, propagated clocks
+     - full load 22.73 mW, idle 6.08%, quarter load 39.23%, root open 15.33%
      - pass
    * - shift-power
-     - ``2e695a83``, layout parasitics, propagated clocks
-     - 6.03 mW of standard cells and 5.22 mW of macro Liberty power at
+     - ``c0ffc52d``, layout parasitics, propagated clocks
+     - 5.96 mW of standard cells and 5.22 mW of macro Liberty power at
        100 MHz
      - pass
    * - scan-shift
-     - ``02ee6407``
+     - ``71d556d3``
      - 16 chains, 10,236 flip-flops, longest 677, none outside a chain
      - pass
    * - scan-capture
-     - ``02ee6407`` against the synthesis of the release 1.1 RTL
-       (``97abc4ed``)
-     - 16 chains read, 10,236 flip-flops compared, 4,733 changed by the
+     - ``71d556d3`` against the synthesis of the release 1.1 RTL
+       (``6ed15365``)
+     - 16 chains read, 10,236 flip-flops compared, 4,989 changed by the
        capture, 23 spare flops capturing 0, ``u_bank_regs.ue_pending`` held
        by ``spare_registers_flop_0``, no unknown or wrong bit
      - pass
    * - capture-timing
      - final DEF and the sign-off parasitics of release 1.1
-     - least slack: crossings 4,590 ps (setup) and 4,919 ps (hold), resets
-       5,063 and 9,950 ps, ``scan_en`` 4,053 and 9,976 ps; the gate pins
-       that ``test_mode`` reaches: 1,697
+     - least slack: crossings 4,592 ps (setup) and 4,918 ps (hold), resets
+       4,938 and 9,951 ps, ``scan_en`` 4,077 and 9,988 ps; the gate pins
+       that ``test_mode`` reaches: 1,638
      - pass
-   * - eco-cones
-     - ``build/flow/final.v`` against ``02ee6407``
-     - the input cones of the four ``u_sector_check`` registers that the
-       equivalence check leaves undecided are equal, 3,675 to 3,703 cells
+   * - equiv-final
+     - ``71d556d3`` against the RTL of release 1.1, through the base's
+       synthesis with the change replayed
+     - both jobs equivalent (the changed RTL against the replayed netlist,
+       and that netlist against ``71d556d3`` from the resets)
      - pass
    * - views, views-trial, views-case
      - views of release 1.1
      - pin check, trial in both modes at three corners, damaged copies fail
      - pass
-   * - checks-cases, metal-eco-case, eco-cones-case, eco-compare-case,
+   * - checks-cases, metal-eco-case, eco-compare-case, equiv-case,
        proof-strobe-case
      - damaged copies
      - each check failed on its bad input

@@ -38,8 +38,12 @@ The width of the core follows from the utilization of 53%, counted as cells, tap
 core area. Taps and end caps take one tap width (0.108 um) in every 25 um of row, about 0.4% of the core,
 so the width is the area of cells and macros divided by (0.53 - 0.0043) and by the height, rounded up to
 whole sites of 0.054 um. The width followed the synthesized cell area until RTL freeze, when it was
-written into the settings (``frozen_core_width``) and stays. The frozen RTL synthesizes to 46,314 cells
-with 7,371 um2 of area (synthesis of 2026-12-20, 11:10 UTC, in the clean-checkout ``make signoff`` run).
+written into the settings (``frozen_core_width``) and stays. The frozen RTL synthesized flat to 46,314
+cells (synthesis of 2026-12-20, 11:10 UTC, in the clean-checkout ``make signoff`` run of release 1.0);
+synthesized in two parts, the bank with the register bank as a black box and the register bank alone
+(*Tools*, section Synthesis), it gives 47,253 cells with 24,087 um2 of area by the synthesis's own count,
+macros included (synthesis of 2026-12-21, 01:48 UTC, in the clean-checkout run of the record *Release 1.1
+on a base synthesized in two parts*).
 
 =====================  ====================  ======================================================
 Figure                 Value                 Derivation
@@ -259,28 +263,34 @@ in an early run of the first base). The flops are left free of ``dont_touch``, b
 stops on a ``dont_touch`` sink.
 
 The pool has 656 cells: 540 gates, 80 low and 12 high ties, and 24 flops. A group covers 2.62 um2, and
-the pool 20 x 2.62 + 24 x 0.36 + 12 x 0.04 = 61.8 um2, which is 0.67% of the 9,134 um2 of cells of the
+the pool 20 x 2.62 + 24 x 0.36 + 12 x 0.04 = 61.8 um2, which is 0.68% of the 9,106 um2 of cells of the
 routed base.
 
 The project's figures count the pool as the layout holds it. Its cells are in the cell counts, the cell
 area and the utilization, because they take sites. Its 24 flops count as flops without a clock gate in
 the gated share, because they have none, and its gates as RVT cells in the SLVT share. Its leakage and
 the clock pins of its flops are in every power figure, since the power checks read the layout's netlist.
-The targets were measured again on the base with the pool, in the clean-checkout ``make signoff`` of
-commit ``0066008``, and compare with release 1.0 as follows:
+The targets were measured again on the base with the pool. The first base was synthesized flat
+(clean-checkout ``make signoff`` of commit ``0066008``); the base that release 1.1 is built on is
+synthesized in two parts (clean-checkout run of commit ``120d36e``, record *Release 1.1 on a base
+synthesized in two parts*). They compare with release 1.0 as follows:
 
-=========================================  ===============  ===============  ===========
-Figure                                     Release 1.0      Base with pool   Target
-=========================================  ===============  ===============  ===========
-idle standard-cell power, of full load     5.54%            5.31%            15%
-quarter load, of full load                 37.8%            37.4%            40%
-root gate open, no stage valid             13.65%           12.95%           about 20%
-flops behind clock gates                   99.5%            99.27%           92%
-SLVT cells                                 8.7%             6.88%            35%
-hold at FF (sign-off)                      +9.4 ps          +9.4 ps          0
-IR drop, VDD and VSS (sign-off)            2.05%, 1.80%     2.07%, 1.90%     2.4%
-die                                        48,138 um2       48,138 um2       48,140 um2
-=========================================  ===============  ===============  ===========
+=========================================  ============  ============  ==============  ===========
+Figure                                     Release 1.0   First base    Base in two     Target
+                                                                       parts
+=========================================  ============  ============  ==============  ===========
+idle standard-cell power, of full load     5.54%         5.31%         6.08%           15%
+quarter load, of full load                 37.8%         37.4%         39.23%          40%
+root gate open, no stage valid             13.65%        12.95%        15.33%          about 20%
+flops behind clock gates                   99.5%         99.27%        97.87%          92%
+SLVT cells                                 8.7%          6.88%         5.88%           35%
+hold at FF (sign-off)                      +9.4 ps       +9.4 ps       +8.4 ps         0
+IR drop, VDD and VSS (sign-off)            2.05%, 1.80%  2.07%, 1.90%  2.05%, 1.77%    2.4%
+die                                        48,138 um2    48,138 um2    48,138 um2      48,140 um2
+=========================================  ============  ============  ==============  ===========
+
+The base in two parts leaves 218 of its 10,236 flops without a clock gate, against 75 in the first base,
+the 24 spare flops among them in both; its quarter load stands 0.8 points under the target.
 
 Clock tree and routing
 ----------------------
@@ -410,63 +420,58 @@ Results
 
 Slacks are in ps, from estimates on the placement at the clock tree and on the global routes at global
 routing, and after extraction from detailed routing on. The figures are those of the base of release 1.1,
-with the spare pool, in the clean-checkout ``make signoff`` of commit ``0066008`` (layout stages from
-19:42 UTC on 2026-12-20, eight threads). The global route ended with no overflow, detailed routing left no
-violation, and the ECO stage repaired the setup misses that detailed routing left.
+synthesized in two parts and with the spare pool, in the clean-checkout run of commit ``120d36e`` (layout
+stages from 01:48 to 01:54 UTC on 2026-12-21, eight threads; record *Release 1.1 on a base synthesized in
+two parts*). The global route ended with no overflow (four passes, from 193 tracks short to none), and
+detailed routing left no violation.
 
 ============  ===========  ===========  ===========  ===========  =========  ==============  ===========
 Stage         Setup SS     Hold SS      Setup FF     Hold FF      Cells      Cell area um2   Utilization
 ============  ===========  ===========  ===========  ===========  =========  ==============  ===========
-clock tree    3.7          10.2         225.5        6.9          55,463     8,940           56.3%
-global route  2.6          12.7         244.4        9.7          57,581     9,134           56.7%
-route         -4.0         12.2         240.3        9.8          57,581     9,134           56.7%
-ECO           2.1          12.2         240.3        9.8          57,581     9,134           56.7%
+clock tree    46.6         18.3         258.8        7.3          55,778     8,978           56.4%
+global route  17.1         24.4         253.9        7.2          56,978     9,106           56.7%
+route         22.5         24.3         263.4        8.6          56,978     9,106           56.7%
+ECO           22.5         24.3         263.4        8.6          56,978     9,106           56.7%
 ============  ===========  ===========  ===========  ===========  =========  ==============  ===========
 
 Cells exclude the 5,913 taps and the fill, and utilization counts cells, taps and SRAMs over the core.
-The total negative slack is zero at every stage but routing (-10.3 ps). SLVT cells are 6.9% of all
-cells. The flow reads setup about 14 ps short of sign-off's own extraction, which gives +16.1 ps at SS in
-mode func and +9.4 ps of hold at FF in both modes for the base, and the same for release 1.1.
+The total negative slack is zero at every stage, and the ECO stage found nothing to repair. SLVT cells
+are 5.9% of all cells. The sign-off run of the base reads +31.5 ps of setup at SS in mode func and +8.4 ps
+of hold at FF in both modes; release 1.1 has the figures of its own record.
 
 Worst paths
 ~~~~~~~~~~~
 
 The five worst setup paths at SS in mode func, and the worst hold paths at FF, as the sign-off run of the
-base in that run reports them. Release 1.1 has the same worst paths, because the change adds no cell to
-any of them:
+base in that run reports them (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``):
 
-==========  =========================================  =========================================  ===========
-Check       Start (unit)                               End (unit)                                 Slack (ps)
-==========  =========================================  =========================================  ===========
-setup SS    ``out_tag[15]`` (BCH lane 0)               ``m_data[55]`` (write merge)               16.1
-setup SS    ``out_tag[15]`` (BCH lane 0)               ``m_data[176]`` (write merge)              16.7
-setup SS    ``out_tag[15]`` (BCH lane 0)               ``m_data[179]`` (write merge)              17.1
-setup SS    ``out_tag[15]`` (BCH lane 0)               ``m_data[180]`` (write merge)              17.9
-setup SS    ``out_tag[15]`` (BCH lane 0)               ``m_data[177]`` (write merge)              18.6
-hold FF     ``read_data[244]`` (data tile 0)           ``read_data[226]`` (data tile 0)           9.4
-hold FF     ``bist_tag_addr[0]`` (memory test)         ``bist_data_ce`` (memory test)             10.1
-hold FF     ``read_data[133]`` (data tile 2)           ``read_data[143]`` (data tile 2)           10.2
-hold FF     ``march_fail[15][1]`` (memory test)        ``march_fail[21][3]`` (memory test)        10.3
-hold FF     ``read_data[90]`` (data tile 2)            ``read_data[83]`` (data tile 2)            10.4
-==========  =========================================  =========================================  ===========
+==========  ===========================================  ===========================================  ===========
+Check       Start (unit)                                 End (unit)                                   Slack (ps)
+==========  ===========================================  ===========================================  ===========
+setup SS    ``h_enabled[0]`` (tag lookup)                tag macro, ``wd_in[60]`` (tag lookup)        31.5
+setup SS    ``h_enabled[3]`` (tag lookup)                tag macro (tag lookup)                       33.3
+setup SS    ``h_enabled[0]`` (tag lookup)                tag macro (tag lookup)                       40.0
+setup SS    ``h_enabled[3]`` (tag lookup)                tag macro (tag lookup)                       40.0
+setup SS    ``h_enabled[0]`` (tag lookup)                ``h_dirty[0]`` (tag lookup)                  45.9
+hold FF     ``read_data[78]`` (data tile 0)              ``read_data[31]`` (data tile 0)              8.4
+hold FF     ``slot_mask[1][20]`` (response queue)        ``slot_data[3][140]`` (response queue)       8.5
+hold FF     ``march_fail[35][6]`` (memory test)          ``march_fail[37][6]`` (memory test)          8.7
+hold FF     ``h_match`` (tag lookup)                     ``h_tag[18]`` (tag lookup)                   8.8
+hold FF     ``read_data[163]`` (data tile 3)             ``read_data[225]`` (data tile 3)             9.1
+==========  ===========================================  ===========================================  ===========
 
-The hold list is the same in modes func and shift. The short paths between registers of one unit are
-shift connections, from a flop's output to the scan input of the next flop of its chain, whose hold
-check does not depend on ``scan_en``. In release 1.0 the worst setup paths ran from the request inputs
-and the tag macro, with 30 ps or more of slack. The base's placement, changed by the spare pool, gives
-the BCH lanes' path into the write merge the least margin.
+The hold list is the same in modes func and shift. The five hold paths are shift connections, each
+ending at the scan input (``SI``) of the next flop of its chain, whose hold check does not depend on
+``scan_en``. In the first base, synthesized flat, the worst setup paths ran from
+the BCH lanes into the write merge with 16.1 ps of slack; in the base in two parts the tag lookup's path
+from the way enables of the H stage to the write data of the tag macro has the least margin.
 
 Each group has its own first remedy if the margin had to grow:
 
-* BCH lane to the write merge. The lane's output tag passes 14 levels of logic into the merge register,
-  and then five hold buffers (118 ps at SS) that hold repair put on the register's data input for a short
-  path that meets it there. Moving that repair onto the short path alone, ahead of the point where the two
-  meet, would return most of those 118 ps.
-* Request inputs to the request stage. ``req_valid`` passes a port buffer and a chain of four full adders
-  (the response-slot credit count and its compare with the queue depth) before ``ready``. Both outcomes
-  of the compare would first be computed from the registered count, so that ``req_valid`` only selects
-  between them. Moving the request stage closer to the west pins
-  would help less, because the port budget of 425 ps leaves most of the period to the logic.
+* Way enables of the H stage to the tag macro's write data. From ``h_enabled`` the path passes 16 levels
+  of logic, then four levels of XOR gates, which by their place form check bits of the written entry,
+  before ``wd_in``. Forming those check bits from the request ahead of the way choice, so that the choice
+  only selects among finished entries, would take the XOR levels off the path.
 * Tag macro to the H registers. The tag macro's read time (typical-only, derated by 10%) is followed by
   the entry check, the tag compare and the hit logic. The first step would be to move the tag compare
   against the still-encoded entry and its check in parallel, and the second to raise the SRAM clock

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The bank ``llc_bank`` is a hard block of the last-level cache, one flat
-rectangle in ASAP7 that holds 13 SRAM macros and about 58,000 standard cells,
+rectangle in ASAP7 that holds 13 SRAM macros and about 57,000 standard cells,
 runs at 1.06 GHz (943 ps at SS) and is fed from bumps over its area. The
 chip's 4 MB cache is built from 128 of these banks. What the bank does at its
 ports and registers is specified in *Interface of the cache bank*.
@@ -12,14 +12,15 @@ views listed under Views, which ``make views`` writes from the final layout
 of release 1.1, together with this manual and the interface manual.
 
 The figures of release 1.1 come from the clean-checkout ``make signoff`` of
-commit ``0066008``, started on 2026-12-20 at 19:41 UTC. Each names the part of
-that run that made it: the sign-off run of release 1.1 (configuration
+commit ``120d36e``, started on 2026-12-21 at 01:47 UTC, on the base
+synthesized in two parts. Each names the part of that run that made it: the
+sign-off run of release 1.1 with the release bars (configuration
 ``signoff/llc_bank.toml``), the project's checks on release 1.1 that follow
-it, or the sign-off run of the base (``signoff/llc_bank_base.toml``). Three
-later commits, up to ``e5e3c31``, fixed a bad-input case of the ECO, the
-picture's colours and the order in which the release part builds its
-sources, and were taken into that checkout before its release part ran
-(record *Release 1.1*).
+it, or the sign-off run of the base (``signoff/llc_bank_base.toml``). Commits
+up to ``7cf9df9`` were taken into that checkout before its release part ran;
+they changed the scan capture's reference, the team's equivalence check and
+the frozen table, and no layout (record *Release 1.1 on a base synthesized in
+two parts*).
 
 Block
 -----
@@ -37,7 +38,7 @@ Block
      - four ``fakeram7_256x256``, four ``fakeram7_256x32``, four
        ``fakeram_256x64`` and one ``fakeram7_64x256`` (16,942 um2)
    * - standard cells
-     - 57,581 placed cells (9,134 um2), 656 of them in the spare pool,
+     - 56,978 placed cells (9,106 um2), 656 of them in the spare pool,
        5,913 taps and end caps, and fill
    * - utilization
      - 56.7% of the core after routing (cells, taps and macros)
@@ -47,7 +48,7 @@ Block
      - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
 
 The cell and utilization figures are those of the sign-off run of release
-1.1 in the clean-checkout ``make signoff`` of commit ``0066008``, and the
+1.1 in the clean-checkout ``make signoff`` of commit ``120d36e``, and the
 router's summary of the final layout of that run gives the same. The
 floorplan is derived in *Floorplan and power grid*.
 
@@ -122,7 +123,7 @@ rst_n           in   1      north  M5      100.764
 The tables of pins, positions and straps were written by
 ``scripts/pin_table.py`` (``ports``, ``positions`` and ``straps``) from the
 final DEF of release 1.1 (``build/eco/final.def``) of the clean-checkout
-``make signoff`` of commit ``0066008``. They are the same as those of
+``make signoff`` of commit ``120d36e``. They are the same as those of
 release 1.0. The pins and straps are placed at the floorplan and stay
 unchanged through the later stages and the metal-only change.
 
@@ -200,10 +201,10 @@ Clock-domain crossing). Sign-off timed both clocks with 28 ps of setup and
 8 ps of hold uncertainty and 5% of derate on cells and wires, at SS, TT and
 FF.
 
-Inside the bank, ``clk`` reaches the registers after a mean of 252 ps at SS,
-with 80 ps of skew, a port skew of 17 ps across the registers on port paths
-and a worst clock slew of 44.6 ps at TT (sign-off run of release 1.1, commit
-``0066008``). The port budgets below count from this mean arrival and not
+Inside the bank, ``clk`` reaches the registers after a mean of 240 ps at SS,
+with 69 ps of skew, a port skew of 18 ps across the registers on port paths
+and a worst clock slew of 43.6 ps at TT (sign-off run of release 1.1, commit
+``120d36e``). The port budgets below count from this mean arrival and not
 from the ``clk`` pin. A slice whose registers on the request and response
 paths receive their clock edge at the same time as the bank's registers
 keeps the budgets as they stand. Any difference counts
@@ -557,8 +558,8 @@ flip-flops delivers its input inverted.
 
 The lengths and inversions were traced by ``scripts/scan_chains.py`` on the
 final netlist of release 1.1 (``build/eco/final.v``, SHA-256 prefix
-``02ee6407117b9346``) in the project's checks on release 1.1 of commit
-``0066008``, 10,236 flip-flops in all, with none outside a chain. The scan-shift
+``71d556d31580ff29``) in the project's checks on release 1.1 of commit
+``120d36e``, 10,236 flip-flops in all, with none outside a chain. The scan-shift
 check of the same checks passed on all 16 chains with these lengths.
 
 The chains include the 24 spare flip-flops of the spare pool (see Release
@@ -642,8 +643,8 @@ covers every capture path between registers of one clock. The project's
 checks time the paths that mode func leaves untimed (the crossings between
 the clocks, both resets and ``scan_en``) under the capture constraints, with
 both clocks at 20 ns (*Project checks*, section Capture timing). In the
-project's checks on release 1.1 of commit ``0066008``, every group passed, and
-``test_mode`` reached the test pins of all 1,697 clock gates and nothing
+project's checks on release 1.1 of commit ``120d36e``, every group passed, and
+``test_mode`` reached the test pins of all 1,638 clock gates and nothing
 else.
 
 .. list-table::
@@ -655,33 +656,33 @@ else.
      - Hold at FF (ps)
    * - ``clk`` to ``ring_clk``
      - 35
-     - 4,589.6
-     - 15,120.5
+     - 4,592.3
+     - 15,111.9
    * - ``ring_clk`` to ``clk``
      - 60
-     - 14,627.6
-     - 4,919.4
+     - 14,605.1
+     - 4,918.0
    * - ``rst_n``, ``ring_rst_n``
      - 4
-     - 5,062.6
-     - 9,950.1
+     - 4,938.2
+     - 9,951.0
    * - ``scan_en``
      - 10,236
-     - 4,052.9
-     - 9,976.3
+     - 4,076.9
+     - 9,987.8
    * - ``clk`` to ``clk``
-     - 23,655
-     - 19,073.1
-     - 9.3
+     - 23,596
+     - 19,078.9
+     - 8.4
    * - ``ring_clk`` to ``ring_clk``
      - 163
-     - 19,240.4
-     - 10.7
+     - 19,236.8
+     - 10.9
 
 The same checks simulated one capture through all 16 chains of the final
 netlist and compared it, flip-flop by flip-flop, with the same capture in the
 synthesized netlist before scan (*Project checks*, section Scan capture). All
-10,236 flip-flops were compared, 4,733 of them changed at the capture, and no
+10,236 flip-flops were compared, 4,989 of them changed at the capture, and no
 bit was unknown or wrong.
 
 Power
@@ -695,12 +696,12 @@ its own, and a clean read enables three macros (see *Pipeline*, section Clock
 gating). The registers ahead of the root gate, the port registers among them,
 keep running whenever ``clk`` runs.
 
-In the final netlist of release 1.1, 10,161 of the 10,236 flip-flops
-(99.27%) are behind clock gates, and 6.88% of the 57,581 standard cells are
+In the final netlist of release 1.1, 10,018 of the 10,236 flip-flops
+(97.87%) are behind clock gates, and 5.88% of the 56,978 standard cells are
 SLVT cells. The 24 spare flip-flops are among those without a gate. The
 macro-enable check found at most three macros enabled by a clean read, and
 3.000 on average over a stream of 512 clean reads. These figures are from the
-project's checks on release 1.1 of commit ``0066008``.
+project's checks on release 1.1 of commit ``120d36e``.
 
 Power is given at TT for the standard cells and the macros apart, because
 the SRAM Liberty is typical-only and the macros' power is a stated figure.
@@ -711,9 +712,9 @@ pseudo-random patterns through all 16 chains with both clocks at 100 MHz and
 ``scan_en`` and ``test_mode`` at 1. The stated macro column is each macro's
 stated power scaled by the share of cycles in which it is enabled. The
 figures were measured by ``make power-ratios`` and ``make shift-power`` in
-the project's checks on release 1.1 of commit ``0066008``, on the netlist
+the project's checks on release 1.1 of commit ``120d36e``, on the netlist
 written from the final DEF of release 1.1 (SHA-256 prefix
-``2e695a836ff75969``) with the router's parasitics of that layout.
+``c0ffc52dfc53474d``) with the router's parasitics of that layout.
 
 .. list-table::
    :header-rows: 1
@@ -725,34 +726,34 @@ written from the final DEF of release 1.1 (SHA-256 prefix
      - Macros, stated (mW)
      - Macros, Liberty (mW)
    * - functional, full load, a request every cycle
-     - 22.63
+     - 22.73
      - 100%
      - none
      - 14.69
      - 11.36
    * - functional, quarter load, a request every fourth cycle
-     - 8.46
-     - 37.40%
+     - 8.92
+     - 39.23%
      - 40%
      - 3.69
      - 4.12
    * - functional, idle, clock running and no request
-     - 1.202
-     - 5.31%
+     - 1.383
+     - 6.08%
      - 15%
      - 0
      - 1.68
    * - functional, root gate held open, no stage valid
-     - 2.930
-     - 12.95%
+     - 3.485
+     - 15.33%
      - 20%
      - 0
      - 1.68
    * - shift at 100 MHz
-     - 6.03
-     - 26.63%
+     - 5.96
+     - 26.23%
      - none
-     - 1.69
+     - 1.57
      - 5.22
 
 The idle figure is what the SoC's standby budget counts for each of the
@@ -764,15 +765,15 @@ macro enables with whatever they hold, so every macro clock runs.
 
 For the IR workload (testbench run ``test=rmw_flagged``, back-to-back masked
 writes to weak lines across all four data macros), the sign-off run of
-release 1.1 of commit ``0066008`` reported 93.45 mW at TT. Of this, 16.37 mW
-is the standard cells (clock network 4.94 mW, sequential cells 2.92 mW,
-combinational cells 8.51 mW), 21.08 mW the macros' Liberty power with the
+release 1.1 of commit ``120d36e`` reported 93.82 mW at TT. Of this, 16.74 mW
+is the standard cells (clock network 5.06 mW, sequential cells 3.28 mW,
+combinational cells 8.39 mW), 21.08 mW the macros' Liberty power with the
 workload's activity, and 56.00 mW the macros' stated power, which sign-off
 adds to each instance as if it were enabled in every cycle (four data macros
 at 8 mW, the tag macro at 4 mW, four BCH macros at 3 mW and four SEC-DED
 macros at 2 mW). The macros are enabled in 35% to 43% of the workload's
 cycles, so their stated power at those enables would be 23.5 mW. The
-93.45 mW therefore bounds the workload's power from above, and the IR drop
+93.82 mW therefore bounds the workload's power from above, and the IR drop
 below is judged at that bound.
 
 Static IR drop
@@ -781,10 +782,9 @@ Static IR drop
 The specification allows 3% of static drop on each rail at 1.25 times the
 power of the IR workload. Drop is linear in current, which makes this 2.4% at the
 workload's own power, and the bank's grid, fed at its bumps, is signed off
-against 2.4%. The table gives the drop of the base of release 1.1, measured
-by the sign-off run of the base of commit ``0066008`` at 93.45 mW and 0.7 V.
-Release 1.1 adds no cell to its base. Its own drop is measured by the sign-off
-run of release 1.1 and is given in the README (section Targets).
+against 2.4%. The table gives the drop of release 1.1, measured by its
+sign-off run of commit ``120d36e`` at 93.82 mW and 0.7 V; the sign-off run of
+its base measured the same drop on both rails.
 
 .. list-table::
    :header-rows: 1
@@ -794,20 +794,20 @@ run of release 1.1 and is given in the README (section Targets).
      - Worst place
      - Limit
    * - VDD
-     - 2.07% (14.5 mV)
-     - ``rebuffer8116``
+     - 2.05% (14.3 mV)
+     - ``g_tile[2].u_data_tile.u_sram_bch.u_ram``
      - 2.4%
    * - VSS
-     - 1.90% (13.3 mV)
-     - ``clkbuf_leaf_3_clk``
+     - 1.77% (12.4 mV)
+     - ``clkbuf_leaf_4_clk``
      - 2.4%
 
 The drop of the SoC's grid, from its supply to the bumps, adds to the
 bank's. The SoC's share is what the bank leaves of the 3% at 1.25 times the
-workload's power, which is 3% - 1.25 x 2.07% = 0.41% (2.9 mV) on VDD and
-3% - 1.25 x 1.90% = 0.63% (4.4 mV) on VSS. At the workload's own power the
-same shares are 0.33% and 0.50%. The bank's current at the workload is about
-134 mA on each rail (93.45 mW at 0.7 V), spread over the ten bumps of that
+workload's power, which is 3% - 1.25 x 2.05% = 0.44% (3.1 mV) on VDD and
+3% - 1.25 x 1.77% = 0.79% (5.5 mV) on VSS. At the workload's own power the
+same shares are 0.35% and 0.63%. The bank's current at the workload is about
+134 mA on each rail (93.82 mW at 0.7 V), spread over the ten bumps of that
 rail, and about 167 mA at 1.25 times the power.
 
 The figures *Static drop on VDD* and *Static drop on VSS* show where the
@@ -917,12 +917,12 @@ the targets of the timing views. The base layers of release 1.1 differ from
 those of release 1.0, however, because the base was laid out again, so every
 view must be taken anew from release 1.1. ``make views`` makes them from the
 release 1.1 layout. Against its own base, the metal-only change alters the
-masks of M2 to M7 and V1 to V6 and leaves the base layers, M8, M9 and the
-vias between them as they are.
+masks of M2 to M5 and V1 to V4 and leaves the base layers and every layer
+from V5 up, M8 and M9 among them, as they are.
 
-The sign-off run of release 1.1 of commit ``0066008`` found a worst setup
-slack of +16.1 ps (mode func at SS) and a worst hold slack of +9.4 ps (both
-modes at FF).
+The sign-off run of release 1.1 of commit ``120d36e`` found a worst setup
+slack of +22.4 ps (mode func at SS) and a worst hold slack of +8.4 ps (both
+modes at FF); its base reads +31.5 ps and +8.4 ps.
 
 Spare cells
 ~~~~~~~~~~~
@@ -954,7 +954,7 @@ on models of the parts, and are estimates for that reason.
      - The kit's SRAM Liberty is typical only (0.7 V, 25 C). Sign-off uses it
        at both corners, with 10% of derate on the SRAM delays and checks in
        place of the 5% of the cells.
-   * - macro power, the 93.45 mW of the IR workload and the IR drop
+   * - macro power, the 93.82 mW of the IR workload and the IR drop
      - The macros' power is their typical-only Liberty power plus a stated
        figure for each macro enabled in every cycle, not a model of the
        memories. At the workload this counts each access twice, so the
@@ -978,20 +978,16 @@ Open points
 
 * The views have been read back only by the project's own trial (record
   *Hand-off views and the integrator's trial*), not by the slice's tools.
-* The timing models bound the asynchronous reset inputs ``rst_n`` and
-  ``ring_rst_n`` 74 to 121 ps more loosely than the layout (trial in the
-  project's checks on release 1.1 of commit ``0066008``), because a model
-  cannot express a bound that ignores clock latency. Time these two inputs
-  from the netlist, or allow the bank's own 142 ps at SS.
+* The timing models give the asynchronous reset inputs ``rst_n`` and
+  ``ring_rst_n`` 122 to 213 ps more setup slack than the layout in mode func
+  (122 ps at FF, 163 ps at TT, 213 ps at SS; trial in the project's checks on
+  release 1.1 of commit ``120d36e``), because a model cannot express a bound
+  that ignores clock latency. Time these two inputs from the netlist with its
+  parasitics.
 * The models' checks include the bank's 5% derates but their delay arcs do
   not, so the slice must keep those derates on the block's arcs.
 * Sign-off's DRC deck runs on a sample of the die's windows, 101 of 504 in
-  the sign-off run of the base of commit ``0066008``.
-* The equivalence check of release 1.1 leaves four registers of
-  ``u_sector_check`` undecided. The change does not touch their logic, and
-  their input cones are held equal to those of the base, whose own
-  equivalence check passes (*Metal-only change of release 1.1*, section
-  Checks).
+  the sign-off run of the base of commit ``120d36e``.
 * A ring of more than one bank has not been simulated. Forwarding has been
   checked at one bank's output only.
 * A ring reset while the core serves a register access is handled by the

@@ -114,8 +114,8 @@ release 1.0 base synthesized flat, the change of ``u_bank_regs`` redrew the SEC-
 layout and left four of ``u_sector_check`` undecided (record *Release 1.1*, first runs). The base is
 therefore synthesized in two parts, the bank with the register bank as a black box and the register bank
 alone, and both releases are synthesized so. The bank part of release 1.1 then equals the base's byte for
-byte, and the equivalence check needs to prove only the register bank's logic anew. The figures of the
-check are in the record *Release 1.1*.
+byte, and the equivalence check needs to prove only the register bank's logic anew: it proved all 10,238
+registers of the changed layout (record *Release 1.1 on a base synthesized in two parts*).
 
 The project's own equivalence check (``make equiv-final``) proves the changed RTL against a synthesized
 netlist and the changed layout against that netlist. For release 1.1 that netlist is the base's, with the

@@ -141,3 +141,10 @@ Every other bar of the release passed, with the figures of the sign-off run. Rel
 released: it stays open on the four undecided registers of ``u_sector_check``.
 
 
+
+Afterwards
+----------
+
+The base was then synthesized in two parts, so that the change leaves the rest of the bank's netlist as
+it was, and release 1.1 was made again from that base. Its runs are in the record *Release 1.1 on a base
+synthesized in two parts*. The figures above are those of the first base and stay as they were measured.

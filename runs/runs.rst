@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run of the flow that decided something. Times are UTC on
-2026-12-20. Slack is the worst setup slack at SS in mode func, with OCV and
+2026-12-20 unless a row names 2026-12-21. Slack is the worst setup slack at SS in mode func, with OCV and
 uncertainty, on ideal clocks before the tree and propagated after it. Cell area
 is the area of the standard cells without taps, fill and SRAMs, and
 utilization counts cells, taps and SRAMs over the core.
@@ -153,6 +153,40 @@ utilization counts cells, taps and SRAMs over the core.
      - 9,134
      - 56.7%
      - *Release 1.1*
+   * - 23:35 base in two parts, working tree
+     - synthesis in two parts, 47,253 cells, spare pool
+     - GDS, metal-only ECO, sign-off's equiv, rtl and frozen on release 1.1
+     - +22.5 (flow, SS)
+     - 0
+     - +8.6 (flow, FF)
+     - 0 (router)
+     - not run
+     - 9,106
+     - 56.7%
+     - *Release 1.1 on a base synthesized in two parts*
+   * - 01:47 (2026-12-21) clean checkout, ``make signoff``, base
+     - synthesis in two parts, 47,253 cells, spare pool
+     - ECO, GDS, views, whole sign-off with the record written, all own checks
+     - +31.5 (sign-off, SS)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 0 (router)
+     - 0 (router, deck)
+     - 9,106
+     - 56.7%
+     - *Release 1.1 on a base synthesized in two parts*
+   * - same run, release 1.1 (its release sign-off from 04:00)
+     - the base with 45 spare cells joined; changed RTL synthesized to 47,330 cells
+     - metal-only ECO, GDS, views, whole sign-off with the release bars (SIGNOFF PASS, release true), all own checks
+     - +22.4 (sign-off, SS)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 0 (router, 172 nets)
+     - 0 (router, deck)
+     - 9,106
+     - 56.7%
+     - *Release 1.1 on a base synthesized in two parts*
+
 (1) The placer reported a design area of 25,989 um2 and 56% for this run.
 The cell area is that figure less the 13 SRAMs (16,942 um2) and the 5,913
 taps (172 um2). The 05:57 run kept only its utilization.
