@@ -79,6 +79,7 @@ module bank_regs
   logic [5:0]    entry_set;
   logic          bist_ended;
   logic          bist_was_refused;
+  logic          ue_pending;
   logic [15:0]   counter [COUNTERS];
 
   logic          decode;
@@ -96,6 +97,8 @@ module bank_regs
   logic [2:0]    counter_index;
   logic [COUNTERS-1:0] counter_event;
   logic [COUNTERS-1:0] counter_clear;
+  logic          saturated;
+  logic          status_read;
 
   // request from the ring, captured once its request level has been synchronized
   always_ff @(posedge clk) begin
@@ -161,14 +164,14 @@ module bank_regs
     decode_data = 32'd0;
     case (request_address)
       ADDRESS_ID: begin
-        decode_data = {16'h11C0, 8'(BCH_LANES), 8'h01};
+        decode_data = {16'h11C0, 8'(BCH_LANES), 8'h02};
         decode_error = request_write;
       end
       ADDRESS_CONTROL: begin
         decode_bist = request_write & request_data[0];
       end
       ADDRESS_STATUS: begin
-        decode_data = {28'd0, |lost_bits, bist_was_refused, bist_ended, bist_running};
+        decode_data = {26'd0, ue_pending, saturated, |lost_bits, bist_was_refused, bist_ended, bist_running};
         decode_error = request_write;
       end
       ADDRESS_BIST_RESULT: begin
@@ -248,6 +251,21 @@ module bank_regs
       end else if (counter_clear[index] | (counter_event[index] & ~&counter[index])) begin
         counter[index] <= counter_clear[index] ? 16'd0 : counter[index] + 16'd1;
       end
+    end
+  end
+
+  assign saturated = (&counter[0]) | (&counter[1]) | (&counter[2]) | (&counter[3]) | (&counter[4]);
+
+  // uncorrectable data error since the last STATUS read that returned it
+  assign status_read = decode & ~request_write & (request_address == ADDRESS_STATUS);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ue_pending <= 1'b0;
+    end else if (event_uncorrectable) begin
+      ue_pending <= 1'b1;
+    end else if (status_read) begin
+      ue_pending <= 1'b0;
     end
   end
 

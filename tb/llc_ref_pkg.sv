@@ -22,6 +22,9 @@ package llc_ref_pkg;
 
   localparam int COUNTER_MAX = 65535;
 
+  // the low byte of ID is the revision of the metal layers
+  localparam bit [31:0] ID_VALUE = {16'h11C0, 8'(BCH_LANES), 8'h02};
+
   typedef struct {
     bit [255:0] data;
     bit [255:0] care;
@@ -78,6 +81,12 @@ package llc_ref_pkg;
     int disabled_lines;
     bit [5:0] map_set;
     bit [8:0] entry_sel;
+    bit ue_pending;
+
+    // while hold_uncorrectable is set, a data error counts in UE_COUNT at once but sets UE_PENDING
+    // only at release_uncorrectable, so that the bench can order it against a STATUS read by edges
+    bit hold_uncorrectable;
+    int held_uncorrectable;
 
     // outcomes that the specification leaves open; a test must never reach one
     string unspecified [$];
@@ -434,6 +443,7 @@ package llc_ref_pkg;
       if (failed) begin
         data = '0;
         ue_count = saturate(ue_count + 1);
+        note_uncorrectable();
         return ST_ERROR;
       end
       data = data_value[tile][row] ^ residual;
@@ -446,6 +456,26 @@ package llc_ref_pkg;
 
     static function int saturate(int value);
       return (value > COUNTER_MAX) ? COUNTER_MAX : value;
+    endfunction
+
+    function void note_uncorrectable();
+      if (hold_uncorrectable) begin
+        held_uncorrectable++;
+      end else begin
+        ue_pending = 1'b1;
+      end
+    endfunction
+
+    function void release_uncorrectable();
+      if (held_uncorrectable > 0) begin
+        ue_pending = 1'b1;
+      end
+      held_uncorrectable = 0;
+    endfunction
+
+    function bit any_saturated();
+      return ce_count == COUNTER_MAX || ue_count == COUNTER_MAX || tag_ce_count == COUNTER_MAX
+          || tag_ue_count == COUNTER_MAX || replay_count == COUNTER_MAX;
     endfunction
 
     // tag entries
@@ -780,6 +810,9 @@ package llc_ref_pkg;
       tag_ce_count = 0;
       tag_ue_count = 0;
       replay_count = 0;
+      ue_pending = 1'b0;
+      hold_uncorrectable = 1'b0;
+      held_uncorrectable = 0;
       bist_done = 1'b0;
       bist_refused = 1'b0;
       map_set = '0;
@@ -875,9 +908,12 @@ package llc_ref_pkg;
         return reply;
       end
       case (address)
-        REG_ID: reply.data = {16'h11C0, 8'(BCH_LANES), 8'h01};
+        REG_ID: reply.data = ID_VALUE;
         REG_CONTROL: reply.data = '0;
-        REG_STATUS: reply.data = {28'b0, any_lost(), bist_refused, bist_done, 1'b0};
+        REG_STATUS: begin
+          reply.data = {26'b0, ue_pending, any_saturated(), any_lost(), bist_refused, bist_done, 1'b0};
+          ue_pending = 1'b0;
+        end
         REG_BIST_RESULT: reply.data = {6'b0, 10'(disabled_lines), 6'b0, 10'(weak_lines)};
         REG_CE_COUNT: reply.data = ce_count;
         REG_UE_COUNT: reply.data = ue_count;
