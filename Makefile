@@ -1,7 +1,7 @@
 THREADS ?= 8
 
 # the includes define rules too, so the default goal is named here
-.DEFAULT_GOAL := release
+.DEFAULT_GOAL := layout
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 
@@ -32,7 +32,14 @@ define update_sums
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 
-$(SYNTH_DIR)/synth.sums: $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_INPUTS) FORCE
+# timing model of the register bank for the synthesis of the bank around it, from the unit's budgets alone
+# (outputs 0.4 of the period after the edge, inputs due 0.6 after it), so that enables that come from
+# the unit count as timed and get clock gates
+$(SYNTH_DIR)/bank_regs.lib: rtl/bank_regs.sv scripts/box_model.py
+	@mkdir -p $(@D)
+	python3 scripts/box_model.py $< bank_regs $@ --period-ps 943 --output-fraction 0.4 --input-fraction 0.4 --untimed rst_n
+
+$(SYNTH_DIR)/synth.sums: $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_INPUTS) $(SYNTH_DIR)/bank_regs.lib FORCE
 	$(call update_sums,$(SYNTHESIS_VERSION))
 
 $(SYNTH_DIR)/llc_bank.v: $(SYNTH_DIR)/synth.sums
@@ -89,7 +96,7 @@ check-case: $(FLOW_DIR)/4_place.odb
 
 # constraints and taps of the placed design, before routing
 early: $(FLOW_DIR)/4_place.odb
-	signoff run signoff/llc_bank_base.toml --early $(FLOW_DIR)/4_place.def --out build/signoff/early
+	signoff run signoff/llc_bank.toml --early $(FLOW_DIR)/4_place.def --out build/signoff/early
 
 # equivalence of the placed netlist with the RTL
 .PHONY: equiv function figures unit ci
@@ -99,8 +106,8 @@ equiv: $(FLOW_DIR)/4_place.v
 $(FLOW_DIR)/4_place.v: $(FLOW_DIR)/4_place.odb flow/write_netlist.tcl
 	$(call layout_netlist,$<,$@)
 
-# testbench, its mutants and the design description, of release 1.1 on the patched copy
-function: release-sources
+# testbench, its mutants and the design description
+function:
 	signoff run signoff/llc_bank.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # flip-flops behind clock gates and SLVT share of the placed netlist
@@ -112,41 +119,6 @@ unit:
 	bash tests/unit/run_bank_regs.sh build/unit/bank_regs
 
 ci: function unit place check check-case equiv early figures
-
-# release 1.1: the register change of eco/ on a copy of the frozen RTL and testbench, and its synthesis,
-# which the metal-only ECO of the routed base must equal
-RELEASE_DIR := build/release_1_1
-RELEASE_PATCH := eco/release_1_1.patch
-RELEASE_RTL := $(patsubst rtl/%,$(RELEASE_DIR)/rtl/%,$(RTL_FILES))
-RELEASE_SYNTH := $(RELEASE_DIR)/synth
-.PHONY: release-sources release-synth
-release-sources: $(RELEASE_DIR)/sources.stamp
-release-synth: $(RELEASE_SYNTH)/llc_bank.v
-
-$(RELEASE_DIR)/sources.sums: $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.sv)) $(RELEASE_PATCH) FORCE
-	$(call update_sums,patch)
-
-$(RELEASE_DIR)/sources.stamp: $(RELEASE_DIR)/sources.sums
-	rm -rf $(RELEASE_DIR)/rtl $(RELEASE_DIR)/tb
-	cp -r rtl tb $(RELEASE_DIR)/
-	patch -d $(RELEASE_DIR) -p1 --no-backup-if-mismatch --quiet < $(RELEASE_PATCH)
-	@touch $@
-
-$(RELEASE_RTL): $(RELEASE_DIR)/sources.stamp ;
-
-$(RELEASE_SYNTH)/synth.sums: $(RELEASE_RTL) $(CONSTRAINTS) $(SYNTH_INPUTS) FORCE
-	$(call update_sums,$(SYNTHESIS_VERSION))
-
-$(RELEASE_SYNTH)/llc_bank.v: SYNTH_DIR := $(RELEASE_SYNTH)
-$(RELEASE_SYNTH)/llc_bank.v: RTL_FILES := $(RELEASE_RTL)
-# the register bank is the only unit that the change touches, so the rest of the bank must synthesize as in the
-# base, byte for byte, which lets the equivalence checks pair the unchanged logic of the ECO layout one to one
-$(RELEASE_SYNTH)/llc_bank.v: $(RELEASE_SYNTH)/synth.sums build/synth/llc_bank.v
-	$(synthesize)
-	@$(synthesis_summary) | tee -a $(SYNTH_DIR)/history.tsv
-	cmp build/synth/top/llc_bank.v $(SYNTH_DIR)/top/llc_bank.v
-	@echo "release synthesis: the bank outside the register bank equals the base's, byte for byte"
-
 
 # clock tree, routing, fill, the scripted ECO and the GDS
 LATE_COMMON := flow/settings.tcl flow/corners.tcl flow/setup.tcl flow/checks.tcl flow/reports.tcl $(CONSTRAINTS)
@@ -206,74 +178,7 @@ $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb flow/write_netlist.tcl
 $(FLOW_DIR)/final.%: $(FLOW_DIR)/9_eco.%
 	cp $< $@
 
-$(FLOW_DIR)/9_eco.def: $(FLOW_DIR)/9_eco.odb
-
-# metal-only ECO of release 1.1 on the routed base: spare cells joined by a hand-written script, their nets
-# routed on M2 and M3 alone with every other wire held, and the result extracted and timed
-ECO_DIR := build/eco
-ECO_LAYERS ?= M2 M3
-ECO_BASE ?= $(FLOW_DIR)/final.odb
-.PHONY: release metal-eco metal-eco-case
-release: metal-eco
-metal-eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.odb $(ECO_DIR)/final.v $(ECO_DIR)/final.gds
-
-$(ECO_DIR)/1_edit.sums: $(ECO_BASE) flow/metal_eco.tcl flow/settings.tcl flow/libraries.tcl FORCE
-	$(call update_sums,$(LAYOUT_VERSION))
-
-$(ECO_DIR)/1_edit.def $(ECO_DIR)/1_edit.nets $(ECO_DIR)/1_edit.registers &: $(ECO_DIR)/1_edit.sums
-	$(call layout_script,flow/metal_eco.tcl,FLOW_INPUT=$(ECO_BASE) FLOW_OUTPUT=$(ECO_DIR)/1_edit) > $(ECO_DIR)/edit.log 2>&1 \
-		|| { grep 'metal ECO\|Error' $(ECO_DIR)/edit.log | tail -20; exit 1; }
-	@grep '^metal ECO' $(ECO_DIR)/edit.log
-
-$(ECO_DIR)/2_route.def: $(ECO_DIR)/1_edit.def $(ECO_DIR)/1_edit.nets flow/eco_route.tcl
-	$(call layout_script,flow/eco_route.tcl,ECO_INPUT_DEF=$(ECO_DIR)/1_edit.def ECO_NETS=$(ECO_DIR)/1_edit.nets \
-		ECO_BOTTOM_LAYER=$(word 1,$(ECO_LAYERS)) ECO_TOP_LAYER=$(word 2,$(ECO_LAYERS)) ECO_THREADS=$(THREADS) \
-		ECO_OUTPUT=$(basename $@)) > $(ECO_DIR)/route.log 2>&1 || { tail -20 $(ECO_DIR)/route.log; exit 1; }
-	@grep '^eco:' $(ECO_DIR)/route.log
-
-# the routed nets spliced into the edited DEF, and every other net, cell and fill held to the base
-$(ECO_DIR)/final.def: $(ECO_DIR)/1_edit.def $(ECO_DIR)/2_route.def $(ECO_DIR)/1_edit.nets scripts/eco_splice.py \
-		scripts/eco_compare.py $(FLOW_DIR)/final.def
-	python3 scripts/eco_splice.py $(ECO_DIR)/1_edit.def $(ECO_DIR)/2_route.def $(ECO_DIR)/1_edit.nets $@.new
-	python3 scripts/eco_compare.py $(FLOW_DIR)/final.def $@.new --nets $(ECO_DIR)/1_edit.nets > $(ECO_DIR)/compare.txt \
-		|| { rm $@.new; tail -20 $(ECO_DIR)/compare.txt; exit 1; }
-	@tail -5 $(ECO_DIR)/compare.txt
-	@mv $@.new $@
-
-$(ECO_DIR)/final.odb $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: $(ECO_DIR)/final.def flow/eco_finish.tcl $(LATE_COMMON)
-	$(call layout_script,flow/eco_finish.tcl,FLOW_INPUT=$< FLOW_SDC=constraints/func.sdc FLOW_OUTPUT=$(ECO_DIR)/final) \
-		> $(ECO_DIR)/finish.log 2>&1 || { tail -20 $(ECO_DIR)/finish.log; exit 1; }
-	@cat $(ECO_DIR)/reports/final.summary.rpt
-
-# the ECO replayed on the base's synthesized netlist: the team's equivalence check proves it against the
-# changed RTL and the changed layout against it, since the synthesis of the changed RTL differs from the
-# hand-written change in states that no reset reaches
-$(ECO_DIR)/synth_replay.v: $(SYNTH_DIR)/llc_bank.v $(ECO_DIR)/final.v $(ECO_DIR)/1_edit.def scripts/eco_replay.py
-	python3 scripts/eco_replay.py $(SYNTH_DIR)/llc_bank.v $(ECO_DIR)/final.v $(ECO_DIR)/edit.log $@
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LAYOUT_LEFS)) \
-		$(addprefix --cells ,$(CELL_LAYOUTS)) --empty '^fakeram' $< $@
-
-# the ECO must stop, naming the cell, on a base whose pool has lost every spare of one type that it needs
-ECO_CASE_DIR := build/eco_case
-metal-eco-case: $(ECO_BASE) tests/cases/eco_pool_short.tcl flow/metal_eco.tcl
-	@mkdir -p $(ECO_CASE_DIR)
-	$(call layout_script,tests/cases/eco_pool_short.tcl,FLOW_INPUT=$(ECO_BASE) CASE_OUTPUT=$(ECO_CASE_DIR)/short.odb) \
-		> $(ECO_CASE_DIR)/short.log 2>&1 || { tail -5 $(ECO_CASE_DIR)/short.log; exit 1; }
-	! $(call layout_script,flow/metal_eco.tcl,FLOW_INPUT=$(ECO_CASE_DIR)/short.odb FLOW_OUTPUT=$(ECO_CASE_DIR)/edit) \
-		> $(ECO_CASE_DIR)/edit.log 2>&1
-	grep 'metal ECO: the spare pool has no free AO21x1 left' $(ECO_CASE_DIR)/edit.log
-
-# the comparison must fail on an ECO layout in which a cell moved and a net outside the list was rerouted
-.PHONY: eco-compare-case
-eco-compare-case: $(ECO_DIR)/final.def tests/cases/eco_compare_damaged.py scripts/eco_compare.py
-	@mkdir -p $(ECO_CASE_DIR)
-	python3 tests/cases/eco_compare_damaged.py $< $(ECO_CASE_DIR)/damaged.def $(ECO_DIR)/1_edit.nets
-	! python3 scripts/eco_compare.py $(FLOW_DIR)/final.def $(ECO_CASE_DIR)/damaged.def --nets $(ECO_DIR)/1_edit.nets \
-		> $(ECO_CASE_DIR)/damaged.txt
-	@grep '^FAIL cell .* moved$$\|^FAIL net .* outside the list differs' $(ECO_CASE_DIR)/damaged.txt
-	@test $$(grep -c '^FAIL cell .* moved$$\|^FAIL net .* outside the list differs' $(ECO_CASE_DIR)/damaged.txt) = 2
+$(FLOW_DIR)/9_eco.def $(FLOW_DIR)/9_eco.spef: $(FLOW_DIR)/9_eco.odb
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -291,8 +196,8 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/layout_picture.py
 # hand-off views: abstract, netlist and parasitics of the final layout, a timing model for each mode and corner
 # from a router run of its own, a stand-alone SDC for each mode, the GDS, and the pins of all of them held to
 # the layout
-# the views are made from VIEW_LAYOUT, the metal-only ECO of release 1.1 unless the base is named
-VIEW_LAYOUT ?= $(ECO_DIR)
+# the views are made from the layout in VIEW_LAYOUT
+VIEW_LAYOUT ?= $(FLOW_DIR)
 VIEWS_DIR ?= build/views
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast
@@ -370,16 +275,13 @@ views-case: $(VIEWS_DIR)/pins.txt tests/cases/views_damaged.py scripts/integrato
 # the README's picture, that of the shipped layout
 .PHONY: picture
 picture: doc/layout.png
-doc/layout.png: $(ECO_DIR)/final.png
+doc/layout.png: $(FLOW_DIR)/final.png
 	cp $< $@
-
-$(ECO_DIR)/final.png: $(ECO_DIR)/final.def scripts/layout_picture.py
-	$(call layout_picture,floorplan $< $@,$(ECO_DIR)/logs/picture.log)
 
 # supply grid picture, and IR maps from the voltages of the sign-off run in SIGNOFF_DIR
 # the maps stop unless PICTURE_DEF is the layout that this run read
 SIGNOFF_DIR ?= build/signoff/llc_bank
-PICTURE_DEF ?= $(ECO_DIR)/final.def
+PICTURE_DEF ?= $(FLOW_DIR)/final.def
 PICTURE_CONFIG ?= signoff/llc_bank.toml
 PICTURE_LOGS := build/pictures
 
@@ -402,77 +304,45 @@ doc/ir_vdd.png doc/ir_vss.png: $(SIGNOFF_DIR)/report.json $(PICTURE_DEF) $(PICTU
 	$(call layout_picture,--width 560 ir --config $(PICTURE_CONFIG) --signoff-dir $(SIGNOFF_DIR) --net $(IR_NET) \
 		$(PICTURE_DEF) $@,$(PICTURE_LOGS)/ir_$(IR_NET).log)
 
-# every level from a clean checkout to GDS: the base with its spare pool, signed off, then release 1.1 made
-# from it in metal alone, signed off, each followed by the project's checks
-.PHONY: signoff signoff-base signoff-release own-checks own-checks-base own-checks-release
-signoff: signoff-base signoff-release
-
-# release 1.1 is signed off with the release bars, under which no item may stay open; SIGNOFF_FLAGS=--record
-# writes the base's figures to runs/signoff.csv, and record-release those of release 1.1, since the sign-off
-# command writes no record in a release run
+# every level from a clean checkout to GDS, the views, the sign-off run and the project's checks;
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv
+.PHONY: signoff own-checks
 SIGNOFF_FLAGS ?=
-signoff-base: layout
-	$(MAKE) views VIEW_LAYOUT=$(FLOW_DIR) VIEWS_DIR=build/views_base
-	signoff run signoff/llc_bank_base.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks-base
-
-signoff-release: metal-eco views release-sources release-synth
-	signoff run signoff/llc_bank.toml --release -j $(THREADS)
-	$(MAKE) own-checks-release
-
-.PHONY: record-release
-record-release: metal-eco release-sources release-synth
-	signoff run signoff/llc_bank.toml --only design,bench,size,placement,routing,power,timing --record \
-		-j $(THREADS) --out build/signoff/llc_bank_record
-
-own-checks-base:
-	$(MAKE) own-checks OWN_LAYOUT=$(FLOW_DIR) OWN_SPEF=$(FLOW_DIR)/9_eco.spef OWN_SYNTH=$(SYNTH_DIR) \
-		OWN_SIGNOFF=build/signoff/llc_bank_base OWN_RTL="$(RTL_FILES)" OWN_TB=tb OWN_CHECKS=build/checks_base \
-		OWN_VIEWS=build/views_base OWN_EQUIV=build/equiv_base OWN_RENAMED= \
-		OWN_EQUIV_SYNTH=$(SYNTH_DIR)/llc_bank.v
-
-# the pictures are drawn again from the shipped layout and its sign-off run
-own-checks-release: release-sources
+signoff: layout
+	$(MAKE) views
+	signoff run signoff/llc_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
-	$(MAKE) metal-eco-case eco-compare-case equiv-case
 	$(MAKE) picture grid-picture ir-maps
 
-# the team's equivalence check must find the layout of release 1.1 different from the RTL of release 1.0
-.PHONY: equiv-case
-equiv-case: $(ECO_DIR)/final.v $(ECO_DIR)/synth_replay.v
-	! $(MAKE) equiv-final EQUIV_NETLIST=$(ECO_DIR)/final.v EQUIV_RTL="$(RTL_FILES)" EQUIV_DIR=build/equiv_case \
-		EQUIV_STAGES=$(SYNTH_DIR)/top/stages EQUIV_SYNTH=$(ECO_DIR)/synth_replay.v > build/equiv_case.log 2>&1
-	grep '^equivalence final (rtl_synth) exit 1$$' build/equiv_case.log
-
-# the project's checks on one signed-off layout, release 1.1 unless the base is named
-OWN_LAYOUT ?= $(ECO_DIR)
-OWN_SPEF ?= $(ECO_DIR)/final.spef
-OWN_SYNTH ?= $(RELEASE_SYNTH)
+# the project's checks on the signed-off layout
+OWN_LAYOUT ?= $(FLOW_DIR)
 OWN_SIGNOFF ?= build/signoff/llc_bank
-OWN_RTL ?= $(RELEASE_RTL)
-OWN_TB ?= $(RELEASE_DIR)/tb
 OWN_CHECKS ?= build/checks
-OWN_VIEWS ?= build/views
-OWN_EQUIV ?= build/equiv
-OWN_RENAMED ?= $(ECO_DIR)/1_edit.registers
-OWN_EQUIV_SYNTH ?= $(ECO_DIR)/synth_replay.v
-OWN_BENCH = $(sort $(wildcard tb/models/*.sv)) $(OWN_TB)/llc_fault_pkg.sv $(OWN_TB)/llc_ref_pkg.sv $(OWN_TB)/llc_bank_tb.sv
-own_check_layout = CHECKS_DIR=$(OWN_CHECKS) CHECK_RTL="$(OWN_RTL)" CHECK_BENCH="$(OWN_BENCH)" SCAN_NETLIST=$(OWN_LAYOUT)/final.v \
-	CAPTURE_REFERENCE=$(OWN_SYNTH)/llc_bank.v CAPTURE_LAYOUT=$(OWN_LAYOUT)/final.def CAPTURE_SPEF_DIR=$(OWN_SIGNOFF)/parasitics \
-	CAPTURE_RENAMED=$(OWN_RENAMED)
+own_check_layout = CHECKS_DIR=$(OWN_CHECKS) SCAN_NETLIST=$(OWN_LAYOUT)/final.v CAPTURE_REFERENCE=$(SYNTH_DIR)/llc_bank.v \
+	CAPTURE_LAYOUT=$(OWN_LAYOUT)/final.def CAPTURE_SPEF_DIR=$(OWN_SIGNOFF)/parasitics
 
 own-checks: $(OWN_LAYOUT)/final.v
 	python3 scripts/netlist_figures.py $(OWN_LAYOUT)/final.v
 	$(MAKE) four-state macro-enables power-ratios shift-power $(own_check_layout) CHECK_LAYOUT=1 \
-		LAYOUT_DEF=$(OWN_LAYOUT)/final.def POWER_SPEF=$(OWN_SPEF)
+		LAYOUT_DEF=$(OWN_LAYOUT)/final.def POWER_SPEF=$(OWN_LAYOUT)/final.spef
 	$(MAKE) scan-shift scan-capture capture-timing $(own_check_layout)
 	$(MAKE) checks-cases $(own_check_layout)
-	$(MAKE) views-trial views-case VIEW_LAYOUT=$(OWN_LAYOUT) VIEWS_DIR=$(OWN_VIEWS) TRIAL_DIR=$(OWN_VIEWS)_trial \
-		VIEWS_CASE_DIR=$(OWN_VIEWS)_case
+	$(MAKE) views-trial views-case VIEW_LAYOUT=$(OWN_LAYOUT)
 	$(MAKE) proof-strobe proof-strobe-case
-	$(MAKE) $(OWN_EQUIV_SYNTH)
-	$(MAKE) equiv-final EQUIV_NETLIST=$(OWN_LAYOUT)/final.v EQUIV_RTL="$(OWN_RTL)" EQUIV_DIR=$(OWN_EQUIV) \
-		EQUIV_STAGES=$(OWN_SYNTH)/top/stages EQUIV_SYNTH=$(OWN_EQUIV_SYNTH)
+	$(MAKE) equiv-final EQUIV_NETLIST=$(OWN_LAYOUT)/final.v
+	$(MAKE) equiv-case EQUIV_NETLIST=$(OWN_LAYOUT)/final.v
+
+# the team's equivalence check must find the final netlist different from RTL whose identity register
+# reads an older value
+EQUIV_CASE_DIR := build/equiv_case
+.PHONY: equiv-case
+equiv-case: $(EQUIV_NETLIST) tests/cases/equiv_identity.patch
+	rm -rf $(EQUIV_CASE_DIR) && mkdir -p $(EQUIV_CASE_DIR)
+	cp -r rtl $(EQUIV_CASE_DIR)/
+	patch -d $(EQUIV_CASE_DIR) -p1 --quiet < tests/cases/equiv_identity.patch
+	! $(MAKE) equiv-final EQUIV_RTL="$(patsubst rtl/%,$(EQUIV_CASE_DIR)/rtl/%,$(RTL_FILES))" EQUIV_DIR=$(EQUIV_CASE_DIR)/run \
+		> $(EQUIV_CASE_DIR).log 2>&1
+	grep '^equivalence final (rtl_synth) exit 1$$' $(EQUIV_CASE_DIR).log
 
 # tag_lookup with a term of the strobe enable stuck at 1 equals the RTL from reset, and a copy
 # with a term dropped must be found different (exit 1)

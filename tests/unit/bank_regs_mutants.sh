@@ -28,7 +28,7 @@ add_mutant() {
   news+=("$5")
 }
 
-add_mutant none "basic ecc core_reset ring" "release 1.1 as patched" "" ""
+add_mutant none "basic ecc core_reset ring" "the RTL as it stands" "" ""
 for bit in 0 1 2 3 4 5 6 7; do
   add_mutant id_bit$bit basic "ID bit $bit inverted" "8'h02};" "8'h$(printf '%02X' $((2 ^ (1 << bit))))};"
 done
@@ -73,12 +73,11 @@ declare -A plusargs=(
   [ring]="+test=ring +ring_period_ns=6.601"
 )
 
-# release 1.1: the patch of eco/ on a copy of release 1.0
-base=$build/release_1_1
+# each mutant is made on a copy of the RTL and testbench
+base=$build/original
 rm -rf "$base"
 mkdir -p "$base"
 cp -r "$root/rtl" "$root/tb" "$base/"
-patch -d "$base" -p1 --quiet < "$root/eco/release_1_1.patch" || { echo "the patch does not apply"; exit 1; }
 
 # the kit's clock gate cell, as the simulator needs a model of its own for it
 cat > "$build/clock_gate_cell.sv" <<'END'
@@ -181,7 +180,7 @@ for index in "${!names[@]}"; do
   printf '%-18s %-44s %-26s %-26s %s\n' "$name" "$change" "$runs" "$bench" "$unit" | tee -a "$results"
   if [ "$name" = none ]; then
     if [ "$bench" != passed ] || [ "$unit" != passed ]; then
-      echo "release 1.1 as patched fails its own checks, see $tree" >&2
+      echo "the unmutated RTL fails its own checks, see $tree" >&2
       exit 1
     fi
   else

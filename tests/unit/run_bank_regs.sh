@@ -10,16 +10,8 @@ mkdir -p "$1"
 build=$(cd "$1" && pwd)
 seed=${SEED:-1}
 
-# release 1.1 is release 1.0 with the patch of eco/ applied to a copy; RTL_DIR takes another copy
-if [ -z "${RTL_DIR:-}" ]; then
-  rm -rf "$build/release_1_1"
-  mkdir -p "$build/release_1_1"
-  cp -r "$root/rtl" "$root/tb" "$build/release_1_1/"
-  patch -d "$build/release_1_1" -p1 --quiet < "$root/eco/release_1_1.patch"
-  rtl_dir=$build/release_1_1/rtl
-else
-  rtl_dir=$(cd "$RTL_DIR" && pwd)
-fi
+# RTL_DIR takes another copy of the RTL
+rtl_dir=$(cd "${RTL_DIR:-$root/rtl}" && pwd)
 
 verilator --binary --timing -j 2 \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
