@@ -18,6 +18,12 @@ foreach vt {LVT RVT SLVT} {
 foreach macro {fakeram7_256x256 fakeram7_256x32 fakeram_256x64 fakeram7_64x256} {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
+
+# without a model the box's pins count as untimed, and every enable that they reach keeps its multiplexer
+# (SEQ-011: 202 bits with a late or untimed enable, against none flat)
+if {$part eq "top"} {
+    read_liberty $::env(SYNTH_BOX_MODEL)
+}
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef -library [glob $platform/lef/asap7sc7p5t_28_{L,R,SL}_1x_*.lef]
 
