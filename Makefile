@@ -328,7 +328,7 @@ own-checks: $(OWN_LAYOUT)/final.v
 	$(MAKE) scan-shift scan-capture capture-timing $(own_check_layout)
 	$(MAKE) checks-cases $(own_check_layout)
 	$(MAKE) views-trial views-case VIEW_LAYOUT=$(OWN_LAYOUT)
-	$(MAKE) proof-strobe proof-strobe-case
+	$(MAKE) proof-strobe proof-strobe-case proof-stage-gates proof-stage-gates-case
 	$(MAKE) equiv-final EQUIV_NETLIST=$(OWN_LAYOUT)/final.v
 	$(MAKE) equiv-case EQUIV_NETLIST=$(OWN_LAYOUT)/final.v
 
@@ -343,6 +343,28 @@ equiv-case: $(EQUIV_NETLIST) tests/cases/equiv_identity.patch
 	! $(MAKE) equiv-final EQUIV_RTL="$(patsubst rtl/%,$(EQUIV_CASE_DIR)/rtl/%,$(RTL_FILES))" EQUIV_DIR=$(EQUIV_CASE_DIR)/run \
 		> $(EQUIV_CASE_DIR).log 2>&1
 	grep '^equivalence final (rtl_synth) exit 1$$' $(EQUIV_CASE_DIR).log
+
+# each unit with one of its stage gates held open equals the unit as built, from reset, and with the last
+# term of that gate's enable dropped it must be found different (exit 1)
+STAGE_GATES := tag_lookup:pipeline tag_lookup:state mbist:stage issue_control:stage sector_check:stage rmw_merge:stage
+.PHONY: proof-stage-gates proof-stage-gates-case
+proof-stage-gates:
+	@mkdir -p $(PROOF_DIR)
+	@for gate in $(STAGE_GATES); do \
+		name=$$(echo $$gate | tr : _); \
+		tests/proofs/stage_gate.sh $${gate%:*} $${gate#*:} open $(PROOF_DIR)/gate_$$name $(THREADS) \
+			> $(PROOF_DIR)/gate_$$name.log 2>&1; \
+		status=$$?; echo "gate $$gate held open: exit $$status"; test $$status -eq 0 || exit 1; \
+	done
+
+proof-stage-gates-case:
+	@mkdir -p $(PROOF_DIR)
+	@for gate in $(STAGE_GATES); do \
+		name=$$(echo $$gate | tr : _); \
+		tests/proofs/stage_gate.sh $${gate%:*} $${gate#*:} dropped $(PROOF_DIR)/gate_dropped_$$name $(THREADS) \
+			> $(PROOF_DIR)/gate_dropped_$$name.log 2>&1; \
+		status=$$?; echo "gate $$gate with its last term dropped: exit $$status"; test $$status -eq 1 || exit 1; \
+	done
 
 # tag_lookup with a term of the strobe enable stuck at 1 equals the RTL from reset, and a copy
 # with a term dropped must be found different (exit 1)

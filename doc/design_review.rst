@@ -246,3 +246,119 @@ are that review's findings.
      - minor
      - Book the write-back at an odd distance.
      - ``test=rmw_flagged``
+
+Clock gating of release 1.2
+---------------------------
+
+Release 1.2 adds stage gates under the root gate and on the free clock, holds
+the macros off in scan shift, and moves cells off the critical paths to a
+higher threshold voltage (see *Pipeline*, section Clock gating). The plan of
+these changes was reviewed once before the RTL changed, against the
+specification alone. DR-27 to DR-36 are that review's findings, in its order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-27
+     - At quarter load a single gate over all of tag_lookup opens for the
+       request's cycles in T and H and again for its pseudo-LRU and dirty
+       update, so it is open in three or four cycles of four, and the 64
+       sets' state bits with their 190 enable gates are clocked in each.
+     - moderate
+     - Two gates in tag_lookup. The pipeline gate serves stages T and H,
+       the maintenance read, the BIST compare and the event counters. The
+       state gate serves the disable, dirty and pseudo-LRU bits and opens
+       only for an applied update, a retirement or a BIST strobe.
+     - power ratios at quarter load, and each gate's open share in the run
+       record of the power changes
+   * - DR-28
+     - A strobe register that is set in a stage's last valid cycle must
+       clear one cycle later. If the unit's enable holds only the stage
+       valid bits, the strobe stays high until the next request, and a
+       counter on the free clock counts every idle cycle.
+     - serious
+     - Each enable holds every condition under which a register of its unit
+       loads, strobes and counters included (the unit's busy and pending
+       flip-flops, the valid bits of the stage that feeds it).
+     - ``make proof-stage-gates``, which compares every output of the unit
+       from reset over every input sequence; ``test=ecc`` (event counts)
+   * - DR-29
+     - If BIST's phase register reset to idle, no enable term would be high
+       after reset, and the boot BIST would never start behind a closed
+       gate.
+     - moderate
+     - The phase resets to HOLD, and ``~rst_n`` (in reset) is a term of
+       every stage enable, so the gate is open through reset and BIST starts
+       at its release.
+     - ``make proof-stage-gates``; every testbench run starts with the boot
+       BIST
+   * - DR-30
+     - In capture, ``test_mode`` holds every gate open, so a stuck-at fault
+       on a stage enable, such as the ``lookup_valid`` term, is not observed
+       by scan, and BIST opens the gate through another term.
+     - moderate
+     - The six stage gates take ``scan_en`` alone as their test enable and
+       follow their enables, which scan flip-flops drive, in capture. The
+       root, branch and inferred gates keep ``test_mode | scan_en`` as
+       before.
+     - ``make scan-capture`` (capture through the stage gates against the
+       synthesized netlist)
+   * - DR-31
+     - In shift, ``scan_en`` opens the macros' own gates as well, so every
+       macro clock still runs at 100 MHz with its enable held low.
+     - minor
+     - The macro gates shut while ``scan_en`` is high, with test enable
+       ``test_mode & ~scan_en`` so that they open in capture, and chip and
+       write enables are held low in shift.
+     - ``make shift-power`` (no macro enabled in shift); setup at SS of the
+       macro ports at sign-off
+   * - DR-32
+     - The proofs hold the gate open, so a gate that opens too often passes
+       them. Only one dropped term is tried, and a proof from reset may not
+       cover a reset in mid-traffic.
+     - moderate
+     - The power runs report each gate's open share. Each enable term was
+       dropped in turn once and found needed. The proofs hold ``rst_n`` only
+       for the reset cycles and leave it free afterwards.
+     - the run record of the power changes; ``make proof-stage-gates-case``
+   * - DR-33
+     - The plan called the term ``~rst_n`` "not in reset". Written as
+       ``rst_n``, the gate would open in every cycle after reset, which no
+       functional test sees.
+     - minor
+     - The term is ``~rst_n``, in reset. Resets are synchronous, and the
+       root gate's enable is set in reset, so every gate passes edges then.
+     - ``make four-state``; idle share of each gate in the power runs
+   * - DR-34
+     - A clock buffer has no data path and passes any slack test, so a
+       threshold swap may slow a branch and break hold. Several swaps on one
+       path can each keep 40 ps and together leave under 15 ps.
+     - moderate
+     - The swap leaves the clock network alone, times again after each
+       round and undoes every swap that leaves setup at SS under its margin
+       or breaks hold at FF in either mode.
+     - the swap stage's report; sign-off timing in both modes
+   * - DR-35
+     - The stage gates add a level under the root gate, so the tree builder
+       may add delay buffers on the free clock to balance it, and those
+       buffers toggle in idle.
+     - moderate
+     - The clock tree is built as before, the free clock's buffers and
+       power are measured in the idle phase, and the root gate is not moved.
+     - idle phase of the power breakdown; hold at FF in both modes
+   * - DR-36
+     - The share of flops behind gates and the root-open phase were not
+       defined, so the figures of releases 1.1 and 1.2 could be taken in
+       different ways.
+     - minor
+     - Flops are counted on the final netlist, every flop of both clocks,
+       spare flops counted as ungated. The root-open phase is the load run's
+       window with the root gate forced open and no request, the same in
+       both releases.
+     - ``scripts/netlist_figures.py``; ``make power-ratios``

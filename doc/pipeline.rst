@@ -326,8 +326,32 @@ ring, a maintenance request, or a BIST disable strobe. It is set during reset.
    * - ``u_root_gate``
      - clk
      - ``root_enable``
-     - all below, stages T to C, M, BCH unit, response slots and their
-       control, pseudo-LRU, dirty and disable bits
+     - all below
+   * - ``u_tag_lookup.u_pipeline_gate``
+     - root
+     - in reset, a lookup offered, a maintenance request, a BIST tag read,
+       or tag_lookup busy (T or H valid, maintenance acknowledge, scan
+       write, BIST compare, disable strobe, tag event pending)
+     - stages T and H, the pseudo-LRU copy of the set in H, maintenance and
+       scan registers, BIST compare, event counters
+   * - ``u_tag_lookup.u_state_gate``
+     - root
+     - in reset, a BIST disable strobe, an update to apply, or H or the scan
+       holding an entry to retire
+     - disable, dirty and pseudo-LRU bits of the 64 sets
+   * - ``u_issue_control.u_stage_gate``
+     - root
+     - in reset, H valid, a completion from stage C or the BCH unit, a BCH
+       pop or booking, an update pending, or issue control busy
+     - stages D and L, replay queue, hazard table, bookings, update pointer
+   * - ``u_sector_check.u_stage_gate``
+     - root
+     - in reset, L valid, C valid or C replay
+     - stage C
+   * - ``u_rmw_merge.u_stage_gate``
+     - root
+     - in reset, M valid or held, or a merge arriving
+     - stage M
    * - ``g_tile[m].u_tile_gate``
      - root
      - tile read at the last edge, by the pipeline or by BIST
@@ -340,30 +364,44 @@ ring, a maintenance request, or a BIST disable strobe. It is set during reset.
      - root
      - write data stored, or a completion from stage C or the BCH unit
      - response slot data, mask and status
+   * - ``u_mbist.u_stage_gate``
+     - clk
+     - in reset, BIST busy or active, a BIST command or refusal outstanding,
+       a scan read, a march fail being recorded, or a BIST start
+     - all of ``mbist``
    * - ``u_tag_lookup.u_tag_gate``
      - root
-     - tag macro access
+     - tag macro access, held off while ``scan_en`` is high
      - tag macro
    * - ``g_tile[m].u_data_tile.u_data_gate``, ``u_secded_gate``,
        ``u_bch_gate``
      - root
-     - access of that macro
+     - access of that macro, held off while ``scan_en`` is high
      - the macro
 
-Every branch and macro gate is also open while the synchronized core reset is
-asserted and while BIST is active. Below these gates, every register bank is
-written with its load condition, from which synthesis infers the leaf gates:
-the stage T and H registers load when the request moves, the tile output
-registers when the tile was read, the stage C and M registers when a
-response or a merge arrives, a response slot when it is written, and the east
-register when it loads.
+Every stage gate is open while the synchronized core reset is asserted, and
+each term of its enable is a flip-flop or a few gates from flip-flops, so
+that the enable settles early in the cycle. A stage gate opens for every
+edge at which a register behind it may load, which ``make proof-stage-gates``
+proves for each gate: the unit with that gate held open equals the unit as
+built from reset, for every input sequence. Every branch and macro gate is
+also open while BIST is active. Below these gates, every register bank is
+written with its load condition, from which synthesis infers the leaf gates.
+
+The test enable of the root, branch and inferred gates is ``test_mode |
+scan_en``. The stage gates take ``scan_en`` alone, so that in capture they
+follow their enables, which scan flip-flops drive. The macro gates take
+``test_mode & ~scan_en`` and shut while ``scan_en`` is high, together with
+every macro's chip and write enable, so that no macro is clocked or enabled
+in shift.
 
 Ahead of the root gate, on the free-running clock, sit the input register and
 waiting queue, ``req_ready``, the credit counter, ``root_enable``, the lost
 bits (``lost_clear`` can arrive while the root gate is shut), the registered
 BIST disable strobes, and the east register with ``rsp_valid``, which needs a
-short clock branch for its 470 ps output budget. ``mbist``, ``bank_regs`` and
-the reset synchronizers are on the free-running clock as well.
+short clock branch for its 470 ps output budget. ``mbist`` behind its own
+stage gate, ``bank_regs`` and the reset synchronizers are on the free-running
+clock as well.
 
 Maintenance units
 -----------------

@@ -3,6 +3,7 @@ module data_tile (
   input  logic         tile_clk,
   input  logic         rst_n,
   input  logic         test_enable,
+  input  logic         scan_en,
 
   // port, one access a cycle
   input  logic         data_ce,
@@ -90,32 +91,34 @@ module data_tile (
     end
   end
 
-  // one gate for each macro, so that a clean read clocks only the data and SEC-DED macros.
+  // one gate for each macro, so that a clean read clocks only the data and SEC-DED macros. the gates
+  // shut while scan_en is high, since the macros hold no scan state, and open in capture.
   clock_gate u_data_gate (
     .clk        (clk),
-    .enable     (data_port_ce | bist_active | ~rst_n),
-    .test_enable(test_enable),
+    .enable     ((data_port_ce | bist_active | ~rst_n) & ~scan_en),
+    .test_enable(test_enable & ~scan_en),
     .gated_clk  (data_clk)
   );
 
   clock_gate u_secded_gate (
     .clk        (clk),
-    .enable     (secded_port_ce | bist_active | ~rst_n),
-    .test_enable(test_enable),
+    .enable     ((secded_port_ce | bist_active | ~rst_n) & ~scan_en),
+    .test_enable(test_enable & ~scan_en),
     .gated_clk  (secded_clk)
   );
 
   clock_gate u_bch_gate (
     .clk        (clk),
-    .enable     (bch_port_ce | bist_active | ~rst_n),
-    .test_enable(test_enable),
+    .enable     ((bch_port_ce | bist_active | ~rst_n) & ~scan_en),
+    .test_enable(test_enable & ~scan_en),
     .gated_clk  (bch_clk)
   );
 
+  // the chains drive the port registers in shift, so every enable is held off there
   sram_data u_sram_data (
     .clk  (data_clk),
-    .ce   (data_port_ce),
-    .we   (port_we),
+    .ce   (data_port_ce & ~scan_en),
+    .we   (port_we & ~scan_en),
     .addr (port_addr),
     .wdata(port_data),
     .rdata(data_rdata)
@@ -123,8 +126,8 @@ module data_tile (
 
   sram_secded u_sram_secded (
     .clk  (secded_clk),
-    .ce   (secded_port_ce),
-    .we   (port_we),
+    .ce   (secded_port_ce & ~scan_en),
+    .we   (port_we & ~scan_en),
     .addr (port_addr),
     .wdata(port_secded),
     .rdata(secded_rdata)
@@ -132,8 +135,8 @@ module data_tile (
 
   sram_bch u_sram_bch (
     .clk  (bch_clk),
-    .ce   (bch_port_ce),
-    .we   (port_we),
+    .ce   (bch_port_ce & ~scan_en),
+    .we   (port_we & ~scan_en),
     .addr (port_addr),
     .wdata(port_bch),
     .rdata(bch_rdata)

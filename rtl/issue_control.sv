@@ -7,6 +7,7 @@ module issue_control
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // stage H
   input  logic                  h_valid,
@@ -127,6 +128,7 @@ module issue_control
   // a merge behind the lanes loads M ahead of its write-back, and partial writes wait
   // for their row until the merged sector has reached the macro
   logic                    merge_busy;
+  logic                    merge_waiting;
   logic                    merge_done;
   logic [ID_BITS-1:0]      merge_done_id;
 
@@ -165,6 +167,19 @@ module issue_control
   logic                    d_load;
   logic                    respond_load;
   logic                    reserve;
+  logic                    stage_clk;
+  logic                    stage_enable;
+
+  // stage gate, open while stage H, stage C or the BCH unit hands over a request, or anything of the
+  // unit is pending
+  assign stage_enable = ~rst_n | busy | merge_waiting | updates_pending | c_valid | b_valid | bch_pop | bch_book | h_valid;
+
+  clock_gate u_stage_gate (
+    .clk        (clk),
+    .enable     (stage_enable),
+    .test_enable(scan_en),
+    .gated_clk  (stage_clk)
+  );
 
   // what the request in H needs
   assign h_uses_bch = h_access & ~h_direct & h_weak;
@@ -238,7 +253,7 @@ module issue_control
   assign d_load = h_issue | replay_go;
   assign respond_load = h_issue & ~(h_access & ~h_direct);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       d_valid <= 1'b0;
     end else if (d_valid | d_load) begin
@@ -246,7 +261,7 @@ module issue_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (d_load) begin
       d_id <= replay_go ? replay_id[0] : h_id;
       d_tile <= replay_go ? replay_tile[0] : h_tile;
@@ -257,7 +272,7 @@ module issue_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (respond_load) begin
       d_status <= h_status;
       d_description <= h_description;
@@ -265,7 +280,7 @@ module issue_control
   end
 
   // stage L
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       l_valid <= 1'b0;
     end else if (l_valid | d_valid) begin
@@ -273,7 +288,7 @@ module issue_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (d_valid) begin
       l_id <= d_id;
       l_tile <= d_tile;
@@ -284,7 +299,7 @@ module issue_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (d_valid & ~d_check & ~d_bch) begin
       l_status <= d_status;
       l_description <= d_description;
@@ -295,7 +310,7 @@ module issue_control
   assign replay_push = c_replay;
   assign replay_after_pop = replay_count - {1'b0, replay_go};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       replay_count <= 2'd0;
     end else if (replay_go | replay_push) begin
@@ -315,7 +330,7 @@ module issue_control
       assign shift = 1'b0;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       if (arrive) begin
         replay_id[index] <= c_id;
         replay_tile[index] <= c_tile;
@@ -355,14 +370,14 @@ module issue_control
     assign wait_set = issue_here & h_partial;
     assign wait_clear = (c_here & c_partial) | (merge_done & (merge_done_id == ID_BITS'(slot)));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       if (issued) begin
         slot_row[slot] <= h_row;
         slot_tile[slot] <= h_tile;
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       if (state_set) begin
         slot_touch[slot] <= h_touch;
         slot_dirty_set[slot] <= h_dirty_set;
@@ -370,7 +385,7 @@ module issue_control
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       if (!rst_n) begin
         state_pending[slot] <= 1'b0;
       end else if (state_set | passed) begin
@@ -378,7 +393,7 @@ module issue_control
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       if (!rst_n) begin
         slot_issued[slot] <= 1'b0;
       end else if (issued | passed) begin
@@ -387,14 +402,14 @@ module issue_control
     end
 
     // the outcome of a read hit is known at its completion, every other outcome at issue
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       if (issued | c_here | b_here) begin
         slot_known[slot] <= ~issued | ~h_late_status;
         slot_ok[slot] <= issued | (c_here ? (c_status != ST_ERROR) : (b_status != ST_ERROR));
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       if (!rst_n) begin
         row_busy[slot] <= 1'b0;
       end else if (busy_set | busy_clear) begin
@@ -402,7 +417,7 @@ module issue_control
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       if (!rst_n) begin
         write_back_wait[slot] <= 1'b0;
       end else if (wait_set | wait_clear) begin
@@ -420,7 +435,7 @@ module issue_control
   end
 
   // bookings
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       book_valid <= '0;
     end else if ((|book_valid) | h_book | bch_book) begin
@@ -432,7 +447,7 @@ module issue_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if ((|book_valid) | h_book | bch_book) begin
       for (int index = 0; index < BOOK_DEPTH; index++) begin
         if ((index + 1 == CLEAN_BOOK) && h_book) begin
@@ -450,7 +465,7 @@ module issue_control
   if (BCH_WRITE_HOLD != 0) begin : g_merge_hold
     logic [MERGE_BOOK-CLEAN_BOOK-1:0] merge_book;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       if (!rst_n) begin
         merge_book <= '0;
       end else if ((|merge_book) | bch_book) begin
@@ -458,7 +473,7 @@ module issue_control
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       if (!rst_n) begin
         merge_done <= 1'b0;
       end else if (merge_done | (b_valid & b_partial)) begin
@@ -466,15 +481,17 @@ module issue_control
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       if (b_valid & b_partial) begin
         merge_done_id <= b_id;
       end
     end
 
     assign merge_busy = merge_book[0];
+    assign merge_waiting = |merge_book;
   end else begin : g_merge_direct
     assign merge_busy = 1'b0;
+    assign merge_waiting = 1'b0;
     assign merge_done = b_valid & b_partial;
     assign merge_done_id = b_id;
   end
@@ -485,7 +502,7 @@ module issue_control
   assign apply_pass = |(apply_at & slot_issued & (~state_pending | slot_known));
   assign apply_pending = |(apply_at & state_pending);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       apply_at <= QUEUE_DEPTH'(1);
     end else if (apply_pass) begin
@@ -518,7 +535,7 @@ module issue_control
   // bch slots
   assign reserve = (h_issue & h_uses_bch) | replay_go;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       bch_reserved <= '0;
     end else if (reserve | bch_pop) begin
@@ -526,7 +543,7 @@ module issue_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       event_replay <= 1'b0;
     end else if (event_replay | replay_go) begin

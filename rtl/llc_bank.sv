@@ -345,6 +345,7 @@ module llc_bank
     .free_clk              (clk),
     .rst_n                 (core_rst_n),
     .test_enable           (test_enable),
+    .scan_en               (scan_en),
     .lookup_valid          (lookup_valid),
     .lookup_tag            (lookup_tag),
     .lookup_set            (lookup_set),
@@ -409,6 +410,7 @@ module llc_bank
   ) u_issue_control (
     .clk               (root_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .h_valid           (h_valid),
     .h_id              (h_id),
     .h_tile            (h_tile),
@@ -487,6 +489,7 @@ module llc_bank
       .tile_clk    (tile_clk),
       .rst_n       (core_rst_n),
       .test_enable (test_enable),
+      .scan_en     (scan_en),
       .data_ce     (tile_data_ce[tile]),
       .secded_ce   (tile_secded_ce[tile]),
       .bch_ce      (tile_bch_ce[tile]),
@@ -515,6 +518,7 @@ module llc_bank
   ) u_sector_check (
     .clk           (root_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .l_valid       (l_valid),
     .l_id          (l_id),
     .l_tile        (l_tile),
@@ -581,6 +585,7 @@ module llc_bank
   ) u_rmw_merge (
     .clk         (root_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .c_merge     (c_valid & c_partial),
     .c_id        (c_id),
     .c_tile      (c_tile),
@@ -651,6 +656,7 @@ module llc_bank
   mbist u_mbist (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .pipeline_empty        (pipeline_empty),
     .bist_active           (bist_active),
     .bist_hold_requests    (bist_hold_requests),

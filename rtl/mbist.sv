@@ -5,6 +5,7 @@ module mbist
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // pipeline control
   input  logic            pipeline_empty,
@@ -147,6 +148,20 @@ module mbist
   logic [2:0]  tag_march_select;
   logic [7:0]  tag_march_group;
 
+  logic        stage_clk;
+  logic        stage_enable;
+
+  // stage gate on the free clock, open while a run, a start, a refusal or a scan read is under way;
+  // every term is a flip-flop or a decode of flip-flops of this unit or of bank_regs
+  assign stage_enable = ~rst_n | bist_busy | bist_active | bist_data_ce | bist_tag_ce | bist_refused | scan_req | scan_ack | march_record | bist_start;
+
+  clock_gate u_stage_gate (
+    .clk        (clk),
+    .enable     (stage_enable),
+    .test_enable(scan_en),
+    .gated_clk  (stage_clk)
+  );
+
   // outputs decoded from the phase
   assign bist_busy = phase != PHASE_IDLE;
   assign bist_hold_requests = phase != PHASE_IDLE;
@@ -181,7 +196,7 @@ module mbist
   assign scan_end = (phase == PHASE_SCAN) & scan_req & scan_ack & scan_last;
   assign refuse = scan_refuse | scan_blocked | lost_any;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       scan_refuse <= 1'b0;
     end else if ((phase == PHASE_HOLD) | (scan_req & scan_ack)) begin
@@ -206,7 +221,7 @@ module mbist
   assign finish_end = (phase == PHASE_FINISH) & (step == 5'(RESULT_LATENCY));
 
   // phase
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       phase <= PHASE_HOLD;
     end else begin
@@ -254,7 +269,7 @@ module mbist
   end
 
   // a bist after reset skips the dirty-line scan
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       ring_request <= 1'b0;
     end else if (start_accept) begin
@@ -266,7 +281,7 @@ module mbist
 
   // requests taken at the edge where the hold rises are still on their way in,
   // so pipeline_empty is believed only from the third cycle of the hold.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       hold_count <= 2'd0;
     end else if (start_accept) begin
@@ -276,7 +291,7 @@ module mbist
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       bist_active <= 1'b0;
     end else if (clear | finish_end) begin
@@ -284,7 +299,7 @@ module mbist
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       bist_refused <= 1'b0;
     end else if (bist_refused | bist_start | scan_ack) begin
@@ -293,7 +308,7 @@ module mbist
   end
 
   // one maintenance read at a time, with a gap after each acknowledge
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       scan_req <= 1'b0;
     end else if ((phase == PHASE_SCAN) | scan_req) begin
@@ -302,7 +317,7 @@ module mbist
   end
 
   // row, set and step counters
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       address <= 8'd0;
     end else if ((phase == PHASE_HOLD) | clear | march_end) begin
@@ -320,7 +335,7 @@ module mbist
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       march_tag <= 1'b1;
       element <= 3'd0;
@@ -333,7 +348,7 @@ module mbist
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       operation <= 1'b0;
     end else if (clear) begin
@@ -343,7 +358,7 @@ module mbist
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       step <= 5'd0;
     end else if (march_end | flag_step) begin
@@ -390,7 +405,7 @@ module mbist
 
   assign command_enable = bist_busy | bist_data_ce | bist_tag_ce;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       bist_data_ce <= 1'b0;
       bist_data_we <= 1'b0;
@@ -408,21 +423,21 @@ module mbist
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (next_data_ce) begin
       bist_data_value <= next_data_value;
       bist_data_addr <= next_data_addr;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (next_tag_ce) begin
       bist_tag_value <= next_tag_value;
       bist_tag_addr <= next_tag_addr;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (next_data_ce | next_tag_ce) begin
       command_classify <= phase == PHASE_CLASSIFY;
     end
@@ -458,7 +473,7 @@ module mbist
       assign row_in = result_row[stage - 1];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       if (!rst_n) begin
         result_data_read[stage] <= 1'b0;
         result_tag_read[stage] <= 1'b0;
@@ -468,7 +483,7 @@ module mbist
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       if (data_read_in | tag_read_in) begin
         result_classify[stage] <= classify_in;
         result_value[stage] <= value_in;
@@ -493,7 +508,7 @@ module mbist
   end
 
   // a data fail is noted a cycle later, which keeps the row read-back off the compare path
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       march_record <= 1'b0;
     end else if (march_record | record_march_data) begin
@@ -501,7 +516,7 @@ module mbist
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (record_march_data) begin
       march_record_set <= record_set;
       march_record_bits <= march_new;
@@ -516,7 +531,7 @@ module mbist
   assign tag_march_group = tag_march_fail[tag_march_select];
 
   for (genvar set = 0; set < 64; set++) begin : g_march_fail
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       if (clear | (march_record & (march_record_set == 6'(set)))) begin
         march_fail[set] <= clear ? 8'd0 : march_row | march_record_bits;
       end
@@ -524,7 +539,7 @@ module mbist
   end
 
   for (genvar group = 0; group < 8; group++) begin : g_tag_march_fail
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       if (clear | (record_march_tag & (result_row[LAST][5:3] == 3'(group)) & (|tag_fail_any))) begin
         tag_march_fail[group] <= clear ? 8'd0 : tag_march_group | (8'd1 << result_row[LAST][2:0]);
       end
@@ -533,7 +548,7 @@ module mbist
 
   // failing bits of each word over the zeros and the ones read of its row
   for (genvar tile = 0; tile < 4; tile++) begin : g_classify
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       if (record_zeros) begin
         zero_any[tile] <= tile_fail_any[tile];
       end
@@ -544,7 +559,7 @@ module mbist
       logic line_record;
       assign line_record = (record_zeros | record_ones) & (result_row[LAST][7] == 1'(half));
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         if (clear | flag_step) begin
           line_multi[WAY] <= 1'b0;
           line_any[WAY] <= 1'b0;
@@ -560,13 +575,13 @@ module mbist
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (record_tag_zeros) begin
       tag_zero_any <= tag_fail_any;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (clear | flag_step) begin
       tag_bad <= 8'd0;
     end else if (record_tag_zeros) begin
@@ -576,7 +591,7 @@ module mbist
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (clear | flag_step) begin
       tag_pass_fail <= 1'b0;
     end else if ((record_tag_zeros | record_tag_ones) & (|tag_fail_any)) begin
@@ -585,7 +600,7 @@ module mbist
   end
 
   // march results of the set, taken early to keep the flag step short
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if ((phase == PHASE_CLASSIFY) & (step == 5'd16)) begin
       set_march_fail <= march_row;
       set_tag_march_fail <= tag_march_group[address[2:0]];
@@ -602,7 +617,7 @@ module mbist
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (flag_step) begin
       bist_tag_flags <= set_flags;
       bist_disable_ways <= set_bad_entries;
@@ -619,7 +634,7 @@ module mbist
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       weak_count <= 10'd0;
       disabled_count <= 10'd0;

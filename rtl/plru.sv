@@ -1,5 +1,6 @@
 module plru (
   input  logic       clk,
+  input  logic       load_clk,
   input  logic       rst_n,
   input  logic       clear_all,
 
@@ -12,6 +13,7 @@ module plru (
   input  logic       load,
   input  logic [5:0] load_set,
   input  logic [5:0] held_set,
+  input  logic       held_valid,
   input  logic [7:0] lookup_enabled,
   output logic [2:0] victim_way
 );
@@ -72,10 +74,11 @@ module plru (
 
   // the set's bits are registered as the request enters H, so that the victim is found
   // from flip-flops. an access applied while the request waits there is copied in as well.
-  assign touch_held = update_valid & (update_set == held_set);
+  // the copy runs on the pipeline's clock and the bits on the state's.
+  assign touch_held = update_valid & held_valid & (update_set == held_set);
   assign touch_loaded = update_valid & (update_set == load_set);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge load_clk) begin
     if (load | touch_held) begin
       current <= (load & ~touch_loaded) ? bits[load_set] : touched;
     end

@@ -5,6 +5,7 @@ module rmw_merge
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // corrected sectors
   input  logic               c_merge,
@@ -43,6 +44,8 @@ module rmw_merge
   logic         m_load;
   logic         m_write_next;
   logic         m_hold;
+  logic         stage_clk;
+  logic         stage_enable;
 
   // byte merge
   assign merge_id = c_merge ? c_id : b_id;
@@ -55,8 +58,18 @@ module rmw_merge
   // stage M, where a sector from the bch unit can wait a cycle for its booked write-back
   assign m_load = c_merge | b_merge;
 
+  // stage gate, open while stage M holds or takes a write
+  assign stage_enable = ~rst_n | m_valid | m_hold | m_load;
+
+  clock_gate u_stage_gate (
+    .clk        (clk),
+    .enable     (stage_enable),
+    .test_enable(scan_en),
+    .gated_clk  (stage_clk)
+  );
+
   if (BCH_WRITE_HOLD != 0) begin : g_hold
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       if (!rst_n) begin
         m_hold <= 1'b0;
       end else if (m_hold | b_merge) begin
@@ -70,7 +83,7 @@ module rmw_merge
     assign m_write_next = m_load;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       m_valid <= 1'b0;
     end else if (m_valid | m_write_next) begin
@@ -78,7 +91,7 @@ module rmw_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (m_load) begin
       m_tile <= c_merge ? c_tile : b_tile;
       m_row <= c_merge ? c_row : b_row;

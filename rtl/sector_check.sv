@@ -5,6 +5,7 @@ module sector_check
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // stage L
   input  logic                l_valid,
@@ -51,6 +52,8 @@ module sector_check
   logic [3:0]   double_error;
   logic         c_load;
   logic         double_any;
+  logic         stage_clk;
+  logic         stage_enable;
 
   // tile select
   assign data = tile_data[l_tile];
@@ -78,9 +81,19 @@ module sector_check
   // stage C. the registers load before the check is known, so that the late double
   // error reaches only the three flags.
   assign c_load = l_valid & ~l_bch;
+
+  // stage gate, open while stage L or stage C holds a request
+  assign stage_enable = ~rst_n | c_valid | c_replay | l_valid;
+
+  clock_gate u_stage_gate (
+    .clk        (clk),
+    .enable     (stage_enable),
+    .test_enable(scan_en),
+    .gated_clk  (stage_clk)
+  );
   assign double_any = l_check & (|double_error);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       c_valid <= 1'b0;
       c_checked <= 1'b0;
@@ -92,7 +105,7 @@ module sector_check
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (c_load) begin
       c_id <= l_id;
       c_partial <= l_partial & l_check;

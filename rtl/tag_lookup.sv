@@ -7,6 +7,7 @@ module tag_lookup
   input  logic               free_clk,
   input  logic               rst_n,
   input  logic               test_enable,
+  input  logic               scan_en,
 
   // lookup request
   input  logic               lookup_valid,
@@ -116,6 +117,11 @@ module tag_lookup
 
   // tag macro
   logic               tag_clk;
+  logic               pipeline_clk;
+  logic               pipeline_enable;
+  logic               state_clk;
+  logic               state_enable;
+  logic               retire_next;
   logic               tag_ce;
   logic               tag_we;
   logic [5:0]         tag_addr;
@@ -240,8 +246,30 @@ module tag_lookup
   assign lookup_ready = ~row_write & ~maint_req & (~t_valid | t_advance) & ~bist_active;
   assign lookup_take = lookup_valid & lookup_ready;
 
+  // two gates under the root gate, each open only for edges at which one of its registers may change,
+  // with every term a flip-flop or a few gates from flip-flops, so that the enables settle early. the
+  // pipeline gate serves stages T and H, the maintenance read, the BIST compare and the event counters,
+  // the state gate the disable, dirty and pseudo-LRU bits of the 64 sets.
+  assign pipeline_enable = ~rst_n | busy | maint_req | bist_tag_read | lookup_valid;
+  assign retire_next = (h_valid | scan_write) & retire_any_h;
+  assign state_enable = ~rst_n | disable_clear_q | disable_write_q | retire_next | apply_valid;
+
+  clock_gate u_pipeline_gate (
+    .clk        (clk),
+    .enable     (pipeline_enable),
+    .test_enable(scan_en),
+    .gated_clk  (pipeline_clk)
+  );
+
+  clock_gate u_state_gate (
+    .clk        (clk),
+    .enable     (state_enable),
+    .test_enable(scan_en),
+    .gated_clk  (state_clk)
+  );
+
   // stage T
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       t_valid <= 1'b0;
     end else if (lookup_take | t_advance) begin
@@ -250,13 +278,13 @@ module tag_lookup
   end
 
   // a maintenance read names its set in t_set, so that its row is checked like a lookup's
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (lookup_take | maint_go) begin
       t_set <= maint_go ? maint_set : lookup_set;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (lookup_take) begin
       t_tag <= lookup_tag;
       t_sector <= lookup_sector;
@@ -308,7 +336,7 @@ module tag_lookup
   assign lost_now = lost[t_set] | (forward & |h_retire) | retire_any;
 
   // stage H, the lookup facts
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       h_valid <= 1'b0;
     end else if (t_advance | h_issue) begin
@@ -319,7 +347,7 @@ module tag_lookup
   // the scan before a ring bist retires through the same registers, while the pipeline is empty
   assign scan_capture = maint_ack & maint_retire & retire_any;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (t_advance | scan_capture) begin
       h_set <= t_set;
       h_entries <= entry;
@@ -327,7 +355,7 @@ module tag_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (t_advance) begin
       h_id <= t_id;
       h_sector <= t_sector;
@@ -362,8 +390,8 @@ module tag_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (t_advance | dirty_held) begin
+  always_ff @(posedge pipeline_clk) begin
+    if (t_advance | (dirty_held & h_valid)) begin
       h_dirty <= dirty_loaded;
     end
   end
@@ -371,7 +399,9 @@ module tag_lookup
   assign h_free = h_enabled & ~h_present;
 
   plru u_plru (
-    .clk           (clk),
+    .clk           (state_clk),
+    .load_clk      (pipeline_clk),
+    .held_valid    (h_valid),
     .rst_n         (rst_n),
     .clear_all     (disable_clear_q),
     .update_valid  (apply_valid & apply_touch),
@@ -517,17 +547,19 @@ module tag_lookup
     end
   end
 
+  // shut in shift like the tiles' macro gates
   clock_gate u_tag_gate (
     .clk        (clk),
-    .enable     (tag_ce | bist_active | ~rst_n),
-    .test_enable(test_enable),
+    .enable     ((tag_ce | bist_active | ~rst_n) & ~scan_en),
+    .test_enable(test_enable & ~scan_en),
     .gated_clk  (tag_clk)
   );
 
+  // held off in shift, as the chains drive the port registers there
   sram_tag u_sram_tag (
     .clk  (tag_clk),
-    .ce   (tag_ce),
-    .we   (tag_we),
+    .ce   (tag_ce & ~scan_en),
+    .we   (tag_we & ~scan_en),
     .addr (tag_addr),
     .wdata(tag_wdata),
     .rdata(tag_rdata)
@@ -562,7 +594,7 @@ module tag_lookup
     assign from_bist = disable_write_q & (disable_set_q == 6'(set));
     assign from_retire = retire_commit & (h_set == 6'(set));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge state_clk) begin
       if (!rst_n) begin
         disable_bits[set] <= 8'd0;
       end else if (disable_clear_q | from_bist | from_retire) begin
@@ -590,7 +622,7 @@ module tag_lookup
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge state_clk) begin
       if (!rst_n) begin
         dirty_bits[set] <= 8'd0;
       end else if (disable_clear_q | from_apply | from_retire) begin
@@ -613,7 +645,7 @@ module tag_lookup
   assign lost_bits = lost;
 
   // maintenance read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       maint_ack <= 1'b0;
     end else if (maint_ack | maint_go) begin
@@ -626,7 +658,7 @@ module tag_lookup
                                             read_entry[way][FLAG +: 2], dirty_bits[t_set][way], read_entry[way][VALID1:0]};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       scan_write <= 1'b0;
     end else if (scan_write | scan_capture) begin
@@ -637,7 +669,7 @@ module tag_lookup
   // bist compare
   assign bist_tag_read = bist_active & bist_tag_ce & ~bist_tag_we;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       tag_check <= 1'b0;
     end else if (tag_check | bist_tag_read) begin
@@ -645,14 +677,14 @@ module tag_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (bist_tag_read) begin
       tag_expect <= bist_tag_value;
     end
   end
 
   for (genvar way = 0; way < 8; way++) begin : g_tag_fail
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipeline_clk) begin
       if (tag_check) begin
         {tag_fail_multi[way], tag_fail_any[way]} <= count_errors(tag_rdata[32 * way +: 32] ^ {32{tag_expect}});
       end
@@ -662,7 +694,7 @@ module tag_lookup
   // events, one pulse for each retired entry
   assign retire_added = retire_commit ? count_ways(h_retire) : 4'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       retire_count <= 10'd0;
     end else if ((retire_count != 10'd0) | (retire_added != 4'd0)) begin
@@ -672,7 +704,7 @@ module tag_lookup
 
   assign event_tag_retired = retire_count != 10'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       event_tag_corrected <= 1'b0;
     end else if (event_tag_corrected | h_commit) begin

@@ -22,6 +22,7 @@ def main():
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--held", action="append", default=[], help="PORT=LEVEL, held for the whole window")
+    parser.add_argument("--max-enabled-pct", type=float, help="most share of the window for which any macro may be enabled")
     arguments = parser.parse_args()
 
     stated = {}
@@ -60,6 +61,7 @@ def main():
     _, instances, _ = read_netlist(arguments.netlist)
     total_mw = 0.0
     macros = 0
+    enabled = 0
     for name, master, connections in instances:
         if master not in stated:
             continue
@@ -75,10 +77,16 @@ def main():
         power_mw = stated[master] * STATED_PERIOD_NS * (duty / arguments.period_ns)
         total_mw += power_mw
         print(f"macro {name} {master} enabled {100.0 * duty:.2f}% of the time, {power_mw:.3f} mW")
+        if arguments.max_enabled_pct is not None and 100.0 * duty > arguments.max_enabled_pct:
+            print(f"FAIL macro {name} is enabled {100.0 * duty:.2f}% of the time, above {arguments.max_enabled_pct:g}%")
+            failed = True
+            enabled += 1
     if macros == 0:
         print(f"FAIL no macro of {', '.join(stated)} in {arguments.netlist}")
         failed = True
     print(f"FIGURE stated_macro_power_{arguments.name}_mw {total_mw:.3f}")
+    if arguments.max_enabled_pct is not None:
+        print(f"FIGURE macros_over_enable_limit_{arguments.name} {enabled}")
     return 1 if failed else 0
 
 
