@@ -182,7 +182,7 @@ grep '^SHIFT WINDOW\|^ERROR' $(1)/shift/sim.log; \
 grep -q '^SCAN-SHIFT PASS' $(1)/shift/sim.log || { echo "FAIL the chains did not shift in the power run"; exit 1; }; \
 scripts/saif_pins.py $(1)/llc_bank.v $(1)/shift/activity.saif $(1)/shift.saif --scope $(5) || exit 1; \
 scripts/macro_activity.py $(1)/llc_bank.v $(1)/shift/activity.saif --scope $(5) --name shift --config signoff/llc_bank.toml \
-	--period-ns 10 --held scan_en=1 --held test_mode=1 > $(1)/shift.macros.txt; status=$$?; \
+	--period-ns 10 --held scan_en=1 --held test_mode=1 --max-enabled-pct 0 > $(1)/shift.macros.txt; status=$$?; \
 grep '^FIGURE\|^FAIL' $(1)/shift.macros.txt; [ $$status -eq 0 ] || exit 1; \
 $(call layout_script,scripts/shift_power.tcl,POWER_NETLIST=$(1)/llc_bank.v POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) \
 	POWER_ACTIVITY=$(1)/shift.saif POWER_SCOPE=$(5)) > $(1)/power.log 2>&1; status=$$?; \
@@ -251,6 +251,11 @@ checks-cases: $(CELL_MODELS)/stamp $(CHECK_INPUTS)
 	@! ( $(call power_ratios,$(CASES_DIR)/power,power_gates_open,tests/cases/power_gates_open.sv,power_gates_open/harness/bench/dut) ) \
 		> $(CASES_DIR)/power.log 2>&1
 	@grep '^FAIL idle_power_ratio_pct' $(CASES_DIR)/power.log
+	@echo "shift-power: the macro limit of shift on the full-load phase, whose reads enable macros"
+	@! scripts/macro_activity.py $(CHECKS_DIR)/power/llc_bank.v $(CHECKS_DIR)/power/full/activity.saif \
+		--scope activity_top/bench/dut --name full --config signoff/llc_bank.toml --period-ns 0.943 --max-enabled-pct 0 \
+		> $(CASES_DIR)/macro_limit.log 2>&1
+	@grep -m 1 '^FAIL macro .* is enabled .* above 0%' $(CASES_DIR)/macro_limit.log
 	@echo "scan-shift: a broken chain, a missing chain, mixed clocks and a gate shut in shift"
 	@mkdir -p $(CASES_DIR)/scan_input
 	@test -f $(SCAN_NETLIST) || { echo "no netlist $(SCAN_NETLIST)"; exit 1; }

@@ -71,7 +71,8 @@ clock: [${clock_list#, }]
 control_rule: off
 hints: ['in/stages']
 threads: $threads
-budget_wall_s: 600
+budget_wall_s: ${MODULE_BUDGET:-600}
+${MODULE_UNSET:+unset_registers: $MODULE_UNSET}
 report_json: '$side.json'
 log_file: '$side.log'
 JOB
