@@ -258,7 +258,11 @@ views-trial: $(VIEWS_DIR)/pins.txt scripts/integrator_trial.tcl
 	done; done; done
 	@awk 'FNR > 1 || NR == 1' $(foreach view,model netlist,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 		$(TRIAL_DIR)/llc_bank_$(mode)_$(corner)_$(view).tsv))) > $(TRIAL_DIR)/ports.tsv
+	@awk 'FNR > 1 || NR == 1' $(foreach view,model netlist,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+		$(TRIAL_DIR)/llc_bank_$(mode)_$(corner)_$(view).ports.tsv))) > $(TRIAL_DIR)/port_slack.tsv
 	@column -t $(TRIAL_DIR)/ports.tsv
+	@cat $(foreach view,model netlist,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+		$(TRIAL_DIR)/$(view)_$(mode)_$(corner).log))) | grep '^largest change'
 
 # the pin check and the trial must fail on views that were damaged on purpose
 VIEWS_CASE_DIR ?= build/views_case
@@ -271,6 +275,12 @@ views-case: $(VIEWS_DIR)/pins.txt tests/cases/views_damaged.py scripts/integrato
 	! $(call layout_script,scripts/integrator_trial.tcl,VIEW_DIR=$(VIEWS_CASE_DIR) TRIAL_DIR=$(VIEWS_CASE_DIR) TRIAL_VIEW=model \
 		TRIAL_MODE=func TRIAL_CORNER=slow) > $(VIEWS_CASE_DIR)/trial.log 2>&1
 	grep 'negative slack from the model of func at slow' $(VIEWS_CASE_DIR)/trial.log
+	! $(call layout_script,scripts/integrator_trial.tcl,VIEW_DIR=$(VIEWS_CASE_DIR)/optimistic \
+		TRIAL_DIR=$(VIEWS_CASE_DIR)/optimistic TRIAL_VIEW=model TRIAL_MODE=shift TRIAL_CORNER=fast) \
+		> $(VIEWS_CASE_DIR)/optimistic/trial.log 2>&1
+	grep '^optimistic' $(VIEWS_CASE_DIR)/optimistic/trial.log
+	@test "$$(grep '^optimistic' $(VIEWS_CASE_DIR)/optimistic/trial.log)" = \
+		"$$(grep '^optimistic model: rsp_ready setup in shift at fast: +' $(VIEWS_CASE_DIR)/optimistic/trial.log)"
 
 # the README's picture, that of the shipped layout
 .PHONY: picture

@@ -75,10 +75,115 @@ foreach point [get_property [lindex [find_timing_paths -path_delay max -sort_by_
     }
 }
 
-# estimate note at the head of the model
+# reset inputs
+# The constraints bound rst_n and ring_rst_n with -ignore_clock_latency, but the model's setup arcs count
+# from the clock pin and take the clock latency off. Each setup arc of these ports therefore gets back the
+# largest early clock arrival at the port's synchronizer flops, taken for every row at that row's clock slew.
+set latency_free_ports {rst_n ring_rst_n}
+set synchronizers {}
+foreach port $latency_free_ports {
+    foreach path [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1000 \
+            -endpoint_path_count 1] {
+        set clock [get_full_name [get_property [get_property $path endpoint_clock] sources]]
+        dict lappend synchronizers [list $port $clock] [get_property $path endpoint_clock_pin]
+    }
+}
+
+# input capacitance for hold
+# Each input's capacitance in the model is that of its whole net, wire included. A driver is slower into
+# that lumped load than into the layout's RC net, which gave the request inputs up to 5 ps more hold slack
+# than the layout has. The low end of each input's capacitance range, which early analysis takes, is
+# therefore the capacitance of the net's pins alone, a bound for any driver.
+set pin_loads {}
+foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    with_output_to_variable report [list report_net -digits 6 $name]
+    if {![regexp {Pin capacitance: ([0-9.]+)} $report -> load]} {
+        error "no pin capacitance reported on the net of $name"
+    }
+    dict set pin_loads $name $load
+}
+
 set channel [open $view_dir/$view_name.lib.new]
-set model [read $channel]
+set lines [split [read $channel] \n]
 close $channel
+
+set templates {}
+foreach line $lines {
+    if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
+        set axis {}
+    } elseif {[regexp {^\s*variable_1 : (\w+);} $line -> variable]} {
+        lappend axis $variable
+    } elseif {[regexp {^\s*index_1\("([^"]*)"\);} $line -> values]} {
+        dict set templates $template [list {*}$axis [split $values ,]]
+    }
+}
+
+set latencies {}
+set lowered {}
+set name ""
+set port ""
+set result {}
+foreach line $lines {
+    if {[regexp {^    pin\("([^"]+)"\) \{} $line -> name]} {
+        set port [expr {$name in $latency_free_ports ? $name : ""}]
+    } elseif {[dict exists $pin_loads $name]
+            && [regexp {^(\s*(?:rise|fall)_capacitance_range \()[^,]*(,.*)$} $line -> before after]} {
+        set line "$before[dict get $pin_loads $name]$after"
+        dict set lowered $name 1
+    } elseif {$port ne ""} {
+        if {[regexp {related_pin : "(\w+)";} $line -> clock]} {
+            if {![dict exists $synchronizers [list $port $clock]]} {
+                error "the model has an arc from $clock to $port, where the layout has no timed path"
+            }
+        } elseif {[regexp {timing_type : (\w+);} $line -> timing_type]} {
+            if {![regexp {^setup_(rising|falling)$} $timing_type -> edge]} {
+                error "the model has a $timing_type arc at $port, which would keep the clock latency"
+            }
+            set edge [dict get {rising rise falling fall} $edge]
+        } elseif {[regexp {_constraint\((\w+)\) \{} $line -> template]} {
+            if {![dict exists $templates $template]
+                    || [lindex [dict get $templates $template] 0] ne "related_pin_transition"} {
+                error "the setup arc of $port to $clock is not indexed by clock slew first"
+            }
+            set slews [lindex [dict get $templates $template] 1]
+            set row 0
+        } elseif {[regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> before values after]} {
+            set slew [lindex $slews $row]
+            if {![dict exists $latencies [list $port $clock] [list $edge $slew]]} {
+                set_input_transition $slew [get_ports $clock]
+                set latest 0.0
+                foreach pin [dict get $synchronizers [list $port $clock]] {
+                    set latest [expr {max($latest, [get_property $pin arrival_min_$edge])}]
+                }
+                dict set latencies [list $port $clock] [list $edge $slew] $latest
+            }
+            set latency [dict get $latencies [list $port $clock] [list $edge $slew]]
+            set line "$before[join [lmap value [split $values ,] {format %.2f [expr {$value + $latency}]}] ,]$after"
+            incr row
+        }
+    }
+    lappend result $line
+}
+set model [join $result \n]
+foreach name [dict keys $pin_loads] {
+    if {![dict exists $lowered $name]} {
+        error "the model has no capacitance range at $name"
+    }
+}
+
+dict for {key pins} $synchronizers {
+    lassign $key port clock
+    if {![dict exists $latencies $key]} {
+        error "the model has no setup arc from $clock to $port"
+    }
+    set_input_transition 0 [get_ports $clock]
+    set raised [lsort -real [dict values [dict get $latencies $key]]]
+    puts [format "%s to %s at %s: setup arcs raised by %.1f to %.1f ps" $port $clock \
+        [join [lmap pin $pins {get_full_name $pin}] {, }] [lindex $raised 0] [lindex $raised end]]
+}
+
+# estimate note at the head of the model
 set note "/* Estimate where a path meets an SRAM: the SRAM timing is the kit's one typical view, which serves\n"
 append note "   every corner with 10% derates early and late, as in the bank's constraints.\n"
 append note "   Ports with a path to or from an SRAM: [expr {[llength $touched] ? [join $touched {, }] : {none}}].\n"
@@ -107,25 +212,40 @@ foreach clock {clk ring_clk} {
 }
 close $arrival
 
-# worst port slack of the flat layout, for the comparison with the model at the integrator's trial
+# worst slack at every port of the flat layout, for the comparison with the views at the integrator's trial
 set port_groups {
-    request_inputs from {req_valid req_addr[*] req_op[*] req_wdata[*] req_mask[*]}
-    request_ready to {req_ready}
-    response_ready from {rsp_ready}
-    response_outputs to {rsp_valid rsp_data[*] rsp_status[*]}
-    ring_inputs from {ring_in_valid ring_in_data[*]}
-    ring_outputs to {ring_out_valid ring_out_data[*]}
-    scan_inputs from {scan_in[*]}
-    scan_outputs to {scan_out[*]}
-    resets from {rst_n ring_rst_n}
+    request_inputs {req_valid req_addr[*] req_op[*] req_wdata[*] req_mask[*]}
+    request_ready {req_ready}
+    response_ready {rsp_ready}
+    response_outputs {rsp_valid rsp_data[*] rsp_status[*]}
+    ring_inputs {ring_in_valid ring_in_data[*]}
+    ring_outputs {ring_out_valid ring_out_data[*]}
+    scan_inputs {scan_in[*]}
+    scan_outputs {scan_out[*]}
+    test_controls {scan_en test_mode}
+    resets {rst_n ring_rst_n}
+}
+set group_of {}
+foreach {group patterns} $port_groups {
+    foreach port [get_ports $patterns] {
+        dict set group_of [get_full_name $port] $group
+    }
+}
+set ports {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    dict set ports [get_full_name $port] $port
 }
 set table [open $view_dir/$view_name.ports.tsv w]
-foreach {group side ports} $port_groups {
-    set slacks {}
-    foreach check {max min} {
-        set path [lindex [find_timing_paths -$side [get_ports $ports] -path_delay $check -sort_by_slack] 0]
-        lappend slacks [expr {[llength $path] ? [format %.1f [get_property $path slack]] : "none"}]
+puts $table [join {port group setup hold} \t]
+foreach name [lsort -dictionary [dict keys $ports]] {
+    if {![dict exists $group_of $name]} {
+        error "port $name is in no group"
     }
-    puts $table [join [list $group $side $ports {*}$slacks] \t]
+    set row [list $name [dict get $group_of $name]]
+    foreach check {max min} {
+        set slack [get_property [dict get $ports $name] slack_$check]
+        lappend row [expr {abs($slack) < 1e20 ? [format %.1f $slack] : "none"}]
+    }
+    puts $table [join $row \t]
 }
 close $table

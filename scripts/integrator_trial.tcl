@@ -85,29 +85,94 @@ set ::bank_corner $corner
 read_sdc $view_dir/llc_bank_$mode.sdc
 set_propagated_clock [all_clocks]
 
-# worst slack at each group of ports, beside the flat layout's
-set flat [open $view_dir/$view_name.ports.tsv]
+# slack at every port beside the flat layout's, and the worst of each group
+set optimism_limit 5.0
+set ports {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    dict set ports [get_full_name $port] $port
+}
+set channel [open $view_dir/$view_name.ports.tsv]
+set flat [lrange [split [string trim [read $channel]] \n] 1 end]
+close $channel
+if {![llength $flat]} {
+    error "no port slack of the flat layout in $view_dir/$view_name.ports.tsv"
+}
+
+set columns {view mode corner port group setup setup_layout setup_change hold hold_layout hold_change}
+set port_table [open $trial_dir/${view_name}_$view.ports.tsv w]
+puts $port_table [join $columns \t]
+set optimistic {}
+set largest {}
+set groups {}
+foreach line $flat {
+    lassign [split $line \t] port group flat_setup flat_hold
+    set row [list $view $mode $corner $port $group]
+    foreach check {max min} name {setup hold} flat_slack [list $flat_setup $flat_hold] {
+        set slack none
+        if {[dict exists $ports $port]} {
+            set value [get_property [dict get $ports $port] slack_$check]
+            if {abs($value) < 1e20} {
+                set slack [format %.1f $value]
+            }
+        }
+        set change -
+        if {$slack ne "none" && $flat_slack ne "none"} {
+            set change [format %+.1f [expr {$slack - $flat_slack}]]
+            if {![dict exists $largest $name] || $change > [lindex [dict get $largest $name] 0]} {
+                dict set largest $name [list $change $port]
+            }
+            if {$change > $optimism_limit} {
+                lappend optimistic "$port $name in $mode at $corner: $change ps ($slack against $flat_slack ps)"
+            }
+        } elseif {$flat_slack ne "none"} {
+            set reason [expr {[dict exists $ports $port] ? "no check" : "no port"}]
+            lappend optimistic "$port $name in $mode at $corner: $reason, where the layout has $flat_slack ps"
+        }
+        lappend row $slack $flat_slack $change
+        foreach source {view layout} value [list $slack $flat_slack] {
+            if {$value eq "none"} continue
+            set key [list $group $name $source]
+            if {![dict exists $groups $key] || $value < [dict get $groups $key]} {
+                dict set groups $key $value
+            }
+        }
+    }
+    puts $port_table [join $row \t]
+}
+close $port_table
+
+set failing {}
 set table [open $trial_dir/${view_name}_$view.tsv w]
 puts $table [join {view mode corner group setup setup_layout setup_change hold hold_layout hold_change} \t]
-foreach line [split [string trim [read $flat]] \n] {
-    lassign [split $line \t] group side ports flat_setup flat_hold
+foreach group [lsort -unique [lmap line $flat {lindex [split $line \t] 1}]] {
     set row [list $view $mode $corner $group]
-    foreach check {max min} flat_slack [list $flat_setup $flat_hold] {
-        set path [lindex [find_timing_paths -$side [get_ports $ports] -path_delay $check -sort_by_slack] 0]
-        set slack [expr {[llength $path] ? [format %.1f [get_property $path slack]] : "none"}]
-        set change [expr {[string is double -strict $slack] && [string is double -strict $flat_slack] ?
-            [format %+.1f [expr {$slack - $flat_slack}]] : "-"}]
-        lappend row $slack $flat_slack $change
-        if {[string is double -strict $slack] && $slack < 0} {
-            lappend failing "$group [dict get {max setup min hold} $check] $slack ps"
+    foreach name {setup hold} {
+        set slacks {}
+        foreach source {view layout} {
+            set key [list $group $name $source]
+            lappend slacks [expr {[dict exists $groups $key] ? [dict get $groups $key] : "none"}]
+        }
+        set change [expr {"none" in $slacks ? "-" : [format %+.1f [expr {[lindex $slacks 0] - [lindex $slacks 1]}]]}]
+        lappend row {*}$slacks $change
+        if {[lindex $slacks 0] ne "none" && [lindex $slacks 0] < 0} {
+            lappend failing "$group $name [lindex $slacks 0] ps"
         }
     }
     puts $table [join $row \t]
 }
-close $flat
 close $table
 
-# the bank must meet its own budgets from its views
-if {[info exists failing]} {
-    error "negative slack from the $view of $mode at $corner: [join $failing {, }]"
+dict for {name entry} $largest {
+    puts [format "largest change of %s slack from the %s of %s at %s: %s ps at %s" $name $view $mode $corner {*}$entry]
+}
+foreach entry $optimistic {
+    puts "optimistic $view: $entry"
+}
+
+# the bank must meet its own budgets from its views, and no port may read better than the flat layout
+if {[llength $failing]} {
+    puts "negative slack from the $view of $mode at $corner: [join $failing {, }]"
+}
+if {[llength $failing] || [llength $optimistic]} {
+    error "the $view of $mode at $corner fails at [llength $failing] groups and [llength $optimistic] ports"
 }

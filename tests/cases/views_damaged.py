@@ -41,3 +41,28 @@ if not cut:
     sys.exit("the functional SDC has no 943 ps clk")
 (target / "llc_bank_func.sdc").write_text(constraints)
 shutil.copy(source / "llc_bank_func_slow.ports.tsv", target)
+
+# a shift model whose setup checks at rsp_ready are 20 ps short, optimistic at that one port, in a folder of
+# its own with the clean abstract and constraints so that nothing else fails
+optimistic = target / "optimistic"
+optimistic.mkdir()
+for name in ("llc_bank.lef", "llc_bank_shift.sdc", "llc_bank_shift_fast.ports.tsv"):
+    (optimistic / name).symlink_to((source / name).resolve())
+model = (source / "llc_bank_shift_fast.lib").read_text()
+pin = re.search(r'^    pin\("rsp_ready"\) \{\n.*?^    \}\n', model, re.M | re.S)
+if not pin:
+    sys.exit("llc_bank_shift_fast.lib has no pin rsp_ready")
+
+
+def shorten(arc):
+    if "timing_type : setup_" not in arc.group(0):
+        return arc.group(0)
+    return re.sub(r'"([-0-9.,]+)"',
+                  lambda row: '"' + ",".join(f"{float(value) - 20:.2f}" for value in row.group(1).split(",")) + '"',
+                  arc.group(0))
+
+
+damaged = re.sub(r"^      timing\(\) \{\n.*?^      \}\n", shorten, pin.group(0), flags=re.M | re.S)
+if damaged == pin.group(0):
+    sys.exit("rsp_ready has no setup arc in llc_bank_shift_fast.lib")
+(optimistic / "llc_bank_shift_fast.lib").write_text(model.replace(pin.group(0), damaged))
