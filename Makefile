@@ -331,10 +331,14 @@ OWN_CHECKS ?= build/checks
 own_check_layout = CHECKS_DIR=$(OWN_CHECKS) SCAN_NETLIST=$(OWN_LAYOUT)/final.v CAPTURE_REFERENCE=$(SYNTH_DIR)/llc_bank.v \
 	CAPTURE_LAYOUT=$(OWN_LAYOUT)/final.def CAPTURE_SPEF_DIR=$(OWN_SIGNOFF)/parasitics
 
+# the power targets of release 1.2, tighter than the specification's limits
+RELEASE_POWER := POWER_IDLE_LIMIT=0.05 POWER_QUARTER_LIMIT=0.35 POWER_OPEN_LIMIT=0.10 POWER_FULL_LIMIT_MW=22.73
+RELEASE_GATED_PCT := 99
+
 own-checks: $(OWN_LAYOUT)/final.v
-	python3 scripts/netlist_figures.py $(OWN_LAYOUT)/final.v
+	python3 scripts/netlist_figures.py $(OWN_LAYOUT)/final.v --min-gated-pct $(RELEASE_GATED_PCT)
 	$(MAKE) four-state macro-enables power-ratios shift-power $(own_check_layout) CHECK_LAYOUT=1 \
-		LAYOUT_DEF=$(OWN_LAYOUT)/final.def POWER_SPEF=$(OWN_LAYOUT)/final.spef
+		LAYOUT_DEF=$(OWN_LAYOUT)/final.def POWER_SPEF=$(OWN_LAYOUT)/final.spef $(RELEASE_POWER)
 	$(MAKE) scan-shift scan-capture capture-timing $(own_check_layout)
 	$(MAKE) checks-cases $(own_check_layout)
 	$(MAKE) views-trial views-case VIEW_LAYOUT=$(OWN_LAYOUT)

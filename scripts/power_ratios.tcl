@@ -14,7 +14,13 @@ if {$full <= 0.0} {
     exit 1
 }
 
+# a cap on full load, so that no ratio improves by a larger full load
 set failed 0
+set full_limit [expr {[info exists ::env(POWER_FULL_LIMIT_MW)] ? $::env(POWER_FULL_LIMIT_MW) : ""}]
+if {$full_limit ne "" && 1000.0 * $full > $full_limit} {
+    puts [format "FAIL full-load power %.2f mW is above %.2f mW" [expr {1000.0 * $full}] $full_limit]
+    set failed 1
+}
 foreach {phase figure} {idle idle_power_ratio_pct quarter quarter_power_ratio_pct open open_root_share_pct} {
     set ratio [expr {[activity_power $phase $activity_dir/$phase.saif] / $full}]
     set limit [dict get $limits $phase]
