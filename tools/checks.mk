@@ -14,6 +14,7 @@ FOUR_STATE_TESTS ?= basic core_reset
 POWER_IDLE_LIMIT ?= 0.15
 POWER_QUARTER_LIMIT ?= 0.40
 POWER_OPEN_LIMIT ?= 0.20
+POWER_FULL_LIMIT_MW ?=
 MACRO_ENABLE_LIMIT ?= 3
 POWER_SPEF ?=
 
@@ -120,7 +121,8 @@ done < $(1)/windows.txt && \
 scripts/load_phases.py marks $(1)/full/sim.log $(1)/quarter/sim.log $(1)/idle/sim.log $(1)/open/sim.log && \
 { $(call layout_script,scripts/power_ratios.tcl,POWER_NETLIST=$(1)/llc_bank.v POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) \
 	POWER_ACTIVITY_DIR=$(1) POWER_SCOPE=$(4) POWER_IDLE_LIMIT=$(POWER_IDLE_LIMIT) \
-	POWER_QUARTER_LIMIT=$(POWER_QUARTER_LIMIT) POWER_OPEN_LIMIT=$(POWER_OPEN_LIMIT)) > $(1)/power.log 2>&1; \
+	POWER_QUARTER_LIMIT=$(POWER_QUARTER_LIMIT) POWER_OPEN_LIMIT=$(POWER_OPEN_LIMIT) \
+	POWER_FULL_LIMIT_MW=$(POWER_FULL_LIMIT_MW)) > $(1)/power.log 2>&1; \
 	status=$$?; \
 	grep '^FIGURE\|^FAIL\|^POWER\|^wire loads' $(1)/power.log; \
 	grep -q '^POWER PASS' $(1)/power.log && exit $$status; exit 1; }
@@ -251,6 +253,13 @@ checks-cases: $(CELL_MODELS)/stamp $(CHECK_INPUTS)
 	@! ( $(call power_ratios,$(CASES_DIR)/power,power_gates_open,tests/cases/power_gates_open.sv,power_gates_open/harness/bench/dut) ) \
 		> $(CASES_DIR)/power.log 2>&1
 	@grep '^FAIL idle_power_ratio_pct' $(CASES_DIR)/power.log
+	@echo "power-ratios: a full-load cap of 1 mW, on the phases of the run above and the netlist's pin loads"
+	@mkdir -p $(CASES_DIR)/power_cap && cp $(CHECKS_DIR)/power/*.saif $(CASES_DIR)/power_cap/
+	@! $(call layout_script,scripts/power_ratios.tcl,POWER_NETLIST=$(CHECKS_DIR)/power/llc_bank.v POWER_DEF= POWER_SPEF= \
+		POWER_ACTIVITY_DIR=$(CASES_DIR)/power_cap POWER_SCOPE=activity_top/bench/dut POWER_IDLE_LIMIT=$(POWER_IDLE_LIMIT) \
+		POWER_QUARTER_LIMIT=$(POWER_QUARTER_LIMIT) POWER_OPEN_LIMIT=$(POWER_OPEN_LIMIT) POWER_FULL_LIMIT_MW=1) \
+		> $(CASES_DIR)/power_cap.log 2>&1
+	@grep '^FAIL full-load power .* is above 1.00 mW' $(CASES_DIR)/power_cap.log
 	@echo "shift-power: the macro limit of shift on the full-load phase, whose reads enable macros"
 	@! scripts/macro_activity.py $(CHECKS_DIR)/power/llc_bank.v $(CHECKS_DIR)/power/full/activity.saif \
 		--scope activity_top/bench/dut --name full --config signoff/llc_bank.toml --period-ns 0.943 --max-enabled-pct 0 \
