@@ -30,23 +30,27 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $swapped flops"
 
-# clock gates that synthesis inferred have their test pin tied low, so they get the test enable of the gates in the RTL
+# clock gates that synthesis inferred have their test pin tied low, so they get the root gate's test enable,
+# test_mode | scan_en; the stage and macro gates of the RTL have test enables of their own
 set gates {}
-set test_nets [dict create]
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm SE] getNet]
-    set driver [$net getFirstOutput]
+    set driver [[[$inst findITerm SE] getNet] getFirstOutput]
     if {$driver ne "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
         lappend gates $inst
-    } else {
-        dict incr test_nets [$net getName]
     }
 }
-if {![dict size $test_nets]} {
-    error "no clock gate in the netlist has a test enable"
+set root_gate NULL
+foreach inst [$block getInsts] {
+    if {[string map {\\ {}} [$inst getName]] eq "u_root_gate.u_icg"} {
+        set root_gate $inst
+        break
+    }
 }
-set test_enable [lindex [lsort -stride 2 -index 1 -integer -decreasing $test_nets] 0]
+if {$root_gate eq "NULL"} {
+    error "no root clock gate u_root_gate.u_icg in the netlist"
+}
+set test_enable [[[$root_gate findITerm SE] getNet] getName]
 foreach inst $gates {
     set pin [$inst findITerm SE]
     $pin disconnect

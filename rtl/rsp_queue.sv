@@ -95,7 +95,9 @@ module rsp_queue
       end
     end
 
-    always_ff @(posedge clk) begin
+    // on the free clock beside the east register, because rsp_ready reaches it and port registers must be
+    // clocked near the mean arrival: behind the root gate alone it was clocked 82 ps after that mean
+    always_ff @(posedge free_clk) begin
       if (!rst_n) begin
         consumed[slot] <= 1'b0;
       end else if (consumed[slot] | r_load) begin

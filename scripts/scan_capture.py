@@ -117,18 +117,14 @@ def prepare(arguments):
         for name in spares:
             listing.write(f"{name}\n")
 
-    # the inferred clock gates get the test enable of the instantiated ones, as the layout joins them
+    # the inferred clock gates get the root gate's test enable, as the layout joins them
     reference_driver = drivers_of(reference_instances)
     tie_nets = {net for net, (name, master) in reference_driver.items() if TIE.match(master)}
-    enables = Counter()
-    for name, master, pins in reference_instances:
-        if GATE.match(master):
-            net = dict(pins).get("SE")
-            if net not in tie_nets:
-                enables[net] += 1
-    if not enables:
-        raise SystemExit("error: no clock gate of the reference has a test enable")
-    test_enable = enables.most_common(1)[0][0]
+    root_gates = [dict(pins).get("SE") for name, master, pins in reference_instances
+                  if GATE.match(master) and name.lstrip("\\") == "u_root_gate.u_icg"]
+    if len(root_gates) != 1 or root_gates[0] is None or root_gates[0] in tie_nets:
+        raise SystemExit("error: the reference has no root clock gate u_root_gate.u_icg with a test enable")
+    test_enable = root_gates[0]
 
     # a spare flip-flop has no clock gate, so the reference register that it holds keeps its gate's own
     # enable, and captures its next state as the spare does
