@@ -172,7 +172,9 @@ endef
 
 # shift power in folder $(1) of netlist $(2), from harness top $(3) with more files $(4) and the design at
 # scope $(5): both clocks at 100 MHz with scan_en and test_mode at 1, and activity recorded from 16 cycles
-# after the longest chain has filled to the end of the shift
+# after the longest chain has filled to the end of the shift. The macros are neither clocked nor enabled in
+# shift, so the logic that their outputs feed holds a read that the simulation leaves unknown, and it is
+# held apart from the limit on unknown pins.
 define shift_power
 $(call snapshot,$(2),$(1)) && \
 { scripts/scan_chains.py $(1)/llc_bank.v > $(1)/chains.txt || { grep '^FAIL' $(1)/chains.txt; exit 1; }; } && \
@@ -182,7 +184,9 @@ $(call simulate,$(1)/shift,$(3),$(CELL_LIBRARIES) --random-start $(CHECK_SEED) -
 	|| { tail -5 $(1)/shift/sim.log; exit 1; }; \
 grep '^SHIFT WINDOW\|^ERROR' $(1)/shift/sim.log; \
 grep -q '^SCAN-SHIFT PASS' $(1)/shift/sim.log || { echo "FAIL the chains did not shift in the power run"; exit 1; }; \
-scripts/saif_pins.py $(1)/llc_bank.v $(1)/shift/activity.saif $(1)/shift.saif --scope $(5) || exit 1; \
+scripts/saif_pins.py $(1)/llc_bank.v $(1)/shift/activity.saif $(1)/shift.saif --scope $(5) --macro-cone \
+	> $(1)/pins.txt || { cat $(1)/pins.txt; exit 1; }; \
+grep '^FIGURE\|^pins' $(1)/pins.txt; \
 scripts/macro_activity.py $(1)/llc_bank.v $(1)/shift/activity.saif --scope $(5) --name shift --config signoff/llc_bank.toml \
 	--period-ns 10 --held scan_en=1 --held test_mode=1 --max-enabled-pct 0 > $(1)/shift.macros.txt; status=$$?; \
 grep '^FIGURE\|^FAIL' $(1)/shift.macros.txt; [ $$status -eq 0 ] || exit 1; \
