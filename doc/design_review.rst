@@ -275,8 +275,8 @@ specification alone. DR-27 to DR-36 are that review's findings, in its order.
        the maintenance read, the BIST compare and the event counters. The
        state gate serves the disable, dirty and pseudo-LRU bits and opens
        only for an applied update, a retirement or a BIST strobe.
-     - power ratios at quarter load, and each gate's open share in the run
-       record of the power changes
+     - power ratios at quarter load, and the power breakdown's rows by gate
+       in record *Release 1.2*
    * - DR-28
      - A strobe register that is set in a stage's last valid cycle must
        clear one cycle later. If the unit's enable holds only the stage
@@ -287,7 +287,8 @@ specification alone. DR-27 to DR-36 are that review's findings, in its order.
        loads, strobes and counters included (the unit's busy and pending
        flip-flops, the valid bits of the stage that feeds it).
      - ``make proof-stage-gates``, which compares every output of the unit
-       from reset over every input sequence; ``test=ecc`` (event counts)
+       from reset over every input sequence (every gate but mbist's);
+       ``test=ecc`` (event counts)
    * - DR-29
      - If BIST's phase register reset to idle, no enable term would be high
        after reset, and the boot BIST would never start behind a closed
@@ -296,8 +297,8 @@ specification alone. DR-27 to DR-36 are that review's findings, in its order.
      - The phase resets to HOLD, and ``~rst_n`` (in reset) is a term of
        every stage enable, so the gate is open through reset and BIST starts
        at its release.
-     - ``make proof-stage-gates``; every testbench run starts with the boot
-       BIST
+     - every testbench run, each of which starts with the boot BIST, and
+       ``test=bist``; the proof of the mbist gate stayed inconclusive
    * - DR-30
      - In capture, ``test_mode`` holds every gate open, so a stuck-at fault
        on a stage enable, such as the ``lookup_valid`` term, is not observed
@@ -323,10 +324,14 @@ specification alone. DR-27 to DR-36 are that review's findings, in its order.
        them. Only one dropped term is tried, and a proof from reset may not
        cover a reset in mid-traffic.
      - moderate
-     - The power runs report each gate's open share. Each enable term was
-       dropped in turn once and found needed. The proofs hold ``rst_n`` only
-       for the reset cycles and leave it free afterwards.
-     - the run record of the power changes; ``make proof-stage-gates-case``
+     - The power runs report the power behind each gate. Each enable term of
+       the five proved gates was dropped in turn once: 23 of 27 were found
+       needed, and four were not (``~rst_n`` of the pipeline gate and of the
+       merge's gate, which stays so that every register takes its reset,
+       and two of issue control's terms, whose removal together left the
+       proof without an answer). The proofs hold ``rst_n`` only for the
+       reset cycles and leave it free afterwards.
+     - record *Release 1.2*; ``make proof-stage-gates-case``
    * - DR-33
      - The plan called the term ``~rst_n`` "not in reset". Written as
        ``rst_n``, the gate would open in every cycle after reset, which no
@@ -334,7 +339,8 @@ specification alone. DR-27 to DR-36 are that review's findings, in its order.
      - minor
      - The term is ``~rst_n``, in reset. Resets are synchronous, and the
        root gate's enable is set in reset, so every gate passes edges then.
-     - ``make four-state``; idle share of each gate in the power runs
+     - ``make four-state``; the idle phase of the power breakdown, in which
+       no gate below the root gate draws power
    * - DR-34
      - A clock buffer has no data path and passes any slack test, so a
        threshold swap may slow a branch and break hold. Several swaps on one
