@@ -120,7 +120,7 @@ unit:
 
 ci: function unit place check check-case equiv early figures
 
-# clock tree, routing, fill, the scripted ECO and the GDS
+# clock tree, routing, fill, the scripted ECO, the threshold voltage swap and the GDS
 LATE_COMMON := flow/settings.tcl flow/corners.tcl flow/setup.tcl flow/checks.tcl flow/reports.tcl $(CONSTRAINTS)
 
 .PHONY: cts route finish eco gds layout
@@ -171,14 +171,23 @@ $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.sums
 	$(call layout,eco,FLOW_INPUT=$(FLOW_DIR)/8_finish.odb FLOW_SDC=constraints/func.sdc FLOW_OUTPUT=$(basename $@) ECO_SPEF_DIR=$(ECO_SPEF_DIR))
 	@cat $(FLOW_DIR)/reports/9_eco.summary.rpt
 
+# cells off the critical paths move to a higher threshold voltage; the stage reads both modes' constraints itself
+$(FLOW_DIR)/10_vt_swap.sums: $(FLOW_DIR)/9_eco.odb $(LATE_COMMON) flow/vt_swap.tcl scripts/clock_report.tcl FORCE
+	$(call update_sums,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/10_vt_swap.odb: $(FLOW_DIR)/10_vt_swap.sums
+	$(call layout,vt_swap,FLOW_INPUT=$(FLOW_DIR)/9_eco.odb FLOW_OUTPUT=$(basename $@))
+	@cat $(FLOW_DIR)/reports/10_vt_swap.vt_swap.rpt
+
 $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb flow/write_netlist.tcl
 	$(call layout_netlist,$<,$@)
 
 # the files that signoff/llc_bank.toml names
-$(FLOW_DIR)/final.%: $(FLOW_DIR)/9_eco.%
+$(FLOW_DIR)/final.%: $(FLOW_DIR)/10_vt_swap.%
 	cp $< $@
 
 $(FLOW_DIR)/9_eco.def $(FLOW_DIR)/9_eco.spef: $(FLOW_DIR)/9_eco.odb
+$(FLOW_DIR)/10_vt_swap.def $(FLOW_DIR)/10_vt_swap.spef: $(FLOW_DIR)/10_vt_swap.odb
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

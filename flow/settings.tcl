@@ -101,3 +101,11 @@ foreach vt $vt_tags {
 # scripted ECO
 # a hold margin just under zero mends real misses alone and pads no end that meets hold narrowly
 set eco_hold_margin -0.01
+
+# leakage
+# a cell moves one step up in threshold voltage only while every path through it keeps this much setup and
+# this much hold slack at every corner, in both modes
+set vt_swap_setup_margin 40
+set vt_swap_hold_margin 10
+# rounds for each flavour pair, each over a slice of the cells, so that one round moves few cells of any path
+set vt_swap_rounds 16
