@@ -33,8 +33,9 @@ run crashes, times out, or leaves a line that the check needs unprinted.
      - three
      - RTL and ``CHECK_NETLIST``
    * - ``power-ratios``
-     - standard-cell power of the load phases over full load
-     - 15% idle, 40% quarter load, 20% root open
+     - standard-cell power of the load phases over full load, and full load
+     - 15% idle, 40% quarter load, 20% root open by default; 5%, 35%, 10%
+       and 22.73 mW in ``make own-checks`` (targets of release 1.2)
      - ``CHECK_NETLIST``
    * - ``scan-shift``
      - a shifted pattern through each of the 16 chains
@@ -50,9 +51,20 @@ run crashes, times out, or leaves a line that the check needs unprinted.
      - slack >= 0
      - ``CAPTURE_LAYOUT`` and ``CAPTURE_SPEF_DIR``
    * - ``shift-power``
-     - standard-cell and macro power in shift mode at 100 MHz
-     - shift clocks at 10 ns
+     - standard-cell and macro power in shift mode at 100 MHz, and the share
+       of the window in which each macro is enabled
+     - shift clocks at 10 ns, no macro enabled
      - ``CHECK_NETLIST`` with ``CHECK_LAYOUT=1``
+   * - ``power-breakdown``
+     - the power ratios' phases by section of the clock network, clocking of
+       each flop, unit and threshold flavour
+     - rows within 0.5% of the total, the total within 1% of the check's
+     - the power ratios' folder and ``OWN_LAYOUT``
+   * - ``proof-stage-gates``
+     - each stage gate but mbist's: the unit with the gate held open against
+       the unit as built, from reset
+     - equivalent (exit 0)
+     - ``rtl/``
    * - ``checks-cases``
      - each check on its bad input from ``tests/cases``
      - each must fail
@@ -247,7 +259,28 @@ has filled. ``scripts/shift_power.tcl`` reads the netlist of the layout with
 its parasitics and ``constraints/shift.sdc``, fails when the constraints'
 clock period and the simulated one disagree, and reports standard-cell and
 macro power as the power ratios do. It also gives the macros' stated power at
-the share of cycles in which each macro is enabled.
+the share of cycles in which each macro is enabled, and fails when any macro
+is enabled at all, since the macro gates and enables are held off while
+``scan_en`` is high.
+
+With the macros neither clocked nor enabled, their outputs keep the last
+read, which the simulation leaves unknown from power-up, and so does the
+logic that they feed up to the next flip-flop. ``scripts/saif_pins.py``
+traces that cone from the macros' outputs, reports its pins and their
+unknown share, and holds every other pin to the limit of 1% unknown. A
+static input leaves the cone without switching power, as in silicon.
+
+Power breakdown
+---------------
+
+``make power-breakdown`` reads the folder of the power ratios with the same
+libraries, layout, constraints and parasitics, takes each cell's power in
+each phase, and sorts it by section of the clock network (ahead of the root
+gate, between the root gate and the gates below it, below those), by how each
+flip-flop is clocked, by unit and by threshold flavour. It fails when a row
+is missing, when the rows miss the total by more than 0.5%, or when the total
+misses the check's by more than 1%. ``scripts/power_breakdown_table.py``
+writes its tables for a record.
 
 Scan shift
 ----------
@@ -432,8 +465,8 @@ each check fails for the reason given.
        data read
      - a clean read enables four macros
    * - power-ratios
-     - ``power_gates_open.sv``: ``test_mode`` high, so every clock gate is
-       open
+     - ``power_gates_open.sv``: ``test_mode`` high and the stage gates'
+       enables held high, so every clock gate is open
      - idle ratio above 15%
    * - scan-shift
      - ``scan_damaged.py``: chain 3 cut at its tenth flip-flop,
@@ -443,6 +476,13 @@ each check fails for the reason given.
    * - shift-power
      - ``shift_power_fast.sv``: the chains shifted with 8 ns clocks
      - ``clk`` toggles at a period of 8 ns, 10 ns expected
+   * - shift-power, macro limit
+     - the activity of the full-load phase, whose reads enable macros, read
+       with the limit of shift
+     - a macro enabled above 0% of the window
+   * - power-ratios, full-load cap
+     - a copy of the phases' activity, with a cap of 1 mW on full load
+     - full-load power above 1.00 mW
    * - scan-capture
      - ``capture_damaged.py``: the test pins of 20 inferred clock gates on
        ``scan_en`` alone, the ``D`` pin of ``u_rsp_queue.rsp_status[0]``
@@ -473,7 +513,10 @@ bad inputs of their own.
      - the hand-off views timed as the slice will time them, in both modes
        at SS, TT and FF (record *Hand-off views and the integrator's trial*)
      - ``views-case``: a model timed at a core clock of 700 ps must show
-       negative slack
+       negative slack, and a model whose ``rsp_ready`` setup arcs are 20 ps
+       short must be found optimistic at that port (the trial compares every
+       port with the layout and fails on one that reads more than 5 ps
+       better)
    * - ``views``, pin check
      - names, directions, bus widths and supply pins agree across the GDS,
        LEF, Liberty and netlist views and the final DEF
@@ -486,13 +529,18 @@ bad inputs of their own.
        at 1 is equal to the RTL from reset
      - ``proof-strobe-case``: the same enable with a term dropped must be
        found different
+   * - ``proof-stage-gates``
+     - each stage gate but mbist's held open against the unit as built, from
+       reset
+     - ``proof-stage-gates-case``: each of those gates with the last term of
+       its enable dropped must be found different (exit 1)
    * - ``equiv-final``
-     - the RTL equal to a synthesized netlist (with the stages of the bank
+     - the RTL equal to the synthesized netlist (with the stages of the bank
        part as hints), and the final netlist equal to that netlist from the
-       resets; for release 1.1 the netlist is the base's with the change
-       replayed on it (``scripts/eco_replay.py``)
-     - ``equiv-case``: the final netlist of release 1.1 against the RTL of
-       release 1.0 must be found different (exit 1 in the first job)
+       resets
+     - ``equiv-case``: the final netlist against the RTL with the identity
+       register's revision set back to 0x01 (``tests/cases/equiv_identity.patch``)
+       must be found different (exit 1 in the first job)
 
 Latest results
 --------------
