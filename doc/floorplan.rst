@@ -303,21 +303,28 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 The gates are those of *Pipeline* (section Clock gating), with the leaf gates that synthesis infers
-from register enables. The counts are those of the current netlist.
+from register enables. The counts are those of the final netlist of release 1.2.
 
-==========================  ===========  ===============================================================
-Gate                        Clock input  Loads
-==========================  ===========  ===============================================================
-``clk`` port                             root gate, 318 leaf gates with 1,661 registers, the east
-                                         register among them, and 35 registers such as ``root_enable``
-``u_root_gate``             ``clk``      six branch gates, 13 macro gates, 506 leaf gates with 2,643
-                                         registers, and 93 registers
-``g_tile[m].u_tile_gate``   root         53 leaf gates with 356 registers, in each tile
-``u_bch_unit_gate``         root         284 leaf gates with 1,933 registers, and 12 registers
-``u_queue_gate``            root         344 leaf gates with 2,328 registers
-macro gates                 root         one SRAM clock pin each
-``ring_clk`` port                        83 registers, 67 of them behind 13 leaf gates
-==========================  ===========  ===============================================================
+=================================  ===========  ========================================================
+Gate                               Clock input  Loads
+=================================  ===========  ========================================================
+``clk`` port                                    root gate, mbist's stage gate, 138 leaf gates with 904
+                                                registers, the east register among them, and 55
+                                                registers such as ``root_enable``
+``u_root_gate``                    ``clk``      five stage gates, six branch gates, 13 macro gates, six
+                                                leaf gates with 23 registers, and 10 registers
+``u_tag_lookup.u_pipeline_gate``   root         50 leaf gates with 333 registers, and 15 registers
+``u_tag_lookup.u_state_gate``      root         320 leaf gates with 1,472 registers
+``u_issue_control.u_stage_gate``   root         52 leaf gates with 274 registers, and 58 registers
+``u_sector_check.u_stage_gate``    root         40 leaf gates with 275 registers
+``u_rmw_merge.u_stage_gate``       root         38 leaf gates with 266 registers, and 2 registers
+``u_mbist.u_stage_gate``           ``clk``      180 leaf gates with 756 registers, and 12 registers
+``g_tile[m].u_tile_gate``          root         53 leaf gates with 356 registers, in each tile
+``u_bch_unit_gate``                root         284 leaf gates with 1,933 registers, and 12 registers
+``u_queue_gate``                   root         344 leaf gates with 2,328 registers
+macro gates                        root         one SRAM clock pin each
+``ring_clk`` port                               85 registers, 67 of them behind 13 leaf gates
+=================================  ===========  ========================================================
 
 The tree builder balances every register of ``clk`` through all gate levels with SLVT buffers
 (``BUFx4`` to ``BUFx24``), a skew bound of 40 ps and a slew bound of 70 ps at SS on every register
@@ -408,8 +415,21 @@ the global routes otherwise. Slew and load limits are repaired as at global rout
 what fails is repaired, setup on the cells of failing paths and hold with a margin just under zero,
 because a repair of a layout that meets timing still resizes cells for area and slack. Every cell that
 kept its size and place is locked during legalization, so that only new and resized cells move. The wires of every net whose pins changed or moved are removed, those nets are
-routed again, and the rows are filled again. The result is written as ``build/flow/final.odb``,
-``final.def`` and ``final.v``, the files that the sign-off configuration names.
+routed again, and the rows are filled again.
+
+Threshold voltage swap
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stage ``flow/vt_swap.tcl`` runs on the database of the ECO and cuts leakage. Every SLVT and LVT
+cell whose twin one step up in threshold voltage has the same abstract is a candidate, except cells
+that drive a clock net, clock gates and cells under ``dont_touch``. In 16 rounds for SLVT to LVT and then 16 for
+LVT to RVT, each over a slice of the candidates so that few cells of one path move at once, it swaps
+every cell whose pins all keep 40 ps of setup slack at SS and 10 ps of hold slack at FF in both modes,
+times again, and undoes any swap whose pins fall under those margins or that takes a mode's worst
+slack under its value from before the swaps. The wires stay as they are, since the twins share their
+pins, and the rows are filled again. The stage writes the final database and
+``reports/10_vt_swap.vt_swap.rpt`` with the cells swapped, the leakage at TT before and after, and the
+worst slack of each mode.
 
 The GDS is streamed from ``final.def`` with the platform's layer map. Every standard cell stays an
 instance of the kit's layout, and the SRAMs are empty cells, since they have no layout. The shapes of

@@ -1,6 +1,10 @@
 Metal-only change of release 1.1
 ================================
 
+This document describes release 1.1 as built from commit ``0e30f30``. From release 1.2 on, the change
+is part of the RTL, and the metal-only stage, its patch and its scripts, named below, are found in that
+commit and not in the build. The spare pool stays in the base for the next change in metal.
+
 Release 1.1 is release 1.0 with three changes to the registers (*Interface of the cache bank*, section
 Registers): ID[7:0] reads 0x02, STATUS[4] (SATURATED) is set while one of the five error counters stands
 at 65535, and STATUS[5] (UE_PENDING) holds an uncorrectable data error until a read of STATUS returns it.
