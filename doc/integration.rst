@@ -834,15 +834,14 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the
-final layout of release 1.1 (``build/eco/final.odb`` and the files beside
-it), and ``make signoff`` builds them after the metal-only change and before
-the sign-off run of release 1.1. The project's checks on release 1.1 then
-read them back as the slice will with ``make views-trial``, in both modes at
-three corners (the trial is described in record *Hand-off views and the
-integrator's trial*). ``build/views/pins.txt`` is the pin check that holds
-every view to the layout. The views of the base, which ``make signoff``
-writes into ``build/views_base/`` for the base's own checks, are not handed
-off.
+final layout (``build/flow/final.odb`` and the files beside it), and ``make
+signoff`` builds them before the sign-off run. The project's checks then read
+them back as the slice will with ``make views-trial``, in both modes at three
+corners (the trial is described in record *Hand-off views and the
+integrator's trial*), and compare every port's setup and hold slack with the
+layout's. A model that reads more than 5 ps better than the layout at any
+port fails the trial. ``build/views/pins.txt`` is the pin check that holds
+every view to the layout.
 
 .. list-table::
    :header-rows: 1
@@ -872,8 +871,13 @@ off.
        layout with its parasitics, the mode's constraints and propagated
        clocks, and without driving cells, so that the slice's driver
        comes in front of each input. The arcs include the bank's clock
-       insertion delay. The head of each file names the ports whose paths
-       meet an SRAM.
+       insertion delay. The setup arcs of ``rst_n`` and ``ring_rst_n``
+       carry the clock latency to their synchronizers, which their
+       constraints ignore, so that they read what the layout reads. The low
+       end of each input's capacitance range is that of the net's pins
+       alone, a bound for any driver, so that input hold reads no better
+       than the layout, and up to 29 ps worse at SS. The head of each file
+       names the ports whose paths meet an SRAM.
    * - netlist
      - ``llc_bank.v``
      - The routed netlist without taps and fill, for gate-level simulation
@@ -901,28 +905,20 @@ The kit's SRAM views are needed beside the bank's views for flat timing and
 simulation: the Liberty and LEF of ``fakeram7_256x256``,
 ``fakeram7_256x32``, ``fakeram_256x64`` and ``fakeram7_64x256``.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is made in two steps. Its base is the RTL of release 1.0 with a
-pool of 656 spare cells, placed and routed again from the same floorplan.
-The registers are then changed in metal alone on that base, with 45 of the
-spare cells (*Metal-only change of release 1.1*). The change sets ID[7:0] to
-0x02 and adds SATURATED and UE_PENDING to STATUS, as given under Registers.
-Nothing else changes at the ports or in the registers.
+Release 1.2 is a new base. Its RTL carries the register change of release
+1.1 (ID[7:0] reads 0x02, STATUS holds SATURATED and UE_PENDING, as given
+under Registers) and the clock gating of *Pipeline* (section Clock gating):
+stage gates under the root gate and on the free clock, and macros neither
+clocked nor enabled while ``scan_en`` is high. Cells off the critical paths
+are moved to a higher threshold voltage after routing.
 
 The ports, the pins and their positions, the supply straps and the outline
-are those of release 1.0. So are the clocks and the port budgets, which set
-the targets of the timing views. The base layers of release 1.1 differ from
-those of release 1.0, however, because the base was laid out again, so every
-view must be taken anew from release 1.1. ``make views`` makes them from the
-release 1.1 layout. Against its own base, the metal-only change alters the
-masks of M2 to M5 and V1 to V4 and leaves the base layers and every layer
-from V5 up, M8 and M9 among them, as they are.
-
-The sign-off run of release 1.1 of commit ``120d36e`` found a worst setup
-slack of +22.4 ps (mode func at SS) and a worst hold slack of +8.4 ps (both
-modes at FF); its base reads +31.5 ps and +8.4 ps.
+are those of releases 1.0 and 1.1, and so are the clocks and the port
+budgets, which set the targets of the timing views. Every layer changes, so
+every view must be taken anew from release 1.2.
 
 Spare cells
 ~~~~~~~~~~~
@@ -934,10 +930,8 @@ of the flip-flops of one unit, and the cluster of the register bank holds
 seven groups. The inputs of every spare gate are tied low and its output is
 left open. Every spare cell is of the regular threshold voltage, and the
 gates and ties are protected from resizing and removal. Every cluster has
-two of the spare flip-flops, which lie on the scan chains (see Scan).
-
-Release 1.1 uses 44 gates and one flip-flop of the pool, so 496 gates and 23
-flip-flops remain for later changes in metal.
+two of the spare flip-flops, which lie on the scan chains (see Scan). In
+release 1.2 the whole pool is free.
 
 Estimates
 ---------
@@ -978,12 +972,6 @@ Open points
 
 * The views have been read back only by the project's own trial (record
   *Hand-off views and the integrator's trial*), not by the slice's tools.
-* The timing models give the asynchronous reset inputs ``rst_n`` and
-  ``ring_rst_n`` 122 to 213 ps more setup slack than the layout in mode func
-  (122 ps at FF, 163 ps at TT, 213 ps at SS; trial in the project's checks on
-  release 1.1 of commit ``120d36e``), because a model cannot express a bound
-  that ignores clock latency. Time these two inputs from the netlist with its
-  parasitics.
 * The models' checks include the bank's 5% derates but their delay arcs do
   not, so the slice must keep those derates on the block's arcs.
 * Sign-off's DRC deck runs on a sample of the die's windows, 101 of 504 in
@@ -993,6 +981,12 @@ Open points
 * A ring reset while the core serves a register access is handled by the
   handshake (see *BIST, registers and ring*, section Clock-domain crossing)
   but not covered by the testbench.
+* The stage gate of mbist is not proved equal to the unit with the gate held
+  open (no answer within 2,541 s); the testbench covers it, since every run
+  starts with a BIST.
+* In scan capture ``test_mode`` holds the root, branch and inferred clock
+  gates open, so the logic of their enables is not observed by scan; the
+  stage gates follow their enables in capture.
 
 Pin positions
 -------------
