@@ -317,7 +317,11 @@ tiles, the BCH lanes and the response queue, and every wide stage register
 sits behind a leaf gate enabled by that stage's valid bit and operation. The
 macro clock pins are gated by the same enables, so that a clean read enables
 three macros: the tag macro, one data macro and its SEC-DED macro. Every gate
-is an ICG whose test pin is driven by ``test_mode | scan_en``.
+is an ICG. The test pin of the root, branch and leaf gates is driven by
+``test_mode | scan_en``. From release 1.2 on, stage gates between the root
+and the leaves take ``scan_en`` alone, and the macro gates take ``test_mode &
+~scan_en`` and shut while ``scan_en`` is high (*Pipeline*, section Clock
+gating).
 
 At one request every fourth cycle the root stays open, so the quarter-load
 target needs the power drawn with the root open and no stage valid to stay
@@ -379,13 +383,15 @@ read, so registers behind a macro capture a value that the pattern does not
 set.
 
 ``test_mode`` reaches only the test pins of the clock gates, through
-``test_mode | scan_en``. The bank has no clock multiplexer, no reset bypass
+``test_mode | scan_en`` and, for the macro gates, ``test_mode & ~scan_en``. The bank has no clock multiplexer, no reset bypass
 and no asynchronous set or clear, since both resets are synchronized by
 plain flip-flops. The clock network is therefore the same in capture as in
 func, and the hold check of mode func at FF covers every capture path
 between registers of one clock, since a hold check of one clock does not
-depend on its period. The gate enables do not matter in capture, because the
-test pin holds every gate open.
+depend on its period. The enables of the root, branch and leaf gates do not
+matter in capture, because the test pin holds those gates open. The stage
+gates follow their enables in capture, whose paths mode func times on the
+same clock network.
 
 Mode func leaves these capture paths untimed:
 
