@@ -344,7 +344,7 @@ own_check_layout = CHECKS_DIR=$(OWN_CHECKS) SCAN_NETLIST=$(OWN_LAYOUT)/final.v C
 RELEASE_POWER := POWER_IDLE_LIMIT=0.05 POWER_QUARTER_LIMIT=0.35 POWER_OPEN_LIMIT=0.10 POWER_FULL_LIMIT_MW=22.73
 RELEASE_GATED_PCT := 99
 
-own-checks: $(OWN_LAYOUT)/final.v
+own-checks: $(OWN_LAYOUT)/final.v $(OWN_LAYOUT)/final.spef
 	python3 scripts/netlist_figures.py $(OWN_LAYOUT)/final.v --min-gated-pct $(RELEASE_GATED_PCT)
 	$(MAKE) four-state macro-enables power-ratios shift-power $(own_check_layout) CHECK_LAYOUT=1 \
 		LAYOUT_DEF=$(OWN_LAYOUT)/final.def POWER_SPEF=$(OWN_LAYOUT)/final.spef $(RELEASE_POWER)

@@ -426,7 +426,7 @@ that drive a clock net, clock gates and cells under ``dont_touch``. In 16 rounds
 LVT to RVT, each over a slice of the candidates so that few cells of one path move at once, it swaps
 every cell whose pins all keep 40 ps of setup slack at SS and 10 ps of hold slack at FF in both modes,
 times again, and undoes any swap whose pins fall under those margins or that takes a mode's worst
-slack under its value from before the swaps. The wires stay as they are, since the twins share their
+slack more than a tenth of a picosecond under its value from before the swaps. The wires stay as they are, since the twins share their
 pins, and the rows are filled again. The stage writes the final database and
 ``reports/10_vt_swap.vt_swap.rpt`` with the cells swapped, the leakage at TT before and after, and the
 worst slack of each mode.

@@ -121,6 +121,17 @@ What failed on the way
 * *Threshold swap, first run on release 1.2.* The stage stopped at round 13,
   with func setup at SS still under its starting value after the whole round
   was undone. Its floor now allows a tenth of a picosecond.
+* *A reworked threshold swap, not in release 1.2.* A later version of the
+  stage undoes only the cells of its running round, holds every path end
+  under the margin to its slack, and reads the constraints after the
+  parasitics. On a copy of the release's routed database it swapped 6,065
+  cells and took the leakage from 65.72 to 41.30 uW, against 50.4 uW for the
+  stage in the release, with setup at SS from 19.23 to 19.80 ps and hold at
+  FF from 7.80 to 7.82 ps (the stage's own timing; no sign-off run). On the
+  base of release 1.1 sign-off's timing groups passed after it, and the
+  committed stage there lowered sign-off's setup at SS from 31.486 to
+  31.442 ps. It came after the release's clean run had started, so it is
+  left for the next base.
 * *Fewer terms for issue control's gate.* Dropping either ``merge_waiting``
   or ``updates_pending`` alone left the unit provably equal, but dropping
   both left the proof without an answer, so both stay.

@@ -186,6 +186,28 @@ utilization counts cells, taps and SRAMs over the core.
      - 9,106
      - 56.7%
      - *Release 1.1 on a base synthesized in two parts*
+   * - 06:12 (2026-12-21) first layout of release 1.2, working tree
+     - synthesis in two parts with the register bank's model, stage gates, 46,998 cells
+     - GDS, power ratios, sign-off's timing groups, views and trial
+     - +29.9 (sign-off, SS)
+     - 0
+     - +5.7 (sign-off, FF)
+     - 0 (router)
+     - not run
+     - 9,097
+     - 56.7%
+     - *Release 1.2*
+   * - 07:13 second layout of release 1.2, working tree
+     - ``consumed`` on the free clock, the root gate's test enable for inferred gates, 46,485 cells
+     - GDS, power ratios, shift power, scan, sign-off's timing groups and most of the rest
+     - +23.6 (sign-off, SS)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 0 (router)
+     - not run
+     - 9,048
+     - 56.6%
+     - *Release 1.2*
 
 (1) The placer reported a design area of 25,989 um2 and 56% for this run.
 The cell area is that figure less the 13 SRAMs (16,942 um2) and the 5,913
