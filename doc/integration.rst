@@ -7,20 +7,14 @@ runs at 1.06 GHz (943 ps at SS) and is fed from bumps over its area. The
 chip's 4 MB cache is built from 128 of these banks. What the bank does at its
 ports and registers is specified in *Interface of the cache bank*.
 
-This manual describes release 1.1, the shipped block. The slice receives the
+This manual describes release 1.2, the shipped block. The slice receives the
 views listed under Views, which ``make views`` writes from the final layout
-of release 1.1, together with this manual and the interface manual.
+of release 1.2, together with this manual and the interface manual.
 
-The figures of release 1.1 come from the clean-checkout ``make signoff`` of
-commit ``120d36e``, started on 2026-12-21 at 01:47 UTC, on the base
-synthesized in two parts. Each names the part of that run that made it: the
-sign-off run of release 1.1 with the release bars (configuration
-``signoff/llc_bank.toml``), the project's checks on release 1.1 that follow
-it, or the sign-off run of the base (``signoff/llc_bank_base.toml``). Commits
-up to ``7cf9df9`` were taken into that checkout before its release part ran;
-they changed the scan capture's reference, the team's equivalence check and
-the frozen table, and no layout (record *Release 1.1 on a base synthesized in
-two parts*).
+The figures of release 1.2 come from the clean-checkout ``make signoff`` of
+commit ``ca650d2``, started on 2026-12-21 at 10:18 UTC: its sign-off run
+(configuration ``signoff/llc_bank.toml``) and the project's checks that
+follow it (record *Release 1.2*).
 
 Block
 -----
@@ -38,18 +32,17 @@ Block
      - four ``fakeram7_256x256``, four ``fakeram7_256x32``, four
        ``fakeram_256x64`` and one ``fakeram7_64x256`` (16,942 um2)
    * - standard cells
-     - 56,978 placed cells (9,106 um2), 656 of them in the spare pool,
+     - 56,610 placed cells (9,048 um2), 656 of them in the spare pool,
        5,913 taps and end caps, and fill
    * - utilization
-     - 56.7% of the core after routing (cells, taps and macros)
+     - 56.6% of the core after routing (cells, taps and macros)
    * - supply
      - one pair, ``VDD`` and ``VSS``, without power domains
    * - corners
      - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
 
 The cell and utilization figures are those of the sign-off run of release
-1.1 in the clean-checkout ``make signoff`` of commit ``120d36e``, and the
-router's summary of the final layout of that run gives the same. The
+1.2, and the router's summary of the final layout gives the same. The
 floorplan is derived in *Floorplan and power grid*.
 
 .. list-table::
@@ -122,10 +115,10 @@ rst_n           in   1      north  M5      100.764
 
 The tables of pins, positions and straps were written by
 ``scripts/pin_table.py`` (``ports``, ``positions`` and ``straps``) from the
-final DEF of release 1.1 (``build/eco/final.def``) of the clean-checkout
-``make signoff`` of commit ``120d36e``. They are the same as those of
-release 1.0. The pins and straps are placed at the floorplan and stay
-unchanged through the later stages and the metal-only change.
+final DEF of release 1.2 (``build/flow/final.def``) of the clean-checkout
+``make signoff`` of commit ``ca650d2``. They are the same as those of
+releases 1.0 and 1.1. The pins and straps are placed at the floorplan and
+stay unchanged through the later stages.
 
 Supply straps and bumps
 -----------------------
@@ -201,10 +194,10 @@ Clock-domain crossing). Sign-off timed both clocks with 28 ps of setup and
 8 ps of hold uncertainty and 5% of derate on cells and wires, at SS, TT and
 FF.
 
-Inside the bank, ``clk`` reaches the registers after a mean of 240 ps at SS,
-with 69 ps of skew, a port skew of 18 ps across the registers on port paths
-and a worst clock slew of 43.6 ps at TT (sign-off run of release 1.1, commit
-``120d36e``). The port budgets below count from this mean arrival and not
+Inside the bank, ``clk`` reaches the registers on port paths after a mean of
+266 ps at SS, with 69 ps of skew, a port skew of 34 ps across those registers
+and a worst clock slew of 47.6 ps at TT (sign-off run of release 1.2, commit
+``ca650d2``). The port budgets below count from this mean arrival and not
 from the ``clk`` pin. A slice whose registers on the request and response
 paths receive their clock edge at the same time as the bank's registers
 keeps the budgets as they stand. Any difference counts
@@ -444,8 +437,8 @@ The tag entry fields in ENTRY are those of *Interface of the cache bank*
 (section Lines and tag entries): the tag in [20:0], valid0 in [21], valid1 in
 [22], dirty in [23] and the flag in [25:24].
 
-ID[7:0] is the revision of the metal layers. It reads 0x02 in release 1.1
-and read 0x01 in release 1.0. SATURATED is set while any of the five
+ID[7:0] is the revision of the register set. It reads 0x02 in releases 1.1
+and 1.2 and read 0x01 in release 1.0. SATURATED is set while any of the five
 counters from CE_COUNT to REPLAY_COUNT stands at 65535. UE_PENDING is set by
 every response that UE_COUNT counts and cleared by the read of STATUS that
 returns it. A controller that polls STATUS, for BIST_DONE for example, must
@@ -543,13 +536,21 @@ flip-flops delivers its input inverted.
      - Clock
      - Flip-flops
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 3, 4, 6, 7, 8, 10, 11, 12, 14
+   * - 0, 1, 3, 4, 5, 8, 9, 10, 11, 13, 14
      - ``clk``
      - 677 each
      - inverted
-   * - 1, 5, 9, 13
+   * - 6
+     - ``clk``
+     - 679
+     - inverted
+   * - 2, 12
      - ``clk``
      - 676 each
+     - not inverted
+   * - 7
+     - ``clk``
+     - 674
      - not inverted
    * - 15
      - ``ring_clk``
@@ -557,15 +558,13 @@ flip-flops delivers its input inverted.
      - inverted
 
 The lengths and inversions were traced by ``scripts/scan_chains.py`` on the
-final netlist of release 1.1 (``build/eco/final.v``, SHA-256 prefix
-``71d556d31580ff29``) in the project's checks on release 1.1 of commit
-``120d36e``, 10,236 flip-flops in all, with none outside a chain. The scan-shift
-check of the same checks passed on all 16 chains with these lengths.
+final netlist of release 1.2 in the project's checks of commit ``ca650d2``,
+10,237 flip-flops in all, with none outside a chain. The scan-shift check of
+the same checks passed on all 16 chains with these lengths.
 
 The chains include the 24 spare flip-flops of the spare pool (see Release
-1.1), 22 on chains 0 to 14 and two on chain 15. Each is clocked straight by
-the clock of its unit. Release 1.1 uses one of them for UE_PENDING. The
-other 23 are still spares with their data inputs tied low, so they capture
+1.2), 22 on chains 0 to 14 and two on chain 15. Each is clocked straight by
+the clock of its unit, and each has its data input tied low, so it captures
 0.
 
 .. list-table::
@@ -633,18 +632,19 @@ The two capture edges are staggered because the trees of ``clk`` and
 ``ring_clk`` are not balanced against each other, so that a ``ring_clk``
 register fed from the core domain captures what ``clk`` has just launched.
 The tester changes its inputs 5 ns before a ``clk`` edge and strobes the
-outputs at the first unload edge. The read data of the macros at the capture
-edge is what the last shift edge read, so the registers behind a macro
-capture a value that the pattern does not set. The tester must mask those
-bits or predict that read.
+outputs at the first unload edge. The macros are neither clocked nor enabled
+while ``scan_en`` is high, so their read data at the capture edge is that of
+the last read before the shift, and the registers behind a macro capture a
+value that the pattern does not set. The tester must mask those bits or
+predict that read.
 
 Capture is not a mode of the sign-off. The hold check of mode func at FF
 covers every capture path between registers of one clock. The project's
 checks time the paths that mode func leaves untimed (the crossings between
 the clocks, both resets and ``scan_en``) under the capture constraints, with
 both clocks at 20 ns (*Project checks*, section Capture timing). In the
-project's checks on release 1.1 of commit ``120d36e``, every group passed, and
-``test_mode`` reached the test pins of all 1,638 clock gates and nothing
+project's checks of commit ``ca650d2``, every group passed, and
+``test_mode`` reached the test pins of all 1,697 clock gates and nothing
 else.
 
 .. list-table::
@@ -656,52 +656,57 @@ else.
      - Hold at FF (ps)
    * - ``clk`` to ``ring_clk``
      - 35
-     - 4,592.3
-     - 15,111.9
+     - 4,559.3
+     - 15,147.7
    * - ``ring_clk`` to ``clk``
      - 60
-     - 14,605.1
-     - 4,918.0
+     - 14,605.0
+     - 4,894.5
    * - ``rst_n``, ``ring_rst_n``
      - 4
-     - 4,938.2
-     - 9,951.0
+     - 4,930.2
+     - 9,966.1
    * - ``scan_en``
-     - 10,236
-     - 4,076.9
-     - 9,987.8
+     - 10,295
+     - 3,546.3
+     - 9,977.8
    * - ``clk`` to ``clk``
-     - 23,596
-     - 19,078.9
-     - 8.4
+     - 23,662
+     - 19,080.5
+     - 6.8
    * - ``ring_clk`` to ``ring_clk``
      - 163
-     - 19,236.8
-     - 10.9
+     - 19,253.6
+     - 14.3
 
 The same checks simulated one capture through all 16 chains of the final
 netlist and compared it, flip-flop by flip-flop, with the same capture in the
 synthesized netlist before scan (*Project checks*, section Scan capture). All
-10,236 flip-flops were compared, 4,989 of them changed at the capture, and no
+10,237 flip-flops were compared, 4,530 of them changed at the capture, and no
 bit was unknown or wrong.
 
 Power
 -----
 
-The clock tree of the core domain is gated at three levels. A root gate stops
+The clock tree of the core domain is gated at four levels. A root gate stops
 the whole core domain when no request, response, BIST or register access is in
-flight, branch gates serve the four tiles, the BCH lanes and the response
-queue, and leaf gates serve the register banks. Each SRAM has a clock gate of
-its own, and a clean read enables three macros (see *Pipeline*, section Clock
-gating). The registers ahead of the root gate, the port registers among them,
-keep running whenever ``clk`` runs.
+flight. Below it, stage gates serve tag_lookup's pipeline and its state bits,
+issue control, the sector check and the merge, branch gates serve the four
+tiles, the BCH lanes and the response queue, and leaf gates serve the
+register banks. mbist has a stage gate of its own on the free clock. Each
+SRAM has a clock gate of its own, and a clean read enables three macros (see
+*Pipeline*, section Clock gating). The registers ahead of the root gate, the
+port registers among them, keep running whenever ``clk`` runs, most of them
+behind leaf gates.
 
-In the final netlist of release 1.1, 10,018 of the 10,236 flip-flops
-(97.87%) are behind clock gates, and 5.88% of the 56,978 standard cells are
-SLVT cells. The 24 spare flip-flops are among those without a gate. The
-macro-enable check found at most three macros enabled by a clean read, and
-3.000 on average over a stream of 512 clean reads. These figures are from the
-project's checks on release 1.1 of commit ``120d36e``.
+In the final netlist of release 1.2, 10,164 of the 10,237 flip-flops
+(99.29%) are behind clock gates. The 24 spare flip-flops are among those
+without a gate. Of the 56,610 standard cells, 3.78% are SLVT, 13.45% LVT and
+82.77% RVT, and the standard cells leak 50.4 uW at TT. The macro-enable check
+found at most three macros enabled by a clean read, and 3.000 on average
+over a stream of 512 clean reads. These figures are from the project's
+checks of commit ``ca650d2``, and the leakage from the threshold swap's
+report of the same run.
 
 Power is given at TT for the standard cells and the macros apart, because
 the SRAM Liberty is typical-only and the macros' power is a stated figure.
@@ -712,9 +717,10 @@ pseudo-random patterns through all 16 chains with both clocks at 100 MHz and
 ``scan_en`` and ``test_mode`` at 1. The stated macro column is each macro's
 stated power scaled by the share of cycles in which it is enabled. The
 figures were measured by ``make power-ratios`` and ``make shift-power`` in
-the project's checks on release 1.1 of commit ``120d36e``, on the netlist
-written from the final DEF of release 1.1 (SHA-256 prefix
-``c0ffc52dfc53474d``) with the router's parasitics of that layout.
+the project's checks of commit ``ca650d2``, on the netlist written from the
+final DEF of release 1.2 (SHA-256 prefix ``31348723a7d57466``) with the
+router's parasitics of that layout. The limits are the specification's, and
+the targets of release 1.2 are given beside them.
 
 .. list-table::
    :header-rows: 1
@@ -722,59 +728,59 @@ written from the final DEF of release 1.1 (SHA-256 prefix
    * - Mode
      - Standard cells (mW)
      - Ratio to full load
-     - Limit
+     - Limit (release 1.2)
      - Macros, stated (mW)
      - Macros, Liberty (mW)
    * - functional, full load, a request every cycle
-     - 22.73
+     - 22.18
      - 100%
-     - none
+     - none (22.73 mW)
      - 14.69
-     - 11.36
+     - 11.37
    * - functional, quarter load, a request every fourth cycle
-     - 8.92
-     - 39.23%
-     - 40%
+     - 7.43
+     - 33.49%
+     - 40% (35%)
      - 3.69
      - 4.12
    * - functional, idle, clock running and no request
-     - 1.383
-     - 6.08%
-     - 15%
+     - 0.803
+     - 3.62%
+     - 15% (5%)
      - 0
      - 1.68
    * - functional, root gate held open, no stage valid
-     - 3.485
-     - 15.33%
-     - 20%
+     - 1.186
+     - 5.34%
+     - 20% (10%)
      - 0
      - 1.68
    * - shift at 100 MHz
-     - 5.96
-     - 26.23%
+     - 5.85
+     - 26.37%
      - none
-     - 1.57
-     - 5.22
+     - 0
+     - 1.68
 
 The idle figure is what the SoC's standby budget counts for each of the
-128 banks with its clock running. The quarter-load figure rests on the
-root gate, which stays open between requests that arrive every fourth cycle,
-so that the power drawn with the root open and no stage valid sets most of
-it. In shift, ``test_mode`` opens every clock gate and the chains drive the
-macro enables with whatever they hold, so every macro clock runs.
+128 banks with its clock running. At quarter load the root gate stays open
+between requests that arrive every fourth cycle, and the stage gates below it
+open only in the cycles in which their stage has work. In shift, the macro
+gates are shut and every macro's chip and write enable is held low, so the
+macros draw only their leakage. Record *Release 1.2* breaks these phases
+down by section of the clock network, clocking and unit.
 
 For the IR workload (testbench run ``test=rmw_flagged``, back-to-back masked
 writes to weak lines across all four data macros), the sign-off run of
-release 1.1 of commit ``120d36e`` reported 93.82 mW at TT. Of this, 16.74 mW
-is the standard cells (clock network 5.06 mW, sequential cells 3.28 mW,
-combinational cells 8.39 mW), 21.08 mW the macros' Liberty power with the
-workload's activity, and 56.00 mW the macros' stated power, which sign-off
-adds to each instance as if it were enabled in every cycle (four data macros
-at 8 mW, the tag macro at 4 mW, four BCH macros at 3 mW and four SEC-DED
-macros at 2 mW). The macros are enabled in 35% to 43% of the workload's
-cycles, so their stated power at those enables would be 23.5 mW. The
-93.82 mW therefore bounds the workload's power from above, and the IR drop
-below is judged at that bound.
+commit ``ca650d2`` reported 92.69 mW at TT. Of this, 15.59 mW is the
+standard cells (clock network 4.36 mW, sequential cells 2.87 mW,
+combinational cells 8.37 mW) and 77.10 mW the macros: their Liberty power
+with the workload's activity and their stated power, which sign-off adds to
+each instance as if it were enabled in every cycle (four data macros at
+8 mW, the tag macro at 4 mW, four BCH macros at 3 mW and four SEC-DED macros
+at 2 mW, 56 mW in all). The workload enables no macro in every cycle, so
+92.69 mW bounds its power from above, and the IR drop below is judged at
+that bound.
 
 Static IR drop
 --------------
@@ -782,9 +788,8 @@ Static IR drop
 The specification allows 3% of static drop on each rail at 1.25 times the
 power of the IR workload. Drop is linear in current, which makes this 2.4% at the
 workload's own power, and the bank's grid, fed at its bumps, is signed off
-against 2.4%. The table gives the drop of release 1.1, measured by its
-sign-off run of commit ``120d36e`` at 93.82 mW and 0.7 V; the sign-off run of
-its base measured the same drop on both rails.
+against 2.4%. The table gives the drop of release 1.2, measured by its
+sign-off run of commit ``ca650d2`` at 92.69 mW and 0.7 V.
 
 .. list-table::
    :header-rows: 1
@@ -794,29 +799,28 @@ its base measured the same drop on both rails.
      - Worst place
      - Limit
    * - VDD
-     - 2.05% (14.3 mV)
+     - 2.02% (14.1 mV)
      - ``g_tile[2].u_data_tile.u_sram_bch.u_ram``
      - 2.4%
    * - VSS
-     - 1.77% (12.4 mV)
-     - ``clkbuf_leaf_4_clk``
+     - 1.76% (12.3 mV)
+     - ``g_tile[1].u_data_tile.u_sram_secded.u_ram``
      - 2.4%
 
 The drop of the SoC's grid, from its supply to the bumps, adds to the
 bank's. The SoC's share is what the bank leaves of the 3% at 1.25 times the
-workload's power, which is 3% - 1.25 x 2.05% = 0.44% (3.1 mV) on VDD and
-3% - 1.25 x 1.77% = 0.79% (5.5 mV) on VSS. At the workload's own power the
-same shares are 0.35% and 0.63%. The bank's current at the workload is about
-134 mA on each rail (93.82 mW at 0.7 V), spread over the ten bumps of that
-rail, and about 167 mA at 1.25 times the power.
+workload's power, which is 3% - 1.25 x 2.02% = 0.47% (3.3 mV) on VDD and
+3% - 1.25 x 1.76% = 0.80% (5.6 mV) on VSS. At the workload's own power the
+same shares are 0.38% and 0.64%. The bank's current at the workload is about
+132 mA on each rail (92.69 mW at 0.7 V), spread over the ten bumps of that
+rail, and about 166 mA at 1.25 times the power.
 
 The figures *Static drop on VDD* and *Static drop on VSS* show where the
 drop lies across the die, with the bumps of each rail and its three worst
 points. They are generated files, drawn by ``make ir-maps``
 (``scripts/layout_picture.py``) at the end of the clean-checkout ``make
-signoff`` from the node voltages of the sign-off run of release 1.1 and the
-final DEF of release 1.1, so they show the drop of release 1.1 rather than
-the base's figures in the table.
+signoff`` from the node voltages of the sign-off run of release 1.2 and its
+final DEF.
 
 .. figure:: ir_vdd.png
    :width: 360
@@ -888,9 +892,7 @@ every view to the layout.
      - Parasitics of the final layout for flat timing, from the router's
        extraction with the kit's rules. The kit has one set of extraction
        rules, which sign-off takes for SS, TT and FF alike, so one file
-       serves all three corners. For release 1.1 it gives 7.2% more
-       capacitance than the extraction of the sign-off run of release 1.1
-       (163.2 against 152.3 pF over the 59,103 nets that both have).
+       serves all three corners.
    * - constraints
      - ``llc_bank_func.sdc``, ``llc_bank_shift.sdc``
      - The constraints of each mode as a stand-alone file. The sign-off
@@ -948,7 +950,7 @@ on models of the parts, and are estimates for that reason.
      - The kit's SRAM Liberty is typical only (0.7 V, 25 C). Sign-off uses it
        at both corners, with 10% of derate on the SRAM delays and checks in
        place of the 5% of the cells.
-   * - macro power, the 93.82 mW of the IR workload and the IR drop
+   * - macro power, the 92.69 mW of the IR workload and the IR drop
      - The macros' power is their typical-only Liberty power plus a stated
        figure for each macro enabled in every cycle, not a model of the
        memories. At the workload this counts each access twice, so the
@@ -975,7 +977,7 @@ Open points
 * The models' checks include the bank's 5% derates but their delay arcs do
   not, so the slice must keep those derates on the block's arcs.
 * Sign-off's DRC deck runs on a sample of the die's windows, 101 of 504 in
-  the sign-off run of the base of commit ``120d36e``.
+  the sign-off run of commit ``ca650d2``.
 * A ring of more than one bank has not been simulated. Forwarding has been
   checked at one bank's output only.
 * A ring reset while the core serves a register access is handled by the

@@ -553,8 +553,8 @@ All registers are 32 bits and live in the core domain. Counters saturate at
    * - 0x00
      - ID
      - read
-     - [31:16] 0x11C0, [15:8] ``BCH_LANES``, [7:0] revision of the metal
-       layers, 0x02
+     - [31:16] 0x11C0, [15:8] ``BCH_LANES``, [7:0] revision of the
+       register set, 0x02
    * - 0x01
      - CONTROL
      - write
@@ -618,8 +618,9 @@ All registers are 32 bits and live in the core domain. Counters saturate at
      - [25:0] corrected entry bits [25:0], [26] disable bit, [27] a single
        error was corrected, [28] uncorrectable
 
-ID[7:0] is the revision of the metal layers. It is 0x02 in release 1.1,
-which changes the metal layers alone, and was 0x01 in release 1.0.
+ID[7:0] is the revision of the register set. It is 0x02 from release 1.1
+on, which added SATURATED and UE_PENDING, and was 0x01 in release 1.0.
+Release 1.2 changes no register, so it keeps 0x02.
 
 SATURATED follows the current values of the five counters, so the write that
 clears the last counter at 65535 also clears SATURATED.
