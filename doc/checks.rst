@@ -538,9 +538,9 @@ bad inputs of their own.
      - the RTL equal to the synthesized netlist (with the stages of the bank
        part as hints), and the final netlist equal to that netlist from the
        resets
-     - ``equiv-case``: the final netlist against the RTL with the identity
-       register's revision set back to 0x01 (``tests/cases/equiv_identity.patch``)
-       must be found different (exit 1 in the first job)
+     - ``equiv-case``: the final netlist against the RTL with the response
+       status inverted at the port (``tests/cases/equiv_status.patch``) must
+       be found different (exit 1 in the first job)
 
 Latest results
 --------------
