@@ -133,7 +133,7 @@ What the table points to
   64% of the phase. Most of that tree feeds the 177 gates and 22 flops of
   mbist, which run at every edge while BIST is idle: about 0.50 mW with
   their share of the tree. The 200 ungated flops on the free clock draw
-  0.260 mW. Leakage is 0.083 mW, three quarters of it in the 3,350 SLVT
+  0.260 mW. Leakage is 0.084 mW, three quarters of it in the 3,350 SLVT
   cells.
 * **Root open, no stage valid** (3.485 mW, 2.10 mW above idle). The tree
   from the root gate down draws 1.447 mW and the 1,329 gates below it
