@@ -352,7 +352,7 @@ own-checks: $(OWN_LAYOUT)/final.v $(OWN_LAYOUT)/final.spef
 	$(MAKE) scan-shift scan-capture capture-timing $(own_check_layout)
 	$(MAKE) checks-cases $(own_check_layout)
 	$(MAKE) views-trial views-case VIEW_LAYOUT=$(OWN_LAYOUT)
-	$(MAKE) proof-strobe proof-strobe-case proof-stage-gates proof-stage-gates-case
+	$(MAKE) proof-strobe proof-strobe-case proof-stage-gates proof-stage-gates-case proof-mbist-gate proof-mbist-gate-case
 	$(MAKE) equiv-final EQUIV_NETLIST=$(OWN_LAYOUT)/final.v
 	$(MAKE) equiv-case EQUIV_NETLIST=$(OWN_LAYOUT)/final.v
 
@@ -383,9 +383,8 @@ equiv-case: $(EQUIV_NETLIST) tests/cases/equiv_status.patch
 
 # each unit with one of its stage gates held open equals the unit as built, from reset, and with the last
 # term of that gate's enable dropped it must be found different (exit 1)
-# mbist's gate is left to the testbench, whose every run starts with a BIST: its proof found no relation
-# between the registers of the two copies within 2,541 s, registers differing in its runs with no port
-# showing it
+# mbist's gate has a proof of its own (proof-mbist-gate), since this one found no relation between the
+# registers of the two copies within 2,541 s
 STAGE_GATES := tag_lookup:pipeline tag_lookup:state issue_control:stage sector_check:stage rmw_merge:stage
 .PHONY: proof-stage-gates proof-stage-gates-case
 proof-stage-gates:
@@ -405,6 +404,18 @@ proof-stage-gates-case:
 			> $(PROOF_DIR)/gate_dropped_$$name.log 2>&1; \
 		status=$$?; echo "gate $$gate with its last term dropped: exit $$status"; test $$status -eq 1 || exit 1; \
 	done
+
+# no register of mbist changes in a cycle in which its stage gate is shut, in every state reachable
+# from reset; with the reset term taken out of the enable it must be found to change (exit 1)
+.PHONY: proof-mbist-gate proof-mbist-gate-case
+proof-mbist-gate:
+	@mkdir -p $(PROOF_DIR)
+	python3 tests/proofs/mbist_gate.py $(PROOF_DIR)/mbist_gate
+
+proof-mbist-gate-case:
+	@mkdir -p $(PROOF_DIR)
+	python3 tests/proofs/mbist_gate.py $(PROOF_DIR)/mbist_gate_dropped --drop '~rst_n'; \
+		status=$$?; echo "mbist gate with ~rst_n dropped: exit $$status"; test $$status -eq 1
 
 # tag_lookup with a term of the strobe enable stuck at 1 equals the RTL from reset, and a copy
 # with a term dropped must be found different (exit 1)
