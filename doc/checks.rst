@@ -65,6 +65,11 @@ run crashes, times out, or leaves a line that the check needs unprinted.
        the unit as built, from reset
      - equivalent (exit 0)
      - ``rtl/``
+   * - ``proof-mbist-gate``
+     - mbist's stage gate: no register of mbist changes in a cycle in which
+       the gate is shut, in every state reached from reset
+     - proved (exit 0)
+     - ``rtl/``
    * - ``checks-cases``
      - each check on its bad input from ``tests/cases``
      - each must fail
@@ -534,6 +539,14 @@ bad inputs of their own.
        reset
      - ``proof-stage-gates-case``: each of those gates with the last term of
        its enable dropped must be found different (exit 1)
+   * - ``proof-mbist-gate``
+     - with mbist's stage gate held open, no register of mbist changes in a
+       cycle in which the gate's enable and ``scan_en`` are low, in every
+       state reached from reset (``tests/proofs/mbist_gate.py``: SymbiYosys
+       with ABC's property-directed reachability, one assertion for each of
+       the 123 registers and register rows that Yosys finds)
+     - ``proof-mbist-gate-case``: the enable with its ``~rst_n`` term dropped
+       must be found to break the property (exit 1)
    * - ``equiv-final``
      - the RTL equal to the synthesized netlist (with the stages of the bank
        part as hints), and the final netlist equal to that netlist from the
@@ -545,13 +558,12 @@ bad inputs of their own.
 Latest results
 --------------
 
-The project's checks of the clean-checkout ``make signoff`` of 2026-12-21 started at 01:47 from commit
-``120d36e`` (record *Release 1.1 on a base synthesized in two parts*), on the final layout of release 1.1,
-with the commits up to ``7cf9df9`` taken in before the release part. The netlist written from its final
-DEF has the sum ``c0ffc52dfc53474d`` and ``build/eco/final.v`` the sum ``71d556d31580ff29``. The same
-checks on the base, after the sign-off run of the base in that run, passed with the same figures but for
-those that the change touches (the base has 24 unused spare flops, and its capture reference is the
-synthesis of the release 1.0 RTL).
+The project's checks of the clean-checkout ``make signoff`` of commit
+``832376a`` (release 1.2), started on 2026-12-21 at 12:07 UTC into an empty
+build folder, ran after its sign-off run from 13:16 to 13:49 (record
+*Release 1.2*). ``build/flow/final.v`` has the SHA-256 prefix
+``f9004055343d7302``, the netlist written from the final DEF
+``31348723a7d57466`` and the synthesized netlist ``ca17b5de8056bd89``.
 
 .. list-table::
    :header-rows: 1
@@ -560,54 +572,74 @@ synthesis of the release 1.0 RTL).
      - Netlist
      - Figures
      - Result
+   * - netlist figures
+     - ``f9004055``
+     - 10,164 of 10,237 flip-flops behind clock gates (99.29%, at least 99%
+       asked), 56,610 standard cells, 3.78% SLVT
+     - pass
    * - four-state
-     - RTL of release 1.1 and ``c0ffc52d``
+     - RTL and ``31348723``
      - no unknown output in 11,044 (``basic``) and 20,365 (``core_reset``)
        cycles
      - pass
    * - macro-enables
-     - RTL of release 1.1 and ``c0ffc52d``
+     - RTL and ``31348723``
      - three enables for every read alone and in the stream (mean 3.000 over
        512 reads), none unowned
      - pass
    * - power-ratios
-     - ``c0ffc52d``, layout parasitics, propagated clocks
-     - full load 22.73 mW, idle 6.08%, quarter load 39.23%, root open 15.33%
+     - ``31348723``, layout parasitics, propagated clocks
+     - full load 22.18 mW (at most 22.73), idle 3.62% (at most 5.0%), quarter
+       load 33.49% (at most 35%), root open 5.34% (at most 10%)
      - pass
    * - shift-power
-     - ``c0ffc52d``, layout parasitics, propagated clocks
-     - 5.96 mW of standard cells and 5.22 mW of macro Liberty power at
-       100 MHz
+     - ``31348723``, layout parasitics, propagated clocks
+     - 5.85 mW of standard cells and 1.68 mW of macro Liberty power at
+       100 MHz, no macro enabled; the 26,464 pins of the macros' output
+       cones held apart from the limit on unknown pins
+     - pass
+   * - power-breakdown
+     - ``31348723``, the power-ratios check's activity
+     - rows add up to the check's totals in all four phases
      - pass
    * - scan-shift
-     - ``71d556d3``
-     - 16 chains, 10,236 flip-flops, longest 677, none outside a chain
+     - ``f9004055``
+     - 16 chains, 10,237 flip-flops, longest 679, none outside a chain
      - pass
    * - scan-capture
-     - ``71d556d3`` against the synthesis of the release 1.1 RTL
-       (``6ed15365``)
-     - 16 chains read, 10,236 flip-flops compared, 4,989 changed by the
-       capture, 23 spare flops capturing 0, ``u_bank_regs.ue_pending`` held
-       by ``spare_registers_flop_0``, no unknown or wrong bit
+     - ``f9004055`` against the synthesized netlist ``ca17b5de``
+     - 16 chains read, 10,237 flip-flops compared, 4,530 changed by the
+       capture, 24 spare flops capturing 0, 1,677 reference gates joined, no
+       unknown or wrong bit
      - pass
    * - capture-timing
-     - final DEF and the sign-off parasitics of release 1.1
-     - least slack: crossings 4,592 ps (setup) and 4,918 ps (hold), resets
-       4,938 and 9,951 ps, ``scan_en`` 4,077 and 9,988 ps; the gate pins
-       that ``test_mode`` reaches: 1,638
+     - final DEF and the sign-off parasitics
+     - least slack: crossings 4,559 ps (setup) and 4,895 ps (hold), resets
+       4,930 and 9,966 ps, ``scan_en`` 3,546 and 9,978 ps; the gate pins
+       that ``test_mode`` reaches: 1,697
+     - pass
+   * - proof-strobe, proof-stage-gates
+     - RTL of each unit
+     - the strobe enable with a term stuck at 1 and the five stage gates
+       held open each equivalent from reset; the mbist gate had no proof in
+       this run (see below)
      - pass
    * - equiv-final
-     - ``71d556d3`` against the RTL of release 1.1, through the base's
-       synthesis with the change replayed
-     - both jobs equivalent (the changed RTL against the replayed netlist,
-       and that netlist against ``71d556d3`` from the resets)
+     - ``f9004055`` against the RTL through ``ca17b5de``
+     - both jobs equivalent
      - pass
    * - views, views-trial, views-case
-     - views of release 1.1
-     - pin check, trial in both modes at three corners, damaged copies fail
+     - views of release 1.2
+     - pin check; trial in both modes at three corners, every port within
+       +1.9 ps optimistic and 29.7 ps pessimistic of the layout; damaged
+       copies fail
      - pass
-   * - checks-cases, metal-eco-case, eco-compare-case, equiv-case,
-       proof-strobe-case
+   * - checks-cases, equiv-case, proof-strobe-case, proof-stage-gates-case
      - damaged copies
      - each check failed on its bad input
      - pass
+
+``proof-mbist-gate`` and its bad input came after that run. They were run on
+the same RTL of mbist in the working tree on 2026-12-21 at 14:42 UTC: the
+proof passed in under a minute, and with ``~rst_n`` dropped from the enable
+the prover found a register that changes with the gate shut (exit 1).

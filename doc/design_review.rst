@@ -288,7 +288,7 @@ specification alone. DR-27 to DR-36 are that review's findings, in its order.
        flip-flops, the valid bits of the stage that feeds it).
      - ``make proof-stage-gates``, which compares every output of the unit
        from reset over every input sequence (every gate but mbist's);
-       ``test=ecc`` (event counts)
+       ``make proof-mbist-gate`` for mbist's; ``test=ecc`` (event counts)
    * - DR-29
      - If BIST's phase register reset to idle, no enable term would be high
        after reset, and the boot BIST would never start behind a closed
@@ -298,7 +298,8 @@ specification alone. DR-27 to DR-36 are that review's findings, in its order.
        every stage enable, so the gate is open through reset and BIST starts
        at its release.
      - every testbench run, each of which starts with the boot BIST, and
-       ``test=bist``; the proof of the mbist gate stayed inconclusive
+       ``test=bist``; ``make proof-mbist-gate``, whose bad input drops the
+       ``~rst_n`` term and is found to fail
    * - DR-30
      - In capture, ``test_mode`` holds every gate open, so a stuck-at fault
        on a stage enable, such as the ``lookup_valid`` term, is not observed

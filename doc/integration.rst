@@ -12,7 +12,7 @@ views listed under Views, which ``make views`` writes from the final layout
 of release 1.2, together with this manual and the interface manual.
 
 The figures of release 1.2 come from the clean-checkout ``make signoff`` of
-commit ``b3be97c``, started on 2026-12-21 at 11:01 UTC: its sign-off run
+commit ``832376a``, started on 2026-12-21 at 12:07 UTC: its sign-off run
 (configuration ``signoff/llc_bank.toml``) and the project's checks that
 follow it (record *Release 1.2*).
 
@@ -116,7 +116,7 @@ rst_n           in   1      north  M5      100.764
 The tables of pins, positions and straps were written by
 ``scripts/pin_table.py`` (``ports``, ``positions`` and ``straps``) from the
 final DEF of release 1.2 (``build/flow/final.def``) of the clean-checkout
-``make signoff`` of commit ``b3be97c``. They are the same as those of
+``make signoff`` of commit ``832376a``. They are the same as those of
 releases 1.0 and 1.1. The pins and straps are placed at the floorplan and
 stay unchanged through the later stages.
 
@@ -197,7 +197,7 @@ FF.
 Inside the bank, ``clk`` reaches the registers on port paths after a mean of
 266 ps at SS, with 69 ps of skew, a port skew of 34 ps across those registers
 and a worst clock slew of 47.6 ps at TT (sign-off run of release 1.2, commit
-``b3be97c``). The port budgets below count from this mean arrival and not
+``832376a``). The port budgets below count from this mean arrival and not
 from the ``clk`` pin. A slice whose registers on the request and response
 paths receive their clock edge at the same time as the bank's registers
 keeps the budgets as they stand. Any difference counts
@@ -558,7 +558,7 @@ flip-flops delivers its input inverted.
      - inverted
 
 The lengths and inversions were traced by ``scripts/scan_chains.py`` on the
-final netlist of release 1.2 in the project's checks of commit ``b3be97c``,
+final netlist of release 1.2 in the project's checks of commit ``832376a``,
 10,237 flip-flops in all, with none outside a chain. The scan-shift check of
 the same checks passed on all 16 chains with these lengths.
 
@@ -643,7 +643,7 @@ covers every capture path between registers of one clock. The project's
 checks time the paths that mode func leaves untimed (the crossings between
 the clocks, both resets and ``scan_en``) under the capture constraints, with
 both clocks at 20 ns (*Project checks*, section Capture timing). In the
-project's checks of commit ``b3be97c``, every group passed, and
+project's checks of commit ``832376a``, every group passed, and
 ``test_mode`` reached the test pins of all 1,697 clock gates and nothing
 else.
 
@@ -705,7 +705,7 @@ without a gate. Of the 56,610 standard cells, 3.78% are SLVT, 13.45% LVT and
 82.77% RVT, and the standard cells leak 50.4 uW at TT. The macro-enable check
 found at most three macros enabled by a clean read, and 3.000 on average
 over a stream of 512 clean reads. These figures are from the project's
-checks of commit ``b3be97c``, and the leakage from the threshold swap's
+checks of commit ``832376a``, and the leakage from the threshold swap's
 report of the same run.
 
 Power is given at TT for the standard cells and the macros apart, because
@@ -717,7 +717,7 @@ pseudo-random patterns through all 16 chains with both clocks at 100 MHz and
 ``scan_en`` and ``test_mode`` at 1. The stated macro column is each macro's
 stated power scaled by the share of cycles in which it is enabled. The
 figures were measured by ``make power-ratios`` and ``make shift-power`` in
-the project's checks of commit ``b3be97c``, on the netlist written from the
+the project's checks of commit ``832376a``, on the netlist written from the
 final DEF of release 1.2 (SHA-256 prefix ``31348723a7d57466``) with the
 router's parasitics of that layout. The limits are the specification's, and
 the targets of release 1.2 are given beside them.
@@ -772,7 +772,7 @@ down by section of the clock network, clocking and unit.
 
 For the IR workload (testbench run ``test=rmw_flagged``, back-to-back masked
 writes to weak lines across all four data macros), the sign-off run of
-commit ``b3be97c`` reported 92.69 mW at TT. Of this, 15.59 mW is the
+commit ``832376a`` reported 92.69 mW at TT. Of this, 15.59 mW is the
 standard cells (clock network 4.36 mW, sequential cells 2.87 mW,
 combinational cells 8.37 mW) and 77.10 mW the macros: their Liberty power
 with the workload's activity and their stated power, which sign-off adds to
@@ -789,7 +789,7 @@ The specification allows 3% of static drop on each rail at 1.25 times the
 power of the IR workload. Drop is linear in current, which makes this 2.4% at the
 workload's own power, and the bank's grid, fed at its bumps, is signed off
 against 2.4%. The table gives the drop of release 1.2, measured by its
-sign-off run of commit ``b3be97c`` at 92.69 mW and 0.7 V.
+sign-off run of commit ``832376a`` at 92.69 mW and 0.7 V.
 
 .. list-table::
    :header-rows: 1
@@ -977,15 +977,18 @@ Open points
 * The models' checks include the bank's 5% derates but their delay arcs do
   not, so the slice must keep those derates on the block's arcs.
 * Sign-off's DRC deck runs on a sample of the die's windows, 101 of 504 in
-  the sign-off run of commit ``b3be97c``.
+  the sign-off run of commit ``832376a``.
 * A ring of more than one bank has not been simulated. Forwarding has been
   checked at one bank's output only.
 * A ring reset while the core serves a register access is handled by the
   handshake (see *BIST, registers and ring*, section Clock-domain crossing)
   but not covered by the testbench.
-* The stage gate of mbist is not proved equal to the unit with the gate held
-  open (no answer within 2,541 s); the testbench covers it, since every run
-  starts with a BIST.
+* The stage gate of mbist is proved by ``make proof-mbist-gate`` (no
+  register of mbist changes in a cycle in which the gate is shut, in every
+  state reached from reset), which the clean-checkout run of release 1.2 did
+  not yet include; it was run on the same RTL afterwards (record *Release
+  1.2*). The equivalence proof of the other stage gates gave no answer on
+  this one.
 * In scan capture ``test_mode`` holds the root, branch and inferred clock
   gates open, so the logic of their enables is not observed by scan; the
   stage gates follow their enables in capture.

@@ -384,9 +384,10 @@ each term of its enable is a flip-flop or a few gates from flip-flops, so
 that the enable settles early in the cycle. A stage gate opens for every
 edge at which a register behind it may load, which ``make proof-stage-gates``
 proves for every gate but mbist's: the unit with that gate held open equals
-the unit as built from reset, for every input sequence. The proof of the
-mbist gate found no answer within 2,541 s, so that gate rests on the
-testbench, every run of which starts with a BIST. Every branch and macro gate is
+the unit as built from reset, for every input sequence. That proof found no
+answer for the mbist gate within 2,541 s. ``make proof-mbist-gate`` proves
+it another way: in every state that mbist reaches from reset, no register
+of mbist changes in a cycle in which the gate is shut (*Project checks*). Every branch and macro gate is
 also open while BIST is active. Below these gates, every register bank is
 written with its load condition, from which synthesis infers the leaf gates.
 

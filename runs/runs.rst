@@ -209,6 +209,18 @@ utilization counts cells, taps and SRAMs over the core.
      - 56.6%
      - *Release 1.2*
 
+   * - 12:07 (2026-12-21) clean-checkout ``make signoff`` of ``832376a``, release 1.2
+     - synthesis in two parts, 46,472 cells
+     - GDS, views, whole sign-off (SIGNOFF PASS, record written), every project check, pictures; then ``--release``
+     - +24.2 (sign-off, SS)
+     - 0
+     - +6.8 (sign-off, FF)
+     - 0 (router)
+     - 0 (router); sign-off deck passes on 101 of 504 windows
+     - 9,048
+     - 56.6%
+     - *Release 1.2*
+
 (1) The placer reported a design area of 25,989 um2 and 56% for this run.
 The cell area is that figure less the 13 SRAMs (16,942 um2) and the 5,913
 taps (172 um2). The 05:57 run kept only its utilization.
