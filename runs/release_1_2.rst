@@ -269,10 +269,38 @@ state. The breakdown's leakage rows, which take the load run's states, give
      - 3.62% (0.803 mW)
      - at most 5.0%
 
-Changes that failed or did not go in are listed under *What failed on the
-way*: the reworked threshold swap (41.30 uW on a copy, not in the release),
-issue control's gate with fewer terms (no proof), and the equivalence
-proof of the mbist gate (no answer; proved in another form below).
+.. list-table:: Changes that failed or did not go in (details under *What failed on the way*)
+   :header-rows: 1
+
+   * - Change
+     - Figure
+     - Before
+     - After
+   * - response queue's ``consumed`` behind the root gate alone (first
+       layout, 06:12)
+     - sign-off's clock check: arrival from the port registers' mean at SS
+     - pass in release 1.1
+     - 82.3 ps, against 47.15 ps: failed; the flags moved to the free clock
+   * - inferred gates on the macro gates' test enable (first layout)
+     - scan shift
+     - pass in release 1.1
+     - every chain unknown at its end: failed, the root gate's test enable
+       taken by name
+   * - reworked threshold swap, on a copy of the release's routed database
+     - standard-cell leakage at TT, setup at SS and hold at FF (the stage's
+       own timing)
+     - 65.72 uW, +19.23 ps, +7.80 ps
+     - 41.30 uW, +19.80 ps, +7.82 ps; not in release 1.2, since it came
+       after its clean run had started
+   * - issue control's gate without ``merge_waiting`` and
+       ``updates_pending``
+     - proof that the unit is unchanged
+     - proved with either term dropped alone
+     - no answer with both dropped: not made, so no power was measured
+   * - equivalence proof of the mbist gate
+     - answer within 557, 837 and 2,541 s
+     - none
+     - none; proved in another form below
 
 The combinational rows barely moved (13.21 to 13.15 mW at full load): the
 changes act on the clock network and the flops, as the breakdown of release
