@@ -46,7 +46,7 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L
 
 if {$part eq "top"} {
     read_rtl -blackbox bank_regs -top llc_bank {*}$rtl_files
-    read_sdc -read_dir /opt/signoff constraints/func.sdc
+    read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 } else {
     read_rtl -top bank_regs {*}$rtl_files
     read_sdc constraints/bank_regs.sdc

@@ -4,7 +4,7 @@ LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 # synthesis: netlist, stages and hints for the equivalence checker, reference and cell counts
 # in two parts, the bank with the register bank as a black box and the register bank alone, joined into one
 # flat netlist; the cell counts are those of the joined netlist
-synth_part = mkdir -p $(SYNTH_DIR)/$(1) && SYNTH_BOX_MODEL=$(SYNTH_DIR)/bank_regs.lib gatesyn --run-record $(SYNTH_DIR)/$(1)/synth.run.json tools/synth.tcl $(1) \
+synth_part = mkdir -p $(SYNTH_DIR)/$(1) && SYNTH_BOX_MODEL=$(SYNTH_DIR)/bank_regs.lib SYNTH_SDC=$(FUNC_SDC) gatesyn --run-record $(SYNTH_DIR)/$(1)/synth.run.json tools/synth.tcl $(1) \
 	$(SYNTH_DIR)/$(1) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/$(1)/synth.log; exit 1; }
 synthesize = $(call synth_part,top) && $(call synth_part,bank_regs) && \
 	python3 scripts/join_netlist.py $(SYNTH_DIR)/top/llc_bank.v $(SYNTH_DIR)/bank_regs/bank_regs.v u_bank_regs $(SYNTH_DIR)/joined.v && \
