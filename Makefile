@@ -11,7 +11,12 @@ include model/model.mk
 
 RTL_FILES := rtl/llc_pkg.sv $(filter-out rtl/llc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 # the modes that the flow and the views read; capture is timed by a check of its own
-CONSTRAINTS := constraints/bank.sdc constraints/func.sdc constraints/shift.sdc
+# the layout is built for the 1.15 GHz grade, and signed off at both grades
+PERIOD_PS := 870
+FUNC_SDC := constraints/func_1150.sdc
+SIGNOFF_CONFIG := signoff/llc_bank_1150.toml
+SLOWER_CONFIG := signoff/llc_bank.toml
+CONSTRAINTS := constraints/bank.sdc constraints/functional.sdc constraints/func.sdc constraints/func_1150.sdc constraints/shift.sdc
 SYNTH_INPUTS := tools/synth.tcl constraints/bank_regs.sdc scripts/join_netlist.py
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/setup.tcl flow/checks.tcl $(CONSTRAINTS)
 
@@ -37,7 +42,7 @@ endef
 # the unit count as timed and get clock gates
 $(SYNTH_DIR)/bank_regs.lib: rtl/bank_regs.sv scripts/box_model.py
 	@mkdir -p $(@D)
-	python3 scripts/box_model.py $< bank_regs $@ --period-ps 943 --output-fraction 0.4 --input-fraction 0.4 --untimed rst_n
+	python3 scripts/box_model.py $< bank_regs $@ --period-ps $(PERIOD_PS) --output-fraction 0.4 --input-fraction 0.4 --untimed rst_n
 
 $(SYNTH_DIR)/synth.sums: $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_INPUTS) $(SYNTH_DIR)/bank_regs.lib FORCE
 	$(call update_sums,$(SYNTHESIS_VERSION))
@@ -51,33 +56,33 @@ $(FLOW_DIR)/1_floorplan.sums: $(SYNTH_DIR)/llc_bank.v $(FLOW_COMMON) flow/floorp
 	$(call update_sums,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.sums
-	$(call layout,floorplan,FLOW_NETLIST=$(SYNTH_DIR)/llc_bank.v FLOW_SDC=constraints/func.sdc FLOW_OUTPUT=$(basename $@))
+	$(call layout,floorplan,FLOW_NETLIST=$(SYNTH_DIR)/llc_bank.v FLOW_SDC=$(FUNC_SDC) FLOW_OUTPUT=$(basename $@))
 
 $(FLOW_DIR)/2_global_place.sums: $(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/global_place.tcl FORCE
 	$(call update_sums,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/2_global_place.odb: $(FLOW_DIR)/2_global_place.sums
-	$(call layout,global_place,FLOW_INPUT=$(FLOW_DIR)/1_floorplan.odb FLOW_SDC=constraints/func.sdc FLOW_OUTPUT=$(basename $@))
+	$(call layout,global_place,FLOW_INPUT=$(FLOW_DIR)/1_floorplan.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUTPUT=$(basename $@))
 
 # the spare pool joins the placed units, ahead of the scan stitch that puts its flops on chains
 $(FLOW_DIR)/2_spares.sums: $(FLOW_DIR)/2_global_place.odb $(FLOW_COMMON) flow/spares.tcl FORCE
 	$(call update_sums,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/2_spares.odb: $(FLOW_DIR)/2_spares.sums
-	$(call layout,spares,FLOW_INPUT=$(FLOW_DIR)/2_global_place.odb FLOW_SDC=constraints/func.sdc FLOW_OUTPUT=$(basename $@))
+	$(call layout,spares,FLOW_INPUT=$(FLOW_DIR)/2_global_place.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUTPUT=$(basename $@))
 	@grep '^spare' $(FLOW_DIR)/logs/spares.log
 
 $(FLOW_DIR)/3_scan_stitch.sums: $(FLOW_DIR)/2_spares.odb $(FLOW_COMMON) flow/scan_stitch.tcl FORCE
 	$(call update_sums,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/3_scan_stitch.odb: $(FLOW_DIR)/3_scan_stitch.sums
-	$(call layout,scan_stitch,FLOW_INPUT=$(FLOW_DIR)/2_spares.odb FLOW_SDC=constraints/func.sdc FLOW_OUTPUT=$(basename $@))
+	$(call layout,scan_stitch,FLOW_INPUT=$(FLOW_DIR)/2_spares.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUTPUT=$(basename $@))
 
 $(FLOW_DIR)/4_place.sums: $(FLOW_DIR)/3_scan_stitch.odb $(FLOW_COMMON) flow/detail_place.tcl FORCE
 	$(call update_sums,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.sums
-	$(call layout,detail_place,FLOW_INPUT=$(FLOW_DIR)/3_scan_stitch.odb FLOW_SDC=constraints/func.sdc FLOW_OUTPUT=$(basename $@))
+	$(call layout,detail_place,FLOW_INPUT=$(FLOW_DIR)/3_scan_stitch.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUTPUT=$(basename $@))
 	@cat $(FLOW_DIR)/reports/4_place.summary.rpt $(FLOW_DIR)/reports/4_place.area.rpt
 
 # floorplan and scan targets on the placed design, and once on a damaged copy that must fail
@@ -135,28 +140,28 @@ $(FLOW_DIR)/5_cts.sums: $(FLOW_DIR)/4_place.odb $(LATE_COMMON) flow/cts.tcl scri
 	$(call update_sums,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.sums
-	$(call layout,cts,FLOW_INPUT=$(FLOW_DIR)/4_place.odb FLOW_SDC=constraints/func.sdc FLOW_OUTPUT=$(basename $@))
+	$(call layout,cts,FLOW_INPUT=$(FLOW_DIR)/4_place.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUTPUT=$(basename $@))
 	@cat $(FLOW_DIR)/reports/5_cts.summary.rpt
 
 $(FLOW_DIR)/6_global_route.sums: $(FLOW_DIR)/5_cts.odb $(LATE_COMMON) flow/global_route.tcl scripts/clock_report.tcl FORCE
 	$(call update_sums,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/6_global_route.odb: $(FLOW_DIR)/6_global_route.sums
-	$(call layout,global_route,FLOW_INPUT=$(FLOW_DIR)/5_cts.odb FLOW_SDC=constraints/func.sdc FLOW_OUTPUT=$(basename $@))
+	$(call layout,global_route,FLOW_INPUT=$(FLOW_DIR)/5_cts.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUTPUT=$(basename $@))
 	@cat $(FLOW_DIR)/reports/6_global_route.summary.rpt
 
 $(FLOW_DIR)/7_detail_route.sums: $(FLOW_DIR)/6_global_route.odb $(LATE_COMMON) flow/detail_route.tcl scripts/clock_report.tcl FORCE
 	$(call update_sums,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/7_detail_route.odb: $(FLOW_DIR)/7_detail_route.sums
-	$(call layout,detail_route,FLOW_INPUT=$(FLOW_DIR)/6_global_route.odb FLOW_SDC=constraints/func.sdc FLOW_OUTPUT=$(basename $@))
+	$(call layout,detail_route,FLOW_INPUT=$(FLOW_DIR)/6_global_route.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUTPUT=$(basename $@))
 	@cat $(FLOW_DIR)/reports/7_detail_route.summary.rpt
 
 $(FLOW_DIR)/8_finish.sums: $(FLOW_DIR)/7_detail_route.odb $(LATE_COMMON) flow/finish.tcl scripts/clock_report.tcl FORCE
 	$(call update_sums,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/8_finish.odb: $(FLOW_DIR)/8_finish.sums
-	$(call layout,finish,FLOW_INPUT=$(FLOW_DIR)/7_detail_route.odb FLOW_SDC=constraints/func.sdc FLOW_OUTPUT=$(basename $@))
+	$(call layout,finish,FLOW_INPUT=$(FLOW_DIR)/7_detail_route.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUTPUT=$(basename $@))
 	@cat $(FLOW_DIR)/reports/8_finish.summary.rpt
 
 # signoff's extraction steers the ECO when ECO_SPEF_DIR names its folder, such as build/signoff/llc_bank/parasitics
@@ -168,7 +173,7 @@ $(FLOW_DIR)/9_eco.sums: $(FLOW_DIR)/8_finish.odb $(LATE_COMMON) flow/eco.tcl scr
 	$(call update_sums,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.sums
-	$(call layout,eco,FLOW_INPUT=$(FLOW_DIR)/8_finish.odb FLOW_SDC=constraints/func.sdc FLOW_OUTPUT=$(basename $@) ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+	$(call layout,eco,FLOW_INPUT=$(FLOW_DIR)/8_finish.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUTPUT=$(basename $@) ECO_SPEF_DIR=$(ECO_SPEF_DIR))
 	@cat $(FLOW_DIR)/reports/9_eco.summary.rpt
 
 # cells off the critical paths move to a higher threshold voltage; the stage reads both modes' constraints itself

@@ -80,13 +80,13 @@ set_output_delay {*}$ring_hold -min 0 [get_ports {scan_out[15]}]
 
 # resets
 # rst_n and ring_rst_n are asynchronous and feed only the reset_sync flops, so they get a bound instead of a clocked budget
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # crossings between clk and ring_clk
 # handshake_sync holds its data stable while the request passes two flops, so the data path is bounded to one core period
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # the same crossings have no hold relation, because the two clocks are asynchronous
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,4 +1,4 @@
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # functional mode holds scan and test control off

@@ -5,6 +5,9 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# resets and crossings keep the bound of the faster grade's core period
+set core_period 870
+
 # the tester drives and samples the chains 4 ns from the shift clock edges
 set test_port_delay 4000
 

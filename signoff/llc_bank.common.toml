@@ -1,13 +1,3 @@
-include = "signoff/llc_bank.limits.toml"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # scan ports are held by case analysis in func, and shift at 100 MHz in shift
 [[timing.port]]
 name = "scan_*"

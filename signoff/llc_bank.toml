@@ -1,5 +1,13 @@
-include = "signoff/llc_bank.common.toml"
+include = ["signoff/llc_bank.limits.toml", "signoff/llc_bank.common.toml"]
 design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
 
 [files]
 synth = "build/synth/llc_bank.v"
