@@ -7,7 +7,7 @@ LAYOUT_DIR := $(CHECKS_DIR)/layout
 SCAN_NETLIST ?= build/flow/4_place.v
 CAPTURE_REFERENCE ?= build/synth/llc_bank.v
 CAPTURE_LAYOUT ?= build/flow/final.def
-CAPTURE_SPEF_DIR ?= build/signoff/llc_bank/parasitics
+CAPTURE_SPEF_DIR ?= build/signoff/llc_bank_1150/parasitics
 CAPTURE_SDC ?= constraints/capture.sdc
 CAPTURE_RENAMED ?=
 FOUR_STATE_TESTS ?= basic core_reset
@@ -103,23 +103,23 @@ endef
 define power_ratios
 $(call snapshot,$(CHECK_NETLIST),$(1)) && \
 sources="rtl/llc_pkg.sv $(1)/llc_bank.v $(CHECK_BENCH) tests/harness/activity_top.sv $(3)" && \
-$(call simulate,$(1)/load,$(2),$(CELL_LIBRARIES) --random-start $(CHECK_SEED),$$sources +test=load) \
+$(call simulate,$(1)/load,$(2),$(CELL_LIBRARIES) --random-start $(CHECK_SEED),$$sources +test=load +period_ns=$(PERIOD_NS)) \
 	&& scripts/load_phases.py windows $(1)/load/sim.log > $(1)/windows.txt \
 	|| { tail -5 $(1)/load/sim.log; exit 1; }; \
 while read phase start end; do \
 	echo "phase $$phase from $$start to $$end ns"; \
 	from_ps=$$(awk "BEGIN { printf \"%d\", $$start * 1000 }"); \
 	open=""; if [ $$phase = open ]; then open="+open_from_ns=$$start"; fi; \
-	$(call simulate,$(1)/$$phase,$(2),$(CELL_LIBRARIES) --random-start $(CHECK_SEED) --activity $(subst /,.,$(4)) $$from_ps,$$sources +test=load +start_ns=$$start +stop_ns=$$end $$open) \
+	$(call simulate,$(1)/$$phase,$(2),$(CELL_LIBRARIES) --random-start $(CHECK_SEED) --activity $(subst /,.,$(4)) $$from_ps,$$sources +test=load +period_ns=$(PERIOD_NS) +start_ns=$$start +stop_ns=$$end $$open) \
 		|| { tail -5 $(1)/$$phase/sim.log; exit 1; }; \
 	scripts/saif_pins.py $(1)/llc_bank.v $(1)/$$phase/activity.saif $(1)/$$phase.saif --scope $(4) || exit 1; \
-	scripts/macro_activity.py $(1)/llc_bank.v $(1)/$$phase/activity.saif --scope $(4) --name $$phase --config signoff/llc_bank.toml \
-		--period-ns 0.943 > $(1)/$$phase.macros.txt \
+	scripts/macro_activity.py $(1)/llc_bank.v $(1)/$$phase/activity.saif --scope $(4) --name $$phase --config $(SIGNOFF_CONFIG) \
+		--period-ns $(PERIOD_NS) > $(1)/$$phase.macros.txt \
 		|| { grep '^FAIL' $(1)/$$phase.macros.txt; exit 1; }; \
 	grep '^FIGURE' $(1)/$$phase.macros.txt; \
 done < $(1)/windows.txt && \
 scripts/load_phases.py marks $(1)/full/sim.log $(1)/quarter/sim.log $(1)/idle/sim.log $(1)/open/sim.log && \
-{ $(call layout_script,scripts/power_ratios.tcl,POWER_NETLIST=$(1)/llc_bank.v POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) \
+{ $(call layout_script,scripts/power_ratios.tcl,POWER_SDC=$(FUNC_SDC) POWER_NETLIST=$(1)/llc_bank.v POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) \
 	POWER_ACTIVITY_DIR=$(1) POWER_SCOPE=$(4) POWER_IDLE_LIMIT=$(POWER_IDLE_LIMIT) \
 	POWER_QUARTER_LIMIT=$(POWER_QUARTER_LIMIT) POWER_OPEN_LIMIT=$(POWER_OPEN_LIMIT) \
 	POWER_FULL_LIMIT_MW=$(POWER_FULL_LIMIT_MW)) > $(1)/power.log 2>&1; \
@@ -134,7 +134,7 @@ $(call snapshot,$(2),$(1)) && \
 scripts/scan_chains.py $(1)/llc_bank.v > $(1)/chains.txt; status=$$?; \
 grep '^FIGURE\|^FAIL' $(1)/chains.txt; \
 chains=$$(awk '$$1 == "chain" { printf "+chain_%s=%s,%s,%s ", $$2, $$4, $$5, $$3 }' $(1)/chains.txt); \
-$(call simulate,$(1)/shift,scan_shift_top,$(CELL_LIBRARIES),$(1)/llc_bank.v $(CHECK_MODELS) tb/llc_fault_pkg.sv tests/harness/scan_shift_top.sv $$chains) \
+$(call simulate,$(1)/shift,scan_shift_top,$(CELL_LIBRARIES),rtl/llc_pkg.sv $(1)/llc_bank.v $(CHECK_MODELS) tb/llc_fault_pkg.sv tests/harness/scan_shift_top.sv $$chains) \
 	|| echo "simulation failed, see $(1)/shift/sim.log"; \
 grep '^FIGURE\|^ERROR\|^chain' $(1)/shift/sim.log; \
 if [ $$status -eq 0 ] && grep -q '^SCAN-SHIFT PASS' $(1)/shift/sim.log; then echo "scan shift: PASS"; \
@@ -170,24 +170,26 @@ if [ $$status -eq 0 ] && grep -q '^SCAN-CAPTURE PASS' $(1)/compare.txt; then ech
 else echo "scan capture: FAIL"; exit 1; fi
 endef
 
+# functional set-up ahead of the shift, which must end by this time: resets, the boot BIST and a read of
+# every macro, about 4.6 us at the core clock, so that the macro outputs hold a value when scan_en rises
+SHIFT_SETUP_NS := 8000
+
 # shift power in folder $(1) of netlist $(2), from harness top $(3) with more files $(4) and the design at
-# scope $(5): both clocks at 100 MHz with scan_en and test_mode at 1, and activity recorded from 16 cycles
-# after the longest chain has filled to the end of the shift. The macros are neither clocked nor enabled in
-# shift, so the logic that their outputs feed holds a read that the simulation leaves unknown, and it is
-# held apart from the limit on unknown pins.
+# scope $(5): both clocks at 100 MHz with scan_en and test_mode at 1 from SHIFT_SETUP_NS on, and activity
+# recorded from 16 cycles after the longest chain has filled to the end of the shift
 define shift_power
 $(call snapshot,$(2),$(1)) && \
 { scripts/scan_chains.py $(1)/llc_bank.v > $(1)/chains.txt || { grep '^FAIL' $(1)/chains.txt; exit 1; }; } && \
 chains=$$(awk '$$1 == "chain" { printf "+chain_%s=%s,%s,%s ", $$2, $$4, $$5, $$3 }' $(1)/chains.txt) && \
-from_ns=$$(awk '$$1 == "chain" && $$4 > longest { longest = $$4 } END { print 10 * (longest + 16) }' $(1)/chains.txt) && \
-$(call simulate,$(1)/shift,$(3),$(CELL_LIBRARIES) --random-start $(CHECK_SEED) --activity $(subst /,.,$(5)) $$((from_ns * 1000)),$(1)/llc_bank.v $(CHECK_MODELS) tb/llc_fault_pkg.sv tests/harness/scan_shift_top.sv $(4) $$chains +window_from_ns=$$from_ns) \
+from_ns=$$(awk '$$1 == "chain" && $$4 > longest { longest = $$4 } END { print $(SHIFT_SETUP_NS) + 10 * (longest + 16) }' $(1)/chains.txt) && \
+$(call simulate,$(1)/shift,$(3),$(CELL_LIBRARIES) --random-start $(CHECK_SEED) --activity $(subst /,.,$(5)) $$((from_ns * 1000)),rtl/llc_pkg.sv $(1)/llc_bank.v $(CHECK_MODELS) tb/llc_fault_pkg.sv tests/harness/scan_shift_top.sv $(4) $$chains +setup_ns=$(SHIFT_SETUP_NS) +window_from_ns=$$from_ns) \
 	|| { tail -5 $(1)/shift/sim.log; exit 1; }; \
-grep '^SHIFT WINDOW\|^ERROR' $(1)/shift/sim.log; \
-grep -q '^SCAN-SHIFT PASS' $(1)/shift/sim.log || { echo "FAIL the chains did not shift in the power run"; exit 1; }; \
-scripts/saif_pins.py $(1)/llc_bank.v $(1)/shift/activity.saif $(1)/shift.saif --scope $(5) --macro-cone \
+grep '^SHIFT SETUP\|^SHIFT WINDOW\|^ERROR' $(1)/shift/sim.log; \
+grep -q '^SCAN-SHIFT PASS' $(1)/shift/sim.log || { echo "FAIL the set-up or the shift of the power run failed"; exit 1; }; \
+scripts/saif_pins.py $(1)/llc_bank.v $(1)/shift/activity.saif $(1)/shift.saif --scope $(5) \
 	> $(1)/pins.txt || { cat $(1)/pins.txt; exit 1; }; \
 grep '^FIGURE\|^pins' $(1)/pins.txt; \
-scripts/macro_activity.py $(1)/llc_bank.v $(1)/shift/activity.saif --scope $(5) --name shift --config signoff/llc_bank.toml \
+scripts/macro_activity.py $(1)/llc_bank.v $(1)/shift/activity.saif --scope $(5) --name shift --config $(SIGNOFF_CONFIG) \
 	--period-ns 10 --held scan_en=1 --held test_mode=1 --max-enabled-pct 0 > $(1)/shift.macros.txt; status=$$?; \
 grep '^FIGURE\|^FAIL' $(1)/shift.macros.txt; [ $$status -eq 0 ] || exit 1; \
 $(call layout_script,scripts/shift_power.tcl,POWER_NETLIST=$(1)/llc_bank.v POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) \
@@ -259,14 +261,14 @@ checks-cases: $(CELL_MODELS)/stamp $(CHECK_INPUTS)
 	@grep '^FAIL idle_power_ratio_pct' $(CASES_DIR)/power.log
 	@echo "power-ratios: a full-load cap of 1 mW, on the phases of the run above and the netlist's pin loads"
 	@mkdir -p $(CASES_DIR)/power_cap && cp $(CHECKS_DIR)/power/*.saif $(CASES_DIR)/power_cap/
-	@! $(call layout_script,scripts/power_ratios.tcl,POWER_NETLIST=$(CHECKS_DIR)/power/llc_bank.v POWER_DEF= POWER_SPEF= \
+	@! $(call layout_script,scripts/power_ratios.tcl,POWER_SDC=$(FUNC_SDC) POWER_NETLIST=$(CHECKS_DIR)/power/llc_bank.v POWER_DEF= POWER_SPEF= \
 		POWER_ACTIVITY_DIR=$(CASES_DIR)/power_cap POWER_SCOPE=activity_top/bench/dut POWER_IDLE_LIMIT=$(POWER_IDLE_LIMIT) \
 		POWER_QUARTER_LIMIT=$(POWER_QUARTER_LIMIT) POWER_OPEN_LIMIT=$(POWER_OPEN_LIMIT) POWER_FULL_LIMIT_MW=1) \
 		> $(CASES_DIR)/power_cap.log 2>&1
 	@grep '^FAIL full-load power .* is above 1.00 mW' $(CASES_DIR)/power_cap.log
 	@echo "shift-power: the macro limit of shift on the full-load phase, whose reads enable macros"
 	@! scripts/macro_activity.py $(CHECKS_DIR)/power/llc_bank.v $(CHECKS_DIR)/power/full/activity.saif \
-		--scope activity_top/bench/dut --name full --config signoff/llc_bank.toml --period-ns 0.943 --max-enabled-pct 0 \
+		--scope activity_top/bench/dut --name full --config $(SIGNOFF_CONFIG) --period-ns $(PERIOD_NS) --max-enabled-pct 0 \
 		> $(CASES_DIR)/macro_limit.log 2>&1
 	@grep -m 1 '^FAIL macro .* is enabled .* above 0%' $(CASES_DIR)/macro_limit.log
 	@echo "scan-shift: a broken chain, a missing chain, mixed clocks and a gate shut in shift"
@@ -295,4 +297,8 @@ checks-cases: $(CELL_MODELS)/stamp $(CHECK_INPUTS)
 	@! ( $(call shift_power,$(CASES_DIR)/shift_power,$(SCAN_NETLIST),shift_power_fast,tests/cases/shift_power_fast.sv,shift_power_fast/harness/dut) ) \
 		> $(CASES_DIR)/shift_power.log 2>&1
 	@grep '^FAIL clk toggles at a period of [78]\.[0-9]* ns, 10.0 ns expected' $(CASES_DIR)/shift_power.log
+	@echo "shift-power: a shift from power-up, with no read of the macros ahead of it"
+	@! ( $(call shift_power,$(CASES_DIR)/shift_power_unread,$(SCAN_NETLIST),shift_power_unread,tests/cases/shift_power_unread.sv,shift_power_unread/harness/dut) ) \
+		> $(CASES_DIR)/shift_power_unread.log 2>&1
+	@grep '^error: pins are unknown .* of the time, more than 1.0%' $(CASES_DIR)/shift_power_unread.log
 	@echo "every check failed on its bad input"
