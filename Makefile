@@ -13,6 +13,7 @@ RTL_FILES := rtl/llc_pkg.sv $(filter-out rtl/llc_pkg.sv,$(sort $(wildcard rtl/*.
 # the modes that the flow and the views read; capture is timed by a check of its own
 # the layout is built for the 1.15 GHz grade, and signed off at both grades
 PERIOD_PS := 870
+PERIOD_NS := 0.870
 FUNC_SDC := constraints/func_1150.sdc
 SIGNOFF_CONFIG := signoff/llc_bank_1150.toml
 SLOWER_CONFIG := signoff/llc_bank.toml
@@ -101,7 +102,7 @@ check-case: $(FLOW_DIR)/4_place.odb
 
 # constraints and taps of the placed design, before routing
 early: $(FLOW_DIR)/4_place.odb
-	signoff run signoff/llc_bank.toml --early $(FLOW_DIR)/4_place.def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.def --out build/signoff/early
 
 # equivalence of the placed netlist with the RTL
 .PHONY: equiv function figures unit ci
@@ -113,7 +114,7 @@ $(FLOW_DIR)/4_place.v: $(FLOW_DIR)/4_place.odb flow/write_netlist.tcl
 
 # testbench, its mutants and the design description
 function:
-	signoff run signoff/llc_bank.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # flip-flops behind clock gates and SLVT share of the placed netlist
 figures: $(FLOW_DIR)/4_place.v
@@ -168,12 +169,13 @@ $(FLOW_DIR)/8_finish.odb: $(FLOW_DIR)/8_finish.sums
 ECO_SPEF_DIR ?=
 ECO_SPEF := $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef)
 
-$(FLOW_DIR)/9_eco.sums: $(FLOW_DIR)/8_finish.odb $(LATE_COMMON) flow/eco.tcl scripts/clock_report.tcl tools/layout_hooks.tcl \
-		$(ECO_SPEF) FORCE
+$(FLOW_DIR)/9_eco.sums: $(FLOW_DIR)/8_finish.odb $(FLOW_DIR)/8_finish.spef $(LATE_COMMON) flow/eco.tcl scripts/clock_report.tcl \
+		tools/layout_hooks.tcl $(ECO_SPEF) FORCE
 	$(call update_sums,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.sums
-	$(call layout,eco,FLOW_INPUT=$(FLOW_DIR)/8_finish.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUTPUT=$(basename $@) ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+	$(call layout,eco,FLOW_INPUT=$(FLOW_DIR)/8_finish.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUTPUT=$(basename $@) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+		ECO_FINISH_SPEF=$(FLOW_DIR)/8_finish.spef)
 	@cat $(FLOW_DIR)/reports/9_eco.summary.rpt
 
 # cells off the critical paths move to a higher threshold voltage; the stage reads both modes' constraints itself
@@ -181,7 +183,7 @@ $(FLOW_DIR)/10_vt_swap.sums: $(FLOW_DIR)/9_eco.odb $(LATE_COMMON) flow/vt_swap.t
 	$(call update_sums,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/10_vt_swap.odb: $(FLOW_DIR)/10_vt_swap.sums
-	$(call layout,vt_swap,FLOW_INPUT=$(FLOW_DIR)/9_eco.odb FLOW_OUTPUT=$(basename $@))
+	$(call layout,vt_swap,FLOW_INPUT=$(FLOW_DIR)/9_eco.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUTPUT=$(basename $@))
 	@cat $(FLOW_DIR)/reports/10_vt_swap.vt_swap.rpt
 
 $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb flow/write_netlist.tcl
@@ -191,6 +193,7 @@ $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb flow/write_netlist.tcl
 $(FLOW_DIR)/final.%: $(FLOW_DIR)/10_vt_swap.%
 	cp $< $@
 
+$(FLOW_DIR)/8_finish.spef: $(FLOW_DIR)/8_finish.odb
 $(FLOW_DIR)/9_eco.def $(FLOW_DIR)/9_eco.spef: $(FLOW_DIR)/9_eco.odb
 $(FLOW_DIR)/10_vt_swap.def $(FLOW_DIR)/10_vt_swap.spef: $(FLOW_DIR)/10_vt_swap.odb
 
@@ -228,16 +231,20 @@ $(VIEWS_DIR)/llc_bank.lef $(VIEWS_DIR)/llc_bank.v $(VIEWS_DIR)/llc_bank.spef &: 
 	$(call layout_script,scripts/view_abstract.tcl,FLOW_INPUT=$< VIEW_DIR=$(@D)) > $(@D)/abstract.log 2>&1 \
 		|| { tail -20 $(@D)/abstract.log; exit 1; }
 
+# the constraints of a mode $(1), the grade's in func
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/$(1).sdc)
+
 # the stem is the mode and the corner, such as func_slow
 $(VIEWS_DIR)/llc_bank_%.lib: $(VIEW_LAYOUT)/final.odb $(VIEWS_DIR)/llc_bank.spef flow/views.tcl flow/settings.tcl $(CONSTRAINTS)
 	$(call layout_script,flow/views.tcl,FLOW_INPUT=$< VIEW_SPEF=$(@D)/llc_bank.spef VIEW_DIR=$(@D) \
-		VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*))) > $(@D)/$*.log 2>&1 \
+		VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+		VIEW_SDC=$(call mode_sdc,$(word 1,$(subst _, ,$*)))) > $(@D)/$*.log 2>&1 \
 		|| { tail -20 $(@D)/$*.log; exit 1; }
 
 # each mode's SDC takes the clock arrivals that its models' runs measured
-$(VIEWS_DIR)/llc_bank_%.sdc: constraints/%.sdc constraints/bank.sdc scripts/view_sdc.py \
+$(VIEWS_DIR)/llc_bank_%.sdc: $(CONSTRAINTS) scripts/view_sdc.py \
 		$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/llc_bank_%_$(corner).lib)
-	python3 scripts/view_sdc.py $< $@ $(foreach corner,$(VIEW_CORNERS),--arrival $(corner)=$(@D)/llc_bank_$*_$(corner).arrival)
+	python3 scripts/view_sdc.py $(call mode_sdc,$*) $@ $(foreach corner,$(VIEW_CORNERS),--arrival $(corner)=$(@D)/llc_bank_$*_$(corner).arrival)
 
 # the kit has one set of extraction rules, and sign-off's SS, TT and FF parasitics are the same file, so each
 # corner's name links to the one extraction
@@ -304,9 +311,9 @@ doc/layout.png: $(FLOW_DIR)/final.png
 
 # supply grid picture, and IR maps from the voltages of the sign-off run in SIGNOFF_DIR
 # the maps stop unless PICTURE_DEF is the layout that this run read
-SIGNOFF_DIR ?= build/signoff/llc_bank
+SIGNOFF_DIR ?= build/signoff/llc_bank_1150
 PICTURE_DEF ?= $(FLOW_DIR)/final.def
-PICTURE_CONFIG ?= signoff/llc_bank.toml
+PICTURE_CONFIG ?= $(SIGNOFF_CONFIG)
 PICTURE_LOGS := build/pictures
 
 # a mode of the picture script with its arguments in $(1), logged to $(2)
@@ -324,29 +331,31 @@ doc/ir_vss.png: IR_NET := VSS
 doc/ir_vdd.png: $(SIGNOFF_DIR)/ir/VDD.voltage.csv
 doc/ir_vss.png: $(SIGNOFF_DIR)/ir/VSS.voltage.csv
 doc/ir_vdd.png doc/ir_vss.png: $(SIGNOFF_DIR)/report.json $(PICTURE_DEF) $(PICTURE_CONFIG) signoff/llc_bank.common.toml \
-		signoff/llc_bank.limits.toml scripts/layout_picture.py
-	$(call layout_picture,--width 560 ir --config $(PICTURE_CONFIG) --signoff-dir $(SIGNOFF_DIR) --net $(IR_NET) \
+		$(SIGNOFF_CONFIG:.toml=.limits.toml) scripts/layout_picture.py
+	$(call layout_picture,--width 560 ir --config $(PICTURE_CONFIG) --limits $(SIGNOFF_CONFIG:.toml=.limits.toml) --signoff-dir $(SIGNOFF_DIR) --net $(IR_NET) \
 		$(PICTURE_DEF) $@,$(PICTURE_LOGS)/ir_$(IR_NET).log)
 
-# every level from a clean checkout to GDS, the views, the sign-off run and the project's checks;
-# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv
+# every level from a clean checkout to GDS, the views, the sign-off runs of both grades on the one layout and
+# the project's checks; SIGNOFF_FLAGS=--record writes the 1.15 GHz grade's figures to runs/signoff.csv
 .PHONY: signoff own-checks
 SIGNOFF_FLAGS ?=
 signoff: layout
 	$(MAKE) views
-	signoff run signoff/llc_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(SLOWER_CONFIG) -j $(THREADS)
 	$(MAKE) own-checks
 	$(MAKE) picture grid-picture ir-maps
 
 # the project's checks on the signed-off layout
 OWN_LAYOUT ?= $(FLOW_DIR)
-OWN_SIGNOFF ?= build/signoff/llc_bank
+OWN_SIGNOFF ?= build/signoff/llc_bank_1150
 OWN_CHECKS ?= build/checks
 own_check_layout = CHECKS_DIR=$(OWN_CHECKS) SCAN_NETLIST=$(OWN_LAYOUT)/final.v CAPTURE_REFERENCE=$(SYNTH_DIR)/llc_bank.v \
 	CAPTURE_LAYOUT=$(OWN_LAYOUT)/final.def CAPTURE_SPEF_DIR=$(OWN_SIGNOFF)/parasitics
 
-# the power targets of release 1.2, tighter than the specification's limits
-RELEASE_POWER := POWER_IDLE_LIMIT=0.05 POWER_QUARTER_LIMIT=0.35 POWER_OPEN_LIMIT=0.10 POWER_FULL_LIMIT_MW=22.73
+# the power targets of release 1.3, tighter than the specification's limits; full load may rise with the clock
+# from release 1.2's 22.18 mW at 943 ps, but not its energy per request (22.18 x 943 / 870)
+RELEASE_POWER := POWER_IDLE_LIMIT=0.05 POWER_QUARTER_LIMIT=0.35 POWER_OPEN_LIMIT=0.10 POWER_FULL_LIMIT_MW=24.04
 RELEASE_GATED_PCT := 99
 
 own-checks: $(OWN_LAYOUT)/final.v $(OWN_LAYOUT)/final.spef
@@ -367,7 +376,7 @@ BREAKDOWN_DIR ?= $(OWN_CHECKS)/breakdown
 .PHONY: power-breakdown
 power-breakdown:
 	@mkdir -p $(BREAKDOWN_DIR)
-	$(call layout_script,scripts/power_breakdown.tcl,POWER_DEF=$(OWN_CHECKS)/layout/llc_bank.def \
+	$(call layout_script,scripts/power_breakdown.tcl,POWER_SDC=$(FUNC_SDC) POWER_DEF=$(OWN_CHECKS)/layout/llc_bank.def \
 		POWER_SPEF=$(OWN_LAYOUT)/final.spef POWER_ACTIVITY_DIR=$(OWN_CHECKS)/power POWER_BREAKDOWN_DIR=$(BREAKDOWN_DIR)) \
 		> $(BREAKDOWN_DIR)/breakdown.log 2>&1 || { grep '^FAIL' $(BREAKDOWN_DIR)/breakdown.log; exit 1; }
 	python3 scripts/power_breakdown_table.py $(BREAKDOWN_DIR) > $(BREAKDOWN_DIR)/tables.rst

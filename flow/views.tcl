@@ -35,7 +35,7 @@ proc set_driving_cell {args} {
     lappend ::held_drivers $args
 }
 set ::clock_tree_built 1
-read_sdc $flow_dir/../constraints/$mode.sdc
+read_sdc $::env(VIEW_SDC)
 rename set_driving_cell {}
 rename constraint_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]

@@ -16,9 +16,10 @@ set reports [file join [file dirname $::env(FLOW_OUTPUT)] reports [file tail $::
 file mkdir [file dirname $reports]
 
 # both modes; the func scenes are the corners themselves, and shift gets a scene at each of them
+set mode_constraints [dict create func $::env(FLOW_SDC) shift [file join $flow_dir .. constraints shift.sdc]]
 foreach mode {func shift} {
     set_mode $mode
-    set ::env(FLOW_SDC) [file join $flow_dir .. constraints $mode.sdc]
+    set ::env(FLOW_SDC) [dict get $mode_constraints $mode]
     source $flow_dir/setup.tcl
     set_propagated_clock [all_clocks]
 }

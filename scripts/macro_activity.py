@@ -8,8 +8,6 @@ import tomllib
 from flat_netlist import read_netlist
 from saif_pins import read_activity
 
-# the stated figures hold for a macro enabled in every cycle of the core clock
-STATED_PERIOD_NS = 0.943
 
 
 def main():
@@ -25,15 +23,23 @@ def main():
     parser.add_argument("--max-enabled-pct", type=float, help="most share of the window for which any macro may be enabled")
     arguments = parser.parse_args()
 
+    # the stated figures hold for a macro enabled in every cycle of the configuration's core clock
     stated = {}
+    stated_period_ns = None
     configs = [arguments.config]
     while configs:
         config = tomllib.load(open(configs.pop(), "rb"))
         stated.update(config.get("power", {}).get("macro_mw", {}))
+        for clock in config.get("timing", {}).get("clock", []):
+            if clock.get("name") == arguments.clock and "func" in clock.get("modes", []):
+                stated_period_ns = clock["period_ns"]
         includes = config.get("include", [])
         configs.extend([includes] if isinstance(includes, str) else includes)
     if not stated:
         print(f"FAIL no macro_mw entries in {arguments.config}")
+        return 1
+    if stated_period_ns is None:
+        print(f"FAIL no functional period of {arguments.clock} in {arguments.config}")
         return 1
     duration, timescale, nets = read_activity(arguments.activity, arguments.scope.split("/"))
     unit_ns = {"ps": 1e-3, "ns": 1.0, "fs": 1e-6}[timescale.split()[1]] * float(timescale.split()[0])
@@ -74,7 +80,7 @@ def main():
             failed = True
             continue
         duty = nets[enable]["T1"] / duration
-        power_mw = stated[master] * STATED_PERIOD_NS * (duty / arguments.period_ns)
+        power_mw = stated[master] * stated_period_ns * (duty / arguments.period_ns)
         total_mw += power_mw
         print(f"macro {name} {master} enabled {100.0 * duty:.2f}% of the time, {power_mw:.3f} mW")
         if arguments.max_enabled_pct is not None and 100.0 * duty > arguments.max_enabled_pct:

@@ -23,7 +23,7 @@ set out_dir $::env(POWER_BREAKDOWN_DIR)
 set scope [setting POWER_SCOPE activity_top/bench/dut]
 set check_dir [setting POWER_CHECK_DIR $activity_dir]
 set root_pattern [setting POWER_ROOT_GATE u_root_gate*]
-set power_sdc [setting POWER_SDC $checkout/constraints/func.sdc]
+set power_sdc [setting POWER_SDC $checkout/constraints/func_1150.sdc]
 # the check reads the phases in this order, and so does this script; the table shows them in the other
 set read_order {full idle quarter open}
 set phases {full quarter idle open}

@@ -5,7 +5,7 @@ set limits [dict create \
     quarter $::env(POWER_QUARTER_LIMIT) \
     open $::env(POWER_OPEN_LIMIT)]
 
-set power_sdc constraints/func.sdc
+set power_sdc $::env(POWER_SDC)
 source [file join [file dirname [info script]] power_setup.tcl]
 
 set full [activity_power full $activity_dir/full.saif]

@@ -81,14 +81,18 @@ def rewrite(line):
     return [line]
 
 
+def expand(path):
+    for line in path.read_text().splitlines():
+        shared = re.match(r"\s*source \[file join \[file dirname \[info script\]\] (\S+)\]\s*$", line)
+        if shared:
+            yield from expand(path.parent / shared.group(1))
+        else:
+            yield line
+
+
 lines = []
-for line in args.mode_sdc.read_text().splitlines():
-    shared = re.match(r"\s*source \[file join \[file dirname \[info script\]\] (\S+)\]\s*$", line)
-    if shared:
-        for inner in (args.mode_sdc.parent / shared.group(1)).read_text().splitlines():
-            lines.extend(rewrite(inner))
-    else:
-        lines.extend(rewrite(line))
+for line in expand(args.mode_sdc):
+    lines.extend(rewrite(line))
 
 # nothing may lead outside the file
 text = "\n".join(lines) + "\n"

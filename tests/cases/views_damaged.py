@@ -33,12 +33,11 @@ if not flipped:
     sys.exit(f"{first.name} has no output req_ready")
 first.write_text(text)
 
-# constraints with the core clock cut from 943 to 700 ps, for the trial to fail on
+# constraints with the core period cut to 700 ps, for the trial to fail on
 constraints = (source / "llc_bank_func.sdc").read_text()
-constraints, cut = re.subn(r"^create_clock -name clk -period 943 ", "create_clock -name clk -period 700 ", constraints,
-                           count=1, flags=re.M)
+constraints, cut = re.subn(r"^set core_period \d+$", "set core_period 700", constraints, count=1, flags=re.M)
 if not cut:
-    sys.exit("the functional SDC has no 943 ps clk")
+    sys.exit("the functional SDC sets no core period")
 (target / "llc_bank_func.sdc").write_text(constraints)
 shutil.copy(source / "llc_bank_func_slow.ports.tsv", target)
 
