@@ -53,7 +53,8 @@ run crashes, times out, or leaves a line that the check needs unprinted.
    * - ``shift-power``
      - standard-cell and macro power in shift mode at 100 MHz, and the share
        of the window in which each macro is enabled
-     - shift clocks at 10 ns, no macro enabled
+     - shift clocks at 10 ns, no macro enabled, pins unknown at most 1% of
+       the time
      - ``CHECK_NETLIST`` with ``CHECK_LAYOUT=1``
    * - ``power-breakdown``
      - the power ratios' phases by section of the clock network, clocking of
@@ -257,10 +258,20 @@ The figures have these limits.
 Shift power
 -----------
 
-``make shift-power`` runs the scan harness with both clocks at 100 MHz,
-``scan_en`` and ``test_mode`` at 1 and the SRAM rows filled with random data,
-and records the activity of every net from 16 cycles after the longest chain
-has filled. ``scripts/shift_power.tcl`` reads the netlist of the layout with
+``make shift-power`` runs the scan harness from a random start, first in
+functional mode and then in shift. The functional set-up runs ``clk`` at
+0.943 ns and ``ring_clk`` at 10 ns with ``scan_en`` and ``test_mode`` low. It
+applies both resets and waits for the boot BIST, which reads all 13 macros.
+It then fills both sectors of the eight ways of one set with random data and
+reads each sector back, which must answer OK with that data, so that every
+tag, data and SEC-DED macro has last read a filled line. The harness stops
+both clocks, raises ``test_mode`` and ``scan_en``, and fails unless the
+output of every macro is known. The set-up must end by 8,000 ns, where the
+shift starts, and took 4,560 ns on the netlist of release 1.2.
+
+The chains shift with both clocks at 100 MHz, and the activity
+of every net is recorded from 16 cycles after the longest chain has filled.
+``scripts/shift_power.tcl`` reads the netlist of the layout with
 its parasitics and ``constraints/shift.sdc``, fails when the constraints'
 clock period and the simulated one disagree, and reports standard-cell and
 macro power as the power ratios do. It also gives the macros' stated power at
@@ -268,12 +279,12 @@ the share of cycles in which each macro is enabled, and fails when any macro
 is enabled at all, since the macro gates and enables are held off while
 ``scan_en`` is high.
 
-With the macros neither clocked nor enabled, their outputs keep the last
-read, which the simulation leaves unknown from power-up, and so does the
-logic that they feed up to the next flip-flop. ``scripts/saif_pins.py``
-traces that cone from the macros' outputs, reports its pins and their
-unknown share, and holds every other pin to the limit of 1% unknown. A
-static input leaves the cone without switching power, as in silicon.
+With the macros neither clocked nor enabled, their outputs hold the last
+read of the set-up, as they would hold a value in silicon, and the logic
+that they feed switches with the chains. ``scripts/saif_pins.py`` holds every
+pin to the limit of 1% unknown, as for the power ratios. A shift from
+power-up without the set-up leaves the macro outputs and that logic unknown,
+which fails the limit (see Bad inputs).
 
 Power breakdown
 ---------------
@@ -481,6 +492,10 @@ each check fails for the reason given.
    * - shift-power
      - ``shift_power_fast.sv``: the chains shifted with 8 ns clocks
      - ``clk`` toggles at a period of 8 ns, 10 ns expected
+   * - shift-power, unknown pins
+     - ``shift_power_unread.sv``: the shift without the functional set-up, so
+       that the macros are never read
+     - pins unknown for more than 1% of the time
    * - shift-power, macro limit
      - the activity of the full-load phase, whose reads enable macros, read
        with the limit of shift
@@ -643,3 +658,35 @@ build folder, ran after its sign-off run from 13:16 to 13:49 (record
 the same RTL of mbist in the working tree on 2026-12-21 at 14:42 UTC: the
 proof passed in under a minute, and with ``~rst_n`` dropped from the enable
 the prover found a register that changes with the gate shut (exit 1).
+
+The functional set-up of ``shift-power`` also came after that run. On
+2026-12-21 from 16:50 UTC it was run on the same netlist (``31348723``) and
+parasitics as ``make shift-power CHECK_LAYOUT=1`` with ``LAYOUT_DEF`` and
+``POWER_SPEF`` set to the final DEF and SPEF of release 1.2, and its bad
+inputs by ``make checks-cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2, macro outputs unknown
+     - With the set-up
+   * - standard-cell power in shift
+     - 5.85 mW
+     - 5.94 mW
+   * - macro Liberty power in shift
+     - 1.68 mW
+     - 1.68 mW
+   * - pins held to the unknown limit
+     - 223,449 (26,464 held apart)
+     - 249,913
+   * - unknown share of those pins
+     - 0.000%
+     - 0.000%
+   * - macros enabled in the window
+     - none of 13
+     - none of 13
+
+The result did not change with ``CHECK_SEED=3``. Without the set-up
+(``shift_power_unread.sv``) the pins were unknown 10.43% of the time and the
+check failed.

@@ -94,39 +94,6 @@ def entry(name, values):
     return f"({escape(name)} (T0 {values['T0']}) (T1 {values['T1']}) (TX {values['TX']}) (TC {values['TC']}))"
 
 
-OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
-SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF|ICG)")
-
-
-def macro_cone(instances):
-    """Nets that the SRAM outputs reach through logic alone, up to the next register.
-
-    While the macros are neither clocked nor enabled, these hold the last read, which a simulation from
-    power-up leaves unknown."""
-    readers = {}
-    outputs = {}
-    cone = set()
-    for name, master, connections in instances:
-        if master.startswith("fakeram"):
-            cone.update(net for pin, net in connections if pin.startswith("rd_out"))
-            continue
-        outputs[name] = [net for pin, net in connections if pin in OUTPUT_PINS]
-        if SEQUENTIAL.match(master):
-            continue
-        for pin, net in connections:
-            if pin not in OUTPUT_PINS:
-                readers.setdefault(net, []).append(name)
-    waiting = list(cone)
-    while waiting:
-        net = waiting.pop()
-        for reader in readers.get(net, []):
-            for driven in outputs[reader]:
-                if driven not in cone:
-                    cone.add(driven)
-                    waiting.append(driven)
-    return cone
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -135,20 +102,15 @@ def main():
     parser.add_argument("--scope", required=True, help="path of the design in the activity file, parts joined by /")
     parser.add_argument("--max-missing-pct", type=float, default=0.5)
     parser.add_argument("--max-unknown-pct", type=float, default=1.0)
-    parser.add_argument("--macro-cone", action="store_true",
-                        help="hold the logic that macro outputs feed apart from the unknown limit")
     arguments = parser.parse_args()
 
     scope = arguments.scope.split("/")
     duration, timescale, nets = read_activity(arguments.activity, scope)
     ports, instances, _ = read_netlist(arguments.netlist)
-    cone = macro_cone(instances) if arguments.macro_cone else set()
 
     pins = 0
     missing = []
     unknown_time = 0
-    cone_pins = 0
-    cone_unknown_time = 0
     lines = []
     for name, _, connections in instances:
         rows = []
@@ -161,12 +123,8 @@ def main():
             else:
                 missing.append(f"{name}/{pin} on {net}")
                 continue
-            if net in cone:
-                cone_pins += 1
-                cone_unknown_time += values["TX"]
-            else:
-                pins += 1
-                unknown_time += values["TX"]
+            pins += 1
+            unknown_time += values["TX"]
             rows.append(entry(pin, values))
         if rows:
             lines.append(f"(INSTANCE {escape(name)}")
@@ -192,10 +150,6 @@ def main():
     missing_pct = 100.0 * len(missing) / total if total else 100.0
     unknown_pct = 100.0 * unknown_time / (duration * pins) if pins else 100.0
     print(f"pins {pins}, without activity {len(missing)} ({missing_pct:.2f}%), unknown {unknown_pct:.3f}% of the time")
-    if arguments.macro_cone:
-        cone_pct = 100.0 * cone_unknown_time / (duration * cone_pins) if cone_pins else 0.0
-        print(f"FIGURE macro_cone_pins {cone_pins}")
-        print(f"FIGURE macro_cone_unknown_pct {cone_pct:.3f}")
     for line in missing[:10]:
         print(f"no activity: {line}")
     if missing_pct > arguments.max_missing_pct:

@@ -1,15 +1,28 @@
 module scan_shift_top #(
-  parameter real HALF_PERIOD_NS = 5.0
+  parameter real HALF_PERIOD_NS = 5.0,
+  parameter bit READ_MACROS = 1'b1
 );
 
   timeunit 1ns;
   timeprecision 1ps;
 
+  import llc_pkg::*;
+
   localparam int CHAINS = 16;
   localparam int EXTRA_CYCLES = 32;
+  localparam real CORE_PERIOD_NS = 0.870;
+  localparam real RING_PERIOD_NS = 10.0;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  logic scan_en = 1'b1;
+  logic test_mode = 1'b1;
+  logic req_valid = 1'b0;
+  logic [39:0] req_addr = '0;
+  logic [1:0] req_op = '0;
+  logic [255:0] req_wdata = '0;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
   logic req_ready;
@@ -21,25 +34,25 @@ module scan_shift_top #(
 
   llc_bank dut (
     .clk(clk),
-    .rst_n(1'b1),
-    .req_valid(1'b0),
+    .rst_n(rst_n),
+    .req_valid(req_valid),
     .req_ready(req_ready),
-    .req_addr(40'h0),
-    .req_op(2'h0),
-    .req_wdata(256'h0),
-    .req_mask(32'h0),
+    .req_addr(req_addr),
+    .req_op(req_op),
+    .req_wdata(req_wdata),
+    .req_mask(32'hFFFF_FFFF),
     .rsp_valid(rsp_valid),
-    .rsp_ready(1'b0),
+    .rsp_ready(1'b1),
     .rsp_data(rsp_data),
     .rsp_status(rsp_status),
     .ring_clk(ring_clk),
-    .ring_rst_n(1'b1),
+    .ring_rst_n(ring_rst_n),
     .ring_in_valid(1'b0),
     .ring_in_data(16'h0),
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
-    .scan_en(1'b1),
-    .test_mode(1'b1),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
@@ -54,6 +67,7 @@ module scan_shift_top #(
   int errors = 0;
   bit power_window = 1'b0;
   real window_from_ns = -1.0;
+  real setup_ns = 0.0;
 
   function automatic void read_chains();
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -131,34 +145,165 @@ module scan_shift_top #(
     end
   endtask
 
-  function automatic logic [255:0] random_row();
-    logic [255:0] row;
+  function automatic logic [255:0] random_sector();
+    logic [255:0] sector;
     for (int part = 0; part < 8; part++) begin
-      row[32 * part +: 32] = $urandom();
+      sector[32 * part +: 32] = $urandom();
     end
-    return row;
+    return sector;
   endfunction
 
-  // the macro models start with unknown rows, and shift enables the macros with whatever the chains hold,
-  // so a power run gives every row a random word to keep the reads and the logic behind them known
-  task automatic fill_macros();
-    for (int row = 0; row < 256; row++) begin
-      dut.\g_tile[0].u_data_tile.u_sram_data.u_ram .memory[row] = random_row();
-      dut.\g_tile[1].u_data_tile.u_sram_data.u_ram .memory[row] = random_row();
-      dut.\g_tile[2].u_data_tile.u_sram_data.u_ram .memory[row] = random_row();
-      dut.\g_tile[3].u_data_tile.u_sram_data.u_ram .memory[row] = random_row();
-      dut.\g_tile[0].u_data_tile.u_sram_secded.u_ram .memory[row] = random_row();
-      dut.\g_tile[1].u_data_tile.u_sram_secded.u_ram .memory[row] = random_row();
-      dut.\g_tile[2].u_data_tile.u_sram_secded.u_ram .memory[row] = random_row();
-      dut.\g_tile[3].u_data_tile.u_sram_secded.u_ram .memory[row] = random_row();
-      dut.\g_tile[0].u_data_tile.u_sram_bch.u_ram .memory[row] = random_row();
-      dut.\g_tile[1].u_data_tile.u_sram_bch.u_ram .memory[row] = random_row();
-      dut.\g_tile[2].u_data_tile.u_sram_bch.u_ram .memory[row] = random_row();
-      dut.\g_tile[3].u_data_tile.u_sram_bch.u_ram .memory[row] = random_row();
+  function automatic bit [39:0] address_of(int way, int sector);
+    bit [20:0] tag;
+    tag = 21'h1000 + 21'(way);
+    return {tag, 7'h2A, 6'h0, 1'(sector), 5'h0};
+  endfunction
+
+  // the macros hold no scan state, so their outputs keep the last read from before scan_en rose
+  function automatic int known_macro_outputs();
+    int known;
+    known = 0;
+    known += !$isunknown(dut.\g_tile[0].u_data_tile.u_sram_data.u_ram .rd_out);
+    known += !$isunknown(dut.\g_tile[1].u_data_tile.u_sram_data.u_ram .rd_out);
+    known += !$isunknown(dut.\g_tile[2].u_data_tile.u_sram_data.u_ram .rd_out);
+    known += !$isunknown(dut.\g_tile[3].u_data_tile.u_sram_data.u_ram .rd_out);
+    known += !$isunknown(dut.\g_tile[0].u_data_tile.u_sram_secded.u_ram .rd_out);
+    known += !$isunknown(dut.\g_tile[1].u_data_tile.u_sram_secded.u_ram .rd_out);
+    known += !$isunknown(dut.\g_tile[2].u_data_tile.u_sram_secded.u_ram .rd_out);
+    known += !$isunknown(dut.\g_tile[3].u_data_tile.u_sram_secded.u_ram .rd_out);
+    known += !$isunknown(dut.\g_tile[0].u_data_tile.u_sram_bch.u_ram .rd_out);
+    known += !$isunknown(dut.\g_tile[1].u_data_tile.u_sram_bch.u_ram .rd_out);
+    known += !$isunknown(dut.\g_tile[2].u_data_tile.u_sram_bch.u_ram .rd_out);
+    known += !$isunknown(dut.\g_tile[3].u_data_tile.u_sram_bch.u_ram .rd_out);
+    known += !$isunknown(dut.\u_tag_lookup.u_sram_tag.u_ram .rd_out);
+    return known;
+  endfunction
+
+  // functional clocks of the set-up, each stopping low once the set-up clears the flag
+  bit setup_clocks = 1'b0;
+
+  task automatic run_setup_clocks();
+    fork
+      while (setup_clocks) begin
+        #(CORE_PERIOD_NS / 2.0);
+        clk = 1'b1;
+        #(CORE_PERIOD_NS / 2.0);
+        clk = 1'b0;
+      end
+      while (setup_clocks) begin
+        #(RING_PERIOD_NS / 2.0);
+        ring_clk = 1'b1;
+        #(RING_PERIOD_NS / 2.0);
+        ring_clk = 1'b0;
+      end
+    join
+  endtask
+
+  // one request at a time, offered after a falling edge, with ready and the response sampled a quarter
+  // period later, well before the rising edge that transfers them
+  task automatic transfer(bit [1:0] op, bit [39:0] address, bit [255:0] data, output logic [255:0] answer,
+                          output logic [1:0] status);
+    bit accepted;
+    @(negedge clk);
+    req_op = op;
+    req_addr = address;
+    req_wdata = data;
+    req_valid = 1'b1;
+    accepted = 1'b0;
+    while (!accepted) begin
+      #(CORE_PERIOD_NS / 4.0);
+      accepted = req_ready === 1'b1;
+      @(negedge clk);
     end
-    for (int row = 0; row < 64; row++) begin
-      dut.\u_tag_lookup.u_sram_tag.u_ram .memory[row] = random_row();
+    req_valid = 1'b0;
+    forever begin
+      #(CORE_PERIOD_NS / 4.0);
+      if (rsp_valid === 1'b1) begin
+        break;
+      end
+      @(negedge clk);
     end
+    answer = rsp_data;
+    status = rsp_status;
+  endtask
+
+  task automatic fill_and_read();
+    bit [255:0] stored [WAYS][2];
+    logic [255:0] answer;
+    logic [1:0] status;
+    for (int way = 0; way < WAYS; way++) begin
+      for (int sector = 0; sector < 2; sector++) begin
+        stored[way][sector] = random_sector();
+        transfer(OP_FILL, address_of(way, sector), stored[way][sector], answer, status);
+        if (status !== ST_OK) begin
+          $display("ERROR set-up: FILL of way %0d sector %0d answered %b", way, sector, status);
+          errors++;
+        end
+      end
+    end
+    for (int way = 0; way < WAYS; way++) begin
+      for (int sector = 0; sector < 2; sector++) begin
+        transfer(OP_READ, address_of(way, sector), '0, answer, status);
+        if (status !== ST_OK) begin
+          $display("ERROR set-up: READ of way %0d sector %0d answered %b", way, sector, status);
+          errors++;
+        end else if (answer !== stored[way][sector]) begin
+          $display("ERROR set-up: READ of way %0d sector %0d returned other data", way, sector);
+          errors++;
+        end
+      end
+    end
+  endtask
+
+  // resets and the boot BIST, which reads every macro, then both sectors of every way of one set filled with
+  // random data and read back, so that the tag, data and SEC-DED macros hold a read of that data
+  task automatic functional_setup(real setup_ns);
+    bit done;
+    real end_ns;
+    int known;
+    done = 1'b0;
+    end_ns = setup_ns - 2.0 * RING_PERIOD_NS;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    setup_clocks = 1'b1;
+    fork
+      run_setup_clocks();
+      begin
+        fork
+          begin
+            repeat (6) @(negedge ring_clk);
+            ring_rst_n = 1'b1;
+            repeat (6) @(negedge clk);
+            rst_n = 1'b1;
+            do begin
+              @(negedge clk);
+            end while (req_ready !== 1'b1);
+            $display("SHIFT SETUP BIST ended at %0.1f ns", $realtime);
+            fill_and_read();
+            repeat (8) @(negedge clk);
+            done = 1'b1;
+          end
+          #(end_ns - $realtime);
+        join_any
+        disable fork;
+        setup_clocks = 1'b0;
+      end
+    join
+
+    known = known_macro_outputs();
+    $display("SHIFT SETUP ended at %0.1f ns, macro outputs known: %0d of 13", $realtime, known);
+    if (!done || $realtime > setup_ns) begin
+      $display("ERROR set-up did not end by %0.1f ns", setup_ns);
+      errors++;
+    end
+    if (known != 13) begin
+      $display("ERROR %0d macro outputs are unknown when scan_en rises", 13 - known);
+      errors++;
+    end
+    test_mode = 1'b1;
+    scan_en = 1'b1;
   endtask
 
   initial begin
@@ -173,17 +318,20 @@ module scan_shift_top #(
       end
     end
 
-    // a power run shifts with both clocks only, and its activity must start once every chain holds the pattern
-    power_window = $value$plusargs("window_from_ns=%f", window_from_ns);
-    if (power_window) begin
-      fill_macros();
+    // a power run starts in functional mode and shifts from setup_ns on, with both clocks only, and its
+    // activity must start once every chain holds the pattern
+    void'($value$plusargs("setup_ns=%f", setup_ns));
+    if (READ_MACROS && setup_ns > 0.0) begin
+      functional_setup(setup_ns);
     end
-    if (power_window && (window_from_ns < 2.0 * HALF_PERIOD_NS * (longest + 1) || window_from_ns > 2.0 * HALF_PERIOD_NS * (2 * longest))) begin
+    power_window = $value$plusargs("window_from_ns=%f", window_from_ns);
+    if (power_window && (window_from_ns - setup_ns < 2.0 * HALF_PERIOD_NS * (longest + 1)
+                         || window_from_ns - setup_ns > 2.0 * HALF_PERIOD_NS * (2 * longest))) begin
       $display("ERROR window from %0.1f ns does not start after the longest chain has filled", window_from_ns);
       errors++;
     end
 
-    #(HALF_PERIOD_NS);
+    #(setup_ns > $realtime ? setup_ns - $realtime + HALF_PERIOD_NS : HALF_PERIOD_NS);
     shift("both clocks", 1'b1, 1'b1, 2 * longest + EXTRA_CYCLES);
     phases = 1;
     if (power_window) begin
