@@ -4,9 +4,10 @@ Pachanga-LLC bank specification
 The bank ``llc_bank`` is one 32 KB slice of a 4 MB last-level cache for a
 client applications processor: 8 ways, 64 sets and 64-byte lines of two
 256-bit sectors, protected by a per-word SEC-DED code on the fast path and a
-DEC-TED BCH code for lines that BIST has found weak. It is built in ASAP7 for
-1.06 GHz (943 ps at SS, 0.63 V, 100 C) as one flat level of about 50,000
-instances and 13 SRAM macros. What is visible at the ports and registers is
+DEC-TED BCH code for lines that BIST has found weak. It is built in ASAP7 as
+one flat level of about 50,000 instances and 13 SRAM macros, in two speed
+grades of one layout: 1.15 GHz (870 ps at SS, 0.63 V, 100 C), for which the
+layout is built, and 1.06 GHz (943 ps), which the same layout meets. What is visible at the ports and registers is
 specified in *Interface of the cache bank*. This document gives the
 organisation, the pipeline, clocking, floorplan and power grid, and the
 budgets that they are sized from.
@@ -202,7 +203,7 @@ Read path timing
 ~~~~~~~~~~~~~~~~
 
 The 7-cycle bound fixes one stage per edge on the read path, so each stage
-must fit 943 ps at SS less 28 ps of setup uncertainty, with 5% derate on
+must fit 870 ps at SS less 28 ps of setup uncertainty, with 5% derate on
 cells and wires and 10% on the macros, whose Liberty is typical only. The
 macros give 218 ps from clock to output and need 50 ps of setup, or 240 ps
 and 55 ps derated.
@@ -215,35 +216,37 @@ and 55 ps derated.
      - Budget
    * - input pin to A
      - 425 ps outside, port buffer
-     - 943 - 425 - 28 = 490 ps inside
+     - 870 - 425 - 28 = 417 ps inside
    * - A to tag macro (T)
      - register, 40 um of wire, macro setup 55 ps
-     - 915 ps
+     - 842 ps
    * - tag macro to H
      - macro 240 ps, entry check (six XOR levels), 21-bit compare, hit way
-     - 915 ps, about 650 ps used
+     - 842 ps, about 650 ps used
    * - H to data macros (D)
      - set's 15 pseudo-LRU and dirty bits selected, tree walk over the
        enabled ways, dirty-victim test, issue decision, 100 um to the tiles,
        macro setup 55 ps
-     - 915 ps, the longest control stage
+     - 842 ps, the longest control stage
    * - data macros to L
      - macro 240 ps, 20 um to the tile channel
-     - 915 ps
+     - 842 ps
    * - L to C
      - 100 um to the middle band, word select, SEC-DED check and correction
-     - 915 ps, the longest read stage
+     - 842 ps, the longest read stage
    * - C to R
      - queue bypass, 100 um to the east edge
-     - 915 ps
+     - 842 ps
    * - R to output pin
      - clock latency, register, port buffer
-     - 943 - 470 - 28 = 445 ps
+     - 870 - 470 - 28 = 372 ps
 
-The output budget leaves about 300 ps for clock latency at the east
+The port budgets are the same in picoseconds at both grades, so the faster
+grade takes its 73 ps from the logic inside. The output budget leaves about
+230 ps for clock latency at the east
 registers, so they sit on a short branch of the tree. ``rsp_ready`` alone
 drives logic in its own cycle: it loads the east register and advances the
-queue head within 445 ps, because a registered ready would halve the clean
+queue head within 372 ps, because a registered ready would halve the clean
 stream.
 
 Sizing
@@ -286,7 +289,7 @@ Clocks and modes
      - Modes
    * - ``clk``
      - ``clk``
-     - 943 ps
+     - 870 ps (1.15 GHz grade), 943 ps (1.06 GHz grade)
      - func
    * - ``ring_clk``
      - ``ring_clk``
@@ -396,7 +399,7 @@ same clock network.
 Mode func leaves these capture paths untimed:
 
 * crossings between ``clk`` and ``ring_clk``, which func treats as
-  asynchronous (no hold check, setup bounded to 943 ps)
+  asynchronous (no hold check, setup bounded to one core period)
 * ``rst_n`` and ``ring_rst_n``, which func bounds by a maximum delay without
   a hold check
 * ``scan_en``, which is constant in func and in shift but changes twice in
@@ -416,7 +419,8 @@ Targets
    * - Target
      - Limit
    * - clock
-     - 943 ps at SS, both modes signed off at SS and FF
+     - 870 ps at SS for the 1.15 GHz grade and 943 ps for the 1.06 GHz
+       grade, on one layout, both modes signed off at SS and FF
    * - idle standard-cell power (clock running, no requests)
      - at most 15% of full load (a request every cycle), at TT
    * - quarter load (a request every fourth cycle)
@@ -433,14 +437,16 @@ Targets
    * - clean read hit latency
      - 7 cycles
    * - clean stream
-     - one sector a cycle (34 GB/s)
+     - one sector a cycle (36.8 GB/s at 1.15 GHz, 34 GB/s at 1.06 GHz)
    * - weak stream
      - one sector every 4/N cycles, N = ``BCH_LANES`` (planned 2)
 
 The IR workload is back-to-back masked writes to weak lines across all four
 data macros (testbench run ``test=rmw_flagged``), with each macro enabled
 every cycle at 8 mW (256x256), 4 mW (64x256), 3 mW (256x64) and 2 mW
-(256x32), 56 mW for the thirteen. Static drop is linear in current, so 3% at
+(256x32) at 1.06 GHz, 56 mW for the thirteen. A macro enabled every cycle
+draws in proportion to its clock, so the 1.15 GHz grade takes them at
+8.67, 4.34, 3.25 and 2.17 mW (scaled by 943 / 870). Static drop is linear in current, so 3% at
 1.25 times that power is 2.4% at the workload's own power.
 
 Floorplan

@@ -1,0 +1,150 @@
+Release 1.3
+===========
+
+Release 1.3 is a 1.15 GHz speed grade of the bank: the layout closes at
+870 ps at SS, 0.63 V, 100 C, in the outline, pin edges and port budgets of
+release 1.2, and the same layout is signed off as the 1.06 GHz grade.
+Times are UTC on 2026-12-21, layouts at eight threads.
+
+Trial at 870 ps
+---------------
+
+Release 1.2's RTL was synthesized and laid out with the constraints at
+870 ps and every other setting of release 1.2 (scan flops, clock gates,
+derates, uncertainty), from 16:29. ``scripts/path_classes.tcl`` reports the
+worst setup path of each class at SS, the cells on it and where its two ends
+stand (um from the core's lower left corner). On the placed database the
+clocks are ideal and the wires estimated; on the routed one the clock tree
+is built and the router's extraction is read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Placed (ps)
+     - Routed (ps)
+     - Cells
+     - Start
+     - End
+   * - request inputs to registers
+     - +127.7
+     - +11.1
+     - 8
+     - ``req_mask[20]`` (west edge)
+     - ``u_req_stage.capture[3]`` (19, 120)
+   * - ``req_valid`` to registers
+     - +86.8 (``ready``)
+     - +27.5 (root enable)
+     - 8
+     - ``req_valid`` (west edge)
+     - ``u_req_stage.ready`` (19, 91)
+   * - ``rsp_ready`` to registers
+     - +100.3
+     - +0.5
+     - 13
+     - ``rsp_ready`` (east edge)
+     - ``u_rsp_queue.event_corrected`` (98, 114)
+   * - tag macro to the H registers
+     - +59.4
+     - +21.8
+     - 18
+     - tag macro (39, 118)
+     - ``h_match``, ``h_weak`` (77, 106)
+   * - H registers to the tag macro's write data
+     - +69.1
+     - +16.9
+     - 21
+     - ``h_enabled[2]`` (79, 92)
+     - tag macro ``wd_in`` (39, 118)
+   * - H registers to the data tiles' macros
+     - +63.7
+     - +12.8
+     - 22
+     - ``h_enabled[3]`` (81, 91)
+     - BCH macro of tile 2, ``ce_in`` (64, 23)
+   * - BCH lanes to the write merge
+     - +151.6
+     - +41.8
+     - 18
+     - lane 1 ``out_tag`` (119, 100)
+     - ``m_data`` (95, 196)
+   * - double error to the replay flag
+     - +74.5
+     - +21.4
+     - 19
+     - tile 3 ``read_data`` (155, 61)
+     - ``u_sector_check.c_replay`` (108, 124)
+   * - replay into the BCH path
+     - +150.5
+     - +11.8
+     - 14
+     - ``replay_tile`` (100, 104)
+     - BCH macro of tile 2, ``addr_in`` (64, 23)
+   * - write merge to the macros
+     - +65.8
+     - +22.8
+     - 19
+     - ``m_valid`` (103, 154)
+     - SEC-DED macro of tile 1 (144, 213)
+   * - root gate enable
+     - +677.7
+     - +408.9
+     - 2
+     - ``root_enable`` (88, 92)
+     - root gate (107, 105)
+   * - other gate enables
+     - +110.1
+     - +20.4
+     - 24
+     - ``h_enabled[3]`` (81, 91)
+     - an inferred gate (21, 91)
+
+Sign-off's timing group on the routed trial (``--only timing``, 16:48 to
+17:01) passed, and read the paths differently from the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst path
+     - Slack (ps)
+   * - setup SS func
+     - ``rsp_ready`` to ``u_rsp_queue.event_corrected``
+     - +2.1
+   * - setup SS func
+     - ``rsp_ready`` to ``u_rsp_queue.event_uncorrectable``
+     - +8.3
+   * - setup SS func
+     - ``req_mask[20]`` to ``u_req_stage.capture[3]``
+     - +14.5
+   * - setup SS func
+     - ``u_bch_unit.word[1]`` to the BCH macro of tile 2
+     - +23.5
+   * - setup SS func
+     - tile 3 ``read_data[48]`` to ``u_sector_check.c_replay``
+     - +24.5
+   * - hold FF, func and shift
+     - a shift connection
+     - +10.2
+
+Every internal class had at least 23.5 ps of setup slack at sign-off. The
+two port classes below 10 ps had the same cause. The trial repaired hold
+with a 12 ps margin before routing, for the 10 ps hold target, and the flow
+timed the port inputs then from a register chosen on estimated clock wires.
+On ``rsp_ready`` this put seven hold buffers (about 180 ps at SS) in front
+of the event flags, and sign-off found those paths 61 ps above their hold
+limit at FF. The layout had 4,003 hold buffers, against 2,135 in release
+1.2. The request class had, besides four hold buffers, three levels of AND
+gates that form ``full`` from the 32 mask bits ahead of the register.
+
+Changes
+-------
+
+* Request inputs reach registers without logic. ``u_req_stage`` takes the
+  mask's AND after the register (trial path ``req_mask[20]`` to
+  ``u_req_stage.capture[3]``). The mask is held for writes and fills, and
+  ``full`` is read for writes only, so nothing changes at the ports.
+* Hold is repaired before routing with the margin of release 1.2 (5 ps), and
+  up to 12 ps after routing, on the finished layout's extraction, with the
+  constraints read after the parasitics so that the port budgets count from
+  the register that sign-off also takes.
