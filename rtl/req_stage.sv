@@ -52,10 +52,19 @@ module req_stage
     logic [ID_BITS-1:0] id;
   } request_t;
 
+  typedef struct packed {
+    logic [20:0]        tag;
+    logic [5:0]         set;
+    logic               sector;
+    op_t                op;
+    logic [ID_BITS-1:0] id;
+  } arrival_t;
+
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
 
   logic                  ready;
   logic                  capture_valid;
+  arrival_t              capture_arrival;
   request_t              capture;
   logic [255:0]          capture_data;
   logic [31:0]           capture_mask;
@@ -78,18 +87,19 @@ module req_stage
   logic [COUNT_BITS-1:0] slot_next;
   logic                  tag_bubble;
   logic                  ready_next;
-  request_t              arriving;
+  arrival_t              arriving;
   request_t              selected;
 
   assign req_ready = ready;
   assign accepted = req_valid & ready;
 
   // input register
+  // request inputs reach their registers without logic, so the mask's AND is taken after the register.
+  // the mask is held for writes and fills alone, and full is read for writes alone.
   assign arriving.tag = req_addr[39:19];
   assign arriving.set = req_addr[11:6];
   assign arriving.sector = req_addr[5];
   assign arriving.op = op_t'(req_op);
-  assign arriving.full = &req_mask;
   assign arriving.id = next_id;
 
   assign data_load = accepted & ((op_t'(req_op) == OP_WRITE) | (op_t'(req_op) == OP_FILL));
@@ -104,9 +114,16 @@ module req_stage
 
   always_ff @(posedge clk) begin
     if (accepted) begin
-      capture <= arriving;
+      capture_arrival <= arriving;
     end
   end
+
+  assign capture.tag = capture_arrival.tag;
+  assign capture.set = capture_arrival.set;
+  assign capture.sector = capture_arrival.sector;
+  assign capture.op = capture_arrival.op;
+  assign capture.full = &capture_mask;
+  assign capture.id = capture_arrival.id;
 
   always_ff @(posedge clk) begin
     if (data_load) begin
