@@ -5,8 +5,6 @@ source $flow_dir/reports.tcl
 source $flow_dir/corners.tcl
 read_db $::env(FLOW_INPUT)
 set ::clock_tree_built 1
-source $flow_dir/setup.tcl
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports [file join [file dirname $::env(FLOW_OUTPUT)] reports [file tail $::env(FLOW_OUTPUT)]]
 set block [ord::get_db_block]
@@ -27,17 +25,17 @@ proc net_places {} {
     return $places
 }
 
-# sign-off's extraction where it is given, else estimates from the global routes
+# sign-off's extraction where it is given, else the finished layout's own; the constraints come after the
+# parasitics, because the port budgets count from the register nearest the mean clock arrival, and a choice
+# made on estimates padded port inputs with hold buffers that sign-off then found 50 ps long
 remove_fillers
 global_route -start_incremental
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
-if {$spef_dir ne ""} {
-    dict for {corner suffix} $corners {
-        read_spef -corner $corner $spef_dir/$suffix.spef
-    }
-} else {
-    estimate_parasitics -global_routing
+dict for {corner suffix} $corners {
+    read_spef -corner $corner [expr {$spef_dir ne "" ? "$spef_dir/$suffix.spef" : $::env(ECO_FINISH_SPEF)}]
 }
+source $flow_dir/setup.tcl
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports.setup_before.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports.hold_before.rpt
 

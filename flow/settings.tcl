@@ -99,8 +99,10 @@ foreach vt $vt_tags {
 }
 
 # scripted ECO
-# a hold margin just under zero mends real misses alone and pads no end that meets hold narrowly
-set eco_hold_margin -0.01
+# hold slack of at least 10 ps at FF leaves the chip's flat timing room inside the bank; it is mended after
+# routing, on the extraction, since a 12 ps margin ahead of the tree put 1,900 more hold buffers into the
+# layout, among them 150 ps of them on rsp_ready's paths that sign-off found 50 ps long
+set eco_hold_margin 12
 
 # leakage
 # a cell moves one step up in threshold voltage only while every path through it keeps this much setup and
