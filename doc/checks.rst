@@ -260,7 +260,7 @@ Shift power
 
 ``make shift-power`` runs the scan harness from a random start, first in
 functional mode and then in shift. The functional set-up runs ``clk`` at
-0.943 ns and ``ring_clk`` at 10 ns with ``scan_en`` and ``test_mode`` low. It
+0.870 ns and ``ring_clk`` at 10 ns with ``scan_en`` and ``test_mode`` low. It
 applies both resets and waits for the boot BIST, which reads all 13 macros.
 It then fills both sectors of the eight ways of one set with random data and
 reads each sector back, which must answer OK with that data, so that every

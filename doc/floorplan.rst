@@ -337,8 +337,8 @@ the first signed-off layout, behind a leaf gate that the slew aim alone did not 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The response outputs have 943 - 470 - 28 = 445 ps for the clock latency of the east register, its
-clock-to-output and the port buffer, which leaves about 300 ps of latency. Port budgets count from the
+The response outputs have 870 - 470 - 28 = 372 ps for the clock latency of the east register, its
+clock-to-output and the port buffer at the 1.15 GHz grade, which leaves about 230 ps of latency. Port budgets count from the
 mean clock arrival at the registers, and sign-off holds the east registers within 47 ps of it, so they
 cannot sit on a branch of their own that is much shorter than the rest. The whole tree is kept short
 instead. With LVT buffers the mean latency after extraction was 338 ps at SS, and with SLVT buffers it

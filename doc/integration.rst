@@ -179,7 +179,7 @@ Clocks
      - Period in mode shift
    * - ``clk``
      - ``clk``
-     - 943 ps (1.06 GHz) at SS
+     - 870 ps (1.15 GHz) at SS, or 943 ps (1.06 GHz) for the slower grade
      - 10 ns
    * - ``ring_clk``
      - ``ring_clk``
@@ -246,7 +246,7 @@ against them.
 Sign-off drove each input with a ``BUFx4_ASAP7_75t_R`` and loaded each output
 with 4 fF. In mode func the scan ports carry a nominal budget of 0.1
 ns, because the tester holds them. ``rst_n`` and ``ring_rst_n`` reach only
-their synchronizers, within 943 ps, and have no hold check. ``scan_en`` and
+their synchronizers, within one core period, and have no hold check. ``scan_en`` and
 ``test_mode`` are constant in each mode. Every request and ring input except
 ``rsp_ready`` is registered at the edge of the bank, and each output comes
 from a flip-flop (``req_ready`` also passes an AND gate with the synchronized
@@ -308,7 +308,7 @@ the slice must flush the bank first, as described under Register ring
 
 BIST after a core reset takes 4,488 cycles from the first edge after the
 synchronized reset is released, so ``req_ready`` rises about 4,490 cycles
-(4.24 us at 943 ps) after ``rst_n`` rises, and the requester must wait for it
+(3.91 us at 870 ps) after ``rst_n`` rises, and the requester must wait for it
 rather than count. A request offered earlier is not taken, and the first
 request is transferred at the first edge with ``req_ready`` high. A
 frame can start at the third ``ring_clk`` edge after ``ring_rst_n`` rises.

@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 943 ps
+     - core clock, 870 ps (1.15 GHz grade) or 943 ps (1.06 GHz grade)
    * - ``rst_n``
      - in
      - 1
