@@ -34,7 +34,7 @@ place: $(FLOW_DIR)/4_place.odb
 # each stage keeps a list of its inputs' sums, rewritten only when one of them changes, and runs again only then
 define update_sums
 	@mkdir -p $(@D)
-	@{ echo "threads $(THREADS)"; echo "$(1)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@{ echo "threads $(THREADS)"; echo "grade $(FUNC_SDC)"; echo "$(1)"; sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 
@@ -178,13 +178,23 @@ $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.sums
 		ECO_FINISH_SPEF=$(FLOW_DIR)/8_finish.spef)
 	@cat $(FLOW_DIR)/reports/9_eco.summary.rpt
 
-# cells off the critical paths move to a higher threshold voltage; the stage reads both modes' constraints itself
-$(FLOW_DIR)/10_vt_swap.sums: $(FLOW_DIR)/9_eco.odb $(LATE_COMMON) flow/vt_swap.tcl scripts/clock_report.tcl FORCE
+# cells off the critical paths move to a higher threshold voltage; the stage times the grade's functional
+# constraints and the shift constraints
+$(FLOW_DIR)/10_vt_swap.sums: $(FLOW_DIR)/9_eco.odb $(LATE_COMMON) flow/vt_swap.tcl flow/leakage.tcl scripts/clock_report.tcl FORCE
 	$(call update_sums,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/10_vt_swap.odb: $(FLOW_DIR)/10_vt_swap.sums
 	$(call layout,vt_swap,FLOW_INPUT=$(FLOW_DIR)/9_eco.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUTPUT=$(basename $@))
 	@cat $(FLOW_DIR)/reports/10_vt_swap.vt_swap.rpt
+
+# the swap's leakage pricing must stop on a power report with one line damaged
+VT_SWAP_CASE_LAYOUT ?= $(FLOW_DIR)/final.odb
+.PHONY: vt-swap-case
+vt-swap-case: $(VT_SWAP_CASE_LAYOUT) flow/leakage.tcl tests/cases/leakage_damaged.tcl
+	@mkdir -p $(FLOW_DIR)/logs
+	! $(call layout_script,tests/cases/leakage_damaged.tcl,CASE_INPUT=$<) > $(FLOW_DIR)/logs/leakage_damaged.log 2>&1
+	grep '^intact report: ' $(FLOW_DIR)/logs/leakage_damaged.log
+	grep 'leakage: .* cells priced at TT, 1 without a line that parses' $(FLOW_DIR)/logs/leakage_damaged.log
 
 $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb flow/write_netlist.tcl
 	$(call layout_netlist,$<,$@)
@@ -364,15 +374,22 @@ own_check_layout = CHECKS_DIR=$(OWN_CHECKS) SCAN_NETLIST=$(OWN_LAYOUT)/final.v C
 # from release 1.2's 22.18 mW at 943 ps, but not its energy per request (22.18 x 943 / 870)
 RELEASE_POWER := POWER_IDLE_LIMIT=0.05 POWER_QUARTER_LIMIT=0.35 POWER_OPEN_LIMIT=0.10 POWER_FULL_LIMIT_MW=24.04
 RELEASE_GATED_PCT := 99
+# no more standard-cell leakage at TT than release 1.2 had before its threshold swap
+RELEASE_LEAKAGE_UW := 65.7
 
 own-checks: $(OWN_LAYOUT)/final.v $(OWN_LAYOUT)/final.spef
 	python3 scripts/netlist_figures.py $(OWN_LAYOUT)/final.v --min-gated-pct $(RELEASE_GATED_PCT)
+	python3 scripts/leakage_limit.py $(OWN_LAYOUT)/reports/10_vt_swap.vt_swap.rpt --max-uw $(RELEASE_LEAKAGE_UW)
+	@mkdir -p $(OWN_CHECKS); python3 scripts/leakage_limit.py $(OWN_LAYOUT)/reports/10_vt_swap.vt_swap.rpt --max-uw 1 \
+		> $(OWN_CHECKS)/leakage_case.txt; status=$$?; cat $(OWN_CHECKS)/leakage_case.txt; test $$status -eq 1 \
+		&& grep -q '^FAIL standard-cell leakage' $(OWN_CHECKS)/leakage_case.txt
 	$(MAKE) four-state macro-enables power-ratios shift-power $(own_check_layout) CHECK_LAYOUT=1 \
 		LAYOUT_DEF=$(OWN_LAYOUT)/final.def POWER_SPEF=$(OWN_LAYOUT)/final.spef $(RELEASE_POWER)
 	$(MAKE) power-breakdown
 	$(MAKE) scan-shift scan-capture capture-timing $(own_check_layout)
 	$(MAKE) checks-cases $(own_check_layout)
 	$(MAKE) views-trial views-case VIEW_LAYOUT=$(OWN_LAYOUT)
+	$(MAKE) vt-swap-case VT_SWAP_CASE_LAYOUT=$(OWN_LAYOUT)/final.odb
 	$(MAKE) proof-strobe proof-strobe-case proof-stage-gates proof-stage-gates-case proof-mbist-gate proof-mbist-gate-case
 	$(MAKE) equiv-final EQUIV_NETLIST=$(OWN_LAYOUT)/final.v
 	$(MAKE) equiv-case EQUIV_NETLIST=$(OWN_LAYOUT)/final.v

@@ -544,6 +544,12 @@ bad inputs of their own.
        and the M8 straps of ``VDD`` from the LEF, narrows ``req_addr`` in the
        netlist and turns ``req_ready`` into an input in one model, so that
        five rules fail
+   * - threshold swap, leakage pricing
+     - every standard cell of the layout has exactly one power report line
+       that parses, so that the swap's leakage at TT counts them all
+     - ``vt-swap-case``: ``tests/cases/leakage_damaged.tcl`` wraps the cell
+       name of one report line onto a line of its own, and the pricing must
+       stop with one cell short
    * - ``proof-strobe``
      - the BIST disable-strobe enable of ``tag_lookup`` with one term stuck
        at 1 is equal to the RTL from reset

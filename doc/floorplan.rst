@@ -420,16 +420,34 @@ routed again, and the rows are filled again.
 Threshold voltage swap
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The stage ``flow/vt_swap.tcl`` runs on the database of the ECO and cuts leakage. Every SLVT and LVT
-cell whose twin one step up in threshold voltage has the same abstract is a candidate, except cells
-that drive a clock net, clock gates and cells under ``dont_touch``. In 16 rounds for SLVT to LVT and then 16 for
-LVT to RVT, each over a slice of the candidates so that few cells of one path move at once, it swaps
-every cell whose pins all keep 40 ps of setup slack at SS and 10 ps of hold slack at FF in both modes,
-times again, and undoes any swap whose pins fall under those margins or that takes a mode's worst
-slack more than a tenth of a picosecond under its value from before the swaps. The wires stay as they are, since the twins share their
-pins, and the rows are filled again. The stage writes the final database and
-``reports/10_vt_swap.vt_swap.rpt`` with the cells swapped, the leakage at TT before and after, and the
-worst slack of each mode.
+The stage ``flow/vt_swap.tcl`` runs on the database of the ECO and cuts leakage. It extracts the routed
+wires once and then reads the functional constraints of the grade that the Makefile names (``FUNC_SDC``)
+and the shift constraints. The constraints are read after the parasitics, because each port budget counts
+from the register nearest the mean clock arrival at the time the file is read.
+
+Every SLVT and LVT cell whose twin one step up in threshold voltage has the same abstract is a candidate,
+except cells that drive a clock net, clock gates and cells under ``dont_touch``. In 16 rounds for SLVT to
+LVT and then 16 for LVT to RVT, each over a slice of the candidates so that few cells of one path move at
+once, the stage swaps every cell whose pins all keep 40 ps of setup slack at SS and 10 ps of hold slack at
+FF in both modes, and times again.
+
+Every path end is then held to a floor in both modes, setup at SS and hold at FF. An end that starts under
+the margin of its check must not lose slack, and any other end must keep the margin. Where an end falls
+under its floor, or a pin newly passes a slew, capacitance or fanout limit, only cells of the running round
+go back. They are sought first on the nets and clock paths of the failing path, then on every net of a cell
+of that path, because a side input can set the slew of a path pin, and last in the fan-in of the end. In
+each of the first three passes every other suspect goes back, so that a path that took several swaps keeps
+some, and after that all of them. If no cell of the round can be named, the whole round is undone, which
+restores a state in which every end held its floor. The wires stay as they are, since the twins share their
+pins, and the rows are filled again.
+
+Leakage is priced at TT from the power report line of each standard cell, taps and fill left out. The stage
+stops with an error when the number of cells priced differs from the number asked for, so that a report
+line that fails to parse cannot lower the figure unseen. ``make vt-swap-case`` shows this on a report in
+which one cell name is wrapped onto a line of its own (``tests/cases/leakage_damaged.tcl``).
+
+The stage writes the final database and ``reports/10_vt_swap.vt_swap.rpt`` with the cells swapped, the
+leakage at TT before and after, the number of cells priced and the worst slack of each mode.
 
 The GDS is streamed from ``final.def`` with the platform's layer map. Every standard cell stays an
 instance of the kit's layout, and the SRAMs are empty cells, since they have no layout. The shapes of

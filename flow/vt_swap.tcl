@@ -2,6 +2,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/leakage.tcl
 
 # the typical corner only prices leakage, so it stays out of the corners that the stage reports walk
 dict set corners typical TT
@@ -15,21 +16,16 @@ set db [ord::get_db]
 set reports [file join [file dirname $::env(FLOW_OUTPUT)] reports [file tail $::env(FLOW_OUTPUT)]]
 file mkdir [file dirname $reports]
 
-# both modes; the func scenes are the corners themselves, and shift gets a scene at each of them
-set mode_constraints [dict create func $::env(FLOW_SDC) shift [file join $flow_dir .. constraints shift.sdc]]
-foreach mode {func shift} {
-    set_mode $mode
-    set ::env(FLOW_SDC) [dict get $mode_constraints $mode]
-    source $flow_dir/setup.tcl
-    set_propagated_clock [all_clocks]
-}
+# both modes; the func scenes are the corners themselves, and shift gets a scene at each of them, so func
+# must be named first
+set_mode func
+set_mode shift
 set libraries [lmap library [get_libs *] {get_property $library filename}]
 foreach corner {slow fast} {
     set files [lsearch -all -inline -glob $libraries *_[dict get $corners $corner]_nldm_*]
     lappend files {*}[lsearch -all -inline -glob $libraries *fakeram*]
     define_scene shift_$corner -mode shift -liberty [lsort -unique $files]
 }
-set_mode func
 set scenes {func {setup slow hold fast} shift {setup shift_slow hold shift_fast}}
 
 # the wires don't change, so one extraction serves the whole stage; on a database read from disk it keeps the
@@ -38,36 +34,23 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(FLOW_OUTPUT).spef
 read_spef $::env(FLOW_OUTPUT).spef
 
+# the constraints follow the parasitics, because each port budget counts from the register nearest the mean
+# clock arrival at the time the file is read; read first, they took that register from unloaded wires
+set mode_constraints [dict create func $::env(FLOW_SDC) shift [file join $flow_dir .. constraints shift.sdc]]
+dict for {mode file} $mode_constraints {
+    set_mode $mode
+    set ::env(FLOW_SDC) $file
+    source $flow_dir/setup.tcl
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+
 proc worst_slacks {} {
     set figures {}
     dict for {mode checks} $::scenes {
         dict set figures $mode setup [worst_slack -max -scene [dict get $checks setup]]
         dict set figures $mode hold [worst_slack -min -scene [dict get $checks hold]]
     }
-    return $figures
-}
-
-# leakage at the typical corner in uW, of the standard cells by flavour and of the SRAMs
-proc leakage {} {
-    set cells {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [[$inst getMaster] getName]
-        if {![[$inst getMaster] isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
-            lappend cells [$inst getName]
-        }
-    }
-    set figures [dict create SL 0.0 L 0.0 R 0.0]
-    with_output_to_variable text {report_power -scene typical -digits 9 -instances [get_cells $cells]}
-    foreach line [split $text \n] {
-        if {![regexp {^\s*\S+\s+\S+\s+(\S+)\s+\S+\s+(\S+)$} $line -> power name]} continue
-        if {![string is double -strict $power]} continue
-        regexp {_ASAP7_75t_([A-Z]+)$} [[[[ord::get_db_block] findInst $name] getMaster] getName] -> flavour
-        dict set figures $flavour [expr {[dict get $figures $flavour] + 1e6 * $power}]
-    }
-    dict set figures cells [expr {[dict get $figures SL] + [dict get $figures L] + [dict get $figures R]}]
-    with_output_to_variable text {report_power -scene typical -digits 9}
-    regexp -line {^Macro\s+\S+\s+\S+\s+(\S+)} $text -> power
-    dict set figures macros [expr {1e6 * $power}]
     return $figures
 }
 
@@ -192,54 +175,119 @@ proc electrical_violations {} {
 }
 set electrical_before [electrical_violations]
 
-# checks whose worst slack fell under that from before the swaps, as mode, check, scene and side; the floor
-# gives a tenth of a picosecond, because a first run found func setup still under it with a whole round undone
-proc broken_floors {} {
-    set broken {}
+# the worst slack of every path end under a margin, by scene, side and end
+proc ends_under_margins {} {
+    set slacks [dict create]
     dict for {mode checks} $::scenes {
-        foreach {check side} {setup max hold min} {
+        foreach {check side margin} [list setup max $::vt_swap_setup_margin hold min $::vt_swap_hold_margin] {
             set scene [dict get $checks $check]
-            if {[worst_slack -$side -scene $scene] < [dict get $::before $mode $check] - 0.1} {
-                lappend broken [list $mode $check $scene $side]
+            foreach path [find_timing_paths -path_delay $side -scene $scene -slack_max $margin -group_path_count 100000 \
+                    -endpoint_path_count 1] {
+                set key [list $scene $side [get_full_name [get_property $path endpoint]]]
+                set slack [get_property $path slack]
+                if {![dict exists $slacks $key] || $slack < [dict get $slacks $key]} {
+                    dict set slacks $key $slack
+                }
             }
         }
     }
-    return $broken
+    return $slacks
 }
 
-# swapped cells that can have taken a path under its floor, or a pin past its electrical limit: those on the
-# path, those loading its nets and those on its clock paths
-proc design_culprits {} {
-    set near {}
-    foreach broken [broken_floors] {
-        lassign $broken mode check scene side
-        set floor [dict get $::before $mode $check]
-        foreach path [find_timing_paths -path_delay $side -scene $scene -slack_max $floor -group_path_count 200 \
-                -endpoint_path_count 1] {
-            if {[get_property $path slack] >= $floor} continue
-            foreach point [get_property $path points] {
-                set term [$::block findITerm [get_full_name [get_property $point pin]]]
-                if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
-                foreach load [[$term getNet] getITerms] {
-                    lappend near [[$load getInst] getName]
-                }
-            }
-            foreach end {startpoint endpoint} {
-                set term [$::block findITerm [get_full_name [get_property $path $end]]]
-                if {$term ne "NULL"} {
-                    lappend near [[$term getInst] getName] {*}[clock_path_cells [$term getInst]]
-                }
+# an end under a margin before the swaps keeps its own slack, and every other end keeps the margin
+set floors [ends_under_margins]
+puts "vt swap: [dict size $floors] path ends start under a margin and keep their own slack"
+proc end_floor {scene side end} {
+    if {[dict exists $::floors [list $scene $side $end]]} {
+        return [dict get $::floors [list $scene $side $end]]
+    }
+    expr {$side eq "max" ? $::vt_swap_setup_margin : $::vt_swap_hold_margin}
+}
+
+proc sinking_ends {} {
+    set sinking {}
+    dict for {key slack} [ends_under_margins] {
+        if {$slack < [end_floor {*}$key]} {
+            lappend sinking $key
+        }
+    }
+    return $sinking
+}
+
+# cells of the running round that can have taken a pin's timing down, nearest first: those on its nets and
+# on the clock paths given, then those on any net of a cell of those pins, because the slew of a pin is the
+# worst over every input of its cell, and then those in the fan-in of the ends given
+proc suspects {terms clock_cells ends round_cells} {
+    set on_nets $clock_cells
+    set beside {}
+    foreach term $terms {
+        if {[$term getNet] ne "NULL"} {
+            foreach load [[$term getNet] getITerms] {
+                lappend on_nets [[$load getInst] getName]
             }
         }
+        foreach other [[$term getInst] getITerms] {
+            if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] in {POWER GROUND}} continue
+            foreach load [[$other getNet] getITerms] {
+                lappend beside [[$load getInst] getName]
+            }
+        }
+    }
+    foreach level {on_nets beside fanin} {
+        if {$level eq "fanin"} {
+            set fanin [lmap cell [get_fanin -to $ends -flat -only_cells] {get_full_name $cell}]
+        }
+        set found [lmap cell [lsort -unique [set $level]] {
+            expr {[dict exists $round_cells $cell] && [dict exists $::swapped $cell] ? $cell : [continue]}
+        }]
+        if {[llength $found]} {
+            return $found
+        }
+    }
+    return {}
+}
+
+# for each end under its floor and each pin newly past an electrical limit, the suspects of the running round
+proc round_culprits {round_cells} {
+    set groups {}
+    foreach key [sinking_ends] {
+        lassign $key scene side end
+        set object [get_pins -quiet $end]
+        if {![llength $object]} {
+            set object [get_ports $end]
+        }
+        set path [lindex [find_timing_paths -path_delay $side -scene $scene -to $object -endpoint_path_count 1] 0]
+        set terms {}
+        foreach point [get_property $path points] {
+            set term [$::block findITerm [get_full_name [get_property $point pin]]]
+            if {$term ne "NULL"} {
+                lappend terms $term
+            }
+        }
+        set clock_cells {}
+        set ends $object
+        foreach side_of_path {startpoint endpoint} {
+            set pin [get_property $path $side_of_path]
+            set term [$::block findITerm [get_full_name $pin]]
+            if {$term eq "NULL"} continue
+            lappend clock_cells {*}[clock_path_cells [$term getInst]]
+            set clock_term [clock_input [$term getInst]]
+            if {$clock_term ne "NULL"} {
+                lappend ends [get_pins [[$term getInst] getName]/[[$clock_term getMTerm] getName]]
+            }
+        }
+        lappend groups [list $key [suspects $terms $clock_cells $ends $round_cells]]
     }
     foreach pin [electrical_violations] {
+        if {$pin in $::electrical_before} continue
         set term [$::block findITerm $pin]
-        if {$pin in $::electrical_before || $term eq "NULL" || [$term getNet] eq "NULL"} continue
-        foreach load [[$term getNet] getITerms] {
-            lappend near [[$load getInst] getName]
+        set found {}
+        if {$term ne "NULL"} {
+            set found [suspects [list $term] {} [get_pins $pin] $round_cells]
         }
+        lappend groups [list [list electrical $pin] $found]
     }
-    lmap cell [lsort -unique $near] {expr {[dict exists $::swapped $cell] ? $cell : [continue]}}
+    return $groups
 }
 
 # rounds, SLVT first since each of its swaps saves ten times as much; a round takes the cells of one slice,
@@ -255,47 +303,45 @@ foreach {flavour target} {SL L L R} {
                 lappend batch $inst
             }
         }
+        set round_cells [dict create]
         foreach inst $batch {
             set master [$inst getMaster]
             dict set swapped [$inst getName] [list $inst $master]
+            dict set round_cells [$inst getName] 1
             $inst swapMaster [dict get $twins [$master getName]]
         }
-        set batch [lmap inst $batch {$inst getName}]
 
-        # swapped cells under a margin go back, every other one of them at first, so that a path that took
-        # several in one round keeps some, and all that are left after three such passes
+        # only this round's cells go back, every other one of each failing end at first, so that a path that
+        # took several keeps some, and all of them from the fourth pass on; where none can be named, the rest
+        # of the round goes back, which restores a state in which every end held its floor
         set undone 0
         for {set pass 0} {1} {incr pass} {
-            set failing [lmap cell [dict keys $swapped] {expr {[holds_margins $cell] ? [continue] : $cell}}]
-            if {![llength $failing]} break
-            set index 0
-            foreach cell $failing {
-                if {$pass >= 3 || $index % 2 == 0} {
-                    undo $cell
-                    incr undone
+            set groups [round_culprits $round_cells]
+            if {![llength $groups]} break
+            set named 0
+            foreach group $groups {
+                set index 0
+                foreach cell [lindex $group 1] {
+                    if {($pass >= 3 || $index % 2 == 0) && [dict exists $swapped $cell]} {
+                        undo $cell
+                        incr undone
+                        incr named
+                    }
+                    incr index
                 }
-                incr index
             }
-        }
-
-        # no worst slack of a mode falls and no pin passes an electrical limit; where the culprits can't be
-        # named, the whole round goes back
-        while {[llength [set culprits [design_culprits]]]} {
-            foreach cell $culprits {
-                undo $cell
-                incr undone
-            }
-        }
-        if {[llength [broken_floors]]} {
-            foreach cell $batch {
+            if {$named} continue
+            puts "vt swap: round $round, no cell of the round named for [lindex $groups 0 0], so all of it goes back"
+            foreach cell [dict keys $round_cells] {
                 if {[dict exists $swapped $cell]} {
                     undo $cell
                     incr undone
                 }
             }
-            if {[llength [broken_floors]]} {
-                error "vt swap: round $round leaves [broken_floors] under the slack from before the swaps"
+            if {[llength [set groups [round_culprits $round_cells]]]} {
+                error "vt swap: round $round leaves [lindex $groups 0 0] under its floor with all its swaps undone"
             }
+            break
         }
         puts [format "vt swap: round %d, %s to %s, %d swapped, %d undone, %d standing, %d s" $round $flavour $target \
             [llength $batch] $undone [dict size $swapped] [expr {[clock seconds] - $started}]]
@@ -342,11 +388,12 @@ puts $report [format "%-22s %10s %10s" "leakage at TT, uW" before after]
 foreach {key label} {SL SLVT L LVT R RVT cells "standard cells" macros SRAMs} {
     puts $report [format "%-22s %10.3f %10.3f" $label [dict get $leakage_before $key] [dict get $leakage_after $key]]
 }
+puts $report [format "%-22s %10d %10d" "cells priced" [dict get $leakage_before priced] [dict get $leakage_after priced]]
 puts $report ""
 puts $report [format "%-22s %10s %10s" "worst slack, ps" before after]
 foreach mode {func shift} {
     foreach {check corner} {setup SS hold FF} {
-        puts $report [format "%-22s %10.1f %10.1f" "$mode $check $corner" [dict get $before $mode $check] \
+        puts $report [format "%-22s %10.2f %10.2f" "$mode $check $corner" [dict get $before $mode $check] \
             [dict get $after $mode $check]]
     }
 }
