@@ -1,5 +1,5 @@
 include = ["signoff/llc_bank_1150.limits.toml", "signoff/llc_bank.common.toml"]
-design = "design.json"
+design = "design_1150.json"
 
 [[mode]]
 name = "func"
