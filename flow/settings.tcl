@@ -84,6 +84,8 @@ set east_registers {u_rsp_queue.rsp_data* u_rsp_queue.rsp_status* u_rsp_queue.rs
 set hold_margin 5
 # hold uncertainty of the first flop of each chain: the constraints' 8 ps and 15 ps more
 set port_hold_uncertainty 23
+# hold uncertainty of the other registers that input ports feed: 8 ps and 5 ps more
+set input_hold_uncertainty 13
 
 # routing
 set signal_layers M2-M7
