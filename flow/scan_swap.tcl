@@ -30,8 +30,8 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $swapped flops"
 
-# clock gates that synthesis inferred have their test pin tied low, so they get the root gate's test enable,
-# test_mode | scan_en; the stage and macro gates of the RTL have test enables of their own
+# clock gates that synthesis inferred have their test pin tied low, so they get scan_en, as the root, branch
+# and stage gates of the RTL do, which opens them in shift and leaves them to their enables in capture
 set gates {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -40,23 +40,12 @@ foreach inst [$block getInsts] {
         lappend gates $inst
     }
 }
-set root_gate NULL
-foreach inst [$block getInsts] {
-    if {[string map {\\ {}} [$inst getName]] eq "u_root_gate.u_icg"} {
-        set root_gate $inst
-        break
-    }
-}
-if {$root_gate eq "NULL"} {
-    error "no root clock gate u_root_gate.u_icg in the netlist"
-}
-set test_enable [[[$root_gate findITerm SE] getNet] getName]
 foreach inst $gates {
     set pin [$inst findITerm SE]
     $pin disconnect
-    $pin connect [$block findNet $test_enable]
+    $pin connect $scan_enable
 }
-puts "clock gates: [llength $gates] inferred gates joined to $test_enable"
+puts "clock gates: [llength $gates] inferred gates joined to scan_en"
 
 # share of flops behind a clock gate, before the tree adds buffers
 set gated 0

@@ -250,6 +250,8 @@ module llc_bank
     .rst_n_out(ring_sync_rst_n)
   );
 
+  // only the macro gates take test_mode, and open in capture, because a macro holds no scan state. every
+  // other gate takes scan_en alone, so that it follows its enable in capture and scan sees a stuck enable.
   assign test_enable = test_mode | scan_en;
 
   // the root enable comes straight from a flip-flop, so that it settles early in the
@@ -281,7 +283,7 @@ module llc_bank
   clock_gate u_root_gate (
     .clk        (clk),
     .enable     (root_enable),
-    .test_enable(test_enable),
+    .test_enable(scan_en),
     .gated_clk  (root_clk)
   );
 
@@ -289,14 +291,14 @@ module llc_bank
   clock_gate u_bch_unit_gate (
     .clk        (root_clk),
     .enable     (bch_active | bist_active | ~core_rst_n),
-    .test_enable(test_enable),
+    .test_enable(scan_en),
     .gated_clk  (bch_clk)
   );
 
   clock_gate u_queue_gate (
     .clk        (root_clk),
     .enable     (queue_storage_active | bist_active | ~core_rst_n),
-    .test_enable(test_enable),
+    .test_enable(scan_en),
     .gated_clk  (queue_clk)
   );
 
@@ -480,7 +482,7 @@ module llc_bank
     clock_gate u_tile_gate (
       .clk        (root_clk),
       .enable     (tile_active[tile] | bist_active | ~core_rst_n),
-      .test_enable(test_enable),
+      .test_enable(scan_en),
       .gated_clk  (tile_clk)
     );
 
