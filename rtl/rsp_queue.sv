@@ -186,8 +186,10 @@ module rsp_queue
 
   assign release_slot = r_load;
 
-  // events count transferred responses
-  always_ff @(posedge clk) begin
+  // events count transferred responses. they are clocked by the free clock, as the consumed flags are,
+  // because rsp_ready reaches them: behind the root and queue gates they were clocked 59 ps after the
+  // port registers' mean arrival at 870 ps, against sign-off's 43.5 ps
+  always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       event_corrected <= 1'b0;
       event_uncorrectable <= 1'b0;
