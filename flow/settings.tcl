@@ -110,6 +110,7 @@ set eco_hold_margin 12
 # a cell moves one step up in threshold voltage only while every path through it keeps this much setup and
 # this much hold slack at every corner, in both modes
 set vt_swap_setup_margin 40
-set vt_swap_hold_margin 10
+# hold keeps 1 ps over the 10 ps target, which sign-off read within 0.1 ps of the flow on the third layout
+set vt_swap_hold_margin 11
 # rounds for each flavour pair, each over a slice of the cells, so that one round moves few cells of any path
 set vt_swap_rounds 16
