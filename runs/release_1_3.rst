@@ -148,3 +148,55 @@ Changes
   up to 12 ps after routing, on the finished layout's extraction, with the
   constraints read after the parasitics so that the port budgets count from
   the register that sign-off also takes.
+* Response event flags are clocked by the free clock beside the east
+  register, as the consumed flags are (second layout: ``event_uncorrectable``
+  clocked 58.9 ps after the port registers' mean arrival, against 43.5 ps).
+* The root, branch and inferred clock gates take ``scan_en`` alone as test
+  enable, so that capture sees their enables (below).
+* The threshold swap stage holds every path end to a floor, undoes only the
+  cells of its running round, and reads the constraints after the
+  parasitics. Its hold floor is 11 ps.
+* The testbench runs at 870 ps for the 1.15 GHz grade's sign-off, whose
+  power workload must run at the signed-off period.
+
+Layouts on the way
+------------------
+
+Slack is sign-off's timing group on each layout at SS (setup, func) and FF
+(hold, both modes); the flow's own figures after the threshold swap follow
+in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Changes
+     - Setup (ps)
+     - Hold (ps)
+     - Cells
+     - Leakage at TT (uW)
+     - Result
+   * - trial (16:29)
+     - release 1.2's RTL at 870 ps, hold margin 12 ps before routing
+     - +2.1 (+11.8)
+     - +10.2 (+10.9)
+     - 57,888
+     - 70.67 to 57.58
+     - port paths padded by hold buffers
+   * - second (17:05)
+     - request mask after its register, hold mended after routing
+     - +21.0 (+16.1)
+     - +9.7 (+12.0)
+     - 56,924
+     - 57.18 to 49.27
+     - hold 0.3 ps short on ``req_wdata``; whole sign-off: event flags
+       58.9 ps from the mean arrival, ``rsp_ready`` without a port buffer,
+       workload at 943 ps
+   * - third (18:05)
+     - more hold uncertainty at input registers, gates' test enable
+       ``scan_en``, reworked threshold swap
+     - +20.9 (+12.5)
+     - +10.6 (+10.6)
+     - 58,166
+     - 81.08 to 52.43
+     - hold 0.6 ps over its target
