@@ -10,6 +10,7 @@ CAPTURE_LAYOUT ?= build/flow/final.def
 CAPTURE_SPEF_DIR ?= build/signoff/llc_bank_1150/parasitics
 CAPTURE_SDC ?= constraints/capture.sdc
 CAPTURE_RENAMED ?=
+CAPTURE_PATTERNS ?= 4
 FOUR_STATE_TESTS ?= basic core_reset
 POWER_IDLE_LIMIT ?= 0.15
 POWER_QUARTER_LIMIT ?= 0.40
@@ -25,10 +26,10 @@ POWER_DEF := $(LAYOUT_DIR)/llc_bank.def
 CHECK_INPUTS := $(LAYOUT_DIR)/llc_bank.v
 endif
 
-.PHONY: four-state macro-enables power-ratios scan-shift scan-capture capture-timing shift-power checks-cases
+.PHONY: four-state macro-enables power-ratios scan-shift scan-capture scan-capture-cases capture-timing shift-power checks-cases
 
 # the scripts share a module, whose compiled copy stays out of the checkout
-four-state macro-enables power-ratios scan-shift scan-capture shift-power checks-cases: export PYTHONDONTWRITEBYTECODE = 1
+four-state macro-enables power-ratios scan-shift scan-capture scan-capture-cases shift-power checks-cases: export PYTHONDONTWRITEBYTECODE = 1
 
 CHECK_RTL := rtl/llc_pkg.sv $(filter-out rtl/llc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CHECK_MODELS := $(sort $(wildcard tb/models/*.sv))
@@ -141,7 +142,8 @@ if [ $$status -eq 0 ] && grep -q '^SCAN-SHIFT PASS' $(1)/shift/sim.log; then ech
 else echo "scan shift: FAIL"; exit 1; fi
 endef
 
-# one capture of every chain of netlist $(2) in folder $(1), against the same capture of reference netlist $(3)
+# captures of every chain of netlist $(2) in folder $(1), random patterns each followed by its complement, each
+# against the same capture of reference netlist $(3), and the clock gate enables that they observe together
 CAPTURE_HARNESS := tests/harness/scan_capture_pkg.sv tests/harness/scan_capture_top.sv
 
 define scan_capture
@@ -151,22 +153,32 @@ echo "reference $(3) sha256 $$(sha256sum $(3) | cut -c1-16)" | tee -a $(1)/netli
 scripts/scan_chains.py $(1)/llc_bank.v --order $(1)/order.txt > $(1)/chains.txt; status=$$?; \
 grep '^FAIL' $(1)/chains.txt; \
 scripts/scan_capture.py prepare $(1)/order.txt $(1)/llc_bank.v $(3) --out $(1) --seed $(CHECK_SEED) \
-	$(if $(CAPTURE_RENAMED),--renamed $(CAPTURE_RENAMED)) > $(1)/prepare.txt || status=1; \
-grep '^FIGURE\|^FAIL\|^spare\|^reference\|^renamed' $(1)/prepare.txt; \
+	--patterns $(CAPTURE_PATTERNS) $(if $(CAPTURE_RENAMED),--renamed $(CAPTURE_RENAMED)) > $(1)/prepare.txt || status=1; \
+grep '^FIGURE\|^FAIL\|^spare\|^reference\|^renamed\|^left out' $(1)/prepare.txt; \
 test -s $(1)/reference.v || { echo "FAIL no reference was written"; exit 1; }; \
-$(call simulate,$(1)/netlist,scan_capture_top,$(CELL_LIBRARIES),$(1)/llc_bank.v $(CHECK_MODELS) tb/llc_fault_pkg.sv $(CAPTURE_HARNESS) \
-	+mode=netlist +input=$(1)/load.txt +output=$(1)/unload.txt) || echo "simulation failed, see $(1)/netlist/sim.log"; \
-grep '^ERROR\|^LOADED\|^CAPTURED\|^UNLOADED' $(1)/netlist/sim.log | sed "s/^/netlist: /"; \
-grep -q '^CAPTURE RUN DONE' $(1)/netlist/sim.log || status=1; \
-$(call simulate,$(1)/reference,scan_capture_top,$(CELL_LIBRARIES),$(1)/reference.v $(CHECK_MODELS) tb/llc_fault_pkg.sv \
-	tests/harness/scan_capture_pkg.sv tests/harness/scan_capture_cells.sv tests/harness/scan_capture_top.sv \
-	+mode=reference +input=$(1)/state.txt +output=$(1)/captured.txt) || echo "simulation failed, see $(1)/reference/sim.log"; \
-grep '^ERROR\|^LOADED\|^CAPTURED' $(1)/reference/sim.log | sed "s/^/reference: /"; \
-grep -q '^CAPTURE RUN DONE' $(1)/reference/sim.log || status=1; \
-scripts/scan_capture.py compare $(1)/order.txt $(1)/state.txt $(1)/captured.txt $(1)/spares.txt $(1)/unload.txt \
-	$(if $(CAPTURE_RENAMED),--renamed $(CAPTURE_RENAMED)) > $(1)/compare.txt || status=1; \
-grep '^FIGURE\|^FAIL' $(1)/compare.txt; \
-if [ $$status -eq 0 ] && grep -q '^SCAN-CAPTURE PASS' $(1)/compare.txt; then echo "scan capture: PASS"; \
+reports=""; \
+for pattern in $$(seq 0 $$(($(CAPTURE_PATTERNS) - 1))); do \
+	$(call simulate,$(1)/netlist_$$pattern,scan_capture_probe,$(CELL_LIBRARIES),$(1)/llc_bank.v $(CHECK_MODELS) tb/llc_fault_pkg.sv \
+		$(CAPTURE_HARNESS) $(1)/probe.sv +mode=netlist +input=$(1)/load_$$pattern.txt +output=$(1)/unload_$$pattern.txt \
+		+samples=$(1)/samples_$$pattern.txt) || echo "simulation failed, see $(1)/netlist_$$pattern/sim.log"; \
+	grep '^ERROR\|^LOADED\|^CAPTURED\|^UNLOADED' $(1)/netlist_$$pattern/sim.log | sed "s/^/netlist $$pattern: /"; \
+	grep -q '^CAPTURE RUN DONE' $(1)/netlist_$$pattern/sim.log || status=1; \
+	$(call simulate,$(1)/reference_$$pattern,scan_capture_top,$(CELL_LIBRARIES),$(1)/reference.v $(CHECK_MODELS) tb/llc_fault_pkg.sv \
+		tests/harness/scan_capture_pkg.sv tests/harness/scan_capture_cells.sv tests/harness/scan_capture_top.sv \
+		+mode=reference +input=$(1)/state_$$pattern.txt +output=$(1)/captured_$$pattern.txt) \
+		|| echo "simulation failed, see $(1)/reference_$$pattern/sim.log"; \
+	grep '^ERROR\|^LOADED\|^CAPTURED' $(1)/reference_$$pattern/sim.log | sed "s/^/reference $$pattern: /"; \
+	grep -q '^CAPTURE RUN DONE' $(1)/reference_$$pattern/sim.log || status=1; \
+	scripts/scan_capture.py compare $(1)/order.txt $(1)/state_$$pattern.txt $(1)/captured_$$pattern.txt $(1)/spares.txt \
+		$(1)/unload_$$pattern.txt $(1)/gates.json $(1)/samples_$$pattern.txt --gate-report $(1)/gates_$$pattern.txt \
+		$(if $(CAPTURE_RENAMED),--renamed $(CAPTURE_RENAMED)) > $(1)/compare_$$pattern.txt || status=1; \
+	grep '^FIGURE\|^FAIL' $(1)/compare_$$pattern.txt | sed "s/^/pattern $$pattern: /"; \
+	grep -q '^SCAN-CAPTURE PASS' $(1)/compare_$$pattern.txt || status=1; \
+	reports="$$reports $(1)/gates_$$pattern.txt"; \
+done; \
+scripts/scan_capture.py observed $(1)/gates.json $$reports > $(1)/observed.txt || status=1; \
+grep '^FIGURE\|^FAIL\|^gate\|^never' $(1)/observed.txt; \
+if [ $$status -eq 0 ] && grep -q '^CAPTURE GATES PASS' $(1)/observed.txt; then echo "scan capture: PASS"; \
 else echo "scan capture: FAIL"; exit 1; fi
 endef
 
@@ -245,6 +257,37 @@ shift-power: $(CELL_MODELS)/stamp $(CHECK_INPUTS)
 # each check on its bad input from tests/cases, where it must fail and say why
 CASES_DIR := $(CHECKS_DIR)/cases
 
+# the capture cases read the figures and gate states of make scan-capture on the good netlist
+define capture_cases
+@test -f $(CHECKS_DIR)/capture/prepare.txt -a -f $(CHECKS_DIR)/capture/gates_0.txt \
+	|| { echo "FAIL the capture cases read the results of make scan-capture, which has not run"; exit 1; }
+@echo "scan-capture: clock gates held open by test_mode, a flip-flop without data, a spare that is none, two more true spares"
+@mkdir -p $(CASES_DIR)/capture_input
+@tests/cases/capture_damaged.py $(SCAN_NETLIST) $(CASES_DIR)/capture_input/llc_bank.v
+@! ( $(call scan_capture,$(CASES_DIR)/capture,$(CASES_DIR)/capture_input/llc_bank.v,$(CAPTURE_REFERENCE)) ) > $(CASES_DIR)/capture.log 2>&1
+@spares=$$(awk '/^FIGURE capture_spare_flops/ {print $$3; exit}' $(CHECKS_DIR)/capture/prepare.txt); \
+	grep -m 1 "^FIGURE capture_spare_flops $$((spares + 2))$$" $(CASES_DIR)/capture.log
+@grep -m 1 '^pattern 0: FIGURE capture_gate_enables_held_open 20$$' $(CASES_DIR)/capture.log
+@grep -m 2 '^pattern 0: FAIL gate clockgate\$$_[0-9]* is held open by its test enable' $(CASES_DIR)/capture.log
+@grep '^FAIL spare_case_flop_2 is in no reference' $(CASES_DIR)/capture.log
+@grep -m 1 '^pattern [0-9]*: FAIL chain [0-9]*: u_rsp_queue.rsp_status\[0\]\$$_SDFFE_PP0P_ unloaded as x' $(CASES_DIR)/capture.log
+@! grep 'FAIL.*spare_case_flop_[01]\b' $(CASES_DIR)/capture.log
+@echo "scan-capture: the enable of a clock gate that the good capture found shut tied high"
+@mkdir -p $(CASES_DIR)/capture_stuck_input
+@tests/cases/capture_stuck_enable.py $(SCAN_NETLIST) $(CASES_DIR)/capture_stuck_input/llc_bank.v $(CHECKS_DIR)/capture/gates_*.txt \
+	| tee $(CASES_DIR)/capture_stuck.txt
+@! ( $(call scan_capture,$(CASES_DIR)/capture_stuck,$(CASES_DIR)/capture_stuck_input/llc_bank.v,$(CAPTURE_REFERENCE)) ) \
+	> $(CASES_DIR)/capture_stuck.log 2>&1
+@pattern=$$(awk '{print $$NF}' $(CASES_DIR)/capture_stuck.txt); \
+	grep "^pattern $$pattern: FIGURE capture_wrong_bits [1-9]" $(CASES_DIR)/capture_stuck.log \
+	&& grep -m 2 "^pattern $$pattern: FAIL chain [0-9]*: .* captured [01], [01] expected" $(CASES_DIR)/capture_stuck.log
+@! grep '^pattern [0-9]*: FIGURE capture_gate_enables_held_open [1-9]' $(CASES_DIR)/capture_stuck.log
+endef
+
+# both capture cases alone
+scan-capture-cases: $(CELL_MODELS)/stamp
+	$(capture_cases)
+
 checks-cases: $(CELL_MODELS)/stamp $(CHECK_INPUTS)
 	@mkdir -p $(CASES_DIR)
 	@echo "four-state: the east status register without its reset"
@@ -279,17 +322,7 @@ checks-cases: $(CELL_MODELS)/stamp $(CHECK_INPUTS)
 	@grep '^FAIL chain 3:\|^FAIL chain 9:\|^FAIL chain 15: mixes' $(CASES_DIR)/scan.log
 	@test $$(grep -c '^FAIL chain 3:\|^FAIL chain 9:\|^FAIL chain 15: mixes' $(CASES_DIR)/scan.log) = 3
 	@grep -m 2 '^ERROR clk alone\|^ERROR both clocks' $(CASES_DIR)/scan.log
-	@echo "scan-capture: clock gates opened by scan_en alone, a flip-flop without data, a spare that is none, two more true spares"
-	@mkdir -p $(CASES_DIR)/capture_input
-	@tests/cases/capture_damaged.py $(SCAN_NETLIST) $(CASES_DIR)/capture_input/llc_bank.v
-	@! ( $(call scan_capture,$(CASES_DIR)/capture,$(CASES_DIR)/capture_input/llc_bank.v,$(CAPTURE_REFERENCE)) ) > $(CASES_DIR)/capture.log 2>&1
-	@test -f $(CHECKS_DIR)/capture/prepare.txt || { echo "FAIL the case counts spares against make scan-capture, which has not run"; exit 1; }
-	@spares=$$(awk '/^FIGURE capture_spare_flops/ {print $$3; exit}' $(CHECKS_DIR)/capture/prepare.txt); \
-		grep -m 1 "^FIGURE capture_spare_flops $$((spares + 2))$$" $(CASES_DIR)/capture.log
-	@grep '^FAIL spare_case_flop_2 is in no reference' $(CASES_DIR)/capture.log
-	@grep '^FAIL chain [0-9]*: u_rsp_queue.rsp_status\[0\]\$$_SDFFE_PP0P_ unloaded as x' $(CASES_DIR)/capture.log
-	@grep -m 2 '^FAIL chain [0-9]*: .* captured [01], [01] expected' $(CASES_DIR)/capture.log
-	@! grep '^FAIL.*spare_case_flop_[01]\b' $(CASES_DIR)/capture.log
+	$(capture_cases)
 	@echo "capture-timing: clk delayed by 4.99 ns, which takes away the stagger of the capture edges"
 	@! ( $(call capture_timing,$(CASES_DIR)/capture_timing,tests/cases/capture_skewed.sdc) ) > $(CASES_DIR)/capture_timing.log 2>&1
 	@grep '^slow: FAIL max clk_to_ring_clk slack -' $(CASES_DIR)/capture_timing.log
