@@ -6,7 +6,7 @@ create_clock -name ring_clk -period 20000 -waveform {5000 10000} [get_ports ring
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# test_mode holds every clock gate open, while scan_en changes inside the frame and is timed as an input
+# test_mode holds the macro gates open, while scan_en changes inside the frame and is timed as an input
 set_case_analysis 1 [get_ports test_mode]
 
 # bank.sdc is not sourced, because its crossing exceptions hold for asynchronous clocks alone

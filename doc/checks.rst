@@ -7,7 +7,8 @@ the test plan asks for, are measured by the project's own scripts instead:
 the idle and quarter-load power ratios, the power drawn with the root clock
 gate open and no stage valid, the macros that a clean read enables, the
 control outputs after reset in a four-state simulation, the scan shift
-through every chain, and the capture of one scan pattern with its timing.
+through every chain, and the capture of four scan patterns with its timing
+and the clock gate enables that it observes.
 Flip-flops behind clock gates and the SLVT share are
 counted by ``scripts/netlist_figures.py``.
 
@@ -42,8 +43,10 @@ run crashes, times out, or leaves a line that the check needs unprinted.
      - every chain
      - ``SCAN_NETLIST``
    * - ``scan-capture``
-     - one capture of a loaded pattern, flip-flop by flip-flop
-     - every bit known and equal to the reference
+     - the capture of each loaded pattern, flip-flop by flip-flop, and the
+       clock gate enables that the patterns observe
+     - every bit known and equal to the reference, every gate that clocks
+       flip-flops of a chain following its enable
      - ``SCAN_NETLIST`` and ``CAPTURE_REFERENCE``
    * - ``capture-timing``
      - setup at SS and hold at FF of the capture paths that mode func leaves
@@ -75,6 +78,12 @@ run crashes, times out, or leaves a line that the check needs unprinted.
      - each check on its bad input from ``tests/cases``
      - each must fail
      - RTL, ``CHECK_NETLIST``, ``SCAN_NETLIST``, the capture inputs
+   * - ``scan-capture-cases``
+     - the two scan capture cases of ``checks-cases`` alone, after
+       ``scan-capture``
+     - each must fail
+     - ``SCAN_NETLIST``, ``CAPTURE_REFERENCE`` and the gate reports of
+       ``scan-capture``
 
 The targets are defined in ``tools/checks.mk``. Its variables are these.
 
@@ -328,76 +337,158 @@ Scan capture
 
 ``make scan-capture`` loads a pattern into every chain of ``SCAN_NETLIST``,
 applies the capture frame of the specification (section Scan capture) and
-unloads the chains. The result is compared, flip-flop by flip-flop, with the
-same capture in the synthesized netlist before scan (``CAPTURE_REFERENCE``).
-That netlist has no scan flip-flops, clock tree, hold buffers or ECO, so the
+unloads the chains, for each of ``CAPTURE_PATTERNS`` patterns (4 by
+default). Each result is compared, flip-flop by flip-flop, with the same
+capture in the synthesized netlist before scan (``CAPTURE_REFERENCE``). That
+netlist has no scan flip-flops, clock tree, hold buffers or ECO, so the
 reference shares none of the layout's changes with the netlist under test.
-The RTL is no reference here, because an inferred clock gate held open turns
-a register's enable into a plain load, which the RTL does not show.
 
 ``scripts/scan_chains.py`` traces the chains as for the scan shift and also
 writes their order, with the parity from ``scan_in[i]`` to the scan input of
 each flip-flop. ``scripts/scan_capture.py`` then gives every flip-flop a
-random state from seed ``CHECK_SEED`` and turns it into the bits that each
-``scan_in[i]`` must carry. It writes a copy of the reference whose inferred
-clock gates take the test enable of the instantiated ones, as the floorplan
-stage joins them.
+state in each pattern and turns it into the bits that each ``scan_in[i]``
+must carry. The patterns come in pairs, a random state from seed
+``CHECK_SEED`` and its complement, so that every flip-flop is loaded with
+both values. The root enable flip-flop therefore opens the root gate in one
+pattern of each pair and shuts it in the other. The script also writes a
+copy of the reference whose inferred clock gates take ``scan_en`` as their
+test enable, as the floorplan stage joins them.
 
-The harness ``tests/harness/scan_capture_top.sv`` runs twice. The netlist
-run shifts the load in for the length of the longest chain with ``scan_en``
-and ``test_mode`` high, runs the capture frame and shifts the response out
-while sampling ``scan_out`` before every edge. It reaches inside the design
-only to set the read data of the 13 macro models before the capture edge,
-because that data comes from whatever the last shift edge read. The
-reference run replaces the synthesized netlist's flip-flops with the models
-of ``tests/harness/scan_capture_cells.sv``, which take their state by
-instance name, since the kit's models keep it in a primitive. It sets every
+The same script lists every clock gate of the netlist with the clock port
+that feeds it, the gate ahead of it, and the flip-flops, gates and macros
+that its output clocks through repeaters. A gate that clocks no flip-flop of
+a chain, directly or through the gates below it, is left out and printed
+with its reason. These are the 13 macro gates, each of which clocks one SRAM
+alone, so that its enable can be seen only through a read of that SRAM,
+whose data the harness sets. A gate that clocks nothing, or whose output
+reaches any other pin, fails.
+
+The harness ``tests/harness/scan_capture_top.sv`` runs twice for each
+pattern. The netlist run shifts the load in for the length of the longest
+chain with ``scan_en`` and ``test_mode`` high, runs the capture frame and
+shifts the response out while sampling ``scan_out`` before every edge. It
+reaches inside the design only to set the read data of the 13 macro models
+before the capture edge, because that data comes from whatever the last
+shift edge read. The netlist run's top is a probe module that the script
+writes for the netlist under test. It instantiates the harness and records
+the test enable and enable of every gate, and the data input and output of
+every chained flip-flop, 2.5 ns before each capture edge. The reference run
+replaces the synthesized netlist's flip-flops with the models of
+``tests/harness/scan_capture_cells.sv``, which take their state by instance
+name, since the kit's models keep it in a primitive. It sets every
 flip-flop and the same macro read data, runs the same frame and writes every
 flip-flop's state.
 
-The check fails on any bit that is not 0 or 1 on either side, on a chain
+A pattern fails on any bit that is not 0 or 1 on either side, on a chain
 that is not traced or has fewer unloaded bits than flip-flops, on a
 difference, on a reference flip-flop that no chain holds, and when no
-flip-flop changes at the capture. A flip-flop that the reference lacks is
-accepted only as a spare, that is when a tie-low cell drives its ``D`` pin.
-Its expected value is 0, because ``test_mode`` opens its gate, and it is
-loaded with 1. Spares are counted and listed. Any other such flip-flop fails.
+flip-flop changes at the capture. A wrong bit is reported with the gate that
+clocks its flip-flop. A flip-flop that the reference lacks is accepted only
+as a spare, that is when a tie-low cell drives its ``D`` pin. Its expected
+value is 0, because a spare is clocked from its clock port with no gate,
+and it is loaded with 1. Spares are counted and listed. Any other such
+flip-flop fails.
 
-On the release 1.0 layout (``build/flow/final.v`` with the sum
-``31ba23b0e84526eb``, reference ``b98e6540c69679ce``) the check passed in
-about 15 s.
+A gate follows its enable when its test enable is 0 at the capture edge. A
+pattern fails on every gate that clocks flip-flops of a chain and is held
+open by its test enable, and on a test enable or enable that is not 0 or 1.
+An enable is observed by a pattern when every gate ahead of its gate is open,
+so that the clock reaches the gate, and at least one flip-flop behind the
+gate (directly, or through open gates below it) has a data input that
+differs from its state. The enable stuck at the other value then changes
+that flip-flop's capture, and the unload shows it. An open gate shows its
+enable stuck at 0 and a shut gate shows it stuck at 1, so one pattern tests
+each enable for one of the two faults only. Each pattern prints how many
+gates follow their enables, how many of those enables it observed open and
+shut, how many gates its clock did not reach, and how many had no flip-flop
+that would change. ``gates_N.txt`` in the check's folder gives, for pattern
+N, each gate's clock, state and outcome and the number of flip-flops
+directly behind it that would change. Over all patterns the check then
+counts the enables observed at least once, those seen stuck at 0, at 1 and
+both, and lists up to ten that no pattern observed, with the state of every
+gate of the RTL in each pattern. An enable that no pattern observes is
+reported but does not fail the check, because the tester's patterns, not
+these, decide its coverage. The check needs every gate that clocks
+flip-flops to follow its enable, so that some pattern can observe it.
+
+On a layout at 870 ps (``build/flow/final.v`` with the sum
+``1f581d15758137ae``, reference ``3eac274f1586c6d9``) the check passed in
+38 s with seed 1. The root gate was shut in patterns 0 and 2, so that those
+patterns observed mainly the logic on the free clock.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Seed 1
-     - Seed 3
-   * - chains read
-     - 16
-     - 16
+     - Pattern 0
+     - Pattern 1
+     - Pattern 2
+     - Pattern 3
+   * - root gate
+     - shut
+     - open
+     - shut
+     - open
    * - flip-flops compared
-     - 10,212
-     - 10,212
+     - 10,237
+     - 10,237
+     - 10,237
+     - 10,237
    * - flip-flops changed by the capture
-     - 5,072
-     - 5,068
+     - 203
+     - 2,246
+     - 284
+     - 2,481
    * - unknown or wrong bits
      - 0
      - 0
-   * - spare flip-flops
      - 0
      - 0
-   * - inferred gates joined in the reference
-     - 1,677
-     - 1,677
+   * - gates following their enables
+     - 1,690
+     - 1,690
+     - 1,690
+     - 1,690
+   * - enables observed open, shut
+     - 54, 248
+     - 748, 897
+     - 80, 235
+     - 795, 829
+   * - gates not reached by the clock
+     - 1,357
+     - 0
+     - 1,357
+     - 0
+   * - gates with no flip-flop that would change
+     - 31
+     - 45
+     - 18
+     - 66
+
+Over the four patterns 1,687 of the 1,690 enables were observed, 1,003
+stuck at 0, 1,092 stuck at 1 and 408 both ways. Three inferred gates were
+never observed (``clockgate$_1502``, ``clockgate$_516`` and
+``clockgate$_573``), each shut by the root gate in patterns 0 and 2 and
+without a flip-flop that would change in patterns 1 and 3. The root enable
+was observed both ways. The six branch gates and the six stage gates were
+open in every pattern that reached them, so the patterns saw their enables
+stuck at 0 only. All 24 spares captured 0, and the 13 macro gates
+were left out.
+
+The same check failed as required on a layout of the earlier test control
+(sum ``9906e6fa2306e5f7``), in which ``test_mode | scan_en`` drove the test
+pins of the root, branch and inferred gates: 1,684 gates held open in every
+pattern, only the six stage gates following their enables, and 2,667 to
+3,298 wrong bits in each pattern, because its reference follows the enables
+that the layout held open.
 
 Few registers take a value across the clocks, and most patterns leave them
-masked. With seed 1 no expected bit depends on the order of the two capture
-edges. With seed 3 one does (``u_access_sync.u_acknowledge_sync.first``),
-and a run of the netlist with both clocks on one edge failed on exactly that
-flip-flop. The registers behind the macros are compared against the set read
-data only, so the macros' own read at the capture edge is not checked.
+masked. On the release 1.0 layout, seed 1 gave no expected bit that depends
+on the order of the two capture edges. Seed 3 gave one
+(``u_access_sync.u_acknowledge_sync.first``), and a run of the netlist with
+both clocks on one edge failed on exactly that flip-flop. The registers
+behind the macros are compared against the set read data only, so the
+macros' own read at the capture edge is not checked.
 
 Capture timing
 --------------
@@ -418,8 +509,14 @@ times them with the same clock network. They are reported to compare with
 sign-off, whose worst hold in func at FF is the same path at +9.4 ps.
 
 On the release 1.0 layout (``build/flow/final.def`` and the sign-off
-parasitics of that build) the check passed. ``test_mode`` reaches the test
-pins of all 1,697 clock gates and nothing else.
+parasitics of that build) the check passed. ``test_mode`` reached the test
+pins of all 1,697 clock gates and nothing else. Since the root, branch and
+inferred gates take ``scan_en`` as their test enable, it reaches the test
+pins of the 13 macro gates alone. On the 870 ps layout above, with the
+flow's own extraction standing in for the sign-off parasitics at both
+corners, the check passed with least slacks of 4,587 ps (setup) and 4,925 ps
+(hold) on the crossings and 3,781 and 10,005 ps on ``scan_en``, whose worst
+setup path now ends at the test pin of an inferred gate.
 
 .. list-table::
    :header-rows: 1
@@ -505,20 +602,33 @@ each check fails for the reason given.
      - full-load power above 1.00 mW
    * - scan-capture
      - ``capture_damaged.py``: the test pins of 20 inferred clock gates on
-       ``scan_en`` alone, the ``D`` pin of ``u_rsp_queue.rsp_status[0]``
-       left open, and three flip-flops spliced into a chain, two of them
-       spares as the flow builds them and one with a ``D`` pin that is no tie
-     - differences behind the shut gates, an X unloaded, the third flip-flop
+       ``test_mode``, the ``D`` pin of ``u_rsp_queue.rsp_status[0]`` left
+       open, and three flip-flops spliced into a chain, two of them spares
+       as the flow builds them and one with a ``D`` pin that is no tie
+     - 20 gates held open in capture, an X unloaded, the third flip-flop
        refused as a spare, and the two spares counted without a failure
+   * - scan-capture, stuck enable
+     - ``capture_stuck_enable.py``: the enable of one gate tied high, a gate
+       that a pattern of ``make scan-capture`` found shut with a flip-flop
+       directly behind it that would change (a gate of the RTL first, the
+       root gate before the others)
+     - wrong bits in that pattern
    * - capture-timing
      - ``capture_skewed.sdc``: the capture constraints with ``clk`` delayed
        by 4.99 ns at its source
      - negative setup slack from ``clk`` to ``ring_clk`` at SS
 
-On the release 1.0 layout both capture cases failed as required. The damaged
-netlist gave 59 wrong bits and one X, refused the third flip-flop and counted
-the two spares without a failure, and the skewed constraints gave -381.4 ps
-of setup from ``clk`` to ``ring_clk`` at SS.
+On the release 1.0 layout both capture cases of that time failed as
+required. The damaged netlist gave 59 wrong bits and one X, refused the
+third flip-flop and counted the two spares without a failure, and the skewed
+constraints gave -381.4 ps of setup from ``clk`` to ``ring_clk`` at SS. On
+the 870 ps layout above (``make scan-capture-cases``), the damaged netlist
+gave 20 gates held open in each pattern, 5 to 44 wrong bits and one X per
+pattern, refused the third flip-flop and counted the two true spares, 26
+spares in all, without a failure. The stuck-enable case tied the enable of
+``u_root_gate.u_icg``, shut in pattern 0, high, which gave 937 wrong bits in
+pattern 0 and 1,459 in pattern 2. The skewed constraints gave -402.8 ps at
+SS, with the flow's extraction in place of the sign-off parasitics.
 
 The other checks that ``make signoff`` runs after the sign-off command have
 bad inputs of their own.

@@ -305,12 +305,16 @@ specification alone. DR-27 to DR-36 are that review's findings, in its order.
        on a stage enable, such as the ``lookup_valid`` term, is not observed
        by scan, and BIST opens the gate through another term.
      - moderate
-     - The six stage gates take ``scan_en`` alone as their test enable and
-       follow their enables, which scan flip-flops drive, in capture. The
-       root, branch and inferred gates keep ``test_mode | scan_en`` as
-       before.
-     - ``make scan-capture`` (capture through the stage gates against the
-       synthesized netlist)
+     - Every gate but the 13 macro gates takes ``scan_en`` alone as its
+       test enable and follows its enable, which scan flip-flops drive, in
+       capture: the six stage gates from release 1.2 on, the root and six
+       branch gates in the RTL and the inferred gates through the layout's
+       scan swap after release 1.2. The macro gates keep ``test_mode &
+       ~scan_en``, since their enables show only through a macro read.
+     - ``make scan-capture`` (every gate that clocks flip-flops must follow
+       its enable, and the enables observed by four patterns are counted);
+       ``make scan-capture-cases`` (gates held open, and a shut gate with its
+       enable tied high)
    * - DR-31
      - In shift, ``scan_en`` opens the macros' own gates as well, so every
        macro clock still runs at 100 MHz with its enable held low.

@@ -180,8 +180,8 @@ Scan
 
 The flops are swapped for scan flops after the floorplan, keeping their names. Until the chains are
 stitched, each scan input is tied to its own flop's output, so that no endpoint is left untimed. The
-clock gates that synthesis infers have their test input tied low, and the swap joins it to the test
-enable of the clock gates in the RTL (``test_mode | scan_en``).
+clock gates that synthesis infers have their test input tied low, and the swap joins it to ``scan_en``,
+the test enable of the root, branch and stage gates in the RTL.
 
 There are 16 chains. Chains 0 to 14 hold the flops clocked by ``clk`` and chain 15 those clocked by
 ``ring_clk``, so no chain mixes the two clocks, and the shift constraints give each scan port the clock

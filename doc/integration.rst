@@ -599,11 +599,12 @@ the clock of its unit, and each has its data input tied low, so it captures
      - 10 ns (100 MHz)
      - one pulse of each, ``ring_clk`` 5 ns after ``clk``
 
-In shift, all clock gates are open, because each gate's test input is driven
-by ``test_mode | scan_en``, and the chains of the two clocks shift together
-or alone. Shift is signed off at SS and FF in mode shift, and the scan-shift
-check shifts a pattern through all 16 chains with both clocks, with ``clk``
-alone and with ``ring_clk`` alone. ``test_mode`` is constant in every mode,
+In shift, every clock gate but the 13 macro gates is open, because its test
+input is driven by ``scan_en``, and the chains of the two clocks shift
+together or alone. The macro gates are shut in shift. Shift is signed off at
+SS and FF in mode shift, and the scan-shift check shifts a pattern through
+all 16 chains with both clocks, with ``clk`` alone and with ``ring_clk``
+alone. ``test_mode`` is constant in every mode,
 and the tester must change it with both clocks stopped.
 
 A capture frame of 20 ns lies between the last shift edge and the first
@@ -645,7 +646,13 @@ the clocks, both resets and ``scan_en``) under the capture constraints, with
 both clocks at 20 ns (*Project checks*, section Capture timing). In the
 project's checks of commit ``832376a``, every group passed, and
 ``test_mode`` reached the test pins of all 1,697 clock gates and nothing
-else.
+else. Since then the root, branch and inferred gates take ``scan_en`` as
+their test enable, so ``test_mode`` reaches the test pins of the 13 macro
+gates alone, and every other gate passes the capture edge only when its
+enable is set. A pattern that loads the root enable flip-flop with 0 leaves
+every register behind the root gate unchanged, so the pattern set must load
+it with 1 in most patterns and with 0 in some, to see that enable stuck
+either way.
 
 .. list-table::
    :header-rows: 1
@@ -989,9 +996,10 @@ Open points
   not yet include; it was run on the same RTL afterwards (record *Release
   1.2*). The equivalence proof of the other stage gates gave no answer on
   this one.
-* In scan capture ``test_mode`` holds the root, branch and inferred clock
-  gates open, so the logic of their enables is not observed by scan; the
-  stage gates follow their enables in capture.
+* In scan capture ``test_mode`` holds the 13 macro gates open, so their
+  enables are seen only through a read of their macros, which the capture
+  check does not compare. Every other clock gate follows its enable in
+  capture, and a pattern observes each such enable stuck at one value only.
 
 Pin positions
 -------------

@@ -639,5 +639,8 @@ Test ports
 
 In functional mode ``scan_en`` and ``test_mode`` are low. Sixteen scan chains
 run from ``scan_in[i]`` to ``scan_out[i]``, each on one clock, and shift when
-``scan_en`` is high with both clocks at 10 ns. Every clock gate is open while
-``test_mode`` or ``scan_en`` is high.
+``scan_en`` is high with both clocks at 10 ns. While ``scan_en`` is high every
+clock gate is open except the 13 macro gates, which are shut. In capture,
+with ``scan_en`` low and ``test_mode`` high, the macro gates are open and
+every other clock gate passes the capture edge only when its enable is set,
+as in functional mode.

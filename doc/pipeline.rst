@@ -391,12 +391,12 @@ of mbist changes in a cycle in which the gate is shut (*Project checks*). Every 
 also open while BIST is active. Below these gates, every register bank is
 written with its load condition, from which synthesis infers the leaf gates.
 
-The test enable of the root, branch and inferred gates is ``test_mode |
-scan_en``. The stage gates take ``scan_en`` alone, so that in capture they
-follow their enables, which scan flip-flops drive. The macro gates take
-``test_mode & ~scan_en`` and shut while ``scan_en`` is high, together with
-every macro's chip and write enable, so that no macro is clocked or enabled
-in shift.
+The root, branch and stage gates take ``scan_en`` alone as their test
+enable, and the layout joins the test pins of the inferred gates to
+``scan_en`` as well, so that in capture every one of them follows its
+enable, which scan flip-flops drive. The macro gates take ``test_mode &
+~scan_en`` and shut while ``scan_en`` is high, together with every macro's
+chip and write enable, so that no macro is clocked or enabled in shift.
 
 Ahead of the root gate, on the free-running clock, sit the input register and
 waiting queue, ``req_ready``, the credit counter, ``root_enable``, the lost

@@ -320,11 +320,10 @@ tiles, the BCH lanes and the response queue, and every wide stage register
 sits behind a leaf gate enabled by that stage's valid bit and operation. The
 macro clock pins are gated by the same enables, so that a clean read enables
 three macros: the tag macro, one data macro and its SEC-DED macro. Every gate
-is an ICG. The test pin of the root, branch and leaf gates is driven by
-``test_mode | scan_en``. From release 1.2 on, stage gates between the root
-and the leaves take ``scan_en`` alone, and the macro gates take ``test_mode &
-~scan_en`` and shut while ``scan_en`` is high (*Pipeline*, section Clock
-gating).
+is an ICG. The test pin of the root, branch, stage and leaf gates is driven
+by ``scan_en`` alone, so that these gates are open in shift and follow their
+enables in capture. The macro gates take ``test_mode & ~scan_en`` and shut
+while ``scan_en`` is high (*Pipeline*, section Clock gating).
 
 At one request every fourth cycle the root stays open, so the quarter-load
 target needs the power drawn with the root open and no stage valid to stay
@@ -385,16 +384,23 @@ register, but their read data at that edge is what the last shift edge
 read, so registers behind a macro capture a value that the pattern does not
 set.
 
-``test_mode`` reaches only the test pins of the clock gates, through
-``test_mode | scan_en`` and, for the macro gates, ``test_mode & ~scan_en``. The bank has no clock multiplexer, no reset bypass
+``test_mode`` reaches only the test pins of the 13 macro gates, through
+``test_mode & ~scan_en``. The bank has no clock multiplexer, no reset bypass
 and no asynchronous set or clear, since both resets are synchronized by
 plain flip-flops. The clock network is therefore the same in capture as in
 func, and the hold check of mode func at FF covers every capture path
 between registers of one clock, since a hold check of one clock does not
-depend on its period. The enables of the root, branch and leaf gates do not
-matter in capture, because the test pin holds those gates open. The stage
-gates follow their enables in capture, whose paths mode func times on the
-same clock network.
+depend on its period. Every other gate follows its enable in capture, as in
+func, so a stuck enable changes what the registers behind the gate capture.
+The enable paths are timed by mode func on the same clock network. A macro
+gate is open in capture, and its enable can only be seen through a read of
+its macro.
+
+Because the root gate follows its enable, a pattern that loads the root
+enable flip-flop with 0 leaves every register behind the root gate
+unchanged, and shows that enable stuck at 1. A pattern that loads 1 shows it
+stuck at 0. A pattern set needs both kinds, and the same holds for every
+gate.
 
 Mode func leaves these capture paths untimed:
 

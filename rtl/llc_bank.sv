@@ -250,8 +250,8 @@ module llc_bank
     .rst_n_out(ring_sync_rst_n)
   );
 
-  // only the macro gates take test_mode, and open in capture, because a macro holds no scan state. every
-  // other gate takes scan_en alone, so that it follows its enable in capture and scan sees a stuck enable.
+  // the macro gates alone take test_mode, which opens them in capture. every other gate takes scan_en
+  // alone, so that it follows its enable in capture, where scan sees a stuck enable.
   assign test_enable = test_mode | scan_en;
 
   // the root enable comes straight from a flip-flop, so that it settles early in the

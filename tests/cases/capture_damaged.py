@@ -9,7 +9,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
 from flat_netlist import read_netlist
 
-GATES_ON_SCAN_ENABLE = 20
+GATES_ON_TEST_MODE = 20
 
 
 def instance_span(text, name):
@@ -39,12 +39,12 @@ def main():
     flops = sorted(name for name, master in master_of.items() if master.startswith("SDF"))
     gates = sorted(name for name, master in master_of.items() if master.startswith("ICG"))
 
-    # inferred gates opened by scan_en alone, so that they shift but stay shut in capture
-    inferred = [name for name in gates if name.startswith("clockgate$")][:GATES_ON_SCAN_ENABLE]
-    if len(inferred) < GATES_ON_SCAN_ENABLE:
+    # inferred gates opened by test_mode, so that they are held open in capture
+    inferred = [name for name in gates if name.startswith("clockgate$")][:GATES_ON_TEST_MODE]
+    if len(inferred) < GATES_ON_TEST_MODE:
         raise SystemExit("error: too few inferred clock gates")
     for gate in inferred:
-        text = reconnect(text, gate, "SE", "scan_en")
+        text = reconnect(text, gate, "SE", "test_mode")
 
     # a flip-flop with its data input left open, so that it captures X
     floating = "u_rsp_queue.rsp_status[0]$_SDFFE_PP0P_"
@@ -66,24 +66,19 @@ def main():
             break
     if before is None:
         raise SystemExit("error: no flip-flop feeds the next scan input directly")
-    test_enable = pins_of["u_root_gate.u_icg"]["SE"]
-    spliced = [
-        " TIELOx1_ASAP7_75t_R spare_case_tie_low (.L(spare_case_low));",
-        f" ICGx1_ASAP7_75t_R spare_case_clock_gate (.CLK(clk), .ENA(spare_case_low), .SE({test_enable}),"
-        " .GCLK(spare_case_clock));",
-    ]
+    spliced = [" TIELOx1_ASAP7_75t_R spare_case_tie_low (.L(spare_case_low));"]
     scan_input = pins_of[before]["QN"]
     for index, data in enumerate(["spare_case_low", "spare_case_low", pins_of[before]["D"]]):
-        spliced.append(f" SDFHx1_ASAP7_75t_R spare_case_flop_{index} (.CLK(spare_case_clock), .D({data}),"
+        spliced.append(f" SDFHx1_ASAP7_75t_R spare_case_flop_{index} (.CLK(clk), .D({data}),"
                        f" .SE(scan_en), .SI({scan_input}), .QN(spare_case_flop_{index}_out));")
         scan_input = f"spare_case_flop_{index}_out"
     text = reconnect(text, after, "SI", scan_input)
-    wires = ["spare_case_low", "spare_case_clock"] + [f"spare_case_flop_{index}_out" for index in range(3)]
+    wires = ["spare_case_low"] + [f"spare_case_flop_{index}_out" for index in range(3)]
     text = text.replace(" input scan_en;", " input scan_en;\n" + "".join(f" wire {wire};\n" for wire in wires), 1)
     text = text.replace("endmodule", "\n".join(spliced) + "\nendmodule", 1)
 
     open(target, "w").write(text)
-    print(f"put SE of {len(inferred)} inferred clock gates on scan_en, left D of {floating} open, "
+    print(f"put SE of {len(inferred)} inferred clock gates on test_mode, left D of {floating} open, "
           f"spliced spare_case_flop_0 to 2 between {before} and {after}")
 
 

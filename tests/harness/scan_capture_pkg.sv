@@ -1,5 +1,9 @@
 package scan_capture_pkg;
 
+  // clock whose capture edge comes next, announced half a clock phase ahead of it
+  event sample;
+  string sampled_clock;
+
   // state of the reference flip-flops, by hierarchical name
   event load;
   event report;

@@ -81,12 +81,19 @@ module scan_capture_top #(
 
   // The capture frame runs 20 ns from the last shift edge to the first unload edge, as the capture
   // constraints time it. scan_en is low from 5 ns before the clk edge to 10 ns after the ring_clk edge.
+  // Halfway to each capture edge the clock gates and flip-flops may be sampled by a probe.
   task automatic capture();
     #(2 * HALF_PERIOD_NS);
     scan_en = 1'b0;
-    #(HALF_PERIOD_NS);
+    #(HALF_PERIOD_NS / 2);
+    scan_capture_pkg::sampled_clock = "clk";
+    -> scan_capture_pkg::sample;
+    #(HALF_PERIOD_NS / 2);
     clk = 1'b1;
-    #(HALF_PERIOD_NS);
+    #(HALF_PERIOD_NS / 2);
+    scan_capture_pkg::sampled_clock = "ring_clk";
+    -> scan_capture_pkg::sample;
+    #(HALF_PERIOD_NS / 2);
     clk = 1'b0;
     ring_clk = 1'b1;
     #(HALF_PERIOD_NS);
