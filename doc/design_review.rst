@@ -373,3 +373,68 @@ specification alone. DR-27 to DR-36 are that review's findings, in its order.
        window with the root gate forced open and no request, the same in
        both releases.
      - ``scripts/netlist_figures.py``; ``make power-ratios``
+
+Speed grade of release 1.3
+--------------------------
+
+Release 1.3 builds the layout at 870 ps and signs the same layout off at
+943 ps as well. The review of release 1.2 gave DR-37 to DR-40, and the trial
+of release 1.2's RTL at 870 ps (record *Release 1.3*) gave DR-41 to DR-43.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - DR-37
+     - The root, branch and inferred gates open by ``test_mode`` in capture,
+       so a stuck enable of any of them ships undetected.
+     - moderate
+     - See DR-30: ``scan_en`` alone is their test enable.
+     - ``make scan-capture``, with a stuck root enable as its bad input
+   * - DR-38
+     - Shift power holds apart the 26,464 pins that the macros' outputs
+       feed, because the simulation leaves those outputs unknown, while in
+       silicon that logic switches with the chains.
+     - minor
+     - The shift run resets the bank, lets the boot BIST end and fills and
+       reads one set before ``scan_en`` rises, so every macro output is
+       known, and no pin is held apart.
+     - ``make shift-power``, with a shift from power-up as its bad input
+   * - DR-39
+     - The worst paths that the floorplan document gives are those of an
+       older base, so an integrator reads margins that the shipped layout
+       does not have.
+     - minor
+     - *Floorplan and power grid*, section Worst paths, gives the paths of
+       the release's own sign-off run and the next remedy for each.
+     - the release's sign-off run
+   * - DR-40
+     - The threshold swap sums the leakage of the report lines that parse
+       and skips the rest, so a damaged line lowers the figure silently.
+     - minor
+     - The pricing stops when the cells priced differ from the cells asked
+       for.
+     - ``make vt-swap-case``
+   * - DR-41
+     - At 870 ps ``rsp_ready`` reached the response event flags 2.1 ps
+       inside setup at SS, behind seven hold buffers that a 12 ps margin
+       ahead of routing had put there, which sign-off found 61 ps above
+       their hold limit.
+     - serious
+     - Hold is mended to its 12 ps margin after routing, on the extraction,
+       with the constraints read after the parasitics; before routing the
+       margin stays at 5 ps.
+     - sign-off timing at SS and FF in both modes
+   * - DR-42
+     - The event flags, which ``rsp_ready`` reaches, sat behind the root and
+       queue gates 58.9 ps after the port registers' mean clock arrival,
+       against 43.5 ps at 870 ps.
+     - moderate
+     - The flags are clocked by the free clock beside the east register.
+     - sign-off's clock check (port skew)
+   * - DR-43
+     - The power workload ran the testbench at 943 ps while the grade is
+       signed off at 870 ps, so its power and IR drop could not be priced.
+     - moderate
+     - The grade's design description runs every testbench run at 870 ps.
+     - sign-off's power and IR drop at the 1.15 GHz grade

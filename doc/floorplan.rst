@@ -480,43 +480,41 @@ of hold at FF in both modes; release 1.1 has the figures of its own record.
 Worst paths
 ~~~~~~~~~~~
 
-The five worst setup paths at SS in mode func, and the worst hold paths at FF, as the sign-off run of the
-base in that run reports them (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``):
+The five worst setup paths at SS in mode func, and the five worst hold paths at FF, as the sign-off run of
+release 1.3 at 870 ps reports them (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``):
 
 ==========  ===========================================  ===========================================  ===========
 Check       Start (unit)                                 End (unit)                                   Slack (ps)
 ==========  ===========================================  ===========================================  ===========
-setup SS    ``h_enabled[0]`` (tag lookup)                tag macro, ``wd_in[60]`` (tag lookup)        31.5
-setup SS    ``h_enabled[3]`` (tag lookup)                tag macro (tag lookup)                       33.3
-setup SS    ``h_enabled[0]`` (tag lookup)                tag macro (tag lookup)                       40.0
-setup SS    ``h_enabled[3]`` (tag lookup)                tag macro (tag lookup)                       40.0
-setup SS    ``h_enabled[0]`` (tag lookup)                ``h_dirty[0]`` (tag lookup)                  45.9
-hold FF     ``read_data[78]`` (data tile 0)              ``read_data[31]`` (data tile 0)              8.4
-hold FF     ``slot_mask[1][20]`` (response queue)        ``slot_data[3][140]`` (response queue)       8.5
-hold FF     ``march_fail[35][6]`` (memory test)          ``march_fail[37][6]`` (memory test)          8.7
-hold FF     ``h_match`` (tag lookup)                     ``h_tag[18]`` (tag lookup)                   8.8
-hold FF     ``read_data[163]`` (data tile 3)             ``read_data[225]`` (data tile 3)             9.1
+setup SS    tag macro (tag lookup)                       ``h_weak`` (tag lookup)                      15.0
+setup SS    tag macro (tag lookup)                       ``access_read_data[15]`` (register bank)     19.6
+setup SS    tag macro (tag lookup)                       ``h_hit`` (tag lookup)                       22.3
+setup SS    tag macro (tag lookup)                       ``h_match`` (tag lookup)                     22.5
+setup SS    tag macro (tag lookup)                       ``bist_refused`` (memory test)               23.1
+hold FF     ``read_data[115]`` (data tile 2)             ``read_secded[20]`` (data tile 2)            12.7
+hold FF     ``read_data[72]`` (data tile 0)              ``read_data[163]`` (data tile 0)             12.9
+hold FF     ``read_data[31]`` (data tile 3)              ``read_data[32]`` (data tile 3)              13.1
+hold FF     ``read_data[46]`` (data tile 0)              ``read_data[96]`` (data tile 0)              13.2
+hold FF     ``read_data[41]`` (data tile 1)              ``read_data[54]`` (data tile 1)              13.2
 ==========  ===========================================  ===========================================  ===========
 
-The hold list is the same in modes func and shift. The five hold paths are shift connections, each
-ending at the scan input (``SI``) of the next flop of its chain, whose hold check does not depend on
-``scan_en``. In the first base, synthesized flat, the worst setup paths ran from
-the BCH lanes into the write merge with 16.1 ps of slack; in the base in two parts the tag lookup's path
-from the way enables of the H stage to the write data of the tag macro has the least margin.
+The hold list is the same in modes func and shift. The five hold paths are shift connections in the data
+tiles' read registers, each ending at the scan input (``SI``) of the next flop of its chain, whose hold
+check does not depend on ``scan_en``. Every setup path starts at the tag macro's read, whose Liberty is
+typical only and carries a 10% derate.
 
-Each group has its own first remedy if the margin had to grow:
+Each group has its own next remedy if the margin had to grow:
 
-* Way enables of the H stage to the tag macro's write data. From ``h_enabled`` the path passes 16 levels
-  of logic, then four levels of XOR gates, which by their place form check bits of the written entry,
-  before ``wd_in``. Forming those check bits from the request ahead of the way choice, so that the choice
-  only selects among finished entries, would take the XOR levels off the path.
-* Tag macro to the H registers. The tag macro's read time (typical-only, derated by 10%) is followed by
-  the entry check, the tag compare and the hit logic. The first step would be to move the tag compare
-  against the still-encoded entry and its check in parallel, and the second to raise the SRAM clock
-  slightly earlier than the H registers' clock by a leaf delay on the tag macro's clock pin.
-* Scan connections at FF. These are flop-to-flop shift paths. A hold buffer on the scan net of each
-  short connection would add margin without touching a functional path, and stitching the chains with
-  a minimum distance between neighbours would remove the shortest connections.
+* Tag macro to the H registers and to the register bank's read-back. The macro's read is followed by the
+  entry check, the tag compare and the hit logic. The first step would be to compare the tag against the
+  still-encoded entry while its check runs, and to take the corrected compare only when the check
+  reports an error. The second would be to clock the tag macro slightly earlier than the H registers by a
+  leaf delay on its clock pin, since no path from the H stage into the tag macro is among the five worst.
+* Scan connections at FF. A hold buffer on the scan net of each short connection would add margin
+  without touching a functional path, and stitching the chains with a minimum distance between
+  neighbours would remove the shortest connections.
+
+The trial at 870 ps and the classes of path that it measured are in the record *Release 1.3*.
 
 Checks
 ------

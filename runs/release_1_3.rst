@@ -200,3 +200,97 @@ in parentheses.
      - 58,166
      - 81.08 to 52.43
      - hold 0.6 ps over its target
+
+Classes on the way
+------------------
+
+Worst setup slack of each class at SS in ps, on each routed layout after its ECO, with the router's
+extraction (``scripts/path_classes.tcl``). The fourth layout is the commit of the clean run; sign-off
+reads the worst internal path on it at +15.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Trial
+     - Second
+     - Third
+     - Fourth
+     - Change that acted on it
+   * - request inputs to registers
+     - +11.1
+     - +155.3
+     - +122.0
+     - +151.1
+     - mask after its register (second); cells on the path 8, 4, 5, 3
+   * - ``req_valid`` to registers
+     - +27.5
+     - +42.7
+     - +43.0
+     - +57.8
+     - hold mended after routing (second)
+   * - ``rsp_ready`` to registers
+     - +0.5
+     - +67.7
+     - +42.0
+     - +39.9
+     - hold mended after routing (second), event flags on the free clock (fourth)
+   * - tag macro to the H registers
+     - +21.8
+     - +18.3
+     - +27.9
+     - +12.1
+     - none; placement and sizing vary
+   * - H registers to the tag macro's write data
+     - +16.9
+     - +31.0
+     - +11.8
+     - +38.0
+     - none
+   * - H registers to the data tiles' macros
+     - +12.8
+     - +44.1
+     - +18.9
+     - +37.6
+     - none
+   * - BCH lanes to the write merge
+     - +41.8
+     - +63.0
+     - +38.9
+     - +56.9
+     - none
+   * - double error to the replay flag
+     - +21.4
+     - +43.6
+     - +26.4
+     - +34.6
+     - none
+   * - replay into the BCH path
+     - +11.8
+     - +83.7
+     - +102.3
+     - +81.2
+     - none
+   * - write merge to the macros
+     - +22.8
+     - +40.9
+     - +26.4
+     - +60.0
+     - none
+   * - root gate enable
+     - +408.9
+     - +390.6
+     - +415.7
+     - +428.8
+     - none
+   * - other gate enables
+     - +20.4
+     - +37.8
+     - +41.4
+     - +13.4
+     - gates' test enable ``scan_en`` (third) touches only their test pins
+
+No RTL change was made for the internal classes, because each kept at least 11.8 ps at 870 ps on every
+layout and sign-off read at least +15.0 ps; their variation from layout to layout comes from placement
+and sizing, and the remedies that would come next are in *Floorplan and power grid*, section Worst
+paths.
