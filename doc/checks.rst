@@ -690,11 +690,12 @@ Latest results
 --------------
 
 The project's checks of the clean-checkout ``make signoff`` of commit
-``832376a`` (release 1.2), started on 2026-12-21 at 12:07 UTC into an empty
-build folder, ran after its sign-off run from 13:16 to 13:49 (record
-*Release 1.2*). ``build/flow/final.v`` has the SHA-256 prefix
-``f9004055343d7302``, the netlist written from the final DEF
-``31348723a7d57466`` and the synthesized netlist ``ca17b5de8056bd89``.
+``c14dda0`` (release 1.3), started on 2026-12-21 at 19:06 UTC into an empty
+build folder, ran after its sign-off run of the 1.15 GHz grade, from 20:27
+to 20:59, beside the sign-off run of the 1.06 GHz grade (record *Release
+1.3*). ``build/flow/final.v`` has the SHA-256 prefix ``cf7611b6110b5dbc``,
+the netlist written from the final DEF ``3cfb95ca012c5787`` and the
+synthesized netlist ``811ba6c1ecc7cc0d``. Power is at 870 ps.
 
 .. list-table::
    :header-rows: 1
@@ -703,106 +704,71 @@ build folder, ran after its sign-off run from 13:16 to 13:49 (record
      - Netlist
      - Figures
      - Result
-   * - netlist figures
-     - ``f9004055``
-     - 10,164 of 10,237 flip-flops behind clock gates (99.29%, at least 99%
-       asked), 56,610 standard cells, 3.78% SLVT
+   * - netlist figures, leakage
+     - ``cf7611b6``; the threshold swap's report
+     - 10,161 of 10,236 flip-flops behind clock gates (99.27%, at least 99%
+       asked), 57,809 standard cells, 3.28% SLVT; leakage at TT 48.55 uW
+       (at most 65.7 uW asked), 72.08 uW before the swap
      - pass
    * - four-state
-     - RTL and ``31348723``
+     - RTL and ``3cfb95ca``
      - no unknown output in 11,044 (``basic``) and 20,365 (``core_reset``)
        cycles
      - pass
    * - macro-enables
-     - RTL and ``31348723``
+     - RTL and ``3cfb95ca``
      - three enables for every read alone and in the stream (mean 3.000 over
        512 reads), none unowned
      - pass
    * - power-ratios
-     - ``31348723``, layout parasitics, propagated clocks
-     - full load 22.18 mW (at most 22.73), idle 3.62% (at most 5.0%), quarter
-       load 33.49% (at most 35%), root open 5.34% (at most 10%)
+     - ``3cfb95ca``, layout parasitics, propagated clocks
+     - full load 23.76 mW (at most 24.04), idle 3.50% (at most 5.0%), quarter
+       load 33.15% (at most 35%), root open 5.01% (at most 10%)
      - pass
    * - shift-power
-     - ``31348723``, layout parasitics, propagated clocks
-     - 5.85 mW of standard cells and 1.68 mW of macro Liberty power at
-       100 MHz, no macro enabled; the 26,464 pins of the macros' output
-       cones held apart from the limit on unknown pins
+     - ``cf7611b6``, layout parasitics, propagated clocks
+     - 5.93 mW of standard cells and 1.68 mW of macro Liberty power at
+       100 MHz after a set-up that read every macro, no macro enabled, pins
+       unknown 0.000% of the window
      - pass
    * - power-breakdown
-     - ``31348723``, the power-ratios check's activity
+     - ``3cfb95ca``, the power-ratios check's activity
      - rows add up to the check's totals in all four phases
      - pass
    * - scan-shift
-     - ``f9004055``
-     - 16 chains, 10,237 flip-flops, longest 679, none outside a chain
+     - ``cf7611b6``
+     - 16 chains, 10,236 flip-flops, longest 677, none outside a chain
      - pass
    * - scan-capture
-     - ``f9004055`` against the synthesized netlist ``ca17b5de``
-     - 16 chains read, 10,237 flip-flops compared, 4,530 changed by the
-       capture, 24 spare flops capturing 0, 1,677 reference gates joined, no
-       unknown or wrong bit
+     - ``cf7611b6`` against the synthesized netlist ``811ba6c1``
+     - four patterns, 16 chains read and 10,236 flip-flops compared in each,
+       86 to 2,943 changed by the capture, no unknown or wrong bit; 1,690
+       gates follow their enables, none held open, 1,689 enables observed
+       (``clockgate$_1443`` never), 13 macro gates left out
      - pass
    * - capture-timing
      - final DEF and the sign-off parasitics
-     - least slack: crossings 4,559 ps (setup) and 4,895 ps (hold), resets
-       4,930 and 9,966 ps, ``scan_en`` 3,546 and 9,978 ps; the gate pins
-       that ``test_mode`` reaches: 1,697
+     - least slack: crossings 4,497 ps (setup) and 4,915 ps (hold), resets
+       4,985 and 9,966 ps, ``scan_en`` 3,842 and 9,993 ps; the gate pins
+       that ``test_mode`` reaches: 13
      - pass
-   * - proof-strobe, proof-stage-gates
+   * - proof-strobe, proof-stage-gates, proof-mbist-gate
      - RTL of each unit
      - the strobe enable with a term stuck at 1 and the five stage gates
-       held open each equivalent from reset; the mbist gate had no proof in
-       this run (see below)
+       held open each equivalent from reset; no register of mbist changes
+       while its gate is shut
      - pass
    * - equiv-final
-     - ``f9004055`` against the RTL through ``ca17b5de``
+     - ``cf7611b6`` against the RTL through ``811ba6c1``
      - both jobs equivalent
      - pass
    * - views, views-trial, views-case
-     - views of release 1.2
+     - views of release 1.3 at 870 ps
      - pin check; trial in both modes at three corners, every port within
-       +1.9 ps optimistic and 29.7 ps pessimistic of the layout; damaged
+       +2.7 ps optimistic and 35.1 ps pessimistic of the layout; damaged
        copies fail
      - pass
-   * - checks-cases, equiv-case, proof-strobe-case, proof-stage-gates-case
+   * - checks-cases, vt-swap-case, equiv-case, proof cases
      - damaged copies
      - each check failed on its bad input
      - pass
-
-``proof-mbist-gate`` and its bad input came after that run. They were run on
-the same RTL of mbist in the working tree on 2026-12-21 at 14:42 UTC: the
-proof passed in under a minute, and with ``~rst_n`` dropped from the enable
-the prover found a register that changes with the gate shut (exit 1).
-
-The functional set-up of ``shift-power`` also came after that run. On
-2026-12-21 from 16:50 UTC it was run on the same netlist (``31348723``) and
-parasitics as ``make shift-power CHECK_LAYOUT=1`` with ``LAYOUT_DEF`` and
-``POWER_SPEF`` set to the final DEF and SPEF of release 1.2, and its bad
-inputs by ``make checks-cases``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.2, macro outputs unknown
-     - With the set-up
-   * - standard-cell power in shift
-     - 5.85 mW
-     - 5.94 mW
-   * - macro Liberty power in shift
-     - 1.68 mW
-     - 1.68 mW
-   * - pins held to the unknown limit
-     - 223,449 (26,464 held apart)
-     - 249,913
-   * - unknown share of those pins
-     - 0.000%
-     - 0.000%
-   * - macros enabled in the window
-     - none of 13
-     - none of 13
-
-The result did not change with ``CHECK_SEED=3``. Without the set-up
-(``shift_power_unread.sv``) the pins were unknown 10.43% of the time and the
-check failed.

@@ -7,8 +7,8 @@ client applications processor: 8 ways, 64 sets and 64-byte lines of two
 DEC-TED BCH code for lines that BIST has found weak. It is built in ASAP7 as
 one flat level of about 50,000 instances and 13 SRAM macros, in two speed
 grades of one layout: 1.15 GHz (870 ps at SS, 0.63 V, 100 C), for which the
-layout is built, and 1.06 GHz (943 ps), which the same layout meets. What is visible at the ports and registers is
-specified in *Interface of the cache bank*. This document gives the
+layout is built, and 1.06 GHz (943 ps), which the same layout meets. What
+is visible at the ports and registers is specified in *Interface of the cache bank*. This document gives the
 organisation, the pipeline, clocking, floorplan and power grid, and the
 budgets that they are sized from.
 

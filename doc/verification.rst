@@ -78,7 +78,8 @@ read as follows:
 Testbench
 ---------
 
-``clk`` runs at the period given by ``+period_ns`` (0.943 ns by default), and
+``clk`` runs at the period given by ``+period_ns`` (0.943 ns by default, and
+0.870 ns in every run of the 1.15 GHz grade's sign-off), and
 ``ring_clk`` at ``+ring_period_ns`` (10 ns by default) with a phase offset of
 ``+ring_phase_ns`` (3.217 ns by default). The edges of both clocks are set
 from absolute times, so that neither drifts against the other. Requests are

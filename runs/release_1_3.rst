@@ -294,3 +294,50 @@ No RTL change was made for the internal classes, because each kept at least 11.8
 layout and sign-off read at least +15.0 ps; their variation from layout to layout comes from placement
 and sizing, and the remedies that would come next are in *Floorplan and power grid*, section Worst
 paths.
+
+Threshold swap
+--------------
+
+The reworked stage holds every path end to a floor in both modes: an end
+under the margin (40 ps of setup at SS, 11 ps of hold at FF) may not lose
+slack, and any other end must keep the margin. When an end falls under its
+floor, only cells of the running round go back, looked for first on the
+failing path's nets and clock paths, then on every net of a cell of the
+path, then in the fan-in of its end; the second step is needed because a
+side input can set the slew of a path pin. It reads the constraints after
+the parasitics, and its leakage pricing stops when the cells priced differ
+from those asked for (``make vt-swap-case`` stops on a report with one line
+damaged: ``56609 of 56610 cells priced at TT``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Stage
+     - Cells swapped
+     - Leakage at TT (uW)
+     - Setup SS, func (ps)
+     - Hold FF (ps)
+   * - release 1.2's routed database, 943 ps (copy)
+     - release 1.2's stage
+     - 4,835
+     - 65.72 to 50.36
+     - +19.2 to +19.9
+     - +7.8 to +7.8
+   * - the same
+     - reworked, hold floor 10 ps, two threads
+     - 6,014
+     - 65.72 to 41.31
+     - +19.23 to +19.66
+     - +7.80 to +7.82
+   * - fourth layout and clean run, 870 ps
+     - reworked, hold floor 11 ps
+     - 5,812
+     - 72.08 to 48.55
+     - +12.05 to +12.09
+     - +12.28 to +12.81
+
+The figures are the stage's own timing. At 870 ps the swap leaves more
+cells at low threshold voltage than at 943 ps, so the leakage after it is
+above the 41.31 uW of the copy, and below release 1.2's 65.7 uW before its
+swap, which is the target.

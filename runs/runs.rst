@@ -221,6 +221,62 @@ utilization counts cells, taps and SRAMs over the core.
      - 56.6%
      - *Release 1.2*
 
+   * - 16:29 (2026-12-21) trial of release 1.2's RTL at 870 ps, working tree
+     - synthesis at 870 ps, 46,560 cells; hold margin 12 ps ahead of routing
+     - GDS, sign-off's timing groups
+     - +2.1 (sign-off, SS)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 0 (router)
+     - not run
+     - 9,215
+     - 56.9%
+     - *Release 1.3*
+   * - 17:05 second layout of release 1.3, working tree
+     - mask after its register, hold mended after routing, 46,946 cells
+     - GDS, views and trial, whole sign-off (failed: workload period, port skew, port buffer), every project check
+     - +21.0 (sign-off, SS)
+     - 0
+     - +9.7 (sign-off, FF)
+     - 0 (router)
+     - 0 (router, deck)
+     - 9,145
+     - 56.8%
+     - *Release 1.3*
+   * - 18:05 third layout of release 1.3, clone of the working tree
+     - input registers' hold uncertainty, gates' test enable ``scan_en``, reworked threshold swap
+     - GDS, sign-off's timing groups
+     - +20.9 (sign-off, SS)
+     - 0
+     - +10.6 (sign-off, FF)
+     - 0 (router)
+     - not run
+     - 9,204
+     - 56.9%
+     - *Release 1.3*
+   * - 18:30 fourth layout of release 1.3, clone of ``fc36267``
+     - event flags on the free clock, swap's hold floor 11 ps
+     - GDS, sign-off's timing and clock groups; final DEF the same as the clean run's
+     - +15.0 (sign-off, SS)
+     - 0
+     - +12.7 (sign-off, FF)
+     - 0 (router)
+     - not run
+     - 9,205
+     - 56.9%
+     - *Release 1.3*
+   * - 19:06 clean-checkout ``make signoff`` of ``c14dda0``, release 1.3
+     - synthesis at 870 ps, 46,748 cells
+     - GDS, views, whole sign-off of the 1.15 GHz grade (SIGNOFF PASS, record written), the 1.06 GHz grade, every project check, pictures; then ``--release``
+     - +15.0 (sign-off, SS)
+     - 0
+     - +12.7 (sign-off, FF)
+     - 0 (router)
+     - 0 (router); sign-off deck passes on 101 of 504 windows
+     - 9,205
+     - 56.9%
+     - *Release 1.3*
+
 (1) The placer reported a design area of 25,989 um2 and 56% for this run.
 The cell area is that figure less the 13 SRAMs (16,942 um2) and the 5,913
 taps (172 um2). The 05:57 run kept only its utilization.
