@@ -346,9 +346,9 @@ doc/ir_vdd.png doc/ir_vss.png: $(SIGNOFF_DIR)/report.json $(PICTURE_DEF) $(PICTU
 		$(PICTURE_DEF) $@,$(PICTURE_LOGS)/ir_$(IR_NET).log)
 
 # every level from a clean checkout to GDS, the views, the sign-off runs of both grades on the one layout and
-# the project's checks; SIGNOFF_FLAGS applies to the 1.15 GHz grade (--release for the release bars, --record
-# to write its figures to runs/signoff.csv). The 1.06 GHz grade's run goes beside the project's checks, which
-# read the first run's parasitics.
+# the project's checks; SIGNOFF_FLAGS applies to both runs (--record writes each grade's figures to
+# runs/signoff.csv, whose row for a grade must come from the same layout before its record check can pass).
+# The 1.06 GHz grade's run goes beside the project's checks, which read the first run's parasitics.
 .PHONY: signoff own-checks
 SIGNOFF_FLAGS ?=
 SLOWER_LOG := build/signoff/llc_bank.log
@@ -356,7 +356,7 @@ signoff: layout
 	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	@mkdir -p $(dir $(SLOWER_LOG))
-	signoff run $(SLOWER_CONFIG) -j $(THREADS) > $(SLOWER_LOG) 2>&1 & slower=$$!; \
+	signoff run $(SLOWER_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(SLOWER_LOG) 2>&1 & slower=$$!; \
 		$(MAKE) own-checks; checks=$$?; \
 		wait $$slower; slower_status=$$?; \
 		cat $(SLOWER_LOG); echo "own checks: exit $$checks, $(SLOWER_CONFIG): exit $$slower_status"; \
