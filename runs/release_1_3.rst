@@ -341,3 +341,42 @@ The figures are the stage's own timing. At 870 ps the swap leaves more
 cells at low threshold voltage than at 943 ps, so the leakage after it is
 above the 41.31 uW of the copy, and below release 1.2's 65.7 uW before its
 swap, which is the target.
+
+Clean-checkout run
+------------------
+
+One ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in a fresh clone of
+``c14dda0`` into an empty build folder under ``/var/cache``, with nothing
+pulled in, from 19:06:29. A first clone of ``fc36267`` started at 19:01 was
+stopped in its synthesis, because that commit lacked the capture check that
+the gates' new test enable needs.
+
+* Layout and GDS from 19:06 to 19:25. The final DEF is the fourth layout's
+  byte for byte (SHA-256 prefix ``324821ded1ba3333``). Placement read
+  +46.9 ps, global routing left no overflow, detailed routing no violation,
+  and the ECO added 1,076 cells for hold.
+* Views and their pin check until 19:25.
+* Sign-off of the 1.15 GHz grade, 19:25 to 20:27: ``SIGNOFF PASS
+  llc_bank_1150: 28 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults, record``, 30 figures written to ``runs/signoff.csv``.
+* The project's checks, 20:27 to 20:59: every check passed, and every bad
+  input failed as it must (*Project checks*, section Latest results).
+* Sign-off of the 1.06 GHz grade, beside the checks, 20:27 to 21:32:
+  ``SIGNOFF FAIL llc_bank (not signed off): 28 passed; failed: record``.
+
+The 1.06 GHz grade's record check compared its figures with the row that
+``runs/signoff.csv`` held for ``llc_bank``, which release 1.2's layout had
+written::
+
+    fail max_delays_ns: 1.813, recorded as 0.943 (within 0.0189)
+    fail setup_slack_ns: 0.087954, recorded as 0.024204 (within 0.0189)
+
+``make signoff`` passed ``--record`` to the first grade's run only, so the
+second grade's row could not follow the new layout. ``make signoff`` now
+passes ``SIGNOFF_FLAGS`` to both runs. Every other check of the 1.06 GHz
+grade passed on the layout: setup at SS +88.0 ps at 943 ps, hold at FF
++12.7 ps, IR drop 2.09% at its workload's 92.40 mW. The whole run must be made again from a clone of the fixed commit.
+
+The layout picture, the supply grid picture and the IR maps were drawn in
+the same clone after the run stopped, from its final DEF and the 1.15 GHz
+grade's sign-off run, with ``make picture grid-picture ir-maps``.

@@ -267,7 +267,7 @@ utilization counts cells, taps and SRAMs over the core.
      - *Release 1.3*
    * - 19:06 clean-checkout ``make signoff`` of ``c14dda0``, release 1.3
      - synthesis at 870 ps, 46,748 cells
-     - GDS, views, whole sign-off of the 1.15 GHz grade (SIGNOFF PASS, record written), the 1.06 GHz grade, every project check, pictures; then ``--release``
+     - GDS, views, whole sign-off of the 1.15 GHz grade (SIGNOFF PASS, record written), every project check, the 1.06 GHz grade (28 passed, record failed)
      - +15.0 (sign-off, SS)
      - 0
      - +12.7 (sign-off, FF)

@@ -29,6 +29,36 @@ llc_bank,setup_slack_ns,0.024204
 llc_bank,synth_cells,46472
 llc_bank,timed_endpoints,45279
 llc_bank,wire_length_um,861844
+llc_bank_1150,bench_bch_lanes,2
+llc_bank_1150,bench_clean_read_latency_cycles,7
+llc_bank_1150,bench_clean_stream_cycles,2054
+llc_bank_1150,bench_clean_stream_sectors,2048
+llc_bank_1150,bench_flagged_stream_cycles,2059
+llc_bank_1150,bench_flagged_stream_sectors,1024
+llc_bank_1150,bench_full_load_end_ns,6142.2
+llc_bank_1150,bench_full_load_start_ns,4397.9
+llc_bank_1150,bench_idle_end_ns,9643.1
+llc_bank_1150,bench_idle_start_ns,7903.1
+llc_bank_1150,bench_quarter_load_end_ns,7882.2
+llc_bank_1150,bench_quarter_load_start_ns,6142.2
+llc_bank_1150,bench_rmw_end_ns,8048.4
+llc_bank_1150,bench_rmw_start_ns,4397.9
+llc_bank_1150,bench_same_set_fill_cycles_per_request,2.03
+llc_bank_1150,cell_area_um2,9204.76
+llc_bank_1150,clean_cycles_per_sector,1.00293
+llc_bank_1150,core_area_um2,46255.6
+llc_bank_1150,die_area_um2,48138
+llc_bank_1150,excepted_endpoints,324
+llc_bank_1150,exceptions,10
+llc_bank_1150,flagged_rate_against_lanes,1.00537
+llc_bank_1150,hold_slack_ns,0.012695
+llc_bank_1150,max_delays_ns,0.87
+llc_bank_1150,period_ns,0.87
+llc_bank_1150,power_mw,99.7106
+llc_bank_1150,setup_slack_ns,0.014954
+llc_bank_1150,synth_cells,46735
+llc_bank_1150,timed_endpoints,45275
+llc_bank_1150,wire_length_um,850712
 llc_bank_base,bench_bch_lanes,2
 llc_bank_base,bench_clean_read_latency_cycles,7
 llc_bank_base,bench_clean_stream_cycles,2054
