@@ -380,3 +380,9 @@ grade passed on the layout: setup at SS +88.0 ps at 943 ps, hold at FF
 The layout picture, the supply grid picture and the IR maps were drawn in
 the same clone after the run stopped, from its final DEF and the 1.15 GHz
 grade's sign-off run, with ``make picture grid-picture ir-maps``.
+
+In the same clone, ``signoff run signoff/llc_bank_1150.toml --release -j 8``
+ran on the same layout from 21:32 to 22:33 and ended ``SIGNOFF PASS
+llc_bank_1150: 29 passed``, release true, nothing open, record 32 of 32
+against the row that the clean run had written. It does not replace the run
+that the fixed commit needs.
