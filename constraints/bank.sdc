@@ -79,7 +79,8 @@ set_output_delay {*}$ring_setup -max $test_port_delay [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_hold -min 0 [get_ports {scan_out[15]}]
 
 # resets
-# rst_n and ring_rst_n are asynchronous and feed only the reset_sync flops, so they get a bound instead of a clocked budget
+# rst_n and ring_rst_n are asynchronous and feed only the first flops of reset_sync (rst_n on clk, ring_rst_n on
+# ring_clk and on clk in the register crossing), so they get a bound instead of a clocked budget
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

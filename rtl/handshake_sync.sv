@@ -4,10 +4,9 @@ module handshake_sync (
   input  logic source_rst_n,
   input  logic source_pin_rst_n,
   input  logic source_start,
-  input  logic source_cancel,
   output logic source_idle,
   output logic source_done,
-  output logic source_peer_ready,
+  output logic source_refused,
 
   // serving side
   input  logic destination_clk,
@@ -28,15 +27,17 @@ module handshake_sync (
   logic   source_ready;
   logic   acknowledge;
   logic   acknowledge_seen;
-  logic   acknowledge_rise;
-  logic   acknowledge_fall;
+  logic   refused;
+  logic   serving;
+  logic   answer_served;
+  logic   answer_refused;
   serve_t serve_state;
 
-  // request level, held until the acknowledge is seen or the access is given up
+  // request level, held until the acknowledge is seen
   always_ff @(posedge source_clk) begin
     if (!source_rst_n) begin
       request <= 1'b0;
-    end else if (source_start | source_done | source_cancel) begin
+    end else if (source_start | source_done) begin
       request <= source_start;
     end
   end
@@ -48,40 +49,35 @@ module handshake_sync (
     .q     (acknowledge_seen)
   );
 
-  // the serving side is out of reset
-  sync_2ff u_peer_sync (
-    .clk   (source_clk),
-    .rst_n (source_rst_n),
-    .d     (destination_rst_n),
-    .q     (source_peer_ready)
-  );
-
   assign source_done = request & acknowledge_seen;
   assign source_idle = ~request & ~acknowledge_seen;
-
-  sync_2ff u_request_sync (
-    .clk   (destination_clk),
-    .rst_n (destination_rst_n),
-    .d     (request),
-    .q     (request_synced)
-  );
+  assign source_refused = refused;
 
   // The request register is unknown until the requesting side's clock has
   // taken its reset, so the serving side follows the reset pin itself and
   // ignores the request until that side has left reset.
-  sync_2ff u_source_sync (
+  reset_sync u_source_sync (
+    .clk      (destination_clk),
+    .rst_n_in (source_pin_rst_n),
+    .rst_n_out(source_ready)
+  );
+
+  sync_2ff u_request_sync (
     .clk   (destination_clk),
-    .rst_n (destination_rst_n),
-    .d     (source_pin_rst_n),
-    .q     (source_ready)
+    .rst_n (source_ready),
+    .d     (request),
+    .q     (request_synced)
   );
 
   assign request_seen = request_synced & source_ready;
 
-  // a request withdrawn while it is served leaves the service to finish without
-  // an acknowledge, so that a later request never takes its acknowledge.
+  // The serving side's reset ends a service but not the handshake. Every request
+  // gets exactly one answer from this side, so that an access served before a
+  // reset is never served again and one that meets the reset is refused.
+  assign serving = destination_rst_n;
+
   always_ff @(posedge destination_clk) begin
-    if (!destination_rst_n) begin
+    if (!serving) begin
       serve_state <= SERVE_IDLE;
     end else begin
       case (serve_state)
@@ -106,17 +102,26 @@ module handshake_sync (
     end
   end
 
-  assign acknowledge_rise = destination_finish & (serve_state == SERVE_BUSY) & request_seen;
-  assign acknowledge_fall = acknowledge & ~request_seen;
+  assign answer_served = serving & destination_finish & (serve_state == SERVE_BUSY) & request_seen;
+  assign answer_refused = ~serving & request_seen & ~acknowledge;
 
+  // a request withdrawn while it is served leaves the service to finish without
+  // an acknowledge, so that a later request never takes its acknowledge.
   always_ff @(posedge destination_clk) begin
-    if (!destination_rst_n) begin
+    if (!request_seen) begin
       acknowledge <= 1'b0;
-    end else if (acknowledge_rise | acknowledge_fall) begin
-      acknowledge <= acknowledge_rise;
+    end else if (answer_served | answer_refused) begin
+      acknowledge <= 1'b1;
     end
   end
 
-  assign destination_start = (serve_state == SERVE_IDLE) & ~acknowledge & request_seen;
+  // held with the acknowledge
+  always_ff @(posedge destination_clk) begin
+    if (answer_served | answer_refused) begin
+      refused <= answer_refused;
+    end
+  end
+
+  assign destination_start = serving & (serve_state == SERVE_IDLE) & ~acknowledge & request_seen;
 
 endmodule

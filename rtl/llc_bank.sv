@@ -217,10 +217,9 @@ module llc_bank
 
   // ring crossing
   logic                access_start;
-  logic                access_cancel;
   logic                access_idle;
   logic                access_done;
-  logic                core_ready;
+  logic                access_refused;
   logic                access_write;
   logic [7:0]          access_address;
   logic [31:0]         access_write_data;
@@ -230,18 +229,14 @@ module llc_bank
   logic                serve_finish;
 
   // resets, on the free-running clocks
-  reset_sync u_core_reset (
+  // a copy of the core reset masks only req_ready and rsp_valid, so that the heavily
+  // loaded core reset stays off the port paths.
+  reset_sync #(
+    .COPIES(2)
+  ) u_core_reset (
     .clk      (clk),
     .rst_n_in (rst_n),
-    .rst_n_out(core_rst_n)
-  );
-
-  // a copy of the core synchronizer masks only req_ready and rsp_valid, so that the
-  // heavily loaded core reset stays off the port paths.
-  reset_sync u_port_reset (
-    .clk      (clk),
-    .rst_n_in (rst_n),
-    .rst_n_out(port_rst_n)
+    .rst_n_out({port_rst_n, core_rst_n})
   );
 
   reset_sync u_ring_reset (
@@ -734,10 +729,9 @@ module llc_bank
     .source_rst_n      (ring_sync_rst_n),
     .source_pin_rst_n  (ring_rst_n),
     .source_start      (access_start),
-    .source_cancel     (access_cancel),
     .source_idle       (access_idle),
     .source_done       (access_done),
-    .source_peer_ready (core_ready),
+    .source_refused    (access_refused),
     .destination_clk   (clk),
     .destination_rst_n (core_rst_n),
     .destination_start (serve_start),
@@ -752,10 +746,9 @@ module llc_bank
     .ring_out_valid   (ring_out_valid),
     .ring_out_data    (ring_out_data),
     .access_start     (access_start),
-    .access_cancel    (access_cancel),
     .access_idle      (access_idle),
     .access_done      (access_done),
-    .core_ready       (core_ready),
+    .access_refused   (access_refused),
     .access_write     (access_write),
     .access_address   (access_address),
     .access_write_data(access_write_data),

@@ -10,10 +10,9 @@ module ring_node (
 
   // register access towards the core, through handshake_sync
   output logic        access_start,
-  output logic        access_cancel,
   input  logic        access_idle,
   input  logic        access_done,
-  input  logic        core_ready,
+  input  logic        access_refused,
   output logic        access_write,
   output logic [7:0]  access_address,
   output logic [31:0] access_write_data,
@@ -50,7 +49,7 @@ module ring_node (
   logic        address_valid;
   logic        take_load;
   logic        frame_complete;
-  logic        local_error;
+  logic        error_result;
   logic        core_result;
   logic        result_load;
   logic        reply_start;
@@ -120,10 +119,10 @@ module ring_node (
 
   // frame_data holds the write data while the request is up, then the read data
   assign address_valid = frame_address[15:8] == 8'd0;
-  assign local_error = ((state == STATE_START) & (~core_ready | ~address_valid))
-                     | access_cancel;
-  assign core_result = (state == STATE_WAIT) & access_done;
-  assign result_load = local_error | core_result;
+  assign error_result = ((state == STATE_START) & ~address_valid)
+                     | ((state == STATE_WAIT) & access_done & access_refused);
+  assign core_result = (state == STATE_WAIT) & access_done & ~access_refused;
+  assign result_load = error_result | core_result;
 
   always_ff @(posedge clk) begin
     if (take_load & (position == 2'd2)) begin
@@ -148,8 +147,7 @@ module ring_node (
   end
 
   // access towards the core
-  assign access_start = (state == STATE_START) & core_ready & address_valid & access_idle;
-  assign access_cancel = (state == STATE_WAIT) & ~access_done & ~core_ready;
+  assign access_start = (state == STATE_START) & address_valid & access_idle;
   assign access_write = frame_write;
   assign access_address = frame_address[7:0];
   assign access_write_data = frame_data;
@@ -168,7 +166,7 @@ module ring_node (
           end
         end
         STATE_START: begin
-          if (local_error) begin
+          if (error_result) begin
             state <= STATE_READY;
           end else if (access_start) begin
             state <= STATE_WAIT;

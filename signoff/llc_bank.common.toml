@@ -51,11 +51,6 @@ from = ["rst_n", "ring_rst_n"]
 reason = "outside reset pins, taken through two-stage synchronizers"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset.rst_n_out"]
-reason = "the core's synchronized reset tells the ring node that the core is in reset, through a two-stage synchronizer"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_access_sync.request", "u_access_sync.acknowledge"]
 reason = "four-phase register access handshake, each level through a two-stage synchronizer"
@@ -68,7 +63,7 @@ reason = "held by the ring node while the access request is high, taken when the
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bank_regs.access_read_data", "u_bank_regs.access_error"]
+from = ["u_bank_regs.access_read_data", "u_bank_regs.access_error", "u_access_sync.refused"]
 to = ["u_ring_node.frame_data", "u_ring_node.reply_error"]
 reason = "held by the core while the acknowledge is high, taken when the synchronized acknowledge rises"
 
