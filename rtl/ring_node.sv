@@ -49,8 +49,9 @@ module ring_node (
   logic        address_valid;
   logic        take_load;
   logic        frame_complete;
-  logic        error_result;
+  logic        local_error;
   logic        core_result;
+  logic        result_valid;
   logic        result_load;
   logic        reply_start;
   logic        reply_load;
@@ -119,16 +120,16 @@ module ring_node (
 
   // frame_data holds the write data while the request is up, then the read data
   assign address_valid = frame_address[15:8] == 8'd0;
-  assign error_result = ((state == STATE_START) & ~address_valid)
-                     | ((state == STATE_WAIT) & access_done & access_refused);
-  assign core_result = (state == STATE_WAIT) & access_done & ~access_refused;
-  assign result_load = error_result | core_result;
+  assign local_error = (state == STATE_START) & ~address_valid;
+  assign core_result = (state == STATE_WAIT) & access_done;
+  assign result_load = local_error | core_result;
+  assign result_valid = core_result & ~access_refused;
 
   always_ff @(posedge clk) begin
     if (take_load & (position == 2'd2)) begin
       frame_data[31:16] <= ring_in_data;
     end else if (result_load & ~frame_write) begin
-      frame_data[31:16] <= core_result ? access_read_data[31:16] : 16'd0;
+      frame_data[31:16] <= result_valid ? access_read_data[31:16] : 16'd0;
     end
   end
 
@@ -136,13 +137,13 @@ module ring_node (
     if (take_load & (position == 2'd3)) begin
       frame_data[15:0] <= ring_in_data;
     end else if (result_load & ~frame_write) begin
-      frame_data[15:0] <= core_result ? access_read_data[15:0] : 16'd0;
+      frame_data[15:0] <= result_valid ? access_read_data[15:0] : 16'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (result_load) begin
-      reply_error <= core_result ? access_error : 1'b1;
+      reply_error <= result_valid ? access_error : 1'b1;
     end
   end
 
@@ -166,7 +167,7 @@ module ring_node (
           end
         end
         STATE_START: begin
-          if (error_result) begin
+          if (local_error) begin
             state <= STATE_READY;
           end else if (access_start) begin
             state <= STATE_WAIT;
