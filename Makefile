@@ -123,6 +123,7 @@ figures: $(FLOW_DIR)/4_place.v
 unit:
 	bash tests/unit/run_ecc.sh
 	bash tests/unit/run_bank_regs.sh build/unit/bank_regs
+	SIM_THREADS=$(THREADS) bash tests/unit/run_reset.sh build/unit/reset
 
 ci: function unit place check check-case equiv early figures
 
