@@ -438,3 +438,47 @@ of release 1.2's RTL at 870 ps (record *Release 1.3*) gave DR-41 to DR-43.
      - moderate
      - The grade's design description runs every testbench run at 870 ps.
      - sign-off's power and IR drop at the 1.15 GHz grade
+
+Core reset at the ports
+-----------------------
+
+Cases worked through the core reset of release 1.3 at the register ring and
+the request ports gave DR-44 to DR-46. Each is fixed in the RTL of release
+1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-44
+     - A six-cycle core reset that ends 1.5 ns before R0 of a write of 9 to
+       MAP_SET: the ring node raises the request on a delayed copy of the
+       core's reset level, the core performs the write, and the node then
+       sees the level, drops the request and sends an error reply, leaving
+       MAP_SET at 9.
+     - moderate
+     - The core side of the crossing answers every request exactly once,
+       also while the core is in reset (refused, error reply), and keeps its
+       acknowledge through the reset. The ring node never drops a request.
+     - reset testbench, ``write_sweep``
+   * - DR-45
+     - A core reset of 4 cycles that starts 22 cycles after C1 of a read:
+       after the reset the core serves the still raised request again and
+       rewrites the held read data less than one ``clk`` cycle before the
+       ``ring_clk`` edge that takes it.
+     - moderate
+     - As DR-44: an access answered before the reset is not served again.
+     - reset testbench, ``read_sweep`` and the held data watch
+   * - DR-46
+     - ``rst_n`` falls near a ``clk`` edge, and the core's synchronizer
+       takes it one edge before the port mask's own synchronizer, so
+       ``req_ready`` is high for one edge while the core is in reset and a
+       request is transferred and lost.
+     - minor
+     - One first stage feeds the core reset and the port mask.
+     - reset testbench, ``port_reset``

@@ -275,9 +275,8 @@ clock running.
 At power-on both clocks must run and both resets must be low, each for at
 least four cycles of its clock after the clock has started, with
 ``scan_en`` and ``test_mode`` low. The two resets can be released in either
-order. While the core is in reset, the ring node answers a frame for the
-bank with an error reply, and the core takes no register access until it has
-seen ``ring_rst_n`` high. The project's checks release the core first in the
+order. While the core is in reset, a frame for the bank gets an error reply,
+and the core takes no register access until it has seen ``ring_rst_n`` high. The project's checks release the core first in the
 four-state run and the ring first in the macro-enable run (see *Project
 checks*).
 
@@ -477,9 +476,9 @@ error reply means that BIST was refused, which also sets BIST_REFUSED. When
 STATUS.LOST is set, the controller reads LOST_LOW and LOST_HIGH, deals with
 the lost sets, clears the marks and asks again.
 
-The error counters are read at any time and cleared by a write. A read
-during traffic sees the state of the bank at some point between two
-requests, and which point is free.
+The error counters are read at any time and cleared by a write. Which state
+of the bank a read during traffic sees is specified in *Interface of the
+cache bank* (section Order).
 
 .. list-table::
    :header-rows: 1

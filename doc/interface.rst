@@ -360,7 +360,11 @@ the BCH decoder, whatever their spacing. The only effect of such meetings is
 on timing: the bank withholds ``req_ready`` or holds requests back, and
 responses can come later than in the uncontended case. Reads of the register
 ring see the state of the bank at some point between two requests; which point
-is free.
+is free. The point lies after every request whose response was transferred
+before the last word of the frame, and before every request transferred after
+the answer (Reply time). TAG_UE_COUNT can lag behind that point, because the
+entries that lookups retire are counted one a cycle, from the edge after the
+lookup.
 
 Throughput
 ----------
@@ -385,7 +389,8 @@ Throughput
      - one every two cycles, because each lookup writes the corrected row
 
 ``req_ready`` is low while the core is in reset, while BIST runs, and when the
-response queue could not take one more response.
+response queue could not take one more response, so that at most nine
+transferred requests are without a transferred response.
 
 Resets
 ------
@@ -401,16 +406,23 @@ then runs BIST.
 ``req_ready`` and ``rsp_valid`` are low from the second ``clk`` edge after
 ``rst_n`` falls until BIST ends; a response that was offered is withdrawn.
 The ring keeps passing frames. A frame addressed to this bank gets an error
-reply while the core is in reset, and a frame that is being served when a
-core reset arrives gets a reply whose outcome (performed, or error) is free.
+reply while the core is in reset. A frame that is being served when a core
+reset arrives gets a performed reply if the core answered it before the
+reset, and an error reply otherwise. An error reply means that the access
+was not performed, and a cut BIST_START is replaced by the BIST after the
+reset.
 During BIST the registers answer as usual, apart from FLAG_MAP and ENTRY (see
 Register ring).
 
 A ring reset clears the ring node alone. ``ring_out_valid`` is low and input
 words are ignored from the second ``ring_clk`` edge after ``ring_rst_n`` falls
 until the second edge after it rises. Request traffic is not affected, and the
-registers keep their values because they live in the core domain. A frame can
-start at the third ``ring_clk`` edge after ``ring_rst_n`` rises.
+registers keep their values because they live in the core domain. A register
+access whose request frame was complete before ``ring_rst_n`` fell gets no
+reply, unless its reply started to leave before the second ``ring_clk`` edge
+after the fall. It is performed when the fall comes after C2 of Reply time,
+and can be lost when the fall comes earlier. A frame can start at the third
+``ring_clk`` edge after ``ring_rst_n`` rises.
 
 BIST
 ----
@@ -520,14 +532,16 @@ with ``ring_out_valid`` high from that edge.
    * - Access
      - Answer
      - Holds when
-   * - any register, except a write of CONTROL with BIST_START set
+   * - any register or unknown address, except a write of CONTROL with
+       BIST_START set
      - C5
      - address bits [15:8] are zero, both domains are out of reset and no
        BIST runs, whatever the request traffic
    * - read of FLAG_MAP or ENTRY
      - C7
      - as above, and no request is outstanding and none has been
-       transferred on either port in the last 16 ``clk`` cycles
+       transferred on either port from 16 ``clk`` cycles before C1 until
+       the answer
 
 A read of FLAG_MAP or ENTRY on a busy bank waits for the tag port, for a time
 that is not specified. The edge counts take each crossing as two edges of the
@@ -540,8 +554,9 @@ faster than ``clk``, because the next request can only follow the reply.
 Registers
 ~~~~~~~~~
 
-All registers are 32 bits and live in the core domain. Counters saturate at
-65535 and are cleared by a write of any value.
+All registers are 32 bits and live in the core domain. Bits that the table
+does not name read 0, and writes ignore them. Counters saturate at 65535 and
+are cleared by a write of any value.
 
 .. list-table::
    :header-rows: 1

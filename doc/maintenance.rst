@@ -283,9 +283,9 @@ happens to all four.
      - dropped
 
 A frame ends at the first idle input cycle. A taken request whose upper
-address byte is not zero, or that arrives while the core is in reset, gets an
-error reply without reaching the core. Any other taken request is passed to
-the core. When the result is held, the reply starts at the first edge where
+address byte is not zero gets an error reply without reaching the core. Any
+other taken request is passed to the core, whose side of the crossing answers
+it, also while the core is in reset. When the result is held, the reply starts at the first edge where
 the input is idle, so its first word leaves after an idle input cycle, and its
 four words leave in consecutive cycles. The reply carries the request's
 address word, and the write data for a write.
@@ -296,7 +296,9 @@ Clock-domain crossing
 The crossing is a four-phase handshake. The ring node raises the request and
 holds the access stable until the acknowledge has been seen. The core captures
 the access, serves it, holds the reply and raises the acknowledge, and lowers
-it when it sees the request low.
+it when it sees the request low. The core side of the crossing answers every
+request exactly once, and the ring node never withdraws a request before that
+answer.
 
 .. list-table::
    :header-rows: 1
@@ -313,15 +315,16 @@ it when it sees the request low.
      - ``clk``
      - ``ring_clk``
      - synchronized by ``sync_2ff``
-   * - core reset level (core ready)
+   * - ring reset level (``ring_rst_n`` pin)
+     - pin
      - ``clk``
-     - ``ring_clk``
-     - synchronized by ``sync_2ff``
+     - synchronized by ``reset_sync``, and while it reads low the core takes
+       no access
    * - write flag, address, write data
      - ``ring_clk``
      - ``clk``
      - held data, loaded when the synchronized request rises
-   * - read data, error bit
+   * - read data, error bit, refused bit
      - ``clk``
      - ``ring_clk``
      - held data, loaded when the synchronized acknowledge is seen
@@ -330,11 +333,17 @@ The handshake survives a reset of either side alone. When the ring side is
 reset while the core serves, the request falls. The core finishes the service
 without raising the acknowledge, and the next request is served only then, so
 an old acknowledge is never taken for a new request. A ring BIST request that
-is cut this way still runs. When the core is reset while a request is up, the
-core serves the request again after its reset, or the ring node sees the core
-reset level, drops the request and sends an error reply. The second case
-covers a long core reset, in which nothing would otherwise answer. A new
-request waits until the acknowledge is low.
+is cut this way still runs.
+
+A core reset ends a service but not the handshake, whose core side keeps its
+acknowledge and the held reply through the reset. A request that the core
+answered before its reset gets that answer, and is not served again. A
+request that is up while the core is in reset, or whose service the reset
+cuts, is answered with the refused bit set, and the ring node sends an error
+reply. A refused access was not performed: a register write is performed at
+the edge of its answer, and the reset wins at that edge. A BIST_START cut this
+way is replaced by the BIST that follows every core reset. A new request waits
+until the acknowledge is low.
 
 Resets
 ------
@@ -354,9 +363,9 @@ after the input rises.
    * - core
      - ``bank_regs`` and ``mbist`` reset, and BIST starts in its hold phase
        without a scan
-     - A frame for the bank gets an error reply from the ring node once the
-       node sees the core reset. A frame being served gets a performed or an
-       error reply.
+     - A frame for the bank gets an error reply while the core is in reset.
+       A frame being served gets a performed reply if the core answered
+       before the reset, and an error reply otherwise.
    * - ring
      - ``ring_node`` and the ring side of ``handshake_sync`` reset
      - ``ring_out_valid`` is low from the second edge after the fall, because

@@ -102,10 +102,12 @@ runs up to two jobs at a time and reacts to every status as follows:
 The controller pairs each response with its oldest outstanding request, so a
 response out of order shows up as wrong data or an unexpected status.
 
-The model leaves out CORRECTED (the bank answers OK), byte masks, BIST and
-all timing. With two lines the victim is never chosen between two enabled
-ways that both hold a line. A run with three lines did not finish within five
-minutes.
+The model leaves out CORRECTED (the bank answers OK), byte masks, BIST, all
+timing and the pseudo-LRU walk. Its victim is the pseudo-LRU way if that way
+is enabled and otherwise the lowest-numbered enabled way, which with two ways
+is the way that the walk takes. With two lines the victim is never chosen
+between two enabled ways that both hold a line. A run with three lines did not
+finish within five minutes.
 
 Pipeline model
 --------------
@@ -191,6 +193,9 @@ The model leaves out the following:
   covers these), single errors, BCH slots, more than one replay, register
   reads, and full-mask WRITEs (a FILL stands for a write without a read).
 * BIST itself. Its scan takes one tag port cycle and a run clears the set.
+* the pseudo-LRU walk. The victim is the pseudo-LRU way if that way is enabled
+  and otherwise the lowest-numbered enabled way, which with two ways is the
+  way that the walk takes.
 
 Rules the models settled
 ------------------------
@@ -206,8 +211,10 @@ Lookup:
 * A FILL of a present line writes into that line's way and sets the sector's
   valid bit, leaving the other sector and dirty as they are. Only a FILL of an
   absent line allocates (case O3).
-* Allocation takes the lowest-numbered invalid enabled way, then the
-  pseudo-LRU way if it is enabled, then the lowest-numbered enabled way.
+* Allocation takes the lowest-numbered invalid enabled way, and otherwise
+  the way found by the pseudo-LRU walk, which takes the other side of any bit
+  whose side has no enabled way (*Interface of the cache bank*, section
+  Pseudo-LRU).
 * READ, WRITE and FILL update the pseudo-LRU bits for the way they use, and
   EVICT leaves them.
 * In the ordering model an uncorrectable entry is retired by a lookup that

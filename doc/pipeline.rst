@@ -457,11 +457,11 @@ macro command, because the root gate follows it through ``root_enable``.
 Resets
 ------
 
-The core reset goes through ``u_core_reset`` for the whole core and through a
-second synchronizer, ``u_port_reset``, that only masks ``req_ready`` and
-``rsp_valid``. Both ports are therefore low from the second edge after
-``rst_n`` falls, while the heavily loaded core reset stays off the port
-paths. The ring reset goes through ``u_ring_reset`` to ``ring_node`` and the
+The core reset goes through ``u_core_reset``, whose one first stage feeds two
+second-stage copies: one for the whole core, and one that only masks
+``req_ready`` and ``rsp_valid``. Both copies take a fall of ``rst_n`` at the
+same edge, so the ports are low from the edge at which the core enters reset,
+while the heavily loaded core reset stays off the port paths. The ring reset goes through ``u_ring_reset`` to ``ring_node`` and the
 ring side of ``u_access_sync``.
 
 Added modules

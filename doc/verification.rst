@@ -293,6 +293,49 @@ Figures
      - edges from the first to the last response of 32 FILLs that allocate in
        one set, divided by 31
 
+Reset testbench
+---------------
+
+``tb/llc_bank_reset_tb.sv`` is a second testbench of the bank, beside the
+main one, for the register crossing and the port mask across a core reset.
+``make unit`` runs it (``tests/unit/run_reset.sh``), and ``+test=NAME`` picks
+one of its three tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Stimulus
+     - Checks
+   * - ``write_sweep``
+     - MAP_SET holds 5, then a write of 9 meets a core reset of 4 to 20
+       ``clk`` cycles that starts at every ``clk`` position from 10 ns before
+       R0 to 60 ns after it, with R0 at two phases of ``clk``
+     - an error reply leaves MAP_SET at 0, and a performed reply leaves 9, or
+       0 where the register held 9 before the reset cleared it
+   * - ``read_sweep``
+     - the same sweep with a read of MAP_SET
+     - a performed reply carries 5 or 0
+   * - ``port_reset``
+     - reads offered every cycle with ``rsp_ready`` toggling, and a fall of
+       ``rst_n`` 20 ps after an edge, with the core's first reset stage
+       forced to take it at that edge, as a metastable first stage can
+     - ``req_ready`` and ``rsp_valid`` are low in every cycle in which
+       ``core_rst_n`` is low
+
+In every test the read data and error bit of the core must not change from
+the rise of the acknowledge until the ring node takes them or drops the
+access.
+
+At commit ``c54ea1e`` all three passed at 943 ps and at 870 ps. At 943 ps the
+write sweep of 2,584 points gave 476 error replies with MAP_SET 0, 323
+performed replies with MAP_SET 9 and 1,785 performed replies whose write the
+reset then cleared. On the RTL before ``aa16c7c`` the same testbench failed
+1,235 times: 858 error replies with MAP_SET 9, 374 changes of held read data
+(191 of them after a ``ring_clk`` edge had seen the acknowledge), and
+``req_ready`` and ``rsp_valid`` high with ``core_rst_n`` low in each of the
+three port resets.
+
 Not covered
 -----------
 
