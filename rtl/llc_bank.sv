@@ -40,7 +40,6 @@ module llc_bank
 
   // clocks and resets
   logic                core_rst_n;
-  logic                port_rst_n;
   logic                ring_sync_rst_n;
   logic                test_enable;
   logic                root_enable;
@@ -229,14 +228,10 @@ module llc_bank
   logic                serve_finish;
 
   // resets, on the free-running clocks
-  // a copy of the core reset masks only req_ready and rsp_valid, so that the heavily
-  // loaded core reset stays off the port paths.
-  reset_sync #(
-    .COPIES(2)
-  ) u_core_reset (
+  reset_sync u_core_reset (
     .clk      (clk),
     .rst_n_in (rst_n),
-    .rst_n_out({port_rst_n, core_rst_n})
+    .rst_n_out(core_rst_n)
   );
 
   reset_sync u_ring_reset (
@@ -331,8 +326,9 @@ module llc_bank
     .slots_in_use      (slots_in_use)
   );
 
-  // the ports show reset from the edge that asserts the synchronized reset.
-  assign req_ready = ready & port_rst_n;
+  // the ports show reset from the edge that asserts the synchronized reset. the mask takes the core
+  // reset itself, because a synchronizer of its own could resolve a fall of rst_n one edge apart.
+  assign req_ready = ready & core_rst_n;
 
   // stages T and H
   tag_lookup #(
@@ -643,7 +639,7 @@ module llc_bank
     .busy               (queue_busy)
   );
 
-  assign rsp_valid = r_valid & port_rst_n;
+  assign rsp_valid = r_valid & core_rst_n;
   assign rsp_status = r_status;
 
   // no request anywhere, no write-back due, no update to apply and no response left
