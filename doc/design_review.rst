@@ -480,5 +480,6 @@ the request ports gave DR-44 to DR-46. Each is fixed in the RTL of release
        ``req_ready`` is high for one edge while the core is in reset and a
        request is transferred and lost.
      - minor
-     - One first stage feeds the core reset and the port mask.
+     - The core's synchronized reset itself masks both ports, and no
+       second synchronizer takes ``rst_n``.
      - reset testbench, ``port_reset``

@@ -457,11 +457,10 @@ macro command, because the root gate follows it through ``root_enable``.
 Resets
 ------
 
-The core reset goes through ``u_core_reset``, whose one first stage feeds two
-second-stage copies: one for the whole core, and one that only masks
-``req_ready`` and ``rsp_valid``. Both copies take a fall of ``rst_n`` at the
-same edge, so the ports are low from the edge at which the core enters reset,
-while the heavily loaded core reset stays off the port paths. The ring reset goes through ``u_ring_reset`` to ``ring_node`` and the
+The core reset goes through ``u_core_reset`` alone, whose output resets the
+core and masks ``req_ready`` and ``rsp_valid``. The ports are therefore low
+from the edge at which the core's synchronized reset falls. A synchronizer of
+their own could take a fall of ``rst_n`` one edge apart from the core's. The ring reset goes through ``u_ring_reset`` to ``ring_node`` and the
 ring side of ``u_access_sync``.
 
 Added modules

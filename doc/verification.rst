@@ -327,7 +327,7 @@ In every test the read data and error bit of the core must not change from
 the rise of the acknowledge until the ring node takes them or drops the
 access.
 
-At commit ``c54ea1e`` all three passed at 943 ps and at 870 ps. At 943 ps the
+At commit ``8fa2e9c`` all three passed at 943 ps and at 870 ps. At 943 ps the
 write sweep of 2,584 points gave 476 error replies with MAP_SET 0, 323
 performed replies with MAP_SET 9 and 1,785 performed replies whose write the
 reset then cleared. On the RTL before ``aa16c7c`` the same testbench failed
