@@ -378,22 +378,33 @@ RELEASE_GATED_PCT := 99
 # no more standard-cell leakage at TT than release 1.2 had before its threshold swap
 RELEASE_LEAKAGE_UW := 65.7
 
+# every check runs, also after one has failed, and the target fails at the end if any did
+OWN_FAILED = $(OWN_CHECKS)/failed.txt
+own_check = { $(1); } || echo '$(2)' >> $(OWN_FAILED)
+own_check_netlist = $(own_check_layout) CHECK_LAYOUT=1 LAYOUT_DEF=$(OWN_LAYOUT)/final.def \
+	POWER_SPEF=$(OWN_LAYOUT)/final.spef $(RELEASE_POWER)
+
 own-checks: $(OWN_LAYOUT)/final.v $(OWN_LAYOUT)/final.spef
-	python3 scripts/netlist_figures.py $(OWN_LAYOUT)/final.v --min-gated-pct $(RELEASE_GATED_PCT)
-	python3 scripts/leakage_limit.py $(OWN_LAYOUT)/reports/10_vt_swap.vt_swap.rpt --max-uw $(RELEASE_LEAKAGE_UW)
-	@mkdir -p $(OWN_CHECKS); python3 scripts/leakage_limit.py $(OWN_LAYOUT)/reports/10_vt_swap.vt_swap.rpt --max-uw 1 \
+	@mkdir -p $(OWN_CHECKS); rm -f $(OWN_FAILED)
+	@$(call own_check,python3 scripts/netlist_figures.py $(OWN_LAYOUT)/final.v --min-gated-pct $(RELEASE_GATED_PCT),netlist figures)
+	@$(call own_check,python3 scripts/leakage_limit.py $(OWN_LAYOUT)/reports/10_vt_swap.vt_swap.rpt --max-uw $(RELEASE_LEAKAGE_UW),leakage)
+	@$(call own_check,python3 scripts/leakage_limit.py $(OWN_LAYOUT)/reports/10_vt_swap.vt_swap.rpt --max-uw 1 \
 		> $(OWN_CHECKS)/leakage_case.txt; status=$$?; cat $(OWN_CHECKS)/leakage_case.txt; test $$status -eq 1 \
-		&& grep -q '^FAIL standard-cell leakage' $(OWN_CHECKS)/leakage_case.txt
-	$(MAKE) four-state macro-enables power-ratios shift-power $(own_check_layout) CHECK_LAYOUT=1 \
-		LAYOUT_DEF=$(OWN_LAYOUT)/final.def POWER_SPEF=$(OWN_LAYOUT)/final.spef $(RELEASE_POWER)
-	$(MAKE) power-breakdown
-	$(MAKE) scan-shift scan-capture capture-timing $(own_check_layout)
-	$(MAKE) checks-cases $(own_check_layout)
-	$(MAKE) views-trial views-case VIEW_LAYOUT=$(OWN_LAYOUT)
-	$(MAKE) vt-swap-case VT_SWAP_CASE_LAYOUT=$(OWN_LAYOUT)/final.odb
-	$(MAKE) proof-strobe proof-strobe-case proof-stage-gates proof-stage-gates-case proof-mbist-gate proof-mbist-gate-case
-	$(MAKE) equiv-final EQUIV_NETLIST=$(OWN_LAYOUT)/final.v
-	$(MAKE) equiv-case EQUIV_NETLIST=$(OWN_LAYOUT)/final.v
+		&& grep -q '^FAIL standard-cell leakage' $(OWN_CHECKS)/leakage_case.txt,leakage bad input)
+	@$(call own_check,$(MAKE) four-state $(own_check_netlist),four-state)
+	@$(call own_check,$(MAKE) macro-enables $(own_check_netlist),macro-enables)
+	@$(call own_check,$(MAKE) power-ratios $(own_check_netlist),power-ratios)
+	@$(call own_check,$(MAKE) shift-power $(own_check_netlist),shift-power)
+	@$(call own_check,$(MAKE) power-breakdown,power-breakdown)
+	@$(call own_check,$(MAKE) scan-shift scan-capture capture-timing $(own_check_layout),scan)
+	@$(call own_check,$(MAKE) checks-cases $(own_check_layout),checks-cases)
+	@$(call own_check,$(MAKE) views-trial views-case VIEW_LAYOUT=$(OWN_LAYOUT),views)
+	@$(call own_check,$(MAKE) vt-swap-case VT_SWAP_CASE_LAYOUT=$(OWN_LAYOUT)/final.odb,vt-swap-case)
+	@$(call own_check,$(MAKE) proof-strobe proof-strobe-case proof-stage-gates proof-stage-gates-case proof-mbist-gate proof-mbist-gate-case,proofs)
+	@$(call own_check,$(MAKE) equiv-final EQUIV_NETLIST=$(OWN_LAYOUT)/final.v,equiv-final)
+	@$(call own_check,$(MAKE) equiv-case EQUIV_NETLIST=$(OWN_LAYOUT)/final.v,equiv-case)
+	@if [ -s $(OWN_FAILED) ]; then echo "own checks failed:"; sed 's/^/  /' $(OWN_FAILED); exit 1; fi
+	@echo "own checks: every check passed"
 
 # standard-cell power of the power ratios' phases by section of the clock network, clocking of each flop,
 # unit and threshold flavour, which must add up to the check's totals
