@@ -386,3 +386,133 @@ ran on the same layout from 21:32 to 22:33 and ended ``SIGNOFF PASS
 llc_bank_1150: 29 passed``, release true, nothing open, record 32 of 32
 against the row that the clean run had written. It does not replace the run
 that the fixed commit needs.
+
+Core reset at the ports
+-----------------------
+
+Times in this section are UTC on 2026-12-22. Three faults of the core reset
+at the ports (review findings DR-44 to DR-46) were mended in the RTL:
+
+* The ring node decided on a copy of the core reset level that arrives two
+  ``ring_clk`` edges late, while the core served a request again after its
+  reset. A write could be performed and get an error reply, and a read's
+  held data could change while the node took it.
+* The port mask had a synchronizer of its own beside the core's, and the two
+  first stages could take a fall of ``rst_n`` one edge apart, leaving
+  ``req_ready`` high for one edge with the core in reset.
+
+Now the core side of the register crossing answers every request exactly
+once and keeps its acknowledge through a core reset. A request met by the
+reset is answered as refused, and the ring node never withdraws a request.
+The ports are masked by the core's synchronized reset itself.
+
+The reset testbench (*Verification*, section Reset testbench) was written
+from the faults' cases and run first on the RTL before the change: 858 error
+replies with MAP_SET 9 in the write sweep, 374 changes of held read data in
+the read sweep, and ``req_ready`` high with the core in reset in each of
+three port resets::
+
+    write_sweep phase 0.25 length 4 step 5 offset -4.531 ns: error reply, and MAP_SET reads 9
+    read_sweep phase 0.25 length 4 step 23 offset 12.500 ns: held reply changed to data 00000000 error 0 ...
+    port_reset repetition 0 length 4: req_ready 1 rsp_valid 1 in the clk cycle at 1908474.519 ns, with core_rst_n low
+
+Each layout below is a clean-checkout ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` of the commit named, stopped where it failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit (start)
+     - Change
+     - Flow after the swap: setup SS, hold FF (ps)
+     - Result
+   * - ``aa16c7c`` (03:39)
+     - the crossing answers every request once, port mask from a shared
+       first reset stage
+     - +14.7, +11.8
+     - sign-off's crossings failed twice: ``u_access_sync.refused`` reached
+       ``u_ring_node.state[2:0]``, a crossing no entry covers, and the shared
+       first stage fed two flip-flops
+   * - ``b00d137`` (04:03)
+     - the refused bit selects only the reply's data and error bit
+     - +23.4, +12.1
+     - crossings failed on the shared first stage alone: ``stage 1 of 2
+       (u_core_reset.first) must feed one flip-flop of its own clock and
+       nothing else``
+   * - ``375872a`` (04:28)
+     - one synchronizer of ``rst_n``, whose output masks the ports
+     - +17.5, +11.3
+     - both grades SIGNOFF PASS; the project's checks stopped at the
+       full-load power of 24.29 mW, above release 1.3's 24.04 mW
+
+Full-load power
+~~~~~~~~~~~~~~~
+
+The project's checks of ``375872a`` measured 24.29 mW of standard cells at
+full load, against 24.04 mW for release 1.3 (release 1.2's 22.18 mW at
+943 ps, scaled to 870 ps)::
+
+    FIGURE power_full_mw 24.2911
+    FAIL full-load power 24.29 mW is above 24.04 mW
+
+The layout of ``c14dda0``, rebuilt in a clone at eight threads, came out
+byte for byte as in its clean run (final DEF ``324821ded1ba3333``) and gave
+23.76 mW again. The breakdown of both (``make power-breakdown``) puts most
+of the 0.53 mW difference in the clock network:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row at full load (mW)
+     - ``c14dda0``
+     - ``375872a``
+   * - root clock tree, root gate to gates and flip-flops (buffers)
+     - 0.270 (15)
+     - 0.413 (28)
+   * - tree below the branch, leaf and inferred gates (buffers)
+     - 2.093 (239)
+     - 2.187 (208)
+   * - free clock ahead of the root gate to other sinks (buffers)
+     - 0.586 (38)
+     - 0.656 (51)
+   * - inferred clock gates (1,346)
+     - 1.310
+     - 1.375
+   * - logic of ``u_req_stage`` (cells)
+     - 0.311 (1,118)
+     - 0.398 (1,393)
+   * - standard cells in all
+     - 23.762
+     - 24.291
+
+The tree builder made the ``clk`` tree two levels deeper on the new
+placement (``Path depth 8 - 10``, 347 buffers, latency 264.9 to 297.3 ps,
+against ``Path depth 6 - 8``, 325 buffers and 238.8 to 286.1 ps), with 113
+BUFx12f against 62. The layout also holds more BUFx2, the cell of the hold
+buffers (3,639 against 3,196). Three changes were tried on the
+layout of ``375872a``, each judged by the flow and ``make power-ratios``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Flow: setup SS, hold FF (ps)
+     - Full load (mW)
+   * - cells off the critical paths sized down after the tree
+       (``repair_timing -recover_power 100``, 10 ps margin)
+     - logic is 14.2 mW of the total
+     - +25.9, +9.4
+     - 24.49
+   * - tree skew bound 60 ps instead of 40 ps
+     - the builder reported that its reserve took up the 40 ps bound and
+       that about 60 ps leaves room
+     - +17.5, +11.3 (final DEF unchanged)
+     - 24.29
+   * - BIST compare of each tile held off outside BIST
+     - the compare trees see every read's data
+     - +3.0, +11.2
+     - 24.69
+
+None reached the target, and none was kept. The miss stands in
+``signoff/pending`` with its figure.

@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run of the flow that decided something. Times are UTC on
-2026-12-20 unless a row names 2026-12-21. Slack is the worst setup slack at SS in mode func, with OCV and
+2026-12-20 unless a row names another day. Slack is the worst setup slack at SS in mode func, with OCV and
 uncertainty, on ideal clocks before the tree and propagated after it. Cell area
 is the area of the standard cells without taps, fill and SRAMs, and
 utilization counts cells, taps and SRAMs over the core.
@@ -275,6 +275,83 @@ utilization counts cells, taps and SRAMs over the core.
      - 0 (router); sign-off deck passes on 101 of 504 windows
      - 9,205
      - 56.9%
+     - *Release 1.3*
+   * - 03:39 (2026-12-22) clean-checkout ``make signoff`` of ``aa16c7c``, release 1.3
+     - core reset at the ports mended, synthesis at 870 ps, 46,855 cells
+     - GDS, views; sign-off of the 1.15 GHz grade stopped after its crossings check failed
+     - +14.7 (flow)
+     - 0
+     - +11.8 (flow)
+     - 0 (router)
+     - 0 (router)
+     - 9,267
+     - 57.0%
+     - *Release 1.3*
+   * - 04:03 (2026-12-22) clean-checkout ``make signoff`` of ``b00d137``
+     - the refused bit on the reply's data alone, 46,557 cells
+     - GDS, views; sign-off stopped after its crossings check failed on the shared first reset stage
+     - +23.4 (flow)
+     - 0
+     - +12.1 (flow)
+     - 0 (router)
+     - 0 (router)
+     - 9,230
+     - 57.0%
+     - *Release 1.3*
+   * - 04:28 (2026-12-22) clean-checkout ``make signoff`` of ``375872a``
+     - one synchronizer of ``rst_n``, 46,644 cells
+     - GDS, views, whole sign-off of both grades (SIGNOFF PASS); project checks stopped at the full-load power, 24.29 mW
+     - +23.1 (sign-off, SS)
+     - 0
+     - +11.5 (sign-off, FF)
+     - 0 (router)
+     - 0 (router); sign-off deck passes on 101 of 504 windows
+     - 9,168
+     - 56.8%
+     - *Release 1.3*
+   * - 05:19 (2026-12-22) layout of ``c14dda0`` rebuilt in a clone
+     - as the clean run of ``c14dda0``
+     - GDS, ``make power-ratios power-breakdown``; final DEF as in that run, full load 23.76 mW
+     - +12.1 (flow)
+     - 0
+     - +12.8 (flow)
+     - 0 (router)
+     - 0 (router)
+     - 9,205
+     - 56.9%
+     - *Release 1.3*
+   * - 05:51 (2026-12-22) trial on ``375872a``
+     - cells sized down off the critical paths after the tree
+     - GDS, ``make power-ratios``: full load 24.49 mW
+     - +25.9 (flow)
+     - 0
+     - +9.4 (flow)
+     - 0 (router)
+     - 0 (router)
+     - 9,195
+     - 56.9%
+     - *Release 1.3*
+   * - 06:09 (2026-12-22) trial on ``375872a``
+     - tree skew bound 60 ps
+     - GDS, ``make power-ratios``: final DEF unchanged, full load 24.29 mW
+     - +17.5 (flow)
+     - 0
+     - +11.3 (flow)
+     - 0 (router)
+     - 0 (router)
+     - 9,168
+     - 56.8%
+     - *Release 1.3*
+   * - 06:40 (2026-12-22) trial on ``3ec21c8``
+     - BIST compare held off outside BIST, 48,325 cells
+     - GDS, ``make power-ratios``: full load 24.69 mW
+     - +3.0 (flow)
+     - 0
+     - +11.2 (flow)
+     - 0 (router)
+     - 0 (router)
+     - 9,526
+     - 57.6%
      - *Release 1.3*
 
 (1) The placer reported a design area of 25,989 um2 and 56% for this run.
