@@ -36,7 +36,7 @@ run crashes, times out, or leaves a line that the check needs unprinted.
    * - ``power-ratios``
      - standard-cell power of the load phases over full load, and full load
      - 15% idle, 40% quarter load, 20% root open by default; 5%, 35%, 10%
-       and 22.73 mW in ``make own-checks`` (targets of release 1.2)
+       and 24.04 mW in ``make own-checks`` (targets of release 1.3)
      - ``CHECK_NETLIST``
    * - ``scan-shift``
      - a shifted pattern through each of the 16 chains
@@ -690,12 +690,17 @@ Latest results
 --------------
 
 The project's checks of the clean-checkout ``make signoff`` of commit
-``c14dda0`` (release 1.3), started on 2026-12-21 at 19:06 UTC into an empty
-build folder, ran after its sign-off run of the 1.15 GHz grade, from 20:27
-to 20:59, beside the sign-off run of the 1.06 GHz grade (record *Release
-1.3*). ``build/flow/final.v`` has the SHA-256 prefix ``cf7611b6110b5dbc``,
-the netlist written from the final DEF ``3cfb95ca012c5787`` and the
-synthesized netlist ``811ba6c1ecc7cc0d``. Power is at 870 ps.
+``fc4de02`` (release 1.3), started on 2026-12-22 at 07:31 UTC into an empty
+build folder, ran after its sign-off run of the 1.15 GHz grade (07:40 to
+08:09) and beside the sign-off run of the 1.06 GHz grade, from 08:09 to 08:18
+for the checks and to 08:34 for that grade (record *Release 1.3*). Both
+grades gave SIGNOFF PASS. ``make own-checks`` runs every check, also after one
+has failed, and lists the failed checks at the end. In this run it listed
+power-ratios alone. The layout is byte for byte that of the run of
+``3ec21c8`` before it (final DEF ``04247c893fb3a6f1``).
+``build/flow/final.v`` has the SHA-256 prefix ``57913287b8cdd01a``, the
+netlist written from the final DEF ``f381e765bd37bbbb`` and the synthesized
+netlist ``3aadbb938110d0a4``. Power is at 870 ps.
 
 .. list-table::
    :header-rows: 1
@@ -705,51 +710,52 @@ synthesized netlist ``811ba6c1ecc7cc0d``. Power is at 870 ps.
      - Figures
      - Result
    * - netlist figures, leakage
-     - ``cf7611b6``; the threshold swap's report
-     - 10,161 of 10,236 flip-flops behind clock gates (99.27%, at least 99%
-       asked), 57,809 standard cells, 3.28% SLVT; leakage at TT 48.55 uW
-       (at most 65.7 uW asked), 72.08 uW before the swap
+     - ``57913287``; the threshold swap's report
+     - 10,161 of 10,233 flip-flops behind clock gates (99.30%, at least 99%
+       asked), 57,147 standard cells, 3.69% SLVT; leakage at TT 54.15 uW
+       (at most 65.7 uW asked), 77.82 uW before the swap
      - pass
    * - four-state
-     - RTL and ``3cfb95ca``
+     - RTL and ``f381e765``
      - no unknown output in 11,044 (``basic``) and 20,365 (``core_reset``)
        cycles
      - pass
    * - macro-enables
-     - RTL and ``3cfb95ca``
+     - RTL and ``f381e765``
      - three enables for every read alone and in the stream (mean 3.000 over
        512 reads), none unowned
      - pass
    * - power-ratios
-     - ``3cfb95ca``, layout parasitics, propagated clocks
-     - full load 23.76 mW (at most 24.04), idle 3.50% (at most 5.0%), quarter
-       load 33.15% (at most 35%), root open 5.01% (at most 10%)
-     - pass
+     - ``f381e765``, layout parasitics, propagated clocks
+     - full load 24.29 mW (at most 24.04), idle 3.81% (at most 5.0%), quarter
+       load 33.81% (at most 35%), root open 5.71% (at most 10%)
+     - fail: full load 24.29 mW is above 24.04 mW
    * - shift-power
-     - ``cf7611b6``, layout parasitics, propagated clocks
-     - 5.93 mW of standard cells and 1.68 mW of macro Liberty power at
+     - ``f381e765``, layout parasitics, propagated clocks
+     - 5.99 mW of standard cells and 1.68 mW of macro Liberty power at
        100 MHz after a set-up that read every macro, no macro enabled, pins
        unknown 0.000% of the window
      - pass
    * - power-breakdown
-     - ``3cfb95ca``, the power-ratios check's activity
+     - ``f381e765``, the power-ratios check's activity
      - rows add up to the check's totals in all four phases
      - pass
    * - scan-shift
-     - ``cf7611b6``
-     - 16 chains, 10,236 flip-flops, longest 677, none outside a chain
+     - ``57913287``
+     - 16 chains, 10,233 flip-flops, longest 677, none outside a chain
      - pass
    * - scan-capture
-     - ``cf7611b6`` against the synthesized netlist ``811ba6c1``
-     - four patterns, 16 chains read and 10,236 flip-flops compared in each,
-       86 to 2,943 changed by the capture, no unknown or wrong bit; 1,690
-       gates follow their enables, none held open, 1,689 enables observed
-       (``clockgate$_1443`` never), 13 macro gates left out
+     - ``57913287`` against the synthesized netlist ``3aadbb93``
+     - four patterns, 16 chains read and 10,233 flip-flops compared in each,
+       123 to 2,459 changed by the capture, no unknown or wrong bit; 1,690
+       gates follow their enables, none held open, 1,688 enables observed
+       (``clockgate$_583`` and ``clockgate$_770`` never), 13 macro gates left
+       out
      - pass
    * - capture-timing
      - final DEF and the sign-off parasitics
-     - least slack: crossings 4,497 ps (setup) and 4,915 ps (hold), resets
-       4,985 and 9,966 ps, ``scan_en`` 3,842 and 9,993 ps; the gate pins
+     - least slack: crossings 4,541 ps (setup) and 4,901 ps (hold), resets
+       5,120 and 9,966 ps, ``scan_en`` 3,607 and 9,979 ps; the gate pins
        that ``test_mode`` reaches: 13
      - pass
    * - proof-strobe, proof-stage-gates, proof-mbist-gate
@@ -759,16 +765,20 @@ synthesized netlist ``811ba6c1ecc7cc0d``. Power is at 870 ps.
        while its gate is shut
      - pass
    * - equiv-final
-     - ``cf7611b6`` against the RTL through ``811ba6c1``
+     - ``57913287`` against the RTL through ``3aadbb93``
      - both jobs equivalent
      - pass
    * - views, views-trial, views-case
      - views of release 1.3 at 870 ps
      - pin check; trial in both modes at three corners, every port within
-       +2.7 ps optimistic and 35.1 ps pessimistic of the layout; damaged
+       +2.6 ps optimistic and 38.9 ps pessimistic of the layout; damaged
        copies fail
      - pass
-   * - checks-cases, vt-swap-case, equiv-case, proof cases
+   * - checks-cases, vt-swap-case, proof cases
      - damaged copies
      - each check failed on its bad input
+     - pass
+   * - equiv-case
+     - ``57913287`` against the RTL with the response status inverted
+     - the damaged RTL found different (exit 1 in the first job), as it must
      - pass

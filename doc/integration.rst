@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The bank ``llc_bank`` is a hard block of the last-level cache, one flat
-rectangle in ASAP7 that holds 13 SRAM macros and about 58,000 standard cells,
+rectangle in ASAP7 that holds 13 SRAM macros and about 57,000 standard cells,
 runs at 1.15 GHz (870 ps at SS), or at 1.06 GHz (943 ps) as the slower grade
 of the same layout, and is fed from bumps over its area. The
 chip's 4 MB cache is built from 128 of these banks. What the bank does at its
@@ -14,7 +14,7 @@ of release 1.3 at the 1.15 GHz grade's constraints, together with this
 manual and the interface manual.
 
 The figures of release 1.3 come from the clean-checkout ``make signoff`` of
-commit ``c14dda0``, started on 2026-12-21 at 19:06 UTC: its sign-off runs
+commit ``fc4de02``, started on 2026-12-22 at 07:31 UTC: its sign-off runs
 (configurations ``signoff/llc_bank_1150.toml`` for the 1.15 GHz grade and
 ``signoff/llc_bank.toml`` for the 1.06 GHz grade) and the project's checks
 that follow them (record *Release 1.3*).
@@ -35,10 +35,10 @@ Block
      - four ``fakeram7_256x256``, four ``fakeram7_256x32``, four
        ``fakeram_256x64`` and one ``fakeram7_64x256`` (16,942 um2)
    * - standard cells
-     - 57,809 placed cells (9,205 um2), 656 of them in the spare pool,
+     - 57,147 placed cells (9,168 um2), 656 of them in the spare pool,
        5,913 taps and end caps, and fill
    * - utilization
-     - 56.9% of the core after routing (cells, taps and macros)
+     - 56.8% of the core after routing (cells, taps and macros)
    * - supply
      - one pair, ``VDD`` and ``VSS``, without power domains
    * - corners
@@ -92,26 +92,26 @@ y = 236.52 um.
 ==============  ===  =====  =====  ======  ===========================
 Port            Dir  Width  Edge   Layers  Centres along the edge (um)
 ==============  ===  =====  =====  ======  ===========================
-req_addr        in   40     west   M4, M6  86.172 to 102.588
-req_mask        in   32     west   M4, M6  136.668 to 149.200
-req_op          in   2      west   M4, M6  96.540 to 96.592
-req_ready       out  1      west   M4      99.804
-req_valid       in   1      west   M4      93.372
-req_wdata       in   256    west   M4, M6  126.876 to 150.300
-rsp_data        out  256    east   M4, M6  124.572 to 150.300
-rsp_ready       in   1      east   M6      103.248
-rsp_status      out  2      east   M6      103.888 to 104.400
-rsp_valid       out  1      east   M4      102.396
-ring_clk        in   1      south  M5      78.876
-ring_in_data    in   16     south  M5, M7  74.192 to 78.204
-ring_in_valid   in   1      south  M7      79.312
-ring_out_data   out  16     south  M5, M7  77.264 to 80.028
-ring_out_valid  out  1      south  M5      81.948
-ring_rst_n      in   1      south  M5      83.388
-scan_en         in   1      south  M5      99.036
-scan_in         in   16     south  M5, M7  74.172 to 127.740
-scan_out        out  16     south  M5, M7  89.936 to 92.028
-test_mode       in   1      south  M5      107.100
+req_addr        in   40     west   M4, M6  86.172 to 140.124
+req_mask        in   32     west   M4, M6  139.600 to 144.336
+req_op          in   2      west   M4, M6  137.244 to 137.296
+req_ready       out  1      west   M4      133.308
+req_valid       in   1      west   M6      134.736
+req_wdata       in   256    west   M4, M6  114.876 to 150.300
+rsp_data        out  256    east   M4, M6  126.684 to 150.300
+rsp_ready       in   1      east   M4      126.108
+rsp_status      out  2      east   M4      126.396 to 127.260
+rsp_valid       out  1      east   M6      128.592
+ring_clk        in   1      south  M5      77.724
+ring_in_data    in   16     south  M5, M7  74.556 to 78.492
+ring_in_valid   in   1      south  M5      78.108
+ring_out_data   out  16     south  M5, M7  77.776 to 80.124
+ring_out_valid  out  1      south  M5      79.644
+ring_rst_n      in   1      south  M7      80.208
+scan_en         in   1      south  M5      94.140
+scan_in         in   16     south  M5, M7  74.172 to 75.132
+scan_out        out  16     south  M5, M7  89.936 to 91.984
+test_mode       in   1      south  M7      82.768
 clk             in   1      north  M5      101.772
 rst_n           in   1      north  M5      100.764
 ==============  ===  =====  =====  ======  ===========================
@@ -119,12 +119,14 @@ rst_n           in   1      north  M5      100.764
 The tables of pins, positions and straps were written by
 ``scripts/pin_table.py`` (``ports``, ``positions`` and ``straps``) from the
 final DEF of release 1.3 (``build/flow/final.def``) of the clean-checkout
-``make signoff`` of commit ``c14dda0``. Every port keeps the edge, layers and
-straps of releases 1.0 to 1.2, but the pins of release 1.3 stand at other
-places along their edges: the pin placer orders them by the placed cells
-that they reach, and the request and gating changes of release 1.3 moved
-those cells. The pins and straps are placed at the floorplan and stay
-unchanged through the later stages.
+``make signoff`` of commit ``fc4de02``. Every port keeps the edge, the two
+layers of that edge and the straps of releases 1.0 to 1.2, but the pins of
+release 1.3 stand at other places along their edges, and a one-bit port can
+move to the other layer of its edge. The pin placer orders the pins by the
+placed cells that they reach. The request and gating changes of release 1.3
+moved those cells, and the core reset change moved them again. The pins and
+straps are placed at the floorplan and stay unchanged through the later
+stages.
 
 Supply straps and bumps
 -----------------------
@@ -201,9 +203,9 @@ Clock-domain crossing). Sign-off timed both clocks with 28 ps of setup and
 FF.
 
 Inside the bank, ``clk`` reaches the registers on port paths after a mean of
-258 ps at SS, with 84 ps of skew, a port skew of 35.7 ps across those
-registers and a worst clock slew of 43.5 ps (sign-off run of the 1.15 GHz
-grade of release 1.3, commit ``c14dda0``). The port budgets below count from this mean arrival and not
+266 ps at SS, with 97 ps of skew, a port skew of 23.8 ps across those
+registers and a worst clock slew of 46.3 ps at TT (sign-off run of the
+1.15 GHz grade of release 1.3, commit ``fc4de02``). The port budgets below count from this mean arrival and not
 from the ``clk`` pin. A slice whose registers on the request and response
 paths receive their clock edge at the same time as the bank's registers
 keeps the budgets as they stand. Any difference counts
@@ -541,22 +543,22 @@ flip-flops delivers its input inverted.
      - Clock
      - Flip-flops
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 3, 4, 6, 7, 8, 10, 11, 12, 14
+   * - 0, 2, 3, 5, 6, 8, 9, 11, 12, 14
      - ``clk``
      - 677 each
      - inverted
-   * - 1, 5, 9, 13
+   * - 1, 4, 7, 10, 13
      - ``clk``
      - 676 each
      - not inverted
    * - 15
      - ``ring_clk``
-     - 85
+     - 83
      - inverted
 
 The lengths and inversions were traced by ``scripts/scan_chains.py`` on the
-final netlist of release 1.3 in the project's checks of commit ``c14dda0``,
-10,236 flip-flops in all, with none outside a chain. The scan-shift check of
+final netlist of release 1.3 in the project's checks of commit ``fc4de02``,
+10,233 flip-flops in all, with none outside a chain. The scan-shift check of
 the same checks passed on all 16 chains with these lengths.
 
 The chains include the 24 spare flip-flops of the spare pool (see Release
@@ -641,7 +643,7 @@ covers every capture path between registers of one clock. The project's
 checks time the paths that mode func leaves untimed (the crossings between
 the clocks, both resets and ``scan_en``) under the capture constraints, with
 both clocks at 20 ns (*Project checks*, section Capture timing). In the
-project's checks of commit ``c14dda0``, every group passed. The root, branch
+project's checks of commit ``fc4de02``, every group passed. The root, branch
 and inferred gates take ``scan_en`` as their test enable, so ``test_mode``
 reaches the test pins of the 13 macro gates alone, and every other gate
 passes the capture edge only when its enable is set. A pattern that loads the root enable flip-flop with 0 leaves
@@ -657,36 +659,36 @@ either way.
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - ``clk`` to ``ring_clk``
-     - 35
-     - 4,496.5
-     - 15,128.9
+     - 34
+     - 4,540.7
+     - 15,145.1
    * - ``ring_clk`` to ``clk``
      - 60
-     - 14,579.1
-     - 4,915.2
+     - 14,582.3
+     - 4,900.8
    * - ``rst_n``, ``ring_rst_n``
-     - 4
-     - 4,985.3
-     - 9,966.3
+     - 3
+     - 5,120.4
+     - 9,965.6
    * - ``scan_en``
-     - 11,978
-     - 3,841.8
-     - 9,993.3
+     - 11,975
+     - 3,607.4
+     - 9,978.6
    * - ``clk`` to ``clk``
-     - 23,661
-     - 19,144.9
-     - 12.7
+     - 23,659
+     - 19,153.2
+     - 11.5
    * - ``ring_clk`` to ``ring_clk``
-     - 163
-     - 19,208.4
-     - 19.8
+     - 159
+     - 19,289.3
+     - 19.3
 
 The same checks simulated four captures through all 16 chains of the final
 netlist, two random patterns and their complements, and compared each,
 flip-flop by flip-flop, with the same capture in the synthesized netlist
-before scan (*Project checks*, section Scan capture). In each, all 10,236
+before scan (*Project checks*, section Scan capture). In each, all 10,233
 flip-flops were compared and no bit was unknown or wrong. Every one of the
-1,690 gates that clock flip-flops followed its enable, and 1,689 of those
+1,690 gates that clock flip-flops followed its enable, and 1,688 of those
 enables were observed over the four patterns.
 
 Power
@@ -703,14 +705,14 @@ SRAM has a clock gate of its own, and a clean read enables three macros (see
 port registers among them, keep running whenever ``clk`` runs, most of them
 behind leaf gates.
 
-In the final netlist of release 1.3, 10,161 of the 10,236 flip-flops
-(99.27%) are behind clock gates. The 24 spare flip-flops and the response
+In the final netlist of release 1.3, 10,161 of the 10,233 flip-flops
+(99.30%) are behind clock gates. The 24 spare flip-flops and the response
 queue's event and consumed flags, which ``rsp_ready`` reaches, are among
-those without a gate. Of the 57,809 standard cells, 3.28% are SLVT, 15.35%
-LVT and 81.37% RVT, and the standard cells leak 48.55 uW at TT. The
+those without a gate. Of the 57,147 standard cells, 3.69% are SLVT, 15.96%
+LVT and 80.35% RVT, and the standard cells leak 54.15 uW at TT. The
 macro-enable check found at most three macros enabled by a clean read, and
 3.000 on average over a stream of 512 clean reads. These figures are from
-the project's checks of commit ``c14dda0``, and the leakage from the
+the project's checks of commit ``fc4de02``, and the leakage from the
 threshold swap's report of the same run.
 
 Power is given at TT for the standard cells and the macros apart, because
@@ -723,10 +725,12 @@ pseudo-random patterns through all 16 chains with both clocks at 100 MHz and
 macro, so that the logic behind the macros switches with the chains. The stated macro column is each macro's
 stated power scaled by the share of cycles in which it is enabled. The
 figures were measured by ``make power-ratios`` and ``make shift-power`` in
-the project's checks of commit ``c14dda0``, at 870 ps, on the netlist
+the project's checks of commit ``fc4de02``, at 870 ps, on the netlist
 written from the final DEF of release 1.3 with the router's parasitics of
 that layout. The limits are the specification's, and the targets of release
-1.3 are given beside them.
+1.3 are given beside them. The full-load figure of 24.29 mW misses release
+1.3's target of 24.04 mW, and the miss is open (record *Release 1.3*,
+section Full-load power). The other rows meet their targets.
 
 .. list-table::
    :header-rows: 1
@@ -738,32 +742,32 @@ that layout. The limits are the specification's, and the targets of release
      - Macros, stated (mW)
      - Macros, Liberty (mW)
    * - functional, full load, a request every cycle
-     - 23.76
+     - 24.29
      - 100%
      - none (24.04 mW)
      - 15.93
-     - 12.18
+     - 12.17
    * - functional, quarter load, a request every fourth cycle
-     - 7.88
-     - 33.15%
+     - 8.21
+     - 33.81%
      - 40% (35%)
      - 4.00
      - 4.33
    * - functional, idle, clock running and no request
-     - 0.832
-     - 3.50%
+     - 0.925
+     - 3.81%
      - 15% (5%)
      - 0
      - 1.68
    * - functional, root gate held open, no stage valid
-     - 1.191
-     - 5.01%
+     - 1.388
+     - 5.71%
      - 20% (10%)
      - 0
      - 1.68
    * - shift at 100 MHz
-     - 5.93
-     - 24.97%
+     - 5.99
+     - 24.68%
      - none
      - 0
      - 1.68
@@ -778,14 +782,14 @@ down by section of the clock network, clocking and unit for that release.
 
 For the IR workload (testbench run ``test=rmw_flagged``, back-to-back masked
 writes to weak lines across all four data macros, at 870 ps), the sign-off
-run of the 1.15 GHz grade of commit ``c14dda0`` reported 99.71 mW at TT. Of
-this, 16.47 mW is the standard cells (clock network 4.48 mW, sequential
-cells 3.07 mW, combinational cells 8.92 mW) and 83.24 mW the macros: their
+run of the 1.15 GHz grade of commit ``fc4de02`` reported 100.28 mW at TT. Of
+this, 17.04 mW is the standard cells (clock network 4.98 mW, sequential
+cells 3.10 mW, combinational cells 8.96 mW) and 83.24 mW the macros: their
 Liberty power with the workload's activity and their stated power, which
 sign-off adds to each instance as if it were enabled in every cycle (four
 data macros at 8.67 mW, the tag macro at 4.34 mW, four BCH macros at
 3.25 mW and four SEC-DED macros at 2.17 mW, the 1.06 GHz figures scaled by
-943 / 870). The workload enables no macro in every cycle, so 99.71 mW bounds
+943 / 870). The workload enables no macro in every cycle, so 100.28 mW bounds
 its power from above, and the IR drop below is judged at that bound.
 
 Static IR drop
@@ -795,7 +799,7 @@ The specification allows 3% of static drop on each rail at 1.25 times the
 power of the IR workload. Drop is linear in current, which makes this 2.4% at the
 workload's own power, and the bank's grid, fed at its bumps, is signed off
 against 2.4%. The table gives the drop of release 1.3, measured by the
-sign-off run of its 1.15 GHz grade, commit ``c14dda0``, at 99.71 mW and
+sign-off run of its 1.15 GHz grade, commit ``fc4de02``, at 100.28 mW and
 0.7 V.
 
 .. list-table::
@@ -806,21 +810,21 @@ sign-off run of its 1.15 GHz grade, commit ``c14dda0``, at 99.71 mW and
      - Worst place
      - Limit
    * - VDD
-     - 2.26% (15.8 mV)
-     - a buffer at (136.5, 194.7) um
+     - 2.18% (15.3 mV)
+     - ``g_tile[2].u_data_tile.u_sram_bch.u_ram`` at (63.8, 23.3) um
      - 2.4%
    * - VSS
-     - 1.99% (13.9 mV)
-     - a buffer at (66.1, 194.4) um
+     - 1.90% (13.3 mV)
+     - ``g_tile[1].u_data_tile.u_sram_secded.u_ram`` at (143.9, 213.1) um
      - 2.4%
 
 The drop of the SoC's grid, from its supply to the bumps, adds to the
 bank's. The SoC's share is what the bank leaves of the 3% at 1.25 times the
-workload's power, which is 3% - 1.25 x 2.26% = 0.18% (1.2 mV) on VDD and
-3% - 1.25 x 1.99% = 0.51% (3.6 mV) on VSS. At the workload's own power the
-same shares are 0.14% and 0.41%. The bank's current at the workload is about
-142 mA on each rail (99.71 mW at 0.7 V), spread over the bumps of that rail,
-and about 178 mA at 1.25 times the power. The 1.06 GHz grade draws less at
+workload's power, which is 3% - 1.25 x 2.18% = 0.27% (1.9 mV) on VDD and
+3% - 1.25 x 1.90% = 0.63% (4.4 mV) on VSS. At the workload's own power the
+same shares are 0.22% and 0.50%. The bank's current at the workload is about
+143 mA on each rail (100.28 mW at 0.7 V), spread over the bumps of that rail,
+and about 179 mA at 1.25 times the power. The 1.06 GHz grade draws less at
 its slower clock, so these shares hold for it too.
 
 The figures *Static drop on VDD* and *Static drop on VSS* show where the
@@ -888,7 +892,7 @@ every view to the layout.
        constraints ignore, so that they read what the layout reads. The low
        end of each input's capacitance range is that of the net's pins
        alone, a bound for any driver, so that input hold reads no better
-       than the layout, and up to 29 ps worse at SS. The head of each file
+       than the layout, and up to 37 ps worse at SS. The head of each file
        names the ports whose paths meet an SRAM.
    * - netlist
      - ``llc_bank.v``
@@ -925,7 +929,11 @@ port edges and layers, the supply straps and the port budgets in
 picoseconds are those of release 1.2. The pins stand at other places along
 their edges (see Pins), so the slice must take them from the views of
 release 1.3. At the ports and registers the bank behaves as release 1.2
-does, at either clock.
+does, at either clock, except at a core reset. A register access that a
+core reset meets gets a performed reply only if the core answered it before
+the reset, and an error reply means that the access was not performed.
+``req_ready`` and ``rsp_valid`` are masked by the core's synchronized reset
+itself. *Interface of the cache bank* (section Resets) gives the rules.
 
 Inside, the request mask's AND follows its register, the response event
 flags are clocked by the free clock beside the east register, the root,
@@ -978,7 +986,7 @@ on models of the parts, and are estimates for that reason.
      - The kit's SRAM Liberty is typical only (0.7 V, 25 C). Sign-off uses it
        at both corners, with 10% of derate on the SRAM delays and checks in
        place of the 5% of the cells.
-   * - macro power, the 92.69 mW of the IR workload and the IR drop
+   * - macro power, the 100.28 mW of the IR workload and the IR drop
      - The macros' power is their typical-only Liberty power plus a stated
        figure for each macro enabled in every cycle, not a model of the
        memories. At the workload this counts each access twice, so the
@@ -1005,7 +1013,7 @@ Open points
 * The models' checks include the bank's 5% derates but their delay arcs do
   not, so the slice must keep those derates on the block's arcs.
 * Sign-off's DRC deck runs on a sample of the die's windows, 101 of 504 in
-  the sign-off run of commit ``c14dda0``.
+  the sign-off run of commit ``fc4de02``.
 * A ring of more than one bank has not been simulated. Forwarding has been
   checked at one bank's output only.
 * A ring reset while the core serves a register access is handled by the
@@ -1035,13 +1043,13 @@ req_addr[1]        M6     0.035    86.352
 req_addr[2]        M4     0.042    86.268
 req_addr[3]        M6     0.035    86.224
 req_addr[4]        M4     0.042    86.172
-req_addr[5]        M6     0.035    95.440
-req_addr[6]        M4     0.042    93.564
-req_addr[7]        M6     0.035    89.296
-req_addr[8]        M4     0.042    89.340
-req_addr[9]        M6     0.035    89.168
-req_addr[10]       M4     0.042    89.724
-req_addr[11]       M4     0.042    89.244
+req_addr[5]        M4     0.042    137.820
+req_addr[6]        M4     0.042    98.172
+req_addr[7]        M6     0.035    93.264
+req_addr[8]        M6     0.035    94.800
+req_addr[9]        M4     0.042    93.180
+req_addr[10]       M6     0.035    95.184
+req_addr[11]       M4     0.042    94.524
 req_addr[12]       M6     0.035    86.736
 req_addr[13]       M4     0.042    86.652
 req_addr[14]       M6     0.035    86.608
@@ -1049,648 +1057,648 @@ req_addr[15]       M4     0.042    86.556
 req_addr[16]       M6     0.035    86.480
 req_addr[17]       M4     0.042    86.460
 req_addr[18]       M4     0.042    86.364
-req_addr[19]       M4     0.042    90.300
-req_addr[20]       M6     0.035    91.728
-req_addr[21]       M6     0.035    93.648
-req_addr[22]       M4     0.042    94.620
-req_addr[23]       M4     0.042    93.660
-req_addr[24]       M6     0.035    94.416
-req_addr[25]       M6     0.035    93.904
-req_addr[26]       M4     0.042    95.004
-req_addr[27]       M4     0.042    97.020
-req_addr[28]       M6     0.035    102.352
-req_addr[29]       M4     0.042    102.492
-req_addr[30]       M4     0.042    102.588
-req_addr[31]       M6     0.035    101.584
-req_addr[32]       M6     0.035    102.480
-req_addr[33]       M4     0.042    101.436
-req_addr[34]       M4     0.042    99.324
-req_addr[35]       M6     0.035    100.176
-req_addr[36]       M6     0.035    99.408
-req_addr[37]       M4     0.042    100.188
-req_addr[38]       M4     0.042    99.420
-req_addr[39]       M6     0.035    99.920
-req_mask[0]        M6     0.035    137.168
-req_mask[1]        M4     0.042    137.148
-req_mask[2]        M4     0.042    138.876
-req_mask[3]        M6     0.035    138.832
-req_mask[4]        M4     0.042    139.836
-req_mask[5]        M6     0.035    141.136
-req_mask[6]        M4     0.042    139.164
-req_mask[7]        M6     0.035    144.592
-req_mask[8]        M4     0.042    140.604
-req_mask[9]        M4     0.042    140.508
-req_mask[10]       M6     0.035    140.624
-req_mask[11]       M4     0.042    141.276
-req_mask[12]       M4     0.042    142.332
-req_mask[13]       M6     0.035    142.288
-req_mask[14]       M4     0.042    147.036
-req_mask[15]       M6     0.035    147.024
-req_mask[16]       M4     0.042    148.572
-req_mask[17]       M6     0.035    148.304
-req_mask[18]       M4     0.042    148.476
-req_mask[19]       M4     0.042    148.284
-req_mask[20]       M6     0.035    149.200
-req_mask[21]       M4     0.042    148.956
-req_mask[22]       M4     0.042    148.860
-req_mask[23]       M6     0.035    148.944
-req_mask[24]       M4     0.042    142.044
-req_mask[25]       M4     0.042    142.140
-req_mask[26]       M4     0.042    137.052
-req_mask[27]       M4     0.042    139.452
-req_mask[28]       M4     0.042    140.892
-req_mask[29]       M6     0.035    141.008
-req_mask[30]       M4     0.042    140.700
-req_mask[31]       M4     0.042    136.668
-req_op[0]          M4     0.042    96.540
-req_op[1]          M6     0.035    96.592
-req_ready          M4     0.042    99.804
-req_valid          M4     0.042    93.372
-req_wdata[0]       M4     0.042    126.876
-req_wdata[1]       M4     0.042    141.564
-req_wdata[2]       M6     0.035    127.056
-req_wdata[3]       M6     0.035    141.392
-req_wdata[4]       M4     0.042    126.972
-req_wdata[5]       M6     0.035    127.440
-req_wdata[6]       M4     0.042    139.740
-req_wdata[7]       M4     0.042    128.604
-req_wdata[8]       M4     0.042    128.892
-req_wdata[9]       M4     0.042    129.372
-req_wdata[10]      M4     0.042    127.452
-req_wdata[11]      M6     0.035    127.952
-req_wdata[12]      M6     0.035    127.312
-req_wdata[13]      M4     0.042    129.276
-req_wdata[14]      M4     0.042    135.228
-req_wdata[15]      M6     0.035    133.584
-req_wdata[16]      M4     0.042    133.788
-req_wdata[17]      M4     0.042    136.380
-req_wdata[18]      M4     0.042    136.284
-req_wdata[19]      M6     0.035    136.272
-req_wdata[20]      M4     0.042    135.900
-req_wdata[21]      M6     0.035    143.568
-req_wdata[22]      M4     0.042    138.588
-req_wdata[23]      M4     0.042    138.780
-req_wdata[24]      M6     0.035    140.240
-req_wdata[25]      M6     0.035    142.032
-req_wdata[26]      M6     0.035    144.080
-req_wdata[27]      M4     0.042    140.028
-req_wdata[28]      M4     0.042    143.868
-req_wdata[29]      M4     0.042    143.580
-req_wdata[30]      M6     0.035    144.720
-req_wdata[31]      M6     0.035    145.744
-req_wdata[32]      M4     0.042    145.692
-req_wdata[33]      M6     0.035    139.856
-req_wdata[34]      M4     0.042    144.732
-req_wdata[35]      M4     0.042    138.396
-req_wdata[36]      M4     0.042    139.356
-req_wdata[37]      M4     0.042    137.916
-req_wdata[38]      M6     0.035    141.264
-req_wdata[39]      M6     0.035    140.496
-req_wdata[40]      M4     0.042    139.932
-req_wdata[41]      M4     0.042    141.468
-req_wdata[42]      M4     0.042    140.412
-req_wdata[43]      M4     0.042    142.812
-req_wdata[44]      M4     0.042    143.004
-req_wdata[45]      M4     0.042    141.660
-req_wdata[46]      M6     0.035    143.056
-req_wdata[47]      M6     0.035    142.928
-req_wdata[48]      M4     0.042    141.180
-req_wdata[49]      M4     0.042    138.108
-req_wdata[50]      M6     0.035    138.960
-req_wdata[51]      M4     0.042    136.860
-req_wdata[52]      M6     0.035    137.424
-req_wdata[53]      M6     0.035    139.344
-req_wdata[54]      M4     0.042    137.724
-req_wdata[55]      M6     0.035    138.320
-req_wdata[56]      M4     0.042    142.620
-req_wdata[57]      M4     0.042    144.348
-req_wdata[58]      M6     0.035    144.208
+req_addr[19]       M4     0.042    94.332
+req_addr[20]       M6     0.035    133.456
+req_addr[21]       M4     0.042    137.052
+req_addr[22]       M4     0.042    135.900
+req_addr[23]       M4     0.042    135.996
+req_addr[24]       M6     0.035    137.040
+req_addr[25]       M4     0.042    136.092
+req_addr[26]       M4     0.042    136.668
+req_addr[27]       M4     0.042    137.340
+req_addr[28]       M4     0.042    138.204
+req_addr[29]       M6     0.035    138.448
+req_addr[30]       M4     0.042    138.780
+req_addr[31]       M6     0.035    138.320
+req_addr[32]       M6     0.035    138.704
+req_addr[33]       M6     0.035    138.192
+req_addr[34]       M6     0.035    139.856
+req_addr[35]       M4     0.042    140.028
+req_addr[36]       M4     0.042    140.124
+req_addr[37]       M4     0.042    139.836
+req_addr[38]       M4     0.042    139.740
+req_addr[39]       M4     0.042    139.644
+req_mask[0]        M4     0.042    144.156
+req_mask[1]        M6     0.035    144.336
+req_mask[2]        M4     0.042    143.388
+req_mask[3]        M4     0.042    143.292
+req_mask[4]        M4     0.042    142.140
+req_mask[5]        M6     0.035    142.032
+req_mask[6]        M4     0.042    141.948
+req_mask[7]        M4     0.042    143.484
+req_mask[8]        M4     0.042    140.412
+req_mask[9]        M4     0.042    143.100
+req_mask[10]       M6     0.035    142.160
+req_mask[11]       M4     0.042    142.428
+req_mask[12]       M4     0.042    142.812
+req_mask[13]       M4     0.042    140.508
+req_mask[14]       M6     0.035    141.136
+req_mask[15]       M4     0.042    140.892
+req_mask[16]       M6     0.035    139.984
+req_mask[17]       M4     0.042    139.932
+req_mask[18]       M6     0.035    139.728
+req_mask[19]       M6     0.035    139.600
+req_mask[20]       M6     0.035    140.112
+req_mask[21]       M4     0.042    141.564
+req_mask[22]       M4     0.042    141.660
+req_mask[23]       M4     0.042    141.276
+req_mask[24]       M4     0.042    142.332
+req_mask[25]       M4     0.042    142.044
+req_mask[26]       M6     0.035    142.928
+req_mask[27]       M4     0.042    143.004
+req_mask[28]       M4     0.042    143.772
+req_mask[29]       M6     0.035    143.824
+req_mask[30]       M4     0.042    143.868
+req_mask[31]       M6     0.035    143.312
+req_op[0]          M6     0.035    137.296
+req_op[1]          M4     0.042    137.244
+req_ready          M4     0.042    133.308
+req_valid          M6     0.035    134.736
+req_wdata[0]       M6     0.035    136.784
+req_wdata[1]       M6     0.035    137.552
+req_wdata[2]       M4     0.042    138.300
+req_wdata[3]       M4     0.042    136.764
+req_wdata[4]       M4     0.042    136.572
+req_wdata[5]       M4     0.042    138.876
+req_wdata[6]       M4     0.042    137.916
+req_wdata[7]       M6     0.035    136.912
+req_wdata[8]       M4     0.042    133.980
+req_wdata[9]       M6     0.035    133.328
+req_wdata[10]      M4     0.042    141.468
+req_wdata[11]      M4     0.042    138.396
+req_wdata[12]      M4     0.042    142.908
+req_wdata[13]      M6     0.035    143.056
+req_wdata[14]      M6     0.035    142.800
+req_wdata[15]      M4     0.042    142.716
+req_wdata[16]      M6     0.035    142.672
+req_wdata[17]      M4     0.042    142.620
+req_wdata[18]      M6     0.035    143.184
+req_wdata[19]      M6     0.035    140.752
+req_wdata[20]      M6     0.035    140.368
+req_wdata[21]      M4     0.042    148.572
+req_wdata[22]      M6     0.035    148.560
+req_wdata[23]      M4     0.042    148.380
+req_wdata[24]      M4     0.042    147.612
+req_wdata[25]      M6     0.035    147.280
+req_wdata[26]      M4     0.042    147.228
+req_wdata[27]      M6     0.035    147.152
+req_wdata[28]      M4     0.042    147.132
+req_wdata[29]      M4     0.042    147.036
+req_wdata[30]      M6     0.035    147.024
+req_wdata[31]      M4     0.042    146.940
+req_wdata[32]      M6     0.035    146.896
+req_wdata[33]      M4     0.042    146.844
+req_wdata[34]      M6     0.035    146.768
+req_wdata[35]      M4     0.042    146.748
+req_wdata[36]      M6     0.035    146.640
+req_wdata[37]      M4     0.042    146.460
+req_wdata[38]      M6     0.035    146.384
+req_wdata[39]      M4     0.042    146.268
+req_wdata[40]      M6     0.035    146.256
+req_wdata[41]      M4     0.042    146.172
+req_wdata[42]      M6     0.035    146.128
+req_wdata[43]      M4     0.042    146.076
+req_wdata[44]      M6     0.035    146.000
+req_wdata[45]      M4     0.042    145.980
+req_wdata[46]      M4     0.042    145.884
+req_wdata[47]      M6     0.035    145.872
+req_wdata[48]      M4     0.042    145.788
+req_wdata[49]      M6     0.035    145.744
+req_wdata[50]      M4     0.042    145.692
+req_wdata[51]      M6     0.035    145.488
+req_wdata[52]      M6     0.035    145.360
+req_wdata[53]      M6     0.035    144.848
+req_wdata[54]      M4     0.042    144.732
+req_wdata[55]      M6     0.035    144.720
+req_wdata[56]      M4     0.042    144.636
+req_wdata[57]      M4     0.042    139.068
+req_wdata[58]      M4     0.042    138.972
 req_wdata[59]      M4     0.042    144.444
-req_wdata[60]      M6     0.035    143.312
-req_wdata[61]      M6     0.035    144.336
-req_wdata[62]      M6     0.035    142.544
-req_wdata[63]      M4     0.042    142.428
-req_wdata[64]      M6     0.035    139.728
-req_wdata[65]      M4     0.042    137.820
-req_wdata[66]      M6     0.035    140.368
-req_wdata[67]      M4     0.042    140.796
-req_wdata[68]      M6     0.035    142.672
-req_wdata[69]      M6     0.035    135.632
-req_wdata[70]      M6     0.035    133.328
-req_wdata[71]      M4     0.042    132.444
-req_wdata[72]      M6     0.035    132.304
-req_wdata[73]      M4     0.042    133.212
-req_wdata[74]      M4     0.042    132.252
-req_wdata[75]      M4     0.042    133.308
-req_wdata[76]      M4     0.042    132.348
-req_wdata[77]      M6     0.035    132.432
-req_wdata[78]      M6     0.035    132.560
-req_wdata[79]      M4     0.042    132.540
-req_wdata[80]      M4     0.042    134.556
-req_wdata[81]      M6     0.035    133.456
-req_wdata[82]      M4     0.042    132.636
-req_wdata[83]      M4     0.042    134.364
-req_wdata[84]      M6     0.035    138.576
-req_wdata[85]      M4     0.042    139.068
-req_wdata[86]      M6     0.035    136.656
-req_wdata[87]      M6     0.035    139.600
-req_wdata[88]      M6     0.035    138.704
-req_wdata[89]      M4     0.042    137.244
-req_wdata[90]      M6     0.035    137.808
-req_wdata[91]      M4     0.042    146.556
-req_wdata[92]      M6     0.035    147.536
-req_wdata[93]      M4     0.042    146.844
-req_wdata[94]      M6     0.035    148.688
-req_wdata[95]      M4     0.042    147.804
-req_wdata[96]      M4     0.042    147.708
-req_wdata[97]      M6     0.035    147.920
-req_wdata[98]      M4     0.042    149.628
-req_wdata[99]      M6     0.035    149.584
-req_wdata[100]     M4     0.042    150.108
-req_wdata[101]     M4     0.042    149.820
-req_wdata[102]     M6     0.035    150.224
-req_wdata[103]     M4     0.042    150.204
-req_wdata[104]     M4     0.042    150.300
-req_wdata[105]     M4     0.042    149.724
-req_wdata[106]     M6     0.035    150.096
-req_wdata[107]     M6     0.035    149.968
-req_wdata[108]     M6     0.035    149.712
-req_wdata[109]     M6     0.035    149.840
-req_wdata[110]     M4     0.042    150.012
-req_wdata[111]     M4     0.042    149.916
-req_wdata[112]     M6     0.035    146.256
-req_wdata[113]     M6     0.035    146.768
-req_wdata[114]     M6     0.035    147.280
-req_wdata[115]     M6     0.035    146.000
-req_wdata[116]     M6     0.035    148.560
-req_wdata[117]     M4     0.042    149.244
-req_wdata[118]     M4     0.042    149.340
-req_wdata[119]     M4     0.042    149.148
-req_wdata[120]     M4     0.042    149.052
-req_wdata[121]     M6     0.035    149.072
-req_wdata[122]     M6     0.035    148.176
-req_wdata[123]     M4     0.042    148.092
-req_wdata[124]     M6     0.035    148.048
-req_wdata[125]     M4     0.042    147.996
-req_wdata[126]     M4     0.042    145.116
-req_wdata[127]     M6     0.035    145.104
-req_wdata[128]     M6     0.035    143.824
-req_wdata[129]     M4     0.042    143.772
-req_wdata[130]     M4     0.042    144.252
-req_wdata[131]     M4     0.042    145.020
-req_wdata[132]     M6     0.035    143.696
-req_wdata[133]     M6     0.035    149.456
-req_wdata[134]     M4     0.042    148.764
-req_wdata[135]     M6     0.035    148.432
-req_wdata[136]     M6     0.035    149.328
-req_wdata[137]     M4     0.042    149.532
-req_wdata[138]     M4     0.042    149.436
-req_wdata[139]     M6     0.035    147.792
-req_wdata[140]     M4     0.042    147.420
-req_wdata[141]     M6     0.035    145.872
-req_wdata[142]     M4     0.042    146.268
-req_wdata[143]     M4     0.042    147.612
-req_wdata[144]     M6     0.035    148.816
-req_wdata[145]     M4     0.042    146.940
-req_wdata[146]     M4     0.042    145.788
-req_wdata[147]     M4     0.042    145.500
-req_wdata[148]     M6     0.035    145.616
-req_wdata[149]     M4     0.042    146.172
-req_wdata[150]     M6     0.035    145.488
-req_wdata[151]     M4     0.042    145.596
-req_wdata[152]     M4     0.042    145.980
-req_wdata[153]     M4     0.042    146.076
-req_wdata[154]     M4     0.042    141.948
-req_wdata[155]     M6     0.035    143.184
-req_wdata[156]     M4     0.042    142.236
-req_wdata[157]     M4     0.042    142.716
-req_wdata[158]     M6     0.035    142.160
-req_wdata[159]     M4     0.042    143.484
-req_wdata[160]     M6     0.035    143.952
-req_wdata[161]     M4     0.042    144.540
-req_wdata[162]     M4     0.042    145.404
-req_wdata[163]     M6     0.035    145.232
-req_wdata[164]     M4     0.042    143.388
-req_wdata[165]     M4     0.042    143.964
-req_wdata[166]     M6     0.035    140.752
-req_wdata[167]     M4     0.042    143.100
-req_wdata[168]     M4     0.042    143.676
-req_wdata[169]     M6     0.035    144.464
-req_wdata[170]     M4     0.042    144.060
-req_wdata[171]     M4     0.042    143.196
-req_wdata[172]     M6     0.035    141.776
-req_wdata[173]     M6     0.035    144.976
-req_wdata[174]     M4     0.042    144.828
-req_wdata[175]     M4     0.042    147.228
-req_wdata[176]     M6     0.035    146.128
-req_wdata[177]     M4     0.042    147.324
-req_wdata[178]     M4     0.042    147.516
-req_wdata[179]     M6     0.035    146.896
-req_wdata[180]     M6     0.035    147.664
-req_wdata[181]     M4     0.042    146.460
-req_wdata[182]     M4     0.042    145.212
-req_wdata[183]     M4     0.042    144.924
-req_wdata[184]     M6     0.035    144.848
-req_wdata[185]     M4     0.042    146.364
-req_wdata[186]     M6     0.035    145.360
-req_wdata[187]     M6     0.035    146.512
-req_wdata[188]     M6     0.035    146.384
-req_wdata[189]     M4     0.042    141.372
-req_wdata[190]     M4     0.042    143.292
-req_wdata[191]     M6     0.035    141.904
-req_wdata[192]     M6     0.035    143.440
-req_wdata[193]     M4     0.042    142.908
-req_wdata[194]     M4     0.042    141.756
-req_wdata[195]     M6     0.035    142.800
-req_wdata[196]     M4     0.042    146.652
-req_wdata[197]     M4     0.042    145.884
-req_wdata[198]     M4     0.042    146.748
-req_wdata[199]     M6     0.035    146.640
-req_wdata[200]     M4     0.042    144.636
-req_wdata[201]     M4     0.042    145.308
-req_wdata[202]     M4     0.042    144.156
-req_wdata[203]     M4     0.042    140.124
-req_wdata[204]     M4     0.042    137.340
-req_wdata[205]     M6     0.035    139.088
-req_wdata[206]     M4     0.042    140.220
-req_wdata[207]     M4     0.042    137.436
-req_wdata[208]     M4     0.042    138.684
-req_wdata[209]     M6     0.035    136.912
-req_wdata[210]     M4     0.042    133.116
-req_wdata[211]     M6     0.035    133.072
-req_wdata[212]     M6     0.035    134.352
-req_wdata[213]     M4     0.042    134.652
-req_wdata[214]     M4     0.042    134.748
-req_wdata[215]     M6     0.035    133.840
-req_wdata[216]     M4     0.042    133.020
-req_wdata[217]     M4     0.042    130.908
-req_wdata[218]     M6     0.035    130.896
-req_wdata[219]     M4     0.042    131.004
-req_wdata[220]     M6     0.035    131.408
-req_wdata[221]     M4     0.042    130.812
-req_wdata[222]     M4     0.042    131.964
-req_wdata[223]     M4     0.042    131.868
-req_wdata[224]     M6     0.035    142.416
-req_wdata[225]     M4     0.042    141.852
-req_wdata[226]     M6     0.035    140.880
-req_wdata[227]     M6     0.035    139.984
-req_wdata[228]     M6     0.035    141.648
-req_wdata[229]     M4     0.042    140.988
-req_wdata[230]     M6     0.035    140.112
-req_wdata[231]     M6     0.035    147.152
-req_wdata[232]     M4     0.042    148.380
-req_wdata[233]     M4     0.042    148.188
-req_wdata[234]     M4     0.042    148.668
-req_wdata[235]     M4     0.042    147.132
-req_wdata[236]     M6     0.035    147.408
-req_wdata[237]     M4     0.042    147.900
-req_wdata[238]     M4     0.042    142.524
-req_wdata[239]     M6     0.035    141.520
-req_wdata[240]     M4     0.042    140.316
-req_wdata[241]     M4     0.042    139.548
-req_wdata[242]     M6     0.035    139.472
-req_wdata[243]     M4     0.042    139.644
-req_wdata[244]     M4     0.042    141.084
-req_wdata[245]     M4     0.042    139.260
-req_wdata[246]     M6     0.035    139.216
-req_wdata[247]     M6     0.035    137.680
-req_wdata[248]     M6     0.035    137.296
-req_wdata[249]     M4     0.042    138.972
-req_wdata[250]     M6     0.035    135.504
-req_wdata[251]     M4     0.042    135.516
-req_wdata[252]     M4     0.042    133.884
-req_wdata[253]     M4     0.042    134.076
-req_wdata[254]     M4     0.042    134.268
-req_wdata[255]     M4     0.042    134.172
-ring_clk           M5     78.876   0.042
-ring_in_data[0]    M7     78.160   0.035
-ring_in_data[1]    M7     77.648   0.035
-ring_in_data[2]    M5     78.108   0.042
-ring_in_data[3]    M5     78.204   0.042
-ring_in_data[4]    M7     77.392   0.035
-ring_in_data[5]    M7     77.776   0.035
-ring_in_data[6]    M5     76.092   0.042
-ring_in_data[7]    M5     74.268   0.042
-ring_in_data[8]    M7     74.704   0.035
-ring_in_data[9]    M7     74.320   0.035
-ring_in_data[10]   M7     74.192   0.035
-ring_in_data[11]   M7     74.448   0.035
-ring_in_data[12]   M5     74.364   0.042
-ring_in_data[13]   M5     75.804   0.042
-ring_in_data[14]   M7     76.624   0.035
-ring_in_data[15]   M5     75.324   0.042
-ring_in_valid      M7     79.312   0.035
+req_wdata[60]      M6     0.035    144.080
+req_wdata[61]      M6     0.035    138.960
+req_wdata[62]      M6     0.035    138.832
+req_wdata[63]      M4     0.042    138.684
+req_wdata[64]      M4     0.042    138.588
+req_wdata[65]      M4     0.042    144.060
+req_wdata[66]      M6     0.035    138.576
+req_wdata[67]      M6     0.035    138.064
+req_wdata[68]      M4     0.042    138.012
+req_wdata[69]      M6     0.035    137.936
+req_wdata[70]      M6     0.035    137.808
+req_wdata[71]      M4     0.042    137.724
+req_wdata[72]      M6     0.035    137.680
+req_wdata[73]      M4     0.042    137.532
+req_wdata[74]      M4     0.042    137.436
+req_wdata[75]      M6     0.035    137.424
+req_wdata[76]      M4     0.042    137.148
+req_wdata[77]      M4     0.042    114.876
+req_wdata[78]      M6     0.035    114.896
+req_wdata[79]      M4     0.042    136.956
+req_wdata[80]      M4     0.042    136.476
+req_wdata[81]      M6     0.035    136.400
+req_wdata[82]      M4     0.042    136.188
+req_wdata[83]      M6     0.035    136.144
+req_wdata[84]      M6     0.035    136.016
+req_wdata[85]      M6     0.035    135.760
+req_wdata[86]      M4     0.042    135.708
+req_wdata[87]      M6     0.035    135.120
+req_wdata[88]      M6     0.035    134.608
+req_wdata[89]      M4     0.042    134.076
+req_wdata[90]      M6     0.035    133.968
+req_wdata[91]      M4     0.042    133.884
+req_wdata[92]      M6     0.035    133.840
+req_wdata[93]      M4     0.042    133.788
+req_wdata[94]      M6     0.035    133.712
+req_wdata[95]      M4     0.042    133.692
+req_wdata[96]      M4     0.042    133.596
+req_wdata[97]      M6     0.035    133.584
+req_wdata[98]      M4     0.042    133.500
+req_wdata[99]      M4     0.042    133.404
+req_wdata[100]     M4     0.042    142.524
+req_wdata[101]     M6     0.035    141.648
+req_wdata[102]     M6     0.035    141.904
+req_wdata[103]     M6     0.035    142.416
+req_wdata[104]     M4     0.042    143.580
+req_wdata[105]     M6     0.035    144.592
+req_wdata[106]     M4     0.042    145.404
+req_wdata[107]     M4     0.042    147.708
+req_wdata[108]     M4     0.042    146.364
+req_wdata[109]     M4     0.042    145.116
+req_wdata[110]     M4     0.042    148.188
+req_wdata[111]     M6     0.035    145.104
+req_wdata[112]     M4     0.042    144.540
+req_wdata[113]     M6     0.035    143.440
+req_wdata[114]     M6     0.035    143.696
+req_wdata[115]     M4     0.042    144.252
+req_wdata[116]     M6     0.035    142.288
+req_wdata[117]     M4     0.042    145.020
+req_wdata[118]     M6     0.035    142.544
+req_wdata[119]     M6     0.035    139.472
+req_wdata[120]     M6     0.035    135.376
+req_wdata[121]     M4     0.042    137.628
+req_wdata[122]     M6     0.035    139.216
+req_wdata[123]     M4     0.042    138.108
+req_wdata[124]     M4     0.042    135.324
+req_wdata[125]     M4     0.042    135.420
+req_wdata[126]     M4     0.042    134.268
+req_wdata[127]     M4     0.042    134.556
+req_wdata[128]     M4     0.042    135.036
+req_wdata[129]     M6     0.035    134.224
+req_wdata[130]     M4     0.042    134.172
+req_wdata[131]     M6     0.035    134.480
+req_wdata[132]     M6     0.035    134.992
+req_wdata[133]     M4     0.042    134.940
+req_wdata[134]     M6     0.035    135.888
+req_wdata[135]     M6     0.035    134.864
+req_wdata[136]     M4     0.042    134.844
+req_wdata[137]     M4     0.042    134.748
+req_wdata[138]     M4     0.042    134.652
+req_wdata[139]     M4     0.042    135.804
+req_wdata[140]     M4     0.042    135.516
+req_wdata[141]     M4     0.042    134.460
+req_wdata[142]     M6     0.035    135.504
+req_wdata[143]     M4     0.042    134.364
+req_wdata[144]     M6     0.035    134.352
+req_wdata[145]     M6     0.035    134.096
+req_wdata[146]     M6     0.035    135.248
+req_wdata[147]     M6     0.035    135.632
+req_wdata[148]     M4     0.042    135.612
+req_wdata[149]     M6     0.035    136.528
+req_wdata[150]     M4     0.042    135.228
+req_wdata[151]     M4     0.042    135.132
+req_wdata[152]     M6     0.035    136.656
+req_wdata[153]     M4     0.042    136.860
+req_wdata[154]     M4     0.042    143.676
+req_wdata[155]     M6     0.035    143.568
+req_wdata[156]     M6     0.035    145.616
+req_wdata[157]     M4     0.042    145.596
+req_wdata[158]     M4     0.042    145.500
+req_wdata[159]     M6     0.035    144.208
+req_wdata[160]     M4     0.042    144.828
+req_wdata[161]     M6     0.035    147.536
+req_wdata[162]     M4     0.042    147.516
+req_wdata[163]     M4     0.042    147.420
+req_wdata[164]     M4     0.042    146.652
+req_wdata[165]     M4     0.042    146.556
+req_wdata[166]     M6     0.035    147.408
+req_wdata[167]     M6     0.035    146.512
+req_wdata[168]     M4     0.042    136.284
+req_wdata[169]     M6     0.035    137.168
+req_wdata[170]     M4     0.042    138.492
+req_wdata[171]     M4     0.042    139.548
+req_wdata[172]     M6     0.035    136.272
+req_wdata[173]     M4     0.042    136.380
+req_wdata[174]     M4     0.042    139.452
+req_wdata[175]     M4     0.042    141.852
+req_wdata[176]     M6     0.035    143.952
+req_wdata[177]     M4     0.042    143.196
+req_wdata[178]     M4     0.042    144.348
+req_wdata[179]     M6     0.035    144.464
+req_wdata[180]     M4     0.042    143.964
+req_wdata[181]     M4     0.042    142.236
+req_wdata[182]     M6     0.035    141.008
+req_wdata[183]     M6     0.035    141.776
+req_wdata[184]     M6     0.035    140.880
+req_wdata[185]     M4     0.042    141.756
+req_wdata[186]     M4     0.042    139.356
+req_wdata[187]     M4     0.042    141.084
+req_wdata[188]     M6     0.035    139.344
+req_wdata[189]     M6     0.035    141.520
+req_wdata[190]     M6     0.035    140.496
+req_wdata[191]     M4     0.042    139.260
+req_wdata[192]     M6     0.035    141.392
+req_wdata[193]     M4     0.042    141.372
+req_wdata[194]     M4     0.042    139.164
+req_wdata[195]     M6     0.035    139.088
+req_wdata[196]     M6     0.035    141.264
+req_wdata[197]     M4     0.042    141.180
+req_wdata[198]     M4     0.042    140.796
+req_wdata[199]     M4     0.042    140.988
+req_wdata[200]     M4     0.042    140.700
+req_wdata[201]     M6     0.035    140.624
+req_wdata[202]     M4     0.042    140.604
+req_wdata[203]     M4     0.042    148.956
+req_wdata[204]     M4     0.042    148.860
+req_wdata[205]     M4     0.042    147.996
+req_wdata[206]     M4     0.042    147.900
+req_wdata[207]     M4     0.042    147.804
+req_wdata[208]     M6     0.035    148.944
+req_wdata[209]     M6     0.035    148.816
+req_wdata[210]     M4     0.042    150.300
+req_wdata[211]     M6     0.035    150.224
+req_wdata[212]     M4     0.042    150.204
+req_wdata[213]     M4     0.042    150.108
+req_wdata[214]     M6     0.035    150.096
+req_wdata[215]     M4     0.042    150.012
+req_wdata[216]     M6     0.035    149.968
+req_wdata[217]     M6     0.035    149.072
+req_wdata[218]     M4     0.042    148.764
+req_wdata[219]     M6     0.035    148.688
+req_wdata[220]     M4     0.042    149.148
+req_wdata[221]     M4     0.042    149.916
+req_wdata[222]     M6     0.035    149.840
+req_wdata[223]     M4     0.042    149.820
+req_wdata[224]     M4     0.042    149.724
+req_wdata[225]     M6     0.035    149.712
+req_wdata[226]     M4     0.042    149.628
+req_wdata[227]     M6     0.035    149.584
+req_wdata[228]     M4     0.042    149.532
+req_wdata[229]     M6     0.035    149.456
+req_wdata[230]     M4     0.042    149.436
+req_wdata[231]     M4     0.042    149.340
+req_wdata[232]     M6     0.035    149.328
+req_wdata[233]     M4     0.042    149.244
+req_wdata[234]     M6     0.035    149.200
+req_wdata[235]     M4     0.042    149.052
+req_wdata[236]     M4     0.042    148.668
+req_wdata[237]     M4     0.042    148.476
+req_wdata[238]     M4     0.042    140.316
+req_wdata[239]     M6     0.035    148.432
+req_wdata[240]     M6     0.035    148.304
+req_wdata[241]     M6     0.035    140.240
+req_wdata[242]     M4     0.042    140.220
+req_wdata[243]     M4     0.042    145.212
+req_wdata[244]     M4     0.042    148.284
+req_wdata[245]     M6     0.035    148.176
+req_wdata[246]     M4     0.042    148.092
+req_wdata[247]     M6     0.035    148.048
+req_wdata[248]     M6     0.035    147.920
+req_wdata[249]     M6     0.035    147.792
+req_wdata[250]     M6     0.035    147.664
+req_wdata[251]     M4     0.042    147.324
+req_wdata[252]     M6     0.035    144.976
+req_wdata[253]     M4     0.042    144.924
+req_wdata[254]     M4     0.042    145.308
+req_wdata[255]     M6     0.035    145.232
+ring_clk           M5     77.724   0.042
+ring_in_data[0]    M5     78.204   0.042
+ring_in_data[1]    M5     78.300   0.042
+ring_in_data[2]    M5     78.492   0.042
+ring_in_data[3]    M7     78.416   0.035
+ring_in_data[4]    M5     78.396   0.042
+ring_in_data[5]    M7     78.288   0.035
+ring_in_data[6]    M7     77.008   0.035
+ring_in_data[7]    M7     76.112   0.035
+ring_in_data[8]    M5     75.612   0.042
+ring_in_data[9]    M5     75.708   0.042
+ring_in_data[10]   M7     75.728   0.035
+ring_in_data[11]   M7     74.704   0.035
+ring_in_data[12]   M5     74.556   0.042
+ring_in_data[13]   M5     74.652   0.042
+ring_in_data[14]   M7     75.600   0.035
+ring_in_data[15]   M7     76.624   0.035
+ring_in_valid      M5     78.108   0.042
 ring_out_data[0]   M5     79.932   0.042
-ring_out_data[1]   M7     79.696   0.035
-ring_out_data[2]   M5     79.644   0.042
-ring_out_data[3]   M5     80.028   0.042
-ring_out_data[4]   M5     79.452   0.042
-ring_out_data[5]   M7     79.952   0.035
-ring_out_data[6]   M7     78.544   0.035
-ring_out_data[7]   M7     77.520   0.035
-ring_out_data[8]   M5     77.436   0.042
-ring_out_data[9]   M5     77.340   0.042
-ring_out_data[10]  M7     77.264   0.035
-ring_out_data[11]  M5     77.724   0.042
-ring_out_data[12]  M5     77.628   0.042
-ring_out_data[13]  M7     78.416   0.035
-ring_out_data[14]  M5     78.492   0.042
-ring_out_data[15]  M5     78.684   0.042
-ring_out_valid     M5     81.948   0.042
-ring_rst_n         M5     83.388   0.042
-rsp_data[0]        M4     203.484  124.668
-rsp_data[1]        M4     203.484  125.244
-rsp_data[2]        M6     203.492  124.880
-rsp_data[3]        M4     203.484  125.436
-rsp_data[4]        M6     203.492  124.752
-rsp_data[5]        M4     203.484  124.572
-rsp_data[6]        M4     203.484  125.724
-rsp_data[7]        M6     203.492  125.264
-rsp_data[8]        M6     203.492  126.032
-rsp_data[9]        M6     203.492  126.160
-rsp_data[10]       M6     203.492  125.648
-rsp_data[11]       M6     203.492  125.392
-rsp_data[12]       M6     203.492  125.776
-rsp_data[13]       M4     203.484  126.204
-rsp_data[14]       M6     203.492  132.304
-rsp_data[15]       M6     203.492  132.048
-rsp_data[16]       M4     203.484  132.156
-rsp_data[17]       M6     203.492  133.200
-rsp_data[18]       M4     203.484  133.308
-rsp_data[19]       M4     203.484  133.212
-rsp_data[20]       M4     203.484  133.116
-rsp_data[21]       M4     203.484  130.044
-rsp_data[22]       M6     203.492  130.768
-rsp_data[23]       M4     203.484  131.196
-rsp_data[24]       M6     203.492  129.104
-rsp_data[25]       M6     203.492  128.976
-rsp_data[26]       M4     203.484  129.852
-rsp_data[27]       M4     203.484  129.372
-rsp_data[28]       M4     203.484  134.364
-rsp_data[29]       M4     203.484  134.172
-rsp_data[30]       M6     203.492  134.864
-rsp_data[31]       M4     203.484  135.228
-rsp_data[32]       M6     203.492  135.888
-rsp_data[33]       M4     203.484  136.092
-rsp_data[34]       M4     203.484  136.284
-rsp_data[35]       M6     203.492  138.832
-rsp_data[36]       M4     203.484  139.164
-rsp_data[37]       M6     203.492  138.704
-rsp_data[38]       M4     203.484  140.028
-rsp_data[39]       M4     203.484  139.740
-rsp_data[40]       M6     203.492  139.984
-rsp_data[41]       M4     203.484  140.316
-rsp_data[42]       M4     203.484  140.988
-rsp_data[43]       M4     203.484  141.948
-rsp_data[44]       M6     203.492  142.416
-rsp_data[45]       M4     203.484  141.372
-rsp_data[46]       M6     203.492  142.544
-rsp_data[47]       M4     203.484  142.428
-rsp_data[48]       M4     203.484  141.084
-rsp_data[49]       M4     203.484  139.260
-rsp_data[50]       M6     203.492  139.856
-rsp_data[51]       M4     203.484  138.396
-rsp_data[52]       M4     203.484  138.684
-rsp_data[53]       M6     203.492  139.728
-rsp_data[54]       M6     203.492  138.960
-rsp_data[55]       M4     203.484  139.836
-rsp_data[56]       M6     203.492  142.672
-rsp_data[57]       M4     203.484  144.828
-rsp_data[58]       M6     203.492  144.720
-rsp_data[59]       M6     203.492  144.592
-rsp_data[60]       M4     203.484  143.868
-rsp_data[61]       M6     203.492  143.824
-rsp_data[62]       M6     203.492  142.928
-rsp_data[63]       M6     203.492  140.112
-rsp_data[64]       M4     203.484  136.668
-rsp_data[65]       M4     203.484  135.612
-rsp_data[66]       M6     203.492  139.600
-rsp_data[67]       M4     203.484  138.300
-rsp_data[68]       M4     203.484  139.932
-rsp_data[69]       M4     203.484  135.132
-rsp_data[70]       M6     203.492  130.384
-rsp_data[71]       M6     203.492  130.128
-rsp_data[72]       M4     203.484  128.700
-rsp_data[73]       M4     203.484  129.660
-rsp_data[74]       M4     203.484  128.412
-rsp_data[75]       M4     203.484  130.332
-rsp_data[76]       M6     203.492  128.464
-rsp_data[77]       M6     203.492  129.232
-rsp_data[78]       M4     203.484  129.084
-rsp_data[79]       M4     203.484  128.988
-rsp_data[80]       M4     203.484  132.732
-rsp_data[81]       M6     203.492  130.256
-rsp_data[82]       M4     203.484  129.948
-rsp_data[83]       M4     203.484  132.636
-rsp_data[84]       M4     203.484  139.068
-rsp_data[85]       M4     203.484  139.356
-rsp_data[86]       M4     203.484  138.492
-rsp_data[87]       M4     203.484  138.588
-rsp_data[88]       M6     203.492  141.520
-rsp_data[89]       M4     203.484  141.468
-rsp_data[90]       M6     203.492  141.648
-rsp_data[91]       M6     203.492  144.848
-rsp_data[92]       M4     203.484  147.324
-rsp_data[93]       M6     203.492  145.104
-rsp_data[94]       M6     203.492  145.744
-rsp_data[95]       M4     203.484  145.788
-rsp_data[96]       M4     203.484  144.252
-rsp_data[97]       M6     203.492  146.000
-rsp_data[98]       M4     203.484  145.596
-rsp_data[99]       M4     203.484  144.924
-rsp_data[100]      M6     203.492  145.488
-rsp_data[101]      M6     203.492  146.256
-rsp_data[102]      M4     203.484  144.636
-rsp_data[103]      M6     203.492  144.976
-rsp_data[104]      M6     203.492  145.616
-rsp_data[105]      M6     203.492  148.432
-rsp_data[106]      M6     203.492  147.920
-rsp_data[107]      M4     203.484  146.748
-rsp_data[108]      M4     203.484  147.228
-rsp_data[109]      M6     203.492  147.664
-rsp_data[110]      M4     203.484  147.996
-rsp_data[111]      M4     203.484  147.612
-rsp_data[112]      M4     203.484  146.076
-rsp_data[113]      M4     203.484  148.092
-rsp_data[114]      M6     203.492  148.176
-rsp_data[115]      M4     203.484  147.804
-rsp_data[116]      M4     203.484  144.540
-rsp_data[117]      M4     203.484  145.020
-rsp_data[118]      M4     203.484  146.652
-rsp_data[119]      M6     203.492  143.056
-rsp_data[120]      M4     203.484  143.004
-rsp_data[121]      M4     203.484  144.060
-rsp_data[122]      M4     203.484  143.196
-rsp_data[123]      M6     203.492  143.696
-rsp_data[124]      M6     203.492  144.080
-rsp_data[125]      M4     203.484  143.964
-rsp_data[126]      M4     203.484  150.012
-rsp_data[127]      M6     203.492  149.968
-rsp_data[128]      M4     203.484  150.108
-rsp_data[129]      M6     203.492  150.224
-rsp_data[130]      M4     203.484  150.204
-rsp_data[131]      M4     203.484  149.916
-rsp_data[132]      M6     203.492  150.096
-rsp_data[133]      M6     203.492  149.712
-rsp_data[134]      M4     203.484  149.628
-rsp_data[135]      M4     203.484  149.724
-rsp_data[136]      M6     203.492  149.584
-rsp_data[137]      M6     203.492  149.456
-rsp_data[138]      M4     203.484  149.436
-rsp_data[139]      M4     203.484  149.532
-rsp_data[140]      M6     203.492  146.640
-rsp_data[141]      M4     203.484  146.460
-rsp_data[142]      M4     203.484  146.844
-rsp_data[143]      M4     203.484  146.556
-rsp_data[144]      M4     203.484  145.404
-rsp_data[145]      M6     203.492  145.232
-rsp_data[146]      M4     203.484  145.116
-rsp_data[147]      M4     203.484  145.500
-rsp_data[148]      M6     203.492  147.280
-rsp_data[149]      M4     203.484  147.420
-rsp_data[150]      M6     203.492  144.336
-rsp_data[151]      M6     203.492  146.384
-rsp_data[152]      M4     203.484  147.036
-rsp_data[153]      M6     203.492  146.768
-rsp_data[154]      M6     203.492  146.128
-rsp_data[155]      M4     203.484  147.900
-rsp_data[156]      M4     203.484  146.172
-rsp_data[157]      M6     203.492  146.896
-rsp_data[158]      M4     203.484  146.268
-rsp_data[159]      M4     203.484  147.132
-rsp_data[160]      M4     203.484  148.764
-rsp_data[161]      M6     203.492  148.304
-rsp_data[162]      M4     203.484  148.860
-rsp_data[163]      M6     203.492  148.048
-rsp_data[164]      M6     203.492  148.816
-rsp_data[165]      M4     203.484  148.284
-rsp_data[166]      M4     203.484  145.884
-rsp_data[167]      M4     203.484  147.708
-rsp_data[168]      M4     203.484  149.820
-rsp_data[169]      M6     203.492  149.840
-rsp_data[170]      M6     203.492  146.512
-rsp_data[171]      M6     203.492  148.688
-rsp_data[172]      M4     203.484  149.244
-rsp_data[173]      M6     203.492  149.200
-rsp_data[174]      M4     203.484  150.300
-rsp_data[175]      M4     203.484  149.340
-rsp_data[176]      M6     203.492  149.328
-rsp_data[177]      M6     203.492  147.792
-rsp_data[178]      M4     203.484  148.956
-rsp_data[179]      M4     203.484  148.188
-rsp_data[180]      M4     203.484  149.148
-rsp_data[181]      M6     203.492  148.560
-rsp_data[182]      M4     203.484  148.668
-rsp_data[183]      M6     203.492  148.944
-rsp_data[184]      M4     203.484  149.052
-rsp_data[185]      M4     203.484  148.380
-rsp_data[186]      M4     203.484  148.572
-rsp_data[187]      M6     203.492  149.072
-rsp_data[188]      M4     203.484  148.476
-rsp_data[189]      M4     203.484  145.692
-rsp_data[190]      M6     203.492  147.024
-rsp_data[191]      M6     203.492  147.408
-rsp_data[192]      M4     203.484  147.516
-rsp_data[193]      M6     203.492  145.872
-rsp_data[194]      M4     203.484  146.364
-rsp_data[195]      M4     203.484  145.308
-rsp_data[196]      M6     203.492  143.952
-rsp_data[197]      M6     203.492  143.184
-rsp_data[198]      M4     203.484  143.676
-rsp_data[199]      M4     203.484  143.772
-rsp_data[200]      M4     203.484  142.332
-rsp_data[201]      M4     203.484  142.524
-rsp_data[202]      M4     203.484  142.044
-rsp_data[203]      M6     203.492  138.320
-rsp_data[204]      M6     203.492  137.424
-rsp_data[205]      M6     203.492  137.936
-rsp_data[206]      M6     203.492  138.448
-rsp_data[207]      M6     203.492  137.168
-rsp_data[208]      M4     203.484  137.724
-rsp_data[209]      M6     203.492  136.784
-rsp_data[210]      M4     203.484  132.060
-rsp_data[211]      M4     203.484  131.964
-rsp_data[212]      M6     203.492  133.328
-rsp_data[213]      M4     203.484  133.404
-rsp_data[214]      M6     203.492  133.456
-rsp_data[215]      M4     203.484  132.444
-rsp_data[216]      M4     203.484  131.868
-rsp_data[217]      M6     203.492  126.672
-rsp_data[218]      M4     203.484  126.876
-rsp_data[219]      M4     203.484  127.644
-rsp_data[220]      M6     203.492  127.952
-rsp_data[221]      M6     203.492  126.800
-rsp_data[222]      M6     203.492  128.592
-rsp_data[223]      M4     203.484  128.508
-rsp_data[224]      M4     203.484  140.892
-rsp_data[225]      M6     203.492  140.880
-rsp_data[226]      M6     203.492  141.776
-rsp_data[227]      M6     203.492  141.008
-rsp_data[228]      M6     203.492  141.904
-rsp_data[229]      M4     203.484  141.564
-rsp_data[230]      M4     203.484  141.852
-rsp_data[231]      M4     203.484  144.732
-rsp_data[232]      M4     203.484  145.980
-rsp_data[233]      M6     203.492  147.152
-rsp_data[234]      M6     203.492  147.536
-rsp_data[235]      M6     203.492  145.360
-rsp_data[236]      M4     203.484  145.212
-rsp_data[237]      M4     203.484  146.940
-rsp_data[238]      M4     203.484  143.100
-rsp_data[239]      M6     203.492  143.440
-rsp_data[240]      M4     203.484  141.180
-rsp_data[241]      M4     203.484  139.548
-rsp_data[242]      M4     203.484  139.452
-rsp_data[243]      M6     203.492  140.496
-rsp_data[244]      M6     203.492  140.240
-rsp_data[245]      M4     203.484  136.380
-rsp_data[246]      M6     203.492  136.016
-rsp_data[247]      M4     203.484  135.708
-rsp_data[248]      M6     203.492  133.584
-rsp_data[249]      M6     203.492  134.480
-rsp_data[250]      M4     203.484  132.540
-rsp_data[251]      M6     203.492  129.872
-rsp_data[252]      M6     203.492  127.440
-rsp_data[253]      M4     203.484  128.220
-rsp_data[254]      M6     203.492  129.616
-rsp_data[255]      M6     203.492  126.928
-rsp_ready          M6     203.492  103.248
-rsp_status[0]      M6     203.492  104.400
-rsp_status[1]      M6     203.492  103.888
-rsp_valid          M4     203.484  102.396
+ring_out_data[1]   M7     79.952   0.035
+ring_out_data[2]   M5     79.836   0.042
+ring_out_data[3]   M5     80.124   0.042
+ring_out_data[4]   M5     79.740   0.042
+ring_out_data[5]   M7     79.824   0.035
+ring_out_data[6]   M5     79.356   0.042
+ring_out_data[7]   M5     79.068   0.042
+ring_out_data[8]   M7     78.672   0.035
+ring_out_data[9]   M7     78.544   0.035
+ring_out_data[10]  M5     78.684   0.042
+ring_out_data[11]  M5     78.012   0.042
+ring_out_data[12]  M5     77.820   0.042
+ring_out_data[13]  M7     77.776   0.035
+ring_out_data[14]  M5     78.588   0.042
+ring_out_data[15]  M7     78.800   0.035
+ring_out_valid     M5     79.644   0.042
+ring_rst_n         M7     80.208   0.035
+rsp_data[0]        M4     203.484  135.036
+rsp_data[1]        M6     203.492  136.144
+rsp_data[2]        M4     203.484  136.380
+rsp_data[3]        M4     203.484  135.324
+rsp_data[4]        M6     203.492  134.992
+rsp_data[5]        M4     203.484  136.860
+rsp_data[6]        M6     203.492  136.784
+rsp_data[7]        M4     203.484  138.780
+rsp_data[8]        M4     203.484  139.452
+rsp_data[9]        M4     203.484  140.028
+rsp_data[10]       M6     203.492  138.704
+rsp_data[11]       M4     203.484  138.876
+rsp_data[12]       M4     203.484  139.644
+rsp_data[13]       M6     203.492  140.240
+rsp_data[14]       M6     203.492  143.312
+rsp_data[15]       M4     203.484  143.388
+rsp_data[16]       M4     203.484  144.924
+rsp_data[17]       M4     203.484  143.196
+rsp_data[18]       M4     203.484  144.636
+rsp_data[19]       M4     203.484  143.964
+rsp_data[20]       M4     203.484  145.116
+rsp_data[21]       M6     203.492  147.536
+rsp_data[22]       M4     203.484  147.612
+rsp_data[23]       M6     203.492  147.408
+rsp_data[24]       M4     203.484  147.804
+rsp_data[25]       M4     203.484  147.900
+rsp_data[26]       M6     203.492  147.792
+rsp_data[27]       M6     203.492  147.920
+rsp_data[28]       M6     203.492  148.304
+rsp_data[29]       M4     203.484  148.380
+rsp_data[30]       M4     203.484  148.476
+rsp_data[31]       M6     203.492  148.432
+rsp_data[32]       M4     203.484  148.572
+rsp_data[33]       M6     203.492  148.560
+rsp_data[34]       M4     203.484  148.668
+rsp_data[35]       M4     203.484  148.092
+rsp_data[36]       M6     203.492  148.176
+rsp_data[37]       M6     203.492  148.048
+rsp_data[38]       M4     203.484  148.188
+rsp_data[39]       M4     203.484  147.996
+rsp_data[40]       M6     203.492  147.664
+rsp_data[41]       M4     203.484  147.708
+rsp_data[42]       M6     203.492  149.584
+rsp_data[43]       M6     203.492  149.328
+rsp_data[44]       M4     203.484  149.532
+rsp_data[45]       M4     203.484  149.244
+rsp_data[46]       M4     203.484  149.628
+rsp_data[47]       M4     203.484  149.148
+rsp_data[48]       M6     203.492  149.072
+rsp_data[49]       M4     203.484  148.764
+rsp_data[50]       M6     203.492  148.688
+rsp_data[51]       M4     203.484  148.860
+rsp_data[52]       M4     203.484  148.956
+rsp_data[53]       M6     203.492  148.816
+rsp_data[54]       M4     203.484  149.052
+rsp_data[55]       M6     203.492  148.944
+rsp_data[56]       M4     203.484  143.100
+rsp_data[57]       M4     203.484  143.676
+rsp_data[58]       M4     203.484  144.252
+rsp_data[59]       M4     203.484  143.292
+rsp_data[60]       M4     203.484  141.756
+rsp_data[61]       M4     203.484  143.772
+rsp_data[62]       M4     203.484  143.580
+rsp_data[63]       M4     203.484  149.724
+rsp_data[64]       M4     203.484  150.012
+rsp_data[65]       M4     203.484  149.820
+rsp_data[66]       M6     203.492  149.968
+rsp_data[67]       M4     203.484  149.916
+rsp_data[68]       M6     203.492  149.712
+rsp_data[69]       M6     203.492  149.840
+rsp_data[70]       M4     203.484  146.460
+rsp_data[71]       M4     203.484  146.268
+rsp_data[72]       M6     203.492  144.848
+rsp_data[73]       M6     203.492  145.232
+rsp_data[74]       M6     203.492  145.616
+rsp_data[75]       M4     203.484  145.500
+rsp_data[76]       M4     203.484  144.348
+rsp_data[77]       M6     203.492  141.520
+rsp_data[78]       M4     203.484  141.468
+rsp_data[79]       M6     203.492  141.648
+rsp_data[80]       M4     203.484  140.220
+rsp_data[81]       M6     203.492  141.264
+rsp_data[82]       M4     203.484  140.604
+rsp_data[83]       M4     203.484  139.740
+rsp_data[84]       M6     203.492  135.888
+rsp_data[85]       M4     203.484  136.668
+rsp_data[86]       M4     203.484  137.052
+rsp_data[87]       M6     203.492  135.376
+rsp_data[88]       M6     203.492  137.040
+rsp_data[89]       M4     203.484  136.092
+rsp_data[90]       M4     203.484  135.228
+rsp_data[91]       M4     203.484  134.460
+rsp_data[92]       M4     203.484  136.476
+rsp_data[93]       M4     203.484  137.532
+rsp_data[94]       M4     203.484  135.612
+rsp_data[95]       M6     203.492  134.480
+rsp_data[96]       M4     203.484  137.628
+rsp_data[97]       M6     203.492  137.808
+rsp_data[98]       M6     203.492  142.160
+rsp_data[99]       M4     203.484  142.236
+rsp_data[100]      M4     203.484  141.564
+rsp_data[101]      M6     203.492  141.008
+rsp_data[102]      M6     203.492  141.136
+rsp_data[103]      M4     203.484  142.044
+rsp_data[104]      M6     203.492  142.288
+rsp_data[105]      M4     203.484  145.692
+rsp_data[106]      M6     203.492  145.872
+rsp_data[107]      M6     203.492  145.744
+rsp_data[108]      M4     203.484  145.596
+rsp_data[109]      M6     203.492  145.360
+rsp_data[110]      M6     203.492  145.488
+rsp_data[111]      M4     203.484  146.364
+rsp_data[112]      M4     203.484  141.180
+rsp_data[113]      M4     203.484  141.084
+rsp_data[114]      M6     203.492  140.368
+rsp_data[115]      M6     203.492  141.392
+rsp_data[116]      M4     203.484  140.124
+rsp_data[117]      M4     203.484  141.276
+rsp_data[118]      M6     203.492  140.112
+rsp_data[119]      M6     203.492  136.400
+rsp_data[120]      M4     203.484  133.404
+rsp_data[121]      M6     203.492  134.864
+rsp_data[122]      M6     203.492  136.016
+rsp_data[123]      M4     203.484  135.420
+rsp_data[124]      M4     203.484  133.212
+rsp_data[125]      M4     203.484  133.692
+rsp_data[126]      M6     203.492  127.952
+rsp_data[127]      M4     203.484  127.932
+rsp_data[128]      M4     203.484  126.972
+rsp_data[129]      M6     203.492  127.824
+rsp_data[130]      M4     203.484  126.684
+rsp_data[131]      M4     203.484  127.164
+rsp_data[132]      M6     203.492  127.056
+rsp_data[133]      M6     203.492  130.384
+rsp_data[134]      M4     203.484  131.292
+rsp_data[135]      M4     203.484  129.660
+rsp_data[136]      M6     203.492  131.152
+rsp_data[137]      M4     203.484  129.564
+rsp_data[138]      M4     203.484  129.756
+rsp_data[139]      M4     203.484  131.868
+rsp_data[140]      M4     203.484  128.892
+rsp_data[141]      M4     203.484  128.124
+rsp_data[142]      M6     203.492  128.208
+rsp_data[143]      M4     203.484  128.796
+rsp_data[144]      M4     203.484  128.988
+rsp_data[145]      M4     203.484  127.836
+rsp_data[146]      M6     203.492  128.848
+rsp_data[147]      M6     203.492  130.896
+rsp_data[148]      M4     203.484  129.852
+rsp_data[149]      M4     203.484  131.964
+rsp_data[150]      M4     203.484  130.236
+rsp_data[151]      M4     203.484  130.332
+rsp_data[152]      M4     203.484  132.348
+rsp_data[153]      M6     203.492  132.432
+rsp_data[154]      M4     203.484  141.660
+rsp_data[155]      M4     203.484  141.372
+rsp_data[156]      M4     203.484  143.004
+rsp_data[157]      M4     203.484  142.716
+rsp_data[158]      M6     203.492  142.800
+rsp_data[159]      M4     203.484  141.852
+rsp_data[160]      M6     203.492  142.032
+rsp_data[161]      M6     203.492  144.336
+rsp_data[162]      M6     203.492  146.896
+rsp_data[163]      M6     203.492  146.640
+rsp_data[164]      M6     203.492  144.208
+rsp_data[165]      M4     203.484  143.868
+rsp_data[166]      M6     203.492  146.512
+rsp_data[167]      M6     203.492  143.952
+rsp_data[168]      M4     203.484  127.548
+rsp_data[169]      M6     203.492  135.504
+rsp_data[170]      M4     203.484  135.996
+rsp_data[171]      M6     203.492  136.272
+rsp_data[172]      M6     203.492  126.928
+rsp_data[173]      M4     203.484  126.876
+rsp_data[174]      M6     203.492  136.528
+rsp_data[175]      M4     203.484  139.164
+rsp_data[176]      M6     203.492  140.624
+rsp_data[177]      M6     203.492  139.472
+rsp_data[178]      M6     203.492  140.496
+rsp_data[179]      M4     203.484  140.412
+rsp_data[180]      M4     203.484  140.316
+rsp_data[181]      M6     203.492  139.344
+rsp_data[182]      M4     203.484  138.588
+rsp_data[183]      M6     203.492  139.216
+rsp_data[184]      M4     203.484  139.068
+rsp_data[185]      M6     203.492  139.088
+rsp_data[186]      M6     203.492  137.680
+rsp_data[187]      M6     203.492  138.320
+rsp_data[188]      M6     203.492  137.552
+rsp_data[189]      M4     203.484  138.108
+rsp_data[190]      M4     203.484  137.916
+rsp_data[191]      M6     203.492  137.168
+rsp_data[192]      M4     203.484  138.204
+rsp_data[193]      M6     203.492  138.192
+rsp_data[194]      M4     203.484  137.244
+rsp_data[195]      M6     203.492  137.296
+rsp_data[196]      M6     203.492  138.832
+rsp_data[197]      M6     203.492  138.576
+rsp_data[198]      M6     203.492  138.064
+rsp_data[199]      M6     203.492  139.728
+rsp_data[200]      M4     203.484  140.700
+rsp_data[201]      M4     203.484  140.508
+rsp_data[202]      M6     203.492  140.752
+rsp_data[203]      M4     203.484  144.732
+rsp_data[204]      M4     203.484  144.444
+rsp_data[205]      M4     203.484  144.540
+rsp_data[206]      M4     203.484  144.156
+rsp_data[207]      M4     203.484  144.060
+rsp_data[208]      M6     203.492  144.592
+rsp_data[209]      M6     203.492  144.464
+rsp_data[210]      M6     203.492  144.976
+rsp_data[211]      M6     203.492  146.128
+rsp_data[212]      M6     203.492  146.000
+rsp_data[213]      M4     203.484  146.172
+rsp_data[214]      M4     203.484  145.788
+rsp_data[215]      M4     203.484  145.884
+rsp_data[216]      M6     203.492  144.720
+rsp_data[217]      M4     203.484  145.308
+rsp_data[218]      M4     203.484  145.212
+rsp_data[219]      M4     203.484  147.324
+rsp_data[220]      M4     203.484  145.020
+rsp_data[221]      M4     203.484  147.228
+rsp_data[222]      M6     203.492  147.280
+rsp_data[223]      M6     203.492  147.152
+rsp_data[224]      M4     203.484  146.844
+rsp_data[225]      M4     203.484  146.748
+rsp_data[226]      M6     203.492  146.768
+rsp_data[227]      M4     203.484  135.516
+rsp_data[228]      M4     203.484  137.436
+rsp_data[229]      M4     203.484  146.940
+rsp_data[230]      M4     203.484  134.556
+rsp_data[231]      M6     203.492  149.200
+rsp_data[232]      M4     203.484  147.516
+rsp_data[233]      M4     203.484  148.284
+rsp_data[234]      M4     203.484  147.132
+rsp_data[235]      M4     203.484  147.036
+rsp_data[236]      M6     203.492  147.024
+rsp_data[237]      M4     203.484  147.420
+rsp_data[238]      M4     203.484  149.340
+rsp_data[239]      M6     203.492  149.456
+rsp_data[240]      M6     203.492  150.096
+rsp_data[241]      M4     203.484  150.108
+rsp_data[242]      M4     203.484  150.204
+rsp_data[243]      M6     203.492  150.224
+rsp_data[244]      M4     203.484  149.436
+rsp_data[245]      M6     203.492  146.384
+rsp_data[246]      M4     203.484  146.076
+rsp_data[247]      M4     203.484  146.556
+rsp_data[248]      M6     203.492  146.256
+rsp_data[249]      M4     203.484  146.652
+rsp_data[250]      M4     203.484  145.980
+rsp_data[251]      M4     203.484  150.300
+rsp_data[252]      M6     203.492  144.080
+rsp_data[253]      M4     203.484  145.404
+rsp_data[254]      M6     203.492  145.104
+rsp_data[255]      M4     203.484  144.828
+rsp_ready          M4     203.484  126.108
+rsp_status[0]      M4     203.484  127.260
+rsp_status[1]      M4     203.484  126.396
+rsp_valid          M6     203.492  128.592
 rst_n              M5     100.764  236.220
-scan_en            M5     99.036   0.042
+scan_en            M5     94.140   0.042
 scan_in[0]         M5     74.172   0.042
-scan_in[1]         M5     74.940   0.042
-scan_in[2]         M7     74.960   0.035
-scan_in[3]         M5     75.036   0.042
-scan_in[4]         M7     75.088   0.035
-scan_in[5]         M5     75.132   0.042
-scan_in[6]         M7     75.216   0.035
+scan_in[1]         M5     75.036   0.042
+scan_in[2]         M7     74.576   0.035
+scan_in[3]         M7     75.088   0.035
+scan_in[4]         M5     75.132   0.042
+scan_in[5]         M5     74.748   0.042
+scan_in[6]         M7     74.832   0.035
 scan_in[7]         M5     74.844   0.042
-scan_in[8]         M7     127.696  0.035
-scan_in[9]         M5     127.740  0.042
-scan_in[10]        M5     74.556   0.042
-scan_in[11]        M7     74.576   0.035
-scan_in[12]        M5     74.652   0.042
-scan_in[13]        M7     74.832   0.035
-scan_in[14]        M5     74.748   0.042
+scan_in[8]         M5     74.940   0.042
+scan_in[9]         M7     74.960   0.035
+scan_in[10]        M7     74.192   0.035
+scan_in[11]        M5     74.268   0.042
+scan_in[12]        M7     74.320   0.035
+scan_in[13]        M5     74.364   0.042
+scan_in[14]        M7     74.448   0.035
 scan_in[15]        M5     74.460   0.042
-scan_out[0]        M5     91.932   0.042
-scan_out[1]        M7     90.448   0.035
-scan_out[2]        M5     90.876   0.042
-scan_out[3]        M5     90.204   0.042
-scan_out[4]        M5     92.028   0.042
-scan_out[5]        M7     91.216   0.035
-scan_out[6]        M5     91.836   0.042
-scan_out[7]        M5     90.684   0.042
-scan_out[8]        M5     91.548   0.042
-scan_out[9]        M5     91.356   0.042
-scan_out[10]       M5     90.108   0.042
-scan_out[11]       M7     89.936   0.035
-scan_out[12]       M5     91.644   0.042
-scan_out[13]       M5     91.068   0.042
-scan_out[14]       M7     90.832   0.035
-scan_out[15]       M7     90.320   0.035
-test_mode          M5     107.100  0.042
+scan_out[0]        M7     91.344   0.035
+scan_out[1]        M5     90.108   0.042
+scan_out[2]        M7     91.856   0.035
+scan_out[3]        M5     91.548   0.042
+scan_out[4]        M7     91.728   0.035
+scan_out[5]        M5     90.204   0.042
+scan_out[6]        M7     91.216   0.035
+scan_out[7]        M7     90.576   0.035
+scan_out[8]        M5     90.972   0.042
+scan_out[9]        M5     90.012   0.042
+scan_out[10]       M7     91.984   0.035
+scan_out[11]       M7     90.320   0.035
+scan_out[12]       M7     90.704   0.035
+scan_out[13]       M7     89.936   0.035
+scan_out[14]       M5     91.452   0.042
+scan_out[15]       M7     90.832   0.035
+test_mode          M7     82.768   0.035
 =================  =====  =======  =======

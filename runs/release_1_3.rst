@@ -516,3 +516,37 @@ layout of ``375872a``, each judged by the flow and ``make power-ratios``:
 
 None reached the target, and none was kept. The miss stands in
 ``signoff/pending`` with its figure.
+
+Clean-checkout runs of the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make own-checks`` stopped at its first failing check, so the run of
+``375872a`` never reached the checks after the power ratios. Commit
+``3ec21c8`` makes it run every check and list the failed ones at the end.
+Its clean-checkout ``make signoff`` (06:22 to 07:37) built the same layout
+(final DEF ``04247c893fb3a6f1``), and both grades passed again. The checks
+listed two failures: power-ratios, and equiv-case, whose bad input (a patch
+of ``rtl/llc_bank.sv``) no longer applied after the core reset change::
+
+    1 out of 1 hunk FAILED -- saving rejects to file rtl/llc_bank.sv.rej
+
+Commit ``ccdddc0`` moved the patch to the new line. The clean-checkout
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` of ``fc4de02``, the
+release's run, went as follows:
+
+* Layout and GDS from 07:31 to 07:38, the same final DEF again
+  (``04247c893fb3a6f1``); views until 07:40.
+* Sign-off of the 1.15 GHz grade, 07:40 to 08:09: ``SIGNOFF PASS
+  llc_bank_1150: 28 passed``, setup +23.1 ps at SS, hold +11.5 ps at FF, IR
+  drop 2.18% VDD and 1.90% VSS at 100.28 mW, mutants 28 of 30 and 18 of 20,
+  figures recorded.
+* Sign-off of the 1.06 GHz grade, 08:09 to 08:34: ``SIGNOFF PASS llc_bank:
+  28 passed``, setup +96.1 ps at 943 ps, figures recorded.
+* Project checks from 08:09 to 08:18: every check passed and every bad input
+  failed as it must, except ``power-ratios`` (``own checks failed:
+  power-ratios``), so ``make signoff`` ended with exit 2 and the pictures
+  were drawn afterwards in the same clone with ``make picture grid-picture
+  ir-maps``.
+
+Release 1.3 is therefore not signed off. ``--release`` was not run, because
+the full-load power stands open.

@@ -353,6 +353,28 @@ utilization counts cells, taps and SRAMs over the core.
      - 9,526
      - 57.6%
      - *Release 1.3*
+   * - 06:22 (2026-12-22) clean-checkout ``make signoff`` of ``3ec21c8``
+     - project checks run to the end
+     - GDS, views, both grades SIGNOFF PASS; checks failed power-ratios and equiv-case (stale bad input)
+     - +23.1 (sign-off, SS)
+     - 0
+     - +11.5 (sign-off, FF)
+     - 0 (router)
+     - 0 (router); sign-off deck passes on 101 of 504 windows
+     - 9,168
+     - 56.8%
+     - *Release 1.3*
+   * - 07:31 (2026-12-22) clean-checkout ``make signoff`` of ``fc4de02``, release 1.3
+     - bad input of equiv-case mended, layout as ``375872a``
+     - GDS, views, both grades SIGNOFF PASS and recorded; every project check but power-ratios (24.29 mW) passed
+     - +23.1 (sign-off, SS)
+     - 0
+     - +11.5 (sign-off, FF)
+     - 0 (router)
+     - 0 (router); sign-off deck passes on 101 of 504 windows
+     - 9,168
+     - 56.8%
+     - *Release 1.3*
 
 (1) The placer reported a design area of 25,989 um2 and 56% for this run.
 The cell area is that figure less the 13 SRAMs (16,942 um2) and the 5,913

@@ -14,21 +14,21 @@ llc_bank,bench_quarter_load_start_ns,6657.6
 llc_bank,bench_rmw_end_ns,8723.7
 llc_bank,bench_rmw_start_ns,4766.9
 llc_bank,bench_same_set_fill_cycles_per_request,2.03
-llc_bank,cell_area_um2,9048.3
+llc_bank,cell_area_um2,9167.73
 llc_bank,clean_cycles_per_sector,1.00293
 llc_bank,core_area_um2,46255.6
 llc_bank,die_area_um2,48138
-llc_bank,excepted_endpoints,324
+llc_bank,excepted_endpoints,316
 llc_bank,exceptions,10
 llc_bank,flagged_rate_against_lanes,1.00537
-llc_bank,hold_slack_ns,0.006821
-llc_bank,max_delays_ns,0.943
+llc_bank,hold_slack_ns,0.011465
+llc_bank,max_delays_ns,1.813
 llc_bank,period_ns,0.943
-llc_bank,power_mw,92.6882
-llc_bank,setup_slack_ns,0.024204
-llc_bank,synth_cells,46472
-llc_bank,timed_endpoints,45279
-llc_bank,wire_length_um,861844
+llc_bank,power_mw,92.9281
+llc_bank,setup_slack_ns,0.096125
+llc_bank,synth_cells,46644
+llc_bank,timed_endpoints,45263
+llc_bank,wire_length_um,850105
 llc_bank_1150,bench_bch_lanes,2
 llc_bank_1150,bench_clean_read_latency_cycles,7
 llc_bank_1150,bench_clean_stream_cycles,2054
@@ -44,21 +44,21 @@ llc_bank_1150,bench_quarter_load_start_ns,6142.2
 llc_bank_1150,bench_rmw_end_ns,8048.4
 llc_bank_1150,bench_rmw_start_ns,4397.9
 llc_bank_1150,bench_same_set_fill_cycles_per_request,2.03
-llc_bank_1150,cell_area_um2,9204.76
+llc_bank_1150,cell_area_um2,9167.73
 llc_bank_1150,clean_cycles_per_sector,1.00293
 llc_bank_1150,core_area_um2,46255.6
 llc_bank_1150,die_area_um2,48138
-llc_bank_1150,excepted_endpoints,324
+llc_bank_1150,excepted_endpoints,316
 llc_bank_1150,exceptions,10
 llc_bank_1150,flagged_rate_against_lanes,1.00537
-llc_bank_1150,hold_slack_ns,0.012695
+llc_bank_1150,hold_slack_ns,0.011465
 llc_bank_1150,max_delays_ns,0.87
 llc_bank_1150,period_ns,0.87
-llc_bank_1150,power_mw,99.7106
-llc_bank_1150,setup_slack_ns,0.014954
-llc_bank_1150,synth_cells,46735
-llc_bank_1150,timed_endpoints,45275
-llc_bank_1150,wire_length_um,850712
+llc_bank_1150,power_mw,100.283
+llc_bank_1150,setup_slack_ns,0.023125
+llc_bank_1150,synth_cells,46644
+llc_bank_1150,timed_endpoints,45263
+llc_bank_1150,wire_length_um,850105
 llc_bank_base,bench_bch_lanes,2
 llc_bank_base,bench_clean_read_latency_cycles,7
 llc_bank_base,bench_clean_stream_cycles,2054
